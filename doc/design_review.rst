@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed twice before RTL, by reading only, against the
+requirements. Each row gives the failing case, its severity, the fix that the
+specification now carries, and the test or run that shows the fix. A row is
+closed only when that test or run has passed; the state column says which
+commit and run showed it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - R1
+     - A /32 sits at level 8 and a /64 at level 16, so host routes need a
+       third IPv4 pass (68 cycles) or give an IPv6 depth error.
+     - high
+     - Levels 7 and 15 are end levels whose external bitmap holds the
+       full-length prefixes (specification, End nodes).
+     - bench run ``hostroutes``; model tests on host routes
+     - open
+   * - R2
+     - Two lanes reading one root counted as a conflict, so both ports on one
+       table gave 1 IPv4 a cycle; a cycle-rotated priority aliases with the
+       24-cycle loop and can starve a walk.
+     - high
+     - Same-row requests merge; round-robin per bank past the last winner
+       (specification, Bank arbitration).
+     - bench runs ``sametable`` (2 IPv4 a cycle) and ``contended`` (worst
+       pass count, no lifetime error)
+     - open
+   * - R3
+     - Software reused a freed node while a walk that had read the old parent
+       could still read it.
+     - high
+     - Fence register with an epoch per walk (specification, Fence).
+     - bench run ``fence``
+     - open
+   * - R4
+     - The command queue was reset from one side only, so stale commands
+       replayed or the bus hung while the core was in reset.
+     - high
+     - Either reset clears both pointers by handshake; writes during core
+       reset get ERROR (specification, Command queue and resets).
+     - bench runs ``reset_core`` and ``reset_fabric``; unit bench of the
+       queue with a swept reset offset
+     - open
+   * - R5
+     - Child base 0x7F8 + 7 gave the reserved 0x7FF and ended the walk as a
+       hit; 0x7FC + 6 wrapped to 0x002.
+     - high
+     - Reserved codes are never allocated; a carry, a reserved sum or a parity
+       failure ends the walk with an error (specification, Step at a node).
+     - bench run ``edges``; model tests
+     - open
+   * - R6
+     - The platform's regfile model is single-port with other pins, and the
+       256x64 model ORs writes into the old word.
+     - medium
+     - Own behavioural models with the Liberty's pins.
+     - bench node-rewrite in ``fence``; sign-off check ``macros``
+     - open
+   * - R7
+     - The first sketch of the die could not reach 53% and 52%
+       utilization.
+     - medium
+     - Outlines sized from first synthesis.
+     - utilization script on each placed partition
+     - open
+   * - R8
+     - The front end's east half could not hold 12 macros and 1,344 boundary
+       registers.
+     - medium
+     - A macro-free strip of at least 15 um on the east edge.
+     - boundary-register distance script on the placed front end
+     - open
+   * - R9
+     - A top tree that treats partition clock pins as sinks puts the front
+       end's port registers about 300 ps late against the port budgets.
+     - high
+     - Clock root in the south strip; the top's tree built against each
+       partition's insertion delay; port registers at the die edge.
+     - top timing and flat timing of key, credit and result paths
+     - open
+   * - R10
+     - The stage has room for one extra cycle only; a fifth would break the
+       28-cycle pass.
+     - medium
+     - Three stage cycles planned, four allowed; the arbiter path must fit one
+       cycle.
+     - placed timing of the stage at SS; latency table against the bench
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - S1
+     - A valid IPv6 walk that loses a bank conflict at five of its 16 levels
+       needs 9 passes and was ended by the 8-pass lifetime bound with an
+       error.
+     - high
+     - No error at 8 passes. From the eighth pass on, the walk is issued with
+       every other lane empty, so only a config write can take its bank; the
+       lifetime error remains at 32 passes as a guard (specification,
+       Arbiter).
+     - bench run ``solo``; ``contended`` prints the worst pass count
+     - open
+   * - S2
+     - With both queue pointers at 5, a fabric reset cleared the write
+       pointer before the core side had stopped popping, which could replay
+       entry 5 into a bank.
+     - high
+     - The four-phase pointer-clearing handshake: a pointer changes only
+       while the other side's port is stopped (specification, Command queue
+       and resets).
+     - unit bench of the queue sweeping the reset over 20 or more offsets;
+       bench run ``reset_fabric``
+     - open
+   * - S3
+     - A walk admitted after the fence started could read the old root entry
+       before the root write landed, and the fence then completed without
+       it.
+     - high
+     - The fence travels the command queue behind every earlier write and
+       flips the epoch only after those writes have been applied; a walk
+       takes its epoch in the cycle it reads its root entry (specification,
+       Fence).
+     - bench run ``fence``
+     - open
+   * - S4
+     - After a core reset alone, the sender kept stale credits and could
+       overrun the ingress buffer, or lose keys sent during reset.
+     - high
+     - A registered ``keyN_rdy`` per port, low during reset; the sender sends
+       nothing and clears its count while it is low, and treats its
+       outstanding keys as lost (interface, Key ports).
+     - bench runs ``reset_core`` and ``credits``
+     - open
