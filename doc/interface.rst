@@ -248,7 +248,9 @@ Responses:
   other than 0, gets an ERROR response.
 * A write to FENCE, ROOT or NODE_HI while STATUS.CORE_RESET is 1 gets an
   ERROR response and has no effect.
-* A write to FENCE while three fences are outstanding gets an ERROR response.
+* A write to FENCE gets an ERROR response while the outstanding fences,
+  together with fences forgotten at a fabric reset that the front end has
+  not completed yet, number three.
 * A write to FENCE, ROOT or NODE_HI enters an 8-deep command queue that
   crosses to ``clk``. While the queue is full, the slave inserts wait states
   (``ahb_hreadyout`` low) until there is room. A write to NODE_LO never
@@ -285,17 +287,25 @@ Resets
 ingress buffers and every queued command not yet applied is lost, with no
 result. The root table is cleared to not valid. Node memory keeps its
 contents. ``keyN_rdy`` falls and then rises with 8 new credits, as given
-above. STATUS.CORE_RESET reads 1 from within 8 ``hclk`` cycles of the
+above. STATUS.CORE_RESET reads 1 from within 4 ``hclk`` cycles of the
 assertion until the command queue has been cleared on both sides after the
 release; meanwhile, writes to FENCE, ROOT and NODE_HI get ERROR, and
 FENCE_BUSY reads 0. Reads keep working.
 
 **Fabric reset alone** (``hresetn``): the AHB slave returns to idle, the
-held NODE_LO word is cleared, and every command queued and not yet applied
-is discarded. No command is applied twice and none is applied in part.
-Lookups go on, and node memory and the root table are unchanged. Outstanding
-fences are forgotten by the slave (FENCE_BUSY reads 0), though the front end
-still completes them.
+held NODE_LO word is cleared, and the commands still queued are discarded.
+Commands that the core side had already taken from the queue, up to one
+``hclk`` cycle and three ``clk`` cycles after ``hresetn`` falls, are still
+applied. No command is applied twice and none is applied in part. Lookups go
+on, and node memory and the root table are unchanged. Outstanding fences are
+forgotten by the slave (FENCE_BUSY reads 0), though the front end still
+completes them. While the slave is in reset it drives ``ahb_hreadyout`` high
+and ``ahb_hresp`` low and no data phase takes effect; masters drive IDLE
+during reset, as AHB-Lite requires, and a transfer started in the first
+cycle after ``hresetn`` rises is served. A transfer in its data phase when
+``hresetn`` falls may or may not take effect. Until the queue's clearing
+handshake ends, FENCE, ROOT and NODE_HI writes get wait states (at most 8
+``hclk`` cycles).
 
 **Both together**: as both of the above.
 
