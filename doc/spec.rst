@@ -181,9 +181,25 @@ w the node word read, n the nibble of level ``lvl`` and L = ``lvl``:
 
 A sum that carries out of its width (11 bits for a node, 14 for a leaf), a
 child sum equal to 0x7FF, and a leaf sum equal to 0 or at least 0x3FF8 end
-the walk with the pointer error. An error sets ``node`` to 0x7FF and ``leaf``
-to 0x3FF8 + cause, and has priority over the rest of the step. A walk that
-ends sets ``node`` to 0x7FF and keeps ``lvl``.
+the walk with the pointer error. Only the sums that the step takes are
+checked: the child sum when the walk moves to the child, the internal match
+when it becomes the leaf, and the end-node sum on an external hit. A node
+with no prefixes may therefore have a ``leaf_base`` of 0. The errors are
+taken in the order parity, unallocated, pointer, depth, so at level 15 a
+pointer error in the internal match wins over the depth error. An error sets
+``node`` to 0x7FF and ``leaf`` to 0x3FF8 + cause, and has priority over the
+rest of the step. A walk that ends sets ``node`` to 0x7FF and keeps ``lvl``.
+
+At an end node above the end level, ``ext_map`` bit n stands for the prefix
+of length 4L + 4 that ends in nibble n. Key bits below the family's width
+(95:0 for IPv4, 63:0 for IPv6) are never read. The spare bits are ignored by
+the walk but count in the parity, so software must compute parity over the
+word exactly as it writes it.
+
+Node memory is not cleared by any reset, and its contents after power-up are
+undefined: software writes every node that a walk can reach before it makes a
+root entry valid. A default leaf or a leaf base is never set so that a
+result falls on a reserved code; such a result reads as an error.
 
 The front end also ends with the depth error an IPv4 walk that returns not
 done at level 8 or above, and with the lifetime error a walk that returns not
@@ -205,7 +221,14 @@ In each cycle, for each bank:
    read, so walks that share a node never conflict.
 
 A lane that loses keeps ``lvl``, ``node`` and ``leaf`` and passes through
-unchanged; it retries on its next pass.
+unchanged; it retries on its next pass. After reset the last winner of every
+bank is lane ``LANES`` - 1, so lane 0 comes first. The last winner changes
+only when a lane wins, not when a config write takes the bank, and a lane
+served by a merged read does not count as a winner.
+
+A node write that is on the config bus at a stage's pins in cycle c is in the
+bank from cycle c + 2; a lane in the ring-in register in cycle c + 1 that asks
+for the same bank loses it.
 
 Results
 ~~~~~~~

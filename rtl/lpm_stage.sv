@@ -55,41 +55,6 @@ module lpm_stage
   // The banks keep popcount(int_map) in spare bits 61:58 for the walkers. The parity bit takes over the
   // parity of the written spare bits, and the walkers leave the spare bits out of their check, so the check
   // sees the parity of the word as written.
-  function automatic logic [4:0] at_least4(input logic [3:0] bits);
-    logic [4:0] code;
-    code[0] = 1'b1;
-    code[1] = |bits;
-    code[2] = (bits[0] & bits[1]) | (bits[0] & bits[2]) | (bits[0] & bits[3]) | (bits[1] & bits[2]) | (bits[1] & bits[3]) | (bits[2] & bits[3]);
-    code[3] = (bits[0] & bits[1] & bits[2]) | (bits[0] & bits[1] & bits[3]) | (bits[0] & bits[2] & bits[3]) | (bits[1] & bits[2] & bits[3]);
-    code[4] = &bits;
-    return code;
-  endfunction
-
-  function automatic logic [3:0] count8(input logic [7:0] bits);
-    logic [4:0] low;
-    logic [4:0] high;
-    logic [9:0] code;
-    logic [3:0] count;
-    low = at_least4(bits[3:0]);
-    high = at_least4(bits[7:4]);
-    for (int k = 0; k <= 8; k++) begin
-      code[k] = 1'b0;
-      for (int i = 0; i <= 4; i++) begin
-        if (k - i >= 0 && k - i <= 4) begin
-          code[k] = code[k] | (low[i] & high[k - i]);
-        end
-      end
-    end
-    code[9] = 1'b0;
-    count = '0;
-    for (int k = 1; k <= 8; k++) begin
-      if (code[k] && !code[k + 1]) begin
-        count = count | 4'(k);
-      end
-    end
-    return count;
-  endfunction
-
   node_word_t written_word;
   node_word_t stored_word;
   logic [3:0] int_total;

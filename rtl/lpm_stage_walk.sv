@@ -18,42 +18,6 @@ module lpm_stage_walk
   output logic [LEAF_W-1:0]            next_leaf
 );
 
-  // Counts go through thermometer codes of four-bit groups, which is shallower than an adder tree.
-  function automatic logic [4:0] at_least4(input logic [3:0] bits);
-    logic [4:0] code;
-    code[0] = 1'b1;
-    code[1] = |bits;
-    code[2] = (bits[0] & bits[1]) | (bits[0] & bits[2]) | (bits[0] & bits[3]) | (bits[1] & bits[2]) | (bits[1] & bits[3]) | (bits[2] & bits[3]);
-    code[3] = (bits[0] & bits[1] & bits[2]) | (bits[0] & bits[1] & bits[3]) | (bits[0] & bits[2] & bits[3]) | (bits[1] & bits[2] & bits[3]);
-    code[4] = &bits;
-    return code;
-  endfunction
-
-  function automatic logic [3:0] count8(input logic [7:0] bits);
-    logic [4:0] low;
-    logic [4:0] high;
-    logic [9:0] code;
-    logic [3:0] count;
-    low = at_least4(bits[3:0]);
-    high = at_least4(bits[7:4]);
-    for (int k = 0; k <= 8; k++) begin
-      code[k] = 1'b0;
-      for (int i = 0; i <= 4; i++) begin
-        if (k - i >= 0 && k - i <= 4) begin
-          code[k] = code[k] | (low[i] & high[k - i]);
-        end
-      end
-    end
-    code[9] = 1'b0;
-    count = '0;
-    for (int k = 1; k <= 8; k++) begin
-      if (code[k] && !code[k + 1]) begin
-        count = count | 4'(k);
-      end
-    end
-    return count;
-  endfunction
-
   // A sum adds the counts to the low five bits of its base and only their carry to the rest. The check
   // adds them to base + 8 (leaf) or base + 1 (node) the same way and takes the carry at the reserved
   // range, so it does not wait for the whole sum.
