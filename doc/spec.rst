@@ -247,8 +247,13 @@ Key ports
 ~~~~~~~~~
 
 Each port registers its inputs at the west edge (the key input register) and
-writes accepted keys into its 8-entry ingress buffer. A key leaving the buffer
-returns a credit on the next cycle.
+writes accepted keys into its 8-entry ingress buffer. The head of the buffer
+is its candidate register: the root entry is read and the epoch sampled when
+a key becomes the head, and the head is what the arbiter issues. A key's
+credit returns the cycle after it is issued. ``keyN_rdy`` falls 2 cycles after
+the front end's ``rst_n`` pin falls and rises 2 cycles after it rises; the 8
+initial credits follow on the next 8 cycles, and credits for keys issued
+meanwhile follow directly after them.
 
 Arbiter
 ~~~~~~~
@@ -264,7 +269,11 @@ is:
 4. a new key.
 
 New keys are given to lanes in order of port (the port whose key has waited
-longer first, port 0 on a tie) and lane number.
+strictly longer at its head first, port 0 on a tie): the first port takes the
+lowest open lane, the second the lowest open lane left. A lane is open to an
+aged key unless its FIFO head is aged, and to a young key only if it has no
+FIFO head. A new key's age counts from when it becomes the head; a reissued
+walk's age counts from its FIFO write, so a bypassed walk is issued at age 1.
 
 Admission: a new key is given to lane l only if the occupancy of reissue FIFO
 l plus the walks of lane l in flight (issued and not yet written back into the
@@ -272,14 +281,25 @@ FIFO or dropped) is below 64, so the FIFO never overflows.
 
 A walk that has made ``PASS_SOLO`` passes without ending is issued with every
 other lane empty in its cycle, so that only a config write can take its bank.
+A solo walk at any FIFO head makes its cycle solo, ahead of aged walks and
+aged keys; several are served round-robin. A walk that the front end has
+ended with an error is not issued solo. When the depth and lifetime errors
+apply to the same return, the depth error is taken. The front end acts on a
+returning slot only where its side table holds an issued walk, so ring
+contents left over from before a reset are ignored.
+
+Latency in the front end: a key at the port reaches the lane-out register 3
+cycles later, and a returning walk in the return register is issued again 2
+cycles later, so the loop from lane-out to lane-out is 23 cycles.
 
 Reissue FIFOs
 ~~~~~~~~~~~~~
 
-Each lane has a 64-deep FIFO of 192-bit entries (the 168-bit record, a 16-bit
-write-cycle stamp for the age limit and 8 bits of walk metadata), in three
-64x64 register-file macros, with the head prefetched into flops and a bypass
-when empty.
+Each lane has a 64-deep FIFO of 192-bit entries, in three 64x64
+register-file macros, with the head prefetched into flops and a bypass when
+empty. An entry holds the record in bits 167:0, the write-cycle stamp in bits
+183:168, the pass count in bits 188:184, the family in bit 189, the epoch in
+bit 190 and the solo flag in bit 191.
 
 Walk metadata
 ~~~~~~~~~~~~~
@@ -294,12 +314,15 @@ Fence
 
 The front end keeps an epoch bit and a count of walks in flight for each of
 the two epochs. A walk takes the epoch current when its root entry is read,
-and is counted there until it returns done. When a fence command arrives, the
-front end waits 3 cycles, so that every earlier node write has reached its
-bank, then flips the epoch; the fence completes when the old epoch's count
-reaches 0, and ``fence_done`` then advances. A fence command that arrives
-while another fence is pending is held, and flips the epoch when the pending
-one completes.
+and is counted there until it returns done. With a fence command at the front end's pins in cycle f, the epoch flips at
+the end of cycle f + 4, after every earlier node write has reached its bank
+(cycle f + 1 at the latest) and every earlier root write is visible (root
+writes are visible 2 cycles after the command is at the pins). Walks whose
+root entry was read by then belong to the old epoch. The fence completes when
+the old epoch's count reaches 0, and ``fence_done`` then advances. A fence
+command that arrives while another fence is pending is held; it flips the
+epoch when the pending one completes, or 3 cycles after the newest held fence
+arrived if that is later. The front end holds up to 7 fences.
 
 Command queue and resets
 ------------------------
@@ -370,18 +393,18 @@ uncontended.
      - 1
    * - front-end return register
      - lane-out register (reissue)
-     - 3 at most
+     - 2 (3 allowed)
    * - stage 3 ring-out register
      - result register at the east edge
      - 1
 
 Walk pass, lane-out register to front-end return register: 1 + 4 x 3 + 3 + 5
 = 21 cycles (``RING_CYCLES``), against a bound of 28. With the reissue
-turn-around the loop is 24 cycles, which the bench measures as
+turn-around of 2 the loop is 23 cycles, which the bench measures as
 ``pass_cycles``.
 
 IPv4 key at the west port to result at the east port, two passes: 1 + 2 + 16
-+ 5 + 3 + 16 + 1 = 44 cycles, against a bound of 60. A stage that needed a
++ 5 + 2 + 16 + 1 = 43 cycles, against a bound of 60. A stage that needed a
 fourth cycle would make these 25 and 52.
 
 Throughput
