@@ -193,6 +193,7 @@ module lpm_top
   // One station per partition, placed at its south edge. They hold the same
   // value and must not be merged by synthesis.
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_station
+    (* keep *)
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         station_vld[p] <= 1'b0;
@@ -201,6 +202,7 @@ module lpm_top
       end
     end
 
+    (* keep *)
     always_ff @(posedge clk) begin
       if (trunk_vld) begin
         station_addr[p]  <= trunk_addr;

@@ -1,0 +1,61 @@
+# TOP LEVEL
+# Included from the Makefile, whose orfs, results and reports macros, BUILD
+# and FLOORPLAN_SCRIPTS it uses, after the partitions' place-stage and
+# place-fe.
+top_views := $(BUILD)/lpm_top/views
+top_scripts := flow/lpm_top/config.mk flow/lpm_top/outline.tcl flow/lpm_top/floorplan.tcl \
+	flow/lpm_top/pdn.tcl flow/lpm_top/pdn_post.tcl
+
+.PHONY: views-top synth-top floorplan-top place-top channels-top image-top clean-top
+
+# PARTITION VIEWS
+# LEF and one Liberty view a corner from each partition, written by views.tcl
+# in the partition's own flow environment from the furthest database it has
+# (6_final, 4_cts or 3_place; TOP_VIEW_SOURCE overrides). Each view is made
+# in a session of its own: with both corners loaded, the fast view would get
+# the slow clock-to-output. Views from before a partition's clock tree see an
+# unbuffered clock net, so the top's boundary paths are not timed by them.
+view_source = $(or $(TOP_VIEW_SOURCE),$(firstword $(foreach stem,6_final 4_cts 3_place, \
+	$(if $(wildcard $(call results,$(1))/$(stem).odb),$(stem)))))
+
+define partition_view
+	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/lpm_top/views.tcl \
+	  CORNER=$(2) VIEW_CORNER=$(3) VIEW_SOURCE=$(call view_source,$(1)) \
+	  VIEW_DIR=$(top_views) LOG_DIR=$(top_views)/logs RUN_LOG_NAME_STEM=$(1)_$(3))
+endef
+
+views-top: place-stage place-fe
+	$(call partition_view,lpm_stage,WC,slow)
+	$(call partition_view,lpm_stage,BC,fast)
+	$(call partition_view,lpm_fe,WC,slow)
+	$(call partition_view,lpm_fe,BC,fast)
+
+# STAGES OF THE FLOW
+# A change of the views or of the top's scripts reruns the floorplan and all
+# that follows.
+synth-top: views-top
+	$(call orfs,lpm_top,synth)
+	@python3 scripts/cell_count.py $(call reports,lpm_top)/synth_stat.txt
+
+floorplan-top: synth-top
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(call results,lpm_top)/2_floorplan.odb
+
+$(call results,lpm_top)/2_floorplan.odb: $(call results,lpm_top)/1_synth.odb $(top_scripts) \
+		$(FLOORPLAN_SCRIPTS) $(wildcard $(top_views)/*.lef $(top_views)/*_slow.lib)
+	$(call orfs,lpm_top,clean_floorplan floorplan)
+
+place-top: floorplan-top
+	$(call orfs,lpm_top,place vars)
+
+clean-top:
+	$(call orfs,lpm_top,clean_all)
+
+# MEASUREMENTS AT PLACEMENT
+channels-top:
+	ODB=$(call results,lpm_top)/3_place.odb openroad -no_init -no_splash -exit scripts/channels.tcl
+
+image-top:
+	mkdir -p doc/images
+	ODB=$(call results,lpm_top)/3_place.odb IMAGE=$(CURDIR)/doc/images/lpm_top_place.png \
+	  GRID_IMAGE=$(BUILD)/lpm_top/lpm_top_grid.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/lpm_top/image.tcl
