@@ -140,7 +140,9 @@ module lpm_cdc_fifo #(
 
   // FABRIC PORT
   assign write_running = (write_phase == IDLE) && !read_request_seen && !write_ack;
-  assign write_clear   = read_request_seen || ((write_phase == WAIT_ACK) && read_ack_seen);
+  // The pointer stays cleared through CLEARED, whose request keeps the other
+  // side stopped, so a phase register that powers up in CLEARED still clears.
+  assign write_clear   = read_request_seen || ((write_phase == WAIT_ACK) && read_ack_seen) || (write_phase == CLEARED);
   assign full          = write_gray == {~read_gray_seen[3:2], read_gray_seen[1:0]};
   assign push_space    = write_running && !full;
   assign push_stopped  = !write_running;
@@ -206,7 +208,7 @@ module lpm_cdc_fifo #(
 
   // CORE PORT
   assign read_running = (read_phase == IDLE) && !write_request_seen && !read_ack;
-  assign core_clear   = (read_phase == WAIT_ACK) && write_ack_seen;
+  assign core_clear   = ((read_phase == WAIT_ACK) && write_ack_seen) || (read_phase == CLEARED);
   assign read_clear   = write_request_seen || core_clear;
   assign core_flush   = write_request_seen;
   assign empty        = read_gray == write_gray_seen;
