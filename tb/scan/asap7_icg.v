@@ -1,0 +1,47 @@
+// Clock gate models for gate-level simulation of ASAP7 netlists.
+
+// The Liberty views give no function for the ICG cells. The enable (ENA or
+// SE) is latched while CLK is low and gates the high phase.
+`define ASAP7_ICG(name) \
+module name (GCLK, ENA, SE, CLK); \
+  output GCLK; \
+  input ENA; \
+  input SE; \
+  input CLK; \
+  reg enable_latched; \
+  always @(CLK or ENA or SE) \
+    if (!CLK) \
+      enable_latched = ENA | SE; \
+  assign GCLK = CLK & enable_latched; \
+endmodule
+
+`ASAP7_ICG(ICGx1_ASAP7_75t_L)
+`ASAP7_ICG(ICGx1_ASAP7_75t_R)
+`ASAP7_ICG(ICGx1_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx2_ASAP7_75t_L)
+`ASAP7_ICG(ICGx2_ASAP7_75t_R)
+`ASAP7_ICG(ICGx2_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx2p67DC_ASAP7_75t_L)
+`ASAP7_ICG(ICGx2p67DC_ASAP7_75t_R)
+`ASAP7_ICG(ICGx2p67DC_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx3_ASAP7_75t_L)
+`ASAP7_ICG(ICGx3_ASAP7_75t_R)
+`ASAP7_ICG(ICGx3_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx4_ASAP7_75t_L)
+`ASAP7_ICG(ICGx4_ASAP7_75t_R)
+`ASAP7_ICG(ICGx4_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx4DC_ASAP7_75t_L)
+`ASAP7_ICG(ICGx4DC_ASAP7_75t_R)
+`ASAP7_ICG(ICGx4DC_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx5_ASAP7_75t_L)
+`ASAP7_ICG(ICGx5_ASAP7_75t_R)
+`ASAP7_ICG(ICGx5_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx5p33DC_ASAP7_75t_L)
+`ASAP7_ICG(ICGx5p33DC_ASAP7_75t_R)
+`ASAP7_ICG(ICGx5p33DC_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx6p67DC_ASAP7_75t_L)
+`ASAP7_ICG(ICGx6p67DC_ASAP7_75t_R)
+`ASAP7_ICG(ICGx6p67DC_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx8DC_ASAP7_75t_L)
+`ASAP7_ICG(ICGx8DC_ASAP7_75t_R)
+`ASAP7_ICG(ICGx8DC_ASAP7_75t_SL)
