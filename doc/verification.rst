@@ -30,14 +30,25 @@ Key senders
   order per port, with the file's gap as the minimum number of idle cycles.
   The testbench assigns tags itself from a rolling counter that skips
   outstanding tags, so a tag lost in a reset is not used again for 1,024 keys;
-  the tag in the vector file is not sent.
+  the tag in the vector file is not sent. A test may also send a key in a
+  given ``clk`` cycle; a key that cannot go in that cycle is an error.
+
+Lane steering
+  A new key takes the lowest lane that has no reissued walk at its FIFO head,
+  port 0 first when both ports' keys arrive together (specification,
+  Arbiter). Two chain walks of the bench table sent together take lanes 0 and
+  1 and are reissued there one pass later, so two keys sent in that cycle take
+  lanes 2 and 3, and two keys sent one cycle later take lanes 0 and 1. The
+  testbench uses this to put a key on a chosen lane; the result lane shows
+  the walk's lane, and a key that comes back on another lane is an error.
 
 Scoreboard
   Every result is checked by tag against the expected leaf and status of its
   key, or the alternative where the vector allows it. The status must match
   the leaf (miss, hit or error cause). The latency of a key runs from the
   cycle in which ``keyN_vld`` is high to the cycle in which ``resN_vld`` is
-  high.
+  high. Keys sent by the tests below in a set cycle also state the lane and
+  the exact latency that the specification gives them.
 
 AHB-Lite master
   A pipelined master (address phase, then data phase) that follows
@@ -56,6 +67,16 @@ Bench table
   does not decode. The testbench uses it to measure the first pass and the
   pass, and to see by lookups which node writes took effect.
 
+Trunk table
+  Sixteen nodes in each stage from a multiple of 8, so node n of a stage is
+  in bank n mod 8 and nodes n and n + 8 are two rows of one bank. Node 0 of
+  each stage has all 16 children, at the next stage's 16 nodes, and stage 3's
+  node 0 leads back to stage 0's; nodes 1 to 15 end the walk with a leaf of
+  their own. A key can so read any row of any bank at a chosen level, and an
+  IPv6 key of zeros walks node 0 at every level, four passes, to the depth
+  error at level 15. It has an IPv4 and an IPv6 root entry on table selects
+  that the loaded case does not use.
+
 Checks in every run
 -------------------
 
@@ -70,6 +91,10 @@ Checks in every run
   ``ahb_hresp`` high, then both high). No transfer waits 400 ``hclk`` cycles.
 * Each run ends with a drain: every outstanding key returns within a bound,
   no result follows for 64 cycles, and each port holds its 8 credits.
+* Then two fences, one after the other, with no walk in flight: each must
+  read FENCE_BUSY 0 within 100 ns of its write (40 ``clk`` cycles to reach
+  the front end, no old walk to wait for, and up to 8 ``hclk`` cycles to
+  show). This needs the in-flight counts of both epochs back at zero.
 * A watchdog stops a run at 400,000 ``clk`` cycles.
 
 Runs
@@ -107,8 +132,20 @@ Runs
      - ``sametable_v4_per_kcycle``
    * - ``contended``
      - ``contended`` at its gaps and ports. Passes of a key are
-       1 + (latency - first pass) / pass, rounded. No lifetime error.
-     - R2
+       1 + (latency - first pass) / pass, rounded. No lifetime error. Then
+       bank order on the trunk table, in every bank of every stage: a lookup
+       alone on lane 0 makes lane 0 the bank's last winner, then lanes 0 and
+       1 ask the bank for two rows in the same cycle, and lane 1 must win
+       (lane 0 at stage 0 bank 0, where the pair's own first pass makes lane
+       1 the last winner); and at stages 1 to 3, lanes 0 and 1 in their
+       second pass ask for one row and lanes 2 and 3 in their first pass for
+       the other, after a lookup alone on lane 0, and lane 1 must win with
+       lane 0 served by its read. Every key states its lane and its exact
+       latency (one more pass for a loser). Last, every slot of the four
+       lanes is filled with IPv6 walks of four passes, and a key on each port
+       waits at its buffer head: it must be issued after exactly 32 cycles
+       (AGE_NEW), port 0's on lane 0 and port 1's on lane 1.
+     - R2; specification, Bank arbitration and Arbiter
      - ``worst_passes``
    * - ``fence``
      - The three phases of the fence case: ``keys.hex`` with ``cfg2.hex``
@@ -116,6 +153,10 @@ Runs
        When FENCE_BUSY reads 0, every key sent 20 cycles or more before the
        FENCE write completed must have returned. From then on only the new
        result is accepted, and ``cfg3.hex`` and ``keys2.hex`` follow at once.
+       Then 24 groups of two or three fences written back to back or one or
+       two ``hclk`` cycles apart, so that fences reach the front end while
+       the one before is waiting, flipping or completing; each group must
+       clear.
      - R3, R6; specification, Fence
      - none
    * - ``reset_core``
@@ -125,25 +166,41 @@ Runs
      - none
    * - ``reset_fabric``
      - 26 fabric resets of 8 ``hclk`` cycles in mid-traffic, then one with
-       both resets together while a fence is outstanding (below).
+       both resets together while a fence is outstanding (below). Then a
+       fabric reset while a fence waits for eight IPv6 walks of four passes
+       on the trunk table, so that the fence completes after the queue runs
+       again: STATUS reads 0 after the reset and after the walks have
+       returned, and the next fence is taken and clears.
      - R4; interface, Resets
      - none
    * - ``edges``
-     - ``edges`` at its gaps. Then 512 random node words at level 1 of the
-       bench table, in batches of 16 with one key each, checked against the
-       step at a node computed by the testbench: random maps, leaf bases near
-       0 and 0x3FF8, child bases near 0x7FF, end nodes, bad parity, the valid
-       bit clear and spare bits set. A walk that moves on finds a terminal
-       node written for it at level 2.
+     - ``edges`` at its gaps, then every key of ``edges`` once on each of
+       the four lanes. Then node words at levels 1, 2 and 3 in turn, in
+       batches of 16 with one key each, four keys at a time on the four
+       lanes, checked against the step at a node computed by the testbench:
+       24 batches of fixed bitmap patterns (full, alternating and run-length
+       maps, half of them end nodes), whose nodes meet every lane and many
+       nibbles, then 32 batches (512 words) of random words: random maps,
+       half of them dense, leaf bases near 0 and 0x3FF8, child bases near
+       0x7FF, end nodes, bad parity, the valid bit clear and spare bits set.
+       A walk that moves on finds a terminal node written for it at the
+       next level.
      - R5; specification, Step at a node
      - none
    * - ``errors``
      - ``errors`` at its gaps: table select, family, parity, unallocated and
-       depth. Then the lifetime error: with ``clk`` slowed to 20 ns,
-       back-to-back NODE_HI writes to one node keep the queue full, so the
-       node's bank is taken by a config write in every cycle. A walk that
-       needs it must give the lifetime error after exactly the first pass and
-       32 more passes, and the node must read back once the writes stop.
+       depth; then every key of ``errors`` once on each of the four lanes.
+       Then the lifetime error: with ``clk`` slowed to 20 ns, back-to-back
+       NODE_HI writes to one node keep the queue full, so the node's bank is
+       taken by a config write in every cycle. A walk that needs it must give
+       the lifetime error after exactly the first pass and 32 more passes,
+       and the node must read back once the writes stop. Then four such
+       walks, one on each lane, all issued in the same cycle: after 8 passes
+       each is issued solo, round-robin from the lane after the last solo
+       grant (lane 0), so lane 1 goes first, lane 0 one cycle later and lanes
+       2 and 3 (one pass younger, held by those two solo cycles) after them.
+       Their latencies must be the lifetime latency plus 1, 0, 2 and 3
+       cycles, on lanes 0 to 3.
      - interface, error causes; specification, Bank arbitration
      - none
    * - ``solo``
@@ -154,7 +211,10 @@ Runs
      - Both ports at full rate must take at least 3,900 keys in 2,000 cycles,
        and port 0 alone 990 in 1,000, with every credit checked. Two core
        resets in mid-traffic, with a key sent in the first cycle after each
-       (dropped, no result and no credit), then traffic again.
+       (dropped, no result and no credit), then traffic again. Then ``mixed``
+       at full rate: port 0 alternates IPv6 and IPv4 keys and port 1 sends
+       IPv4 keys, more passes than the four lanes give, so keys wait at their
+       buffer heads behind keys of the other family.
      - interface, Key ports
      - none
    * - ``ahb``
@@ -220,7 +280,8 @@ Results
 -------
 
 Measured with Verilator 5.046 on the current RTL, with ``+period_ns=0.8889``.
-The twelve runs take 2.8 s together (build excluded).
+The twelve runs take 2.6 s together (build excluded), in the sign-off's
+bench build.
 
 .. list-table::
    :header-rows: 1
@@ -233,51 +294,51 @@ The twelve runs take 2.8 s together (build excluded).
      - pass
      - ``lanes`` 4, ``v4_latency_cycles`` 43, ``pass_cycles`` 23,
        ``v4_per_kcycle`` 2000, ``v6_per_kcycle`` 1000
-     - 12,330
+     - 12,396
    * - ``hostroutes``
      - pass
      - ``hostroutes_v4_latency_cycles`` 43
-     - 13,133
+     - 13,201
    * - ``sametable``
      - pass
      - ``sametable_v4_per_kcycle`` 2000
-     - 4,798
+     - 4,865
    * - ``contended``
      - pass
      - ``worst_passes`` 10
-     - 13,852
+     - 19,268
    * - ``fence``
      - pass
      -
-     - 8,028
+     - 8,981
    * - ``reset_core``
      - pass
      -
-     - 12,997
+     - 13,063
    * - ``reset_fabric``
      - pass
      -
-     - 11,890
+     - 12,697
    * - ``edges``
      - pass
      -
-     - 7,220
+     - 26,571
    * - ``errors``
      - pass
      -
-     - 2,130
+     - 8,826
    * - ``solo``
      - pass
      - ``solo_worst_passes`` 26
-     - 3,213
+     - 3,280
    * - ``credits``
      - pass
      -
-     - 5,107
+     - 7,118
    * - ``ahb``
      - pass
      -
-     - 1,387
+     - 1,447
 
 To check the testbench itself, we built twelve copies of the RTL with one
 fault each (the read pointer not cleared by a fabric flush, the write pointer
@@ -290,8 +351,87 @@ by the run named for it.
 We also ran all twelve runs from random start states (Verilator
 ``--x-initial unique`` with ``+verilator+rand+reset+2``, seeds 1, 2, 3, 6, 11
 and 12, and all ones with ``+verilator+rand+reset+1``), with the RTL's
-assertions off. Seed 6 and all ones fail ``fence``, ``reset_fabric`` and
-``ahb``: a FENCE never clears, or is refused. The core side of the queue's
-reset handshake can start in its CLEARED phase, from which a core reset does
-not pass through WAIT_ACK, so the fence counts in the top are never cleared
-and keep their power-up values. This is open.
+assertions off (``+verilator+noassert``). All pass on the current RTL.
+
+Mutants and coverage
+--------------------
+
+The sign-off's ``mutants`` and ``coverage`` checks run the twelve runs on
+``lpm_top`` and on the two partitions where they stand in it
+(``signoff run signoff/<level>.toml --only design,bench,coverage,mutants``).
+The bars are 26 of 30 mutants over all modules, 14 of 20 in control logic,
+and 90% of lines and branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutants, all
+     - mutants, control
+     - lines
+     - branches
+   * - ``lpm_top``
+     - 27 of 30
+     - 17 of 20
+     - 100% (687)
+     - 100% (267)
+   * - ``lpm_fe``
+     - 27 of 30
+     - 16 of 20
+     - 100% (282)
+     - 100% (128)
+   * - ``lpm_stage``
+     - 30 of 30
+     - 20 of 20
+     - 100% (251)
+     - 100% (51)
+
+The lane sweeps, the pattern batches, the bank order and key age tests, the
+four-lane lifetime test, the forgotten fence, the ``mixed`` phase and the
+fences at the end of every run were added for the survivors of an earlier
+bench. Before the sign-off runs, each was tried on a copy of the RTL with the
+survivor's fault written in by hand (16 faults); each copy failed the run
+that the test is in, and the RTL as it is passes every run.
+
+These survivors stand. The first group changes nothing at the ports under
+any input:
+
+* ``lpm_fe_arb`` (bit 87 of a port 0 record into lane 1 cleared) and
+  ``lpm_fe_fifo`` (bit 102 of the bypass entry cleared): bits 47 and 62 of
+  the key. Key bits 63:0 are carried round the ring but never read, and no
+  port returns them.
+* ``lpm_fe_side`` (the return register's valid bit stuck at 1 in ``slot``,
+  or in the register itself, lanes 1 and 3): the ring never stalls and is
+  reset with the front end, so every return that has a side-table entry has
+  its valid bit set; the valid bit adds nothing to ``slot``.
+* ``lpm_fe_side`` (the return register loaded when its slot is empty) and
+  ``lpm_fe_arb`` (the lane-out register loaded when no lane is selected):
+  only the data of empty slots changes, which the FIFO and the stages do not
+  take.
+* ``lpm_cdc_fifo`` (the read pointer advanced by a pop while ``rst_n`` is
+  low): the pop in the first cycle of a core reset is lost with the queue,
+  and the handshake clears the pointer before the queue runs again.
+
+The second group changes the ports only within the specification's freedom
+or by timing that no port shows to the cycle:
+
+* ``lpm_cdc_fifo`` (``read_running`` without its phase and flush terms): the
+  core side may take one more command in the first cycle that it sees a
+  fabric flush. That is at most one ``hclk`` cycle and three ``clk`` cycles
+  after ``hresetn`` falls, where the interface allows the command to apply.
+* ``lpm_fe_fence`` (the held fence's wait counter running on at 0, or
+  counting wrongly): a held fence flips the epoch up to 3 cycles later than
+  the specification's rule gives (Fence). The fence then waits also for
+  walks that read their root entry in those cycles. Nothing at the
+  ports shows the completion of a fence to the cycle; STATUS shows it
+  through two synchronisers, up to 8 ``hclk`` cycles later.
+* ``lpm_fe_fifo`` (lane 2's reissued walks aged after 16 cycles) and
+  ``lpm_fe`` (bit 10 of the stamp counter stuck at 1, so a walk stamped
+  before a step of 1,024 cycles looks aged after it): a reissued head's age
+  only matters against an aged new key, and only once the head has waited
+  at least one cycle; the key age test has no such head. A test for them
+  needs a reissued walk that waits 16 to 31 cycles while aged keys arrive.
+* ``lpm_fe_arb`` (bit 3 of the admission count dropped): the count then
+  reads 8 low from 8 walks up, which only acts when a lane holds 64 walks in
+  flight and in its FIFO: the lane is then still given new keys. No run
+  checks the lanes of keys while a lane is that full.

@@ -136,6 +136,19 @@ def test_contended_has_bank_conflicts():
     assert len({v.gap for v in keys}) == 16
 
 
+def test_mixed_overloads_the_lanes():
+    image = image_of("mixed")
+    keys = keys_of("mixed")
+    assert {v.gap for v in keys} == {0} and {v.status for v in keys} <= {0x0, 0x1}
+    port0 = [v for v in keys if v.port == 0]
+    port1 = [v for v in keys if v.port == 1]
+    assert len(port0) == len(port1)
+    assert [v.af for v in port0] == [1, 0] * (len(port0) // 2)
+    assert {v.af for v in port1} == {0}
+    passes = sum(lookup(image, v.key, v.tsel, v.af).passes for v in keys)
+    assert passes * 4 >= len(keys) * 10
+
+
 def test_solo_walks_share_bank_0():
     keys = keys_of("solo")
     reads = stage_reads(image_of("solo"), keys)

@@ -375,6 +375,33 @@ def case_solo():
     return case
 
 
+def case_mixed():
+    """Both ports at full rate with more passes than the lanes give, so keys wait at the buffer
+    heads; port 0 alternates IPv6 and IPv4 keys, port 1 sends IPv4 keys."""
+    rng = random.Random(1646)
+    case = Case("mixed")
+    v4_routes, v4_addresses = path_table(rng, AF_IPV4, 3, 4, hosts=9, ints=1, shorter=2, shorter_min=16)
+    v6_routes, v6_addresses = path_table(rng, AF_IPV6, 11, 4, hosts=9, ints=1, shorter=2, shorter_min=48)
+    tables = [Table(0, AF_IPV4, v4_routes), Table(1, AF_IPV6, v6_routes)]
+    image = Image()
+    build(image, tables, NodeAllocator("bump"), LeafAllocator(0x0900))
+    items = []
+    for index in range(1024):
+        if index % 2:
+            items.append((key_of(rng.choice(v4_addresses), AF_IPV4), 0, AF_IPV4, 0, 0))
+        else:
+            items.append((key_of(rng.choice(v6_addresses), AF_IPV6), 1, AF_IPV6, 0, 0))
+        items.append((key_of(rng.choice(v4_addresses), AF_IPV4), 0, AF_IPV4, 1, 0))
+    vectors = expect(image, items)
+    for vector in vectors:
+        passes = lookup(image, vector.key, vector.tsel, vector.af).passes
+        assert passes == (4 if vector.af == AF_IPV6 else 2)
+        assert vector.status in (0x0, 0x1)
+    case.add_cfg("cfg.hex", image.take_writes())
+    case.add_keys("keys.hex", vectors)
+    return case
+
+
 def fence_routes(rng, table, level, added):
     """Route set with part of the subtree below one node of the given level replaced."""
     bits = ADDRESS_BITS[table.family]
@@ -677,6 +704,7 @@ CASES = {
     "hostroutes": case_hostroutes,
     "sametable": case_sametable,
     "contended": case_contended,
+    "mixed": case_mixed,
     "fence": case_fence,
     "edges": case_edges,
     "errors": case_errors,
