@@ -191,9 +191,8 @@ module lpm_top
 
   // CONFIG STATIONS
   // One station per partition, placed at its south edge. They hold the same
-  // value and must not be merged by synthesis.
+  // value, so the top's synthesis keeps them apart.
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_station
-    (* keep *)
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         station_vld[p] <= 1'b0;
@@ -202,7 +201,6 @@ module lpm_top
       end
     end
 
-    (* keep *)
     always_ff @(posedge clk) begin
       if (trunk_vld) begin
         station_addr[p]  <= trunk_addr;

@@ -28,6 +28,7 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/lib/synth.tcl
+export SYNTH_KEEP_REGISTERS = station_vld station_addr station_wdata
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 888.9
