@@ -1,0 +1,100 @@
+FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR ?= /tmp
+
+# FLOW SETTINGS
+# Four threads a run, so that two partitions can run side by side and every
+# run repeats exactly. The platform overwrites DONT_USE_CELLS, so it is set
+# here: DFFHQx4 has no scan twin.
+NUM_CORES := 4
+VARIANT ?= base
+BUILD := $(CURDIR)/build/flow
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# $(call orfs,BLOCK,TARGETS)
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(BUILD)/$(1) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)' $(2)
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/$(VARIANT)
+reports = $(BUILD)/$(1)/reports/asap7/$(1)/$(VARIANT)
+
+# $(call openroad,BLOCK,DATABASE,SCRIPT[,SETTINGS]): a script of our own in
+# the flow's environment of one block, on one of its databases. The
+# environment is written to a folder of its own, which no other run rewrites.
+measure_vars = $(BUILD)/$(1)/measure/vars
+openroad = cd $(FLOW_HOME) && export FLOW_HOME=$(FLOW_HOME) && . $(call measure_vars,$(1)).sh && \
+	ODB=$(call results,$(1))/$(2) $(4) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	$(CURDIR)/scripts/$(3)
+write_vars = $(call orfs,$(1),vars OBJECTS_DIR=$(BUILD)/$(1)/measure) > /dev/null
+
+FLOORPLAN_SCRIPTS := flow/lib/floorplan.tcl flow/lib/grid.tcl flow/lib/scan.tcl flow/lib/scan_swap_hook.tcl
+
+.PHONY: all
+all: place-stage place-fe
+
+# FLOW OF ONE PARTITION
+# synth-SHORT, floorplan-SHORT, place-SHORT, measure-SHORT and image-SHORT
+# for a block.
+# The flow tracks the RTL itself; a change of the floorplan scripts or the
+# setup reruns the floorplan and all that follows.
+define partition
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) measure-$(1) image-$(1) clean-$(1)
+synth-$(1):
+	$$(call orfs,$(2),synth)
+	@python3 scripts/cell_count.py $$(call reports,$(2))/synth_stat.txt
+
+floorplan-$(1): synth-$(1)
+	$$(MAKE) --no-print-directory $$(call results,$(2))/2_floorplan.odb
+
+$$(call results,$(2))/2_floorplan.odb: $$(call results,$(2))/1_synth.odb flow/$(2)/config.mk \
+		flow/$(2)/floorplan.tcl flow/$(2)/pdn.tcl $$(FLOORPLAN_SCRIPTS)
+	$$(call orfs,$(2),clean_floorplan floorplan)
+
+place-$(1): floorplan-$(1)
+	$$(call orfs,$(2),place)
+
+measure-$(1):
+	$$(call write_vars,$(2))
+	$$(call openroad,$(2),3_place.odb,utilization.tcl)
+	$$(call openroad,$(2),3_place.odb,vt_share.tcl,SLVT_LIMIT_PCT=35)
+	$$(call openroad,$(2),3_place.odb,placed_timing.tcl,ROUTE_ESTIMATE=1)
+	$$(call openroad,$(2),3_place.odb,edge_registers.tcl)
+
+image-$(1):
+	$$(call write_vars,$(2))
+	mkdir -p $(CURDIR)/doc/images
+	$$(call openroad,$(2),3_place.odb,layout_image.tcl,QT_QPA_PLATFORM=offscreen \
+		IMAGE=$(CURDIR)/doc/images/$(2)_place.png)
+
+clean-$(1):
+	$$(call orfs,$(2),clean_all)
+endef
+
+$(eval $(call partition,stage,lpm_stage))
+$(eval $(call partition,fe,lpm_fe))
+
+# MEASUREMENT SCRIPTS ON BAD INPUT
+# Each script must stop with an error on a file that is no database and on a
+# design without cells, and the cell count on a report without a cell table.
+CASES := $(CURDIR)/tests/cases/measure
+EMPTY_DATABASE := $(BUILD)/measure_cases/empty_block.odb
+
+.PHONY: check-measure
+check-measure:
+	@mkdir -p $(dir $(EMPTY_DATABASE))
+	@ODB=$(EMPTY_DATABASE) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit \
+	  $(CASES)/empty_block.tcl > /dev/null
+	@for database in $(CASES)/not_a_database.odb $(EMPTY_DATABASE); do \
+	  for script in utilization vt_share edge_registers placed_timing; do \
+	    if ODB=$$database SCRIPTS_DIR=$(FLOW_HOME)/scripts openroad -no_init -no_splash -exit \
+	        scripts/$$script.tcl > /dev/null 2>&1; then \
+	      echo "FAIL $$script accepted $$(basename $$database)"; exit 1; \
+	    fi; \
+	    echo "ok   $$script fails on $$(basename $$database)"; \
+	  done; \
+	done
+	@if python3 scripts/cell_count.py $(CASES)/synth_stat_no_cells.txt > /dev/null 2>&1; then \
+	  echo "FAIL cell_count accepted a report without cells"; exit 1; \
+	fi
+	@echo "ok   cell_count fails on synth_stat_no_cells.txt"

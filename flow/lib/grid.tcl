@@ -1,0 +1,29 @@
+# STRAPS OF THE PARTITION GRID
+# Offsets count from the core's lower left corner. Each strap is a VDD and VSS
+# pair, VSS placed width + spacing after VDD. The pin planner reads the same
+# numbers, so that no signal pin lands on a strap's track.
+array set ::partition_straps {
+  M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+  M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+}
+
+# Strap arguments of add_pdn_stripe for one layer
+proc strap_args {layer} {
+  set strap $::partition_straps($layer)
+  return [list -width [dict get $strap width] -spacing [dict get $strap spacing] \
+    -pitch [dict get $strap pitch] -offset [dict get $strap offset]]
+}
+
+# Bands {low high} in um across the straps of a layer, widened by clearance,
+# from start (the core edge the offsets count from) to end
+proc strap_bands {layer start end clearance} {
+  set strap $::partition_straps($layer)
+  set width [dict get $strap width]
+  set pair [expr {2 * $width + [dict get $strap spacing]}]
+  set bands {}
+  for {set low [expr {$start + [dict get $strap offset]}]} {$low < $end} \
+    {set low [expr {$low + [dict get $strap pitch]}]} {
+    lappend bands [list [expr {$low - $clearance}] [expr {$low + $pair + $clearance}]]
+  }
+  return $bands
+}

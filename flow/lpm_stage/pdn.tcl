@@ -1,0 +1,26 @@
+source [file join $::env(PROJECT_ROOT) flow lib grid.tcl]
+
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M1 and M2 rails on the rows, M5 and M6 straps over everything. The M6
+# straps are the partition's supply pins, which the top's M7 straps cross.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 {*}[strap_args M5]
+add_pdn_stripe -grid core -layer M6 {*}[strap_args M6]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# BANKS
+# The banks' VDD and VSS are M4 bars across the macro; the M5 straps that
+# pass over each bank drop onto them.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x64 \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid banks -layers {M4 M5}

@@ -1,0 +1,19 @@
+run,block,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,util %
+stage-place-1,lpm_stage,placement,-78.4,-4753.8,6.1,0,-,2397.8,52.7
+stage-place-2,lpm_stage,detailed placement failed (DPL-0036),-,-,-,-,-,-,-
+stage-place-3,lpm_stage,placement,79.3,0.0,5.8,5491,-,2150.4,51.1
+stage-place-4,lpm_stage,placement,101.6,0.0,5.2,5504,-,2186.5,51.3
+stage-place-5,lpm_stage,placement,87.5,0.0,5.1,0,-,2212.3,51.5
+stage-place-6,lpm_stage,placement,80.6,0.0,5.4,0,-,2185.7,52.8
+fe-place-1,lpm_fe,detailed placement failed (DPL-0033),-,-,-,-,-,-,-
+fe-place-2,lpm_fe,placement,128.5,0.0,5.4,0,-,3226.0,50.5
+fe-place-3,lpm_fe,placement,100.1,0.0,5.2,0,-,3152.9,51.4
+fe-place-4,lpm_fe,placement,-,-,-,-,-,3149.8,52.0
+fe-place-5,lpm_fe,placement,98.4,0.0,5.1,0,-,3147.9,52.0
+stage-place-7,lpm_stage,placement,32.2,0.0,4.3,0,-,2450.8,54.6
+stage-place-8,lpm_stage,placement,36.0,0.0,4.0,0,-,2476.0,53.2
+fe-place-6,lpm_fe,placement,75.9,0.0,-4.7,0,-,3584.7,55.7
+fe-place-7,lpm_fe,placement,83.8,0.0,-6.4,0,-,3597.0,52.1
+fe-cts-1,lpm_fe,clock tree repair failed (RSZ-0060),-29.2,-660.6,-78.5,-,-,-,-
+fe-cts-2,lpm_fe,clock tree,-4.7,-4.7,11.7,-,-,4475.2,62.6
+fe-grt-1,lpm_fe,global route stopped (no convergence),-,-,-,597,-,4475.2,62.6
