@@ -98,3 +98,20 @@ check-measure:
 	  echo "FAIL cell_count accepted a report without cells"; exit 1; \
 	fi
 	@echo "ok   cell_count fails on synth_stat_no_cells.txt"
+
+# OTHER RULES
+# Back end of the partitions, the top, scan checks and flat timing
+include flow/lib/backend.rules.mk
+include flow/lpm_top/rules.mk
+include flow/scan.mk
+include flow/flat.mk
+
+# TESTS
+# The landing checks: model tests, lock, design, bench, coverage and mutants
+# at every level, the partitions placed with their checks, early sign-off
+.PHONY: ci vectors
+ci:
+	bash scripts/ci.sh
+
+vectors:
+	PYTHONPATH=model python3 -m lpm.vectors --out tests/cases
