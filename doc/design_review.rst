@@ -27,7 +27,7 @@ First review
      - Levels 7 and 15 are end levels whose external bitmap holds the
        full-length prefixes (specification, End nodes).
      - bench run ``hostroutes``; model tests on host routes
-     - open
+     - closed: commit 0f6e926, ``hostroutes`` passes, IPv4 host routes in 43 cycles
    * - R2
      - Two lanes reading one root counted as a conflict, so both ports on one
        table gave 1 IPv4 a cycle; a cycle-rotated priority aliases with the
@@ -37,14 +37,14 @@ First review
        (specification, Bank arbitration).
      - bench runs ``sametable`` (2 IPv4 a cycle) and ``contended`` (worst
        pass count, no lifetime error)
-     - open
+     - closed: commit 0f6e926, 2,000 IPv4 per 1,000 cycles; ``contended`` without lifetime error
    * - R3
      - Software reused a freed node while a walk that had read the old parent
        could still read it.
      - high
      - Fence register with an epoch per walk (specification, Fence).
      - bench run ``fence``
-     - open
+     - closed: commit 0f6e926, ``fence`` passes
    * - R4
      - The command queue was reset from one side only, so stale commands
        replayed or the bus hung while the core was in reset.
@@ -53,7 +53,7 @@ First review
        reset get ERROR (specification, Command queue and resets).
      - bench runs ``reset_core`` and ``reset_fabric``; unit bench of the
        queue with a swept reset offset
-     - open
+     - closed: commit 8b06f72, both runs pass from zero, all-ones and random starts; 192-reset sweep passes
    * - R5
      - Child base 0x7F8 + 7 gave the reserved 0x7FF and ended the walk as a
        hit; 0x7FC + 6 wrapped to 0x002.
@@ -61,28 +61,28 @@ First review
      - Reserved codes are never allocated; a carry, a reserved sum or a parity
        failure ends the walk with an error (specification, Step at a node).
      - bench run ``edges``; model tests
-     - open
+     - closed: commit 0f6e926, ``edges`` passes
    * - R6
      - The platform's regfile model is single-port with other pins, and the
        256x64 model ORs writes into the old word.
      - medium
      - Own behavioural models with the Liberty's pins.
      - bench node-rewrite in ``fence``; sign-off check ``macros``
-     - open
+     - open: ``fence`` passes (commit 0f6e926); the ``macros`` check needs a full run
    * - R7
      - The first sketch of the die could not reach 53% and 52%
        utilization.
      - medium
      - Outlines sized from first synthesis.
      - utilization script on each placed partition
-     - open
+     - closed: runs stage-place-8 (53.2%) and fe-place-7 (52.1%)
    * - R8
      - The front end's east half could not hold 12 macros and 1,344 boundary
        registers.
      - medium
      - A macro-free strip of at least 15 um on the east edge.
      - boundary-register distance script on the placed front end
-     - open
+     - closed: run fe-place-7, 13.7 um at most, no overflow
    * - R9
      - A top tree that treats partition clock pins as sinks puts the front
        end's port registers about 300 ps late against the port budgets.
@@ -90,7 +90,7 @@ First review
      - Clock root in the south strip; the top's tree built against each
        partition's insertion delay; port registers at the die edge.
      - top timing and flat timing of key, credit and result paths
-     - open
+     - open: needs the routed partitions and the top's tree
    * - R10
      - The stage has room for one extra cycle only; a fifth would break the
        28-cycle pass.
@@ -98,7 +98,7 @@ First review
      - Three stage cycles planned, four allowed; the arbiter path must fit one
        cycle.
      - placed timing of the stage at SS; latency table against the bench
-     - open
+     - closed at placement: run stage-place-8, arbiter path slack +127 ps; 3 stage cycles, bench 43 and 23 cycles
 
 Second review
 -------------
@@ -123,7 +123,7 @@ Second review
        lifetime error remains at 32 passes as a guard (specification,
        Arbiter).
      - bench run ``solo``; ``contended`` prints the worst pass count
-     - open
+     - closed: commit 0f6e926, ``solo`` and four-lane lifetime test pass
    * - S2
      - With both queue pointers at 5, a fabric reset cleared the write
        pointer before the core side had stopped popping, which could replay
@@ -134,7 +134,7 @@ Second review
        and resets).
      - unit bench of the queue sweeping the reset over 20 or more offsets;
        bench run ``reset_fabric``
-     - open
+     - closed: commit 8b06f72, 24 offsets for each of four reset kinds
    * - S3
      - A walk admitted after the fence started could read the old root entry
        before the root write landed, and the fence then completed without
@@ -145,7 +145,7 @@ Second review
        takes its epoch in the cycle it reads its root entry (specification,
        Fence).
      - bench run ``fence``
-     - open
+     - closed: commit 0f6e926, ``fence`` passes
    * - S4
      - After a core reset alone, the sender kept stale credits and could
        overrun the ingress buffer, or lose keys sent during reset.
@@ -154,4 +154,4 @@ Second review
        nothing and clears its count while it is low, and treats its
        outstanding keys as lost (interface, Key ports).
      - bench runs ``reset_core`` and ``credits``
-     - open
+     - closed: commit 0f6e926, both pass

@@ -415,6 +415,52 @@ key every cycle and no bank conflict, the coprocessor completes 2 IPv4 lookups
 a cycle (two passes each); with one port sending IPv6 keys, 1 IPv6 lookup a
 cycle (four passes each).
 
+Partitions and budgets
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - contents
+     - utilization target
+   * - ``lpm_fe``
+     - 97.632 x 135
+     - key ports (145-bit input register a port), ingress buffers, root
+       table, arbiter, side tables, 12 ``fakeregfile_64x64``
+     - 52%
+   * - ``lpm_stage``
+     - 120.042 x 135
+     - 8 ``fakeram_256x64``, arbiter, read muxes, 4 walkers, return
+       feedthrough
+     - 53%
+   * - ``lpm_top``
+     - die about 616 x 150
+     - AHB slave, command queue, config stations, result registers, reset
+       synchronisers, in a 14 um south strip and the end margins
+     - none
+
+Every path between partitions starts and ends in a register within 15 um of
+the partition edge, so each partition budgets its ports at 55% of the period
+outside (489 ps of 888.9 ps), which leaves 45% inside for the register's own
+setup or clock-to-output and the port buffer. The key ports carry the top's
+budgets (400 ps in, 400 ps out). The return feedthrough is the exception: its
+register sits at the west edge and captures ``ret_in`` from the east edge
+across the stage. The outlines, macro placement and pin plan are in the
+floorplan notes; the budgets and their reasons in the constraints notes.
+
+Scan
+----
+
+One chain a clock domain a level: the front end and each stage have one
+``clk`` chain; the top has a core chain (``scan_in[0]``) and a fabric chain
+(``scan_in[1]``). Every flop but the four reset-synchroniser flops is on a
+chain. ASAP7's scan flop has only an inverting output, so a chain inverts
+once a flop. A synchroniser's first stage is always followed directly by its
+second stage. Chains are stitched by location after global placement, so no
+lockup latch is needed.
+
 Modes
 -----
 

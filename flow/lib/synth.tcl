@@ -6,7 +6,7 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # Registers that hold equal values on purpose, such as one config station per
 # partition, are kept apart: merged, one flop would drive the whole row.
 if { [env_var_exists_and_non_empty SYNTH_KEEP_REGISTERS] } {
-  proc
+  yosys proc
   foreach name $::env(SYNTH_KEEP_REGISTERS) {
     setattr -set keep 1 w:$name %ci1
   }
