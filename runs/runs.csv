@@ -17,3 +17,7 @@ fe-place-7,lpm_fe,placement,83.8,0.0,-6.4,0,-,3597.0,52.1
 fe-cts-1,lpm_fe,clock tree repair failed (RSZ-0060),-29.2,-660.6,-78.5,-,-,-,-
 fe-cts-2,lpm_fe,clock tree,-4.7,-4.7,11.7,-,-,4475.2,62.6
 fe-grt-1,lpm_fe,global route stopped (no convergence),-,-,-,597,-,4475.2,62.6
+fe-cts-3,lpm_fe,clock tree,1.7,0.0,13.3,-,-,4461.1,59.0
+fe-grt-2,lpm_fe,global route,2.9,0.0,15.0,0,-,4516.1,59.5
+fe-cts-4,lpm_fe,clock tree (gate balancing; rejected),-5.9,-5.9,13.3,-,-,-,-
+top-place-2,lpm_top,placement (own paths; boundary paths await partition trees),174.3,0.0,-,0,-,563.2,-
