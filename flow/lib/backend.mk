@@ -1,0 +1,55 @@
+# BACK END OF THE PARTITIONS
+# Included at the end of a partition's config.mk: scan, corners, clock tree,
+# timing repair, routing and fill. doc/backend.rst gives the figures.
+
+# SCAN
+# Flops swapped after the floorplan, chains stitched after global placement,
+# unless config.mk names its own hooks (which must then do both). scan_en
+# stays free in the flow SDC, so that hold repair also sees the shift paths.
+ifeq ($(strip $(POST_FLOORPLAN_TCL)),)
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/lib/scan_swap_hook.tcl
+endif
+ifeq ($(strip $(POST_GLOBAL_PLACE_TCL)),)
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/scan_stitch_hook.tcl
+endif
+export SCAN_EN_FREE = 1
+
+# CORNERS
+# Repair at SS and FF together. The macros have only a typical Liberty view,
+# which is named at both corners. A view session (VIEW_CORNER set) loads its
+# one corner through CORNER alone.
+ifndef VIEW_CORNER
+export CORNERS = slow fast
+endif
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 15
+
+# CLOCK TREE
+# LVT BUFx12f throughout, clock wires estimated on M5. The macros' clock pins
+# are off the net while the tree is built and join the register tree after
+# it. The hook then reads the SDC again with the tree built, so that the port
+# budgets count from the registers' mean arrival, and repairs setup and hold.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CLOCK_WIRE_LAYER = M5
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/$(DESIGN_NAME)/clock.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/$(DESIGN_NAME)/clock.tcl
+export BACKEND_SDC = $(SDC_FILE)
+# Hold repair after the tree may add buffers up to this share of the
+# instances (the stock limit is 20). A data input that reaches cells
+# directly gets a buffer: the first for one load, the second for several.
+export BACKEND_MAX_BUFFER_PERCENT = 40
+export BACKEND_PORT_BUFFER = BUFx2_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# ROUTING
+# Signals on M2 to M6 (set in config.mk); ASAP7 has no antenna rules, so the
+# stock repair after global and detailed routing finds nothing to do.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/lib/route.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/lib/route.tcl
+
+# FILL AND GDS
+# Filler cells only: decaps have M1 shapes that can break spacing to routed
+# wires. The macros ship without layout.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,0 +1,63 @@
+# BACK END OF THE PARTITIONS
+# Included from the Makefile after the partitions' rules, whose orfs and
+# results macros, BUILD and VARIANT it uses. Each partition's config.mk
+# includes flow/lib/backend.mk; the rules stop if it does not.
+#
+#   cts-SHORT      clock tree, SDC again, setup and hold repair (4_cts)
+#   route-SHORT    global route with repair, detailed route, fillers (5_route)
+#   finish-SHORT   final report at both corners, GDS (6_final)
+#   views-SHORT    LEF and slow, typical and fast Liberty views for the top
+#
+# The views are written by flow/lpm_top/views.tcl from the routed database,
+# one corner a session, through a folder that holds 6_final.odb and
+# 6_final.spef and a view SDC in place of the flow's: the block's SDC with
+# the tree built and no driving cell on the clock port (VIEW_SDC=1), since
+# write_timing_model would count that cell into every arc.
+BACKEND_VIEWS := $(BUILD)/lpm_top/views
+view_input = $(BUILD)/$(1)/view_input/$(VARIANT)
+
+define backend_check
+	@grep -q 'flow/lib/backend.mk' flow/$(1)/config.mk || \
+	  { echo "flow/$(1)/config.mk does not include flow/lib/backend.mk"; exit 1; }
+endef
+
+# $(call backend_view,BLOCK,CORNER,VIEW_CORNER)
+define backend_view
+	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/lpm_top/views.tcl \
+	  CORNER=$(2) VIEW_CORNER=$(3) VIEW_SOURCE=6_final VIEW_SDC=1 \
+	  RESULTS_DIR=$(call view_input,$(1)) VIEW_DIR=$(BACKEND_VIEWS) \
+	  LOG_DIR=$(BACKEND_VIEWS)/logs RUN_LOG_NAME_STEM=$(1)_$(3))
+
+endef
+
+# $(call backend,SHORT,BLOCK)
+define backend
+.PHONY: cts-$(1) route-$(1) finish-$(1) views-$(1)
+cts-$(1): place-$(1)
+	$$(call backend_check,$(2))
+	$$(call orfs,$(2),cts)
+
+route-$(1): cts-$(1)
+	$$(call orfs,$(2),route)
+
+finish-$(1): route-$(1)
+	$$(call orfs,$(2),finish)
+
+views-$(1): finish-$(1)
+	mkdir -p $$(call view_input,$(2)) $$(BACKEND_VIEWS)/logs
+	ln -sf $$(call results,$(2))/6_final.odb $$(call view_input,$(2))/6_final.odb
+	ln -sf $$(call results,$(2))/6_final.spef $$(call view_input,$(2))/6_final.spef
+	printf 'set ::clock_tree_built 1\nsource %s\n' $$(CURDIR)/constraints/$(2).sdc \
+	  > $$(call view_input,$(2))/6_final.sdc
+	$$(foreach corner,WC:slow TC:typical BC:fast, \
+	  $$(call backend_view,$(2),$$(word 1,$$(subst :, ,$$(corner))),$$(word 2,$$(subst :, ,$$(corner)))))
+	@for corner in slow typical fast; do \
+	  printf '%s %-7s clock insertion delay, min and max (ps): ' $(2) $$$$corner; \
+	  awk '/pin *\( *"?clk"? *\)/ {p = 1} p && /(min|max)_clock_tree_path/ {t = 1} \
+	    t && /values/ {gsub(/[^0-9.]/, " "); printf "%s ", $$$$1; t = 0} \
+	    END {print ""}' $$(BACKEND_VIEWS)/$(2)_$$$$corner.lib; \
+	done
+endef
+
+$(eval $(call backend,stage,lpm_stage))
+$(eval $(call backend,fe,lpm_fe))

@@ -1,0 +1,429 @@
+# Clock tree and timing repair of a partition, sourced by its clock.tcl.
+#
+#   backend::clock_step    PRE_CTS_TCL and POST_CTS_TCL: the first call in a
+#                          session prepares the tree, the second repairs
+#   backend::report_corners LABEL   setup and hold at each corner
+#   backend::report_clock LABEL     insertion delay and skew at each corner
+#   backend::report_paths FILE      worst paths at each corner into a file
+#
+# Hooks are sourced inside a procedure, so shared state lives in the
+# namespace and the SDC's globals are named with '::'.
+
+namespace eval backend {
+  # {instance pin net} of each macro clock pin taken off its net
+  if {![info exists ::backend::tree_prepared]} {
+    variable macro_clock_pins {}
+    variable tree_prepared 0
+  }
+}
+
+# UNITS
+proc backend::ps {seconds} {
+  return [expr {$seconds * 1e12}]
+}
+
+proc backend::to_um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc backend::centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# HOOK
+proc backend::clock_step {} {
+  variable tree_prepared
+  if {!$tree_prepared} {
+    before_tree
+    set tree_prepared 1
+  } else {
+    after_tree
+  }
+}
+
+# BEFORE THE TREE
+# Clock wires are estimated on the layer that carries the tree; the stock
+# figure (51 ohm/um) is that of M2. Macro clock pins leave the clock nets, so
+# that the builder makes no separate macro tree.
+proc backend::before_tree {} {
+  set layer $::env(CLOCK_WIRE_LAYER)
+  set_wire_rc -clock -layer $layer
+  puts "backend: clock wires estimated on $layer"
+  detach_macro_clock_pins
+}
+
+# Nets driven by the clocks' source ports
+proc backend::clock_root_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+proc backend::detach_macro_clock_pins {} {
+  variable macro_clock_pins
+  set macro_clock_pins {}
+  foreach net [clock_root_nets] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      lappend macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+      $iterm disconnect
+    }
+  }
+  puts "backend: [llength $macro_clock_pins] macro clock pins off the clock nets"
+}
+
+# AFTER THE TREE
+proc backend::after_tree {} {
+  read_constraints
+  attach_macro_clock_pins
+  buffer_bare_ports
+  report_corners "clock tree, before repair"
+  if {[info exists ::env(BACKEND_REPAIR)] && !$::env(BACKEND_REPAIR)} {
+    puts "backend: BACKEND_REPAIR=0, no timing repair"
+    report_clock "clock tree, no repair"
+    return
+  }
+
+  # The LVT delay cells (HB*xp67) are in DONT_USE_CELLS with every *xp*
+  # cell; hold repair may use them. The RVT ones gave 120 to 150 ps at SS
+  # for the 40 ps wanted at FF and broke setup on the stage's ring inputs.
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  repair_timing_helper -max_buffer_percent $::env(BACKEND_MAX_BUFFER_PERCENT)
+  # Hold repair can leave setup misses behind; one more setup pass, which
+  # keeps the hold buffers, then hold again
+  if {[sta::worst_slack_cmd max] < 0} {
+    report_corners "clock tree, after the first repair"
+    repair_timing -setup -skip_buffer_removal -setup_margin 0 -repair_tns 100 \
+      -max_buffer_percent $::env(BACKEND_MAX_BUFFER_PERCENT)
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+      -max_buffer_percent $::env(BACKEND_MAX_BUFFER_PERCENT)
+  }
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+
+  report_corners "clock tree, after repair"
+  report_clock "clock tree, after repair"
+}
+
+# The nets below a root net, reached through buffers only, that feed
+# flops or further buffers: the ungated register tree
+proc backend::register_tree_nets {root} {
+  set found {}
+  set queue [list $root]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    if {$net ne $root} {
+      lappend found $net
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Late clock arrival in ps at the loads of a net, the latest corner
+proc backend::net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [pin_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return ""
+}
+
+# Late clock arrival in ps at a pin, the latest corner
+proc backend::pin_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+# Each macro gets a clock buffer of its own beside its clock pins: a macro
+# clock pin loads a net as much as eight flops, and the macros on a shared
+# leaf came 40 to 160 ps after the flops. The buffer's input goes on the
+# register tree's net that brings the macro nearest its target, a lead of
+# macro_clock_lead before the flops' mean arrival at SS (late arrivals),
+# nearer nets first; three rounds of measuring and moving settle it.
+# The lead gives the macros' 50 ps hold at their inputs some room; their
+# 218 ps clock-to-output leaves the read paths' hold safe.
+namespace eval backend {
+  variable macro_clock_lead 30.0
+}
+
+proc backend::attach_macro_clock_pins {} {
+  variable macro_clock_pins
+  variable macro_clock_lead
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+  estimate_parasitics -placement
+
+  # pins of each macro, and the target arrival
+  set macros [dict create]
+  foreach entry $macro_clock_pins {
+    lassign $entry inst_name pin root_name
+    dict lappend macros $inst_name [list $pin $root_name]
+  }
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {![string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && $arrival ne "INF"} {
+        lappend arrivals $arrival
+      }
+    }
+  }
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $macro_clock_lead}]
+
+  # register tree nets under each root with their arrivals
+  set candidates [dict create]
+  foreach root_name [lsort -unique [lmap entry $macro_clock_pins {lindex $entry 2}]] {
+    set nets {}
+    foreach net [register_tree_nets [$block findNet $root_name]] {
+      set arrival [net_arrival $net]
+      if {$arrival ne "" && $arrival ne "INF"} {
+        set driver_point {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver_point [centre [[$iterm getInst] getBBox]]
+          }
+        }
+        if {[llength $driver_point]} {
+          lappend nets [list $net $arrival $driver_point]
+        }
+      }
+    }
+    dict set candidates $root_name $nets
+  }
+
+  # one buffer a macro at the middle of its clock pins, first fed with an
+  # estimated delay of 40 ps from its input net to the pins
+  set delays [dict create]
+  set buffers [dict create]
+  dict for {inst_name pins} $macros {
+    set inst [$block findInst $inst_name]
+    set points {}
+    foreach pair $pins {
+      lappend points [centre [[$inst findITerm [lindex $pair 0]] getBBox]]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set px [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set py [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set name clkbuf_macro_[string map {. _ / _} $inst_name]
+    set buffer [odb::dbInst_create $block $master $name]
+    set clock_net [odb::dbNet_create $block ${name}_net]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm Y] connect $clock_net
+    foreach pair $pins {
+      [$inst findITerm [lindex $pair 0]] connect $clock_net
+    }
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    dict set buffers $inst_name [list $buffer [lindex [lindex $pins 0] 1] [lindex [lindex $pins 0] 0]]
+    dict set delays $inst_name 40.0
+  }
+  detailed_placement
+
+  for {set round 0} {$round < 3} {incr round} {
+    dict for {inst_name entry} $buffers {
+      lassign $entry buffer root_name pin
+      lassign [centre [$buffer getBBox]] px py
+      set best ""
+      foreach candidate [dict get $candidates $root_name] {
+        lassign $candidate net arrival point
+        set distance [to_um [expr {abs([lindex $point 0] - $px) + abs([lindex $point 1] - $py)}]]
+        # a micron of wire counts as half a picosecond of arrival error
+        set cost [expr {abs($arrival + [dict get $delays $inst_name] - $target) + 0.5 * $distance}]
+        if {$best eq "" || $cost < [lindex $best 1]} {
+          set best [list $net $cost]
+        }
+      }
+      set input [$buffer findITerm A]
+      if {[$input getNet] ne [lindex $best 0]} {
+        if {[$input getNet] ne "NULL"} {
+          $input disconnect
+        }
+        $input connect [lindex $best 0]
+      }
+    }
+    estimate_parasitics -placement
+    set worst 0.0
+    dict for {inst_name entry} $buffers {
+      lassign $entry buffer root_name pin
+      set net [[$buffer findITerm A] getNet]
+      set arrival [pin_arrival $inst_name/$pin]
+      dict set delays $inst_name [expr {$arrival - [pin_arrival [$buffer getName]/A]}]
+      set worst [expr {max($worst, abs($arrival - $target))}]
+      if {$round == 2} {
+        puts [format "backend: %s on %s through %s, %.1f ps (target %.1f)" \
+          $inst_name [$net getName] [$buffer getName] $arrival $target]
+      }
+    }
+    puts [format "backend: macro clocks, round %d: at most %.1f ps from the target" $round $worst]
+  }
+}
+
+# A buffer at each data port whose net reaches cells directly (scan_in,
+# which the chain stitch joins to the first flop's SI), so that hold repair
+# can delay it and every switching port has a buffer
+proc backend::buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set count 0
+  set several_loads 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {![llength $iterms]} {
+      continue
+    }
+    if {[llength $iterms] == 1 && [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [centre [$bterm getBBox]] x y
+    lassign $::env(BACKEND_PORT_BUFFER) single several
+    set cell [expr {[llength $iterms] == 1 ? $single : $several}]
+    set several_loads [expr {$several_loads || [llength $iterms] > 1}]
+    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+      -location [list [to_um $x] [to_um $y]] -buffer_name [$bterm getName]_buffer
+    puts "backend: $cell on input [$bterm getName] ([llength $iterms] loads)"
+    incr count
+  }
+  if {$count} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  # A port that reached many cells (scan_en: 3,840 SE pins in the stage,
+  # 27 ns of slew) now has a driver that repair_design can buffer.
+  if {$several_loads} {
+    repair_design_helper
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
+# The block's SDC again, now with the tree built: clocks propagated and port
+# budgets from the registers' mean arrival. The delays that the flow's SDC
+# copy set go first, since a delay with a reference pin does not replace them.
+proc backend::read_constraints {} {
+  set ::clock_tree_built 1
+  unset_input_delay [all_inputs]
+  unset_output_delay [all_outputs]
+  if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
+    catch {unset_case_analysis [get_ports scan_en]}
+  }
+  source $::env(BACKEND_SDC)
+  puts "backend: $::env(BACKEND_SDC) read with the tree built"
+  if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
+    # Functional mode holds scan_en at 0 and shift mode runs at 10 ns, so its
+    # setup at the functional period binds in neither; hold stays timed.
+    set_false_path -setup -from [get_ports scan_en]
+  }
+}
+
+# REPORTS
+# Worst setup and hold slack, total negative slack and violations in ps at
+# each corner
+proc backend::report_corners {label} {
+  puts "backend: $label"
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    set figures {}
+    foreach min_max {max min} {
+      lappend figures [ps [sta::worst_slack_scene $scene $min_max]] \
+        [ps [sta::total_negative_slack_scene_cmd $scene $min_max]]
+    }
+    puts [format "backend:   %-5s setup wns %7.1f tns %9.1f   hold wns %7.1f tns %9.1f" $name {*}$figures]
+  }
+  puts [format "backend:   endpoints failing setup %d, hold %d" \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+}
+
+# Clock arrival in ps at each corner, midway between early and late, as
+# sign-off measures it: mean, least and most over the flops, and each macro
+# clock pin; then the stock skew report
+proc backend::report_clock {label} {
+  if {[info commands ::clock_arrival::latencies] eq ""} {
+    source /opt/signoff/sdc.tcl
+  }
+  puts "backend: $label"
+  set flops [::clock_arrival::latencies [::clock_arrival::macros]]
+  foreach clock [dict keys $flops] {
+    set times {}
+    dict for {pin corners} [dict get $flops $clock] {
+      dict for {corner time} $corners {
+        dict lappend times $corner [ps $time]
+      }
+    }
+    dict for {corner values} $times {
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      puts [format "backend:   %-5s %s flops %d: mean %.1f, least %.1f, most %.1f, spread %.1f" \
+        $corner $clock [llength $values] $mean [tcl::mathfunc::min {*}$values] \
+        [tcl::mathfunc::max {*}$values] \
+        [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+    }
+  }
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fake*" *] \
+      -filter "direction == input"] {
+    set corners [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict size $corners]} {
+      continue
+    }
+    set line [format "backend:   macro %-28s" [get_full_name $pin]]
+    dict for {clock times} $corners {
+      dict for {corner time} $times {
+        append line [format " %s %.1f" $corner [ps $time]]
+      }
+    }
+    puts $line
+  }
+  foreach name [sta::scenes] {
+    report_clock_skew -setup -scenes $name -digits 1
+  }
+}
+
+# Worst setup and hold paths at each corner
+proc backend::report_paths {file} {
+  foreach name [sta::scenes] {
+    foreach min_max {max min} {
+      report_checks -path_delay $min_max -scenes $name -group_path_count 5 \
+        -fields {slew capacitance fanout} -digits 1 >> $file
+    }
+  }
+  puts "backend: worst paths in $file"
+}
