@@ -10,8 +10,10 @@ VARIANT ?= base
 BUILD := $(CURDIR)/build/flow
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# $(call orfs,BLOCK,TARGETS)
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# $(call orfs,BLOCK,TARGETS): one job inside, since goals such as
+# clean_floorplan and floorplan must run in order; runs of different blocks
+# may still go side by side
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD)/$(1) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE)' $(2)
