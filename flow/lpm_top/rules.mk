@@ -12,7 +12,7 @@ top_scripts := flow/lpm_top/config.mk flow/lpm_top/outline.tcl flow/lpm_top/floo
 # LEF and one Liberty view a corner from each partition, written by views.tcl
 # in the partition's own flow environment from the furthest database it has
 # (6_final, 4_cts or 3_place; TOP_VIEW_SOURCE overrides). Each view is made
-# in a session of its own: with both corners loaded, the fast view would get
+# in a session of its own, typical too, which sign-off reads at the top: with several corners loaded, the fast view would get
 # the slow clock-to-output. Views from before a partition's clock tree see an
 # unbuffered clock net, so the top's boundary paths are not timed by them.
 view_source = $(or $(TOP_VIEW_SOURCE),$(firstword $(foreach stem,6_final 4_cts 3_place, \
@@ -26,8 +26,10 @@ endef
 
 views-top: place-stage place-fe
 	$(call partition_view,lpm_stage,WC,slow)
+	$(call partition_view,lpm_stage,TC,typical)
 	$(call partition_view,lpm_stage,BC,fast)
 	$(call partition_view,lpm_fe,WC,slow)
+	$(call partition_view,lpm_fe,TC,typical)
 	$(call partition_view,lpm_fe,BC,fast)
 
 # STAGES OF THE FLOW
