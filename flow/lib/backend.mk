@@ -51,5 +51,7 @@ export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/lib/route.tcl
 # FILL AND GDS
 # Filler cells only: decaps have M1 shapes that can break spacing to routed
 # wires. The macros ship without layout.
-export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# The platform appends each further threshold's fillers and decaps, so the
+# list is an override.
+override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 export GDS_ALLOW_EMPTY = fake.*

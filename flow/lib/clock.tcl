@@ -331,9 +331,13 @@ proc backend::buffer_bare_ports {} {
   # A port that reached many cells (scan_en: 3,840 SE pins in the stage,
   # 27 ns of slew) now has a driver that repair_design can buffer.
   if {$several_loads} {
-    repair_design_helper
-    detailed_placement
-    estimate_parasitics -placement
+    for {set round 0} {$round < 2 && [sta::max_slew_violation_count] > 0} {incr round} {
+      puts "backend: [sta::max_slew_violation_count] pins over their slew limit"
+      repair_design_helper
+      detailed_placement
+      estimate_parasitics -placement
+    }
+    puts "backend: [sta::max_slew_violation_count] pins over their slew limit after repair_design"
   }
 }
 
