@@ -61,9 +61,10 @@ doc/design_review.rst:
 
 Open:
 
-- Clock trees, routing, GDS and views of the partitions and the top (the
-  front end's clock tree is built; its first global route did not converge,
-  run fe-grt-1).
+- Clock trees, routing, GDS and views of the partitions and the top. The
+  front end's clock tree meets setup at SS (+1.7 ps, run fe-cts-3) and its
+  global route has no overflow (+2.9 ps, run fe-grt-2); the stage's tree is
+  being built (stage-cts-1); nothing is detail-routed yet.
 - Full `signoff run` at each level, flat timing on extracted parasitics, IR
   drop, the bus table from routed slack, RTL freeze.
 - The top's own clock tree against the partitions' insertion delays (design
