@@ -2,10 +2,11 @@ FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR ?= /tmp
 
 # FLOW SETTINGS
-# Four threads a run, so that two partitions can run side by side and every
-# run repeats exactly. The platform overwrites DONT_USE_CELLS, so it is set
+# Four threads a run up to placement and seven in the back end, so that two
+# partitions can run side by side and every run repeats exactly. The platform overwrites DONT_USE_CELLS, so it is set
 # here: DFFHQx4 has no scan twin.
 NUM_CORES := 4
+BACKEND_CORES := 7
 VARIANT ?= base
 BUILD := $(CURDIR)/build/flow
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*

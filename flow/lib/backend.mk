@@ -49,9 +49,9 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/lib/route.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/lib/route.tcl
 
 # FILL AND GDS
-# Filler cells only: decaps have M1 shapes that can break spacing to routed
-# wires. The macros ship without layout.
+# Filler cells only, of each threshold (a gap takes its neighbours'
+# implant): decaps have M1 shapes that can break spacing to routed wires.
 # The platform appends each further threshold's fillers and decaps, so the
-# list is an override.
-override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# list is an override. The macros ship without layout.
+override export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 export GDS_ALLOW_EMPTY = fake.*

@@ -35,13 +35,13 @@ define backend
 .PHONY: cts-$(1) route-$(1) finish-$(1) views-$(1)
 cts-$(1): place-$(1)
 	$$(call backend_check,$(2))
-	$$(call orfs,$(2),cts)
+	$$(call orfs,$(2),cts NUM_CORES=$$(BACKEND_CORES))
 
 route-$(1): cts-$(1)
-	$$(call orfs,$(2),route)
+	$$(call orfs,$(2),route NUM_CORES=$$(BACKEND_CORES))
 
 finish-$(1): route-$(1)
-	$$(call orfs,$(2),finish)
+	$$(call orfs,$(2),finish NUM_CORES=$$(BACKEND_CORES))
 
 views-$(1): finish-$(1)
 	mkdir -p $$(call view_input,$(2)) $$(BACKEND_VIEWS)/logs

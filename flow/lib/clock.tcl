@@ -299,7 +299,7 @@ proc backend::buffer_bare_ports {} {
     }
   }
   set count 0
-  set several_loads 0
+  set fanout_nets {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
@@ -318,10 +318,12 @@ proc backend::buffer_bare_ports {} {
     lassign [centre [$bterm getBBox]] x y
     lassign $::env(BACKEND_PORT_BUFFER) single several
     set cell [expr {[llength $iterms] == 1 ? $single : $several}]
-    set several_loads [expr {$several_loads || [llength $iterms] > 1}]
-    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
-      -location [list [to_um $x] [to_um $y]] -buffer_name [$bterm getName]_buffer
+    set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+      -location [list [to_um $x] [to_um $y]] -buffer_name [$bterm getName]_buffer]
     puts "backend: $cell on input [$bterm getName] ([llength $iterms] loads)"
+    if {[llength $iterms] > 1} {
+      lappend fanout_nets [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
+    }
     incr count
   }
   if {$count} {
@@ -329,16 +331,79 @@ proc backend::buffer_bare_ports {} {
     estimate_parasitics -placement
   }
   # A port that reached many cells (scan_en: 3,840 SE pins in the stage,
-  # 27 ns of slew) now has a driver that repair_design can buffer.
-  if {$several_loads} {
-    for {set round 0} {$round < 2 && [sta::max_slew_violation_count] > 0} {incr round} {
-      puts "backend: [sta::max_slew_violation_count] pins over their slew limit"
-      repair_design_helper
-      detailed_placement
-      estimate_parasitics -placement
-    }
-    puts "backend: [sta::max_slew_violation_count] pins over their slew limit after repair_design"
+  # 27 ns of slew, which repair_design left alone in this step) gets a
+  # second level of buffers by placement.
+  foreach net $fanout_nets {
+    split_fanout $net
   }
+  if {[llength $fanout_nets]} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts "backend: [sta::max_slew_violation_count] pins over their slew limit"
+}
+
+# The loads of a net in bins of a grid, each bin driven by a buffer at its
+# loads' centre, about fanout_per_buffer loads a buffer, level by level
+# until the net's own driver has no more
+namespace eval backend {
+  variable fanout_per_buffer 32
+  variable fanout_count 0
+}
+
+proc backend::split_fanout {net} {
+  variable fanout_per_buffer
+  variable fanout_count
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $::env(BACKEND_PORT_BUFFER) 1]]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[centre [[$iterm getInst] getBBox]]]
+    }
+  }
+  if {[llength $loads] <= $fanout_per_buffer} {
+    return
+  }
+  # columns of equal count by x, then runs of at most fanout_per_buffer
+  # by y within each column
+  set count [llength $loads]
+  set columns [expr {int(ceil(sqrt(double($count) / $fanout_per_buffer)))}]
+  set per_column [expr {int(ceil(double($count) / $columns))}]
+  set sorted [lsort -integer -index 1 $loads]
+  set bins [dict create]
+  for {set c 0} {$c < $columns} {incr c} {
+    set column [lsort -integer -index 2 [lrange $sorted [expr {$c * $per_column}] \
+      [expr {($c + 1) * $per_column - 1}]]]
+    for {set first 0} {$first < [llength $column]} {incr first $fanout_per_buffer} {
+      dict set bins $c,$first [lrange $column $first [expr {$first + $fanout_per_buffer - 1}]]
+    }
+  }
+  set index 0
+  dict for {key members} $bins {
+    set sx 0
+    set sy 0
+    foreach load $members {
+      incr sx [lindex $load 1]
+      incr sy [lindex $load 2]
+    }
+    set name fanout_buffer_$fanout_count
+    incr fanout_count
+    set buffer [odb::dbInst_create $block $master $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    foreach load $members {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  puts "backend: [llength $loads] loads of [$net getName] behind $index buffers"
+  split_fanout $net
 }
 
 # The block's SDC again, now with the tree built: clocks propagated and port

@@ -160,6 +160,17 @@ proc slots_around {slots position count} {
   return [lrange $slots $first $last]
 }
 
+# The lower half of count from the lowest slot up and the upper half from
+# the highest slot down, lowest first
+proc slots_at_ends {slots count} {
+  set lower [expr {$count / 2}]
+  set upper [expr {$count - $lower}]
+  if {$count > [llength $slots]} {
+    error "floorplan: $count pins do not fit at the ends"
+  }
+  return [concat [lrange $slots 0 [expr {$lower - 1}]] [lrange $slots end-[expr {$upper - 1}] end]]
+}
+
 # count slots above (direction 1) or below (direction -1) position, nearest first
 proc slots_beside {slots position count direction} {
   set found {}

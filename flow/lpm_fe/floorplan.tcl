@@ -44,14 +44,14 @@ puts [format "floorplan: FIFO channel %.3f um, east strip %.3f um, centre band %
 
 # LANE AND RETURN PINS
 # The east edge takes the slots of a stage's west edge: lane_out on M4 where
-# ring_in lands and ret_in on M6 where ret_out leaves.
+# ring_in lands, centred, and ret_in on M6 where ret_out leaves, at the ends.
 set m6_keepouts [strap_bands M6 $core_ly $core_uy 0.128]
 set middle [expr {($die_ly + $die_uy) / 2}]
 set lanes [port_bits lane_out]
 set return_ports [port_bits ret_in]
 place_side_pins $lanes M4 east [slots_around [pin_slots M4 east {}] $middle [llength $lanes]]
 place_side_pins $return_ports M6 east \
-  [slots_around [pin_slots M6 east $m6_keepouts] $middle [llength $return_ports]]
+  [slots_at_ends [pin_slots M6 east $m6_keepouts] [llength $return_ports]]
 
 # KEY PORTS
 # Both key ports on the west edge on M4, port 0 south of port 1, each with its

@@ -47,3 +47,6 @@ export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/global_place_hook.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# BACK END
+include $(PROJECT_ROOT)/flow/lib/backend.mk

@@ -43,8 +43,12 @@ puts [format "floorplan: bank gap %.3f um, centre band %.3f um" $gap \
   [expr {$north_y - $south_y - $bank_h}]]
 
 # RING AND RETURN PINS
-# Ring on M4 and return bus on M6, both at twice the track pitch and centred
-# on the edge. The same slots serve the west and east edges, so ring_out[i]
+# Ring on M4 and return bus on M6, both at twice the track pitch. The ring is
+# centred on the edge, level with the centre band where its registers feed
+# the lane logic. The return bus takes the ends of the edge, beside the bank
+# rows, and crosses the banks on M6: centred, its registers shared the west
+# strip with the ring-in registers and filled it to over 90% (run
+# stage-grt-1). The same slots serve the west and east edges, so ring_out[i]
 # lines up with ring_in[i] of the next stage, and ret_out[i] with ret_in[i]
 # of the previous one. M6 slots skip the grid's M6 straps.
 set m6_keepouts [strap_bands M6 $core_ly $core_uy 0.128]
@@ -52,7 +56,7 @@ set middle [expr {($die_ly + $die_uy) / 2}]
 set ring_in [port_bits ring_in]
 set ring_out [port_bits ring_out]
 set ring_slots [slots_around [pin_slots M4 west {}] $middle [llength $ring_in]]
-set return_slots [slots_around [pin_slots M6 west $m6_keepouts] $middle [llength $ring_in]]
+set return_slots [slots_at_ends [pin_slots M6 west $m6_keepouts] [llength $ring_in]]
 place_side_pins $ring_in M4 west $ring_slots
 place_side_pins $ring_out M4 east $ring_slots
 place_side_pins [port_bits ret_out] M6 west $return_slots
@@ -73,19 +77,24 @@ place_side_pins $control M5 south [slots_beside $south_slots $clock_x [llength $
 # BOUNDARY REGISTERS
 # Every path between partitions starts and ends next to the channel: ring-in
 # and return registers stay within 13 um of the west edge, ring-out registers
-# within 13 um of the east edge. The ring registers connect to the lane logic,
-# so they sit level with the centre band, where M2 and M4 cross the bank
-# columns. The return registers connect only to their two ports and take the
-# whole height, since the bus passes over the banks on M6. Each strip takes
-# the port buffers of its ports too.
+# within 13 um of the east edge. The ring registers sit level with the
+# centre band and 4 um beyond it, the return registers in the strips beside
+# the bank rows, each half next to its pins. Each strip takes the port
+# buffers of its ports too.
 buffer_all_ports
-set band [list [expr {$south_y + $bank_h + 2.0}] [expr {$north_y - 2.0}]]
-set returns [port_registers [port_bits ret_out]]
-confine_to_strip ring_in_registers west 13.0 \
-  [concat [port_registers $ring_in] [port_buffers $ring_in]] $band
-confine_to_strip return_registers west 13.0 \
-  [concat $returns [clock_gates_of $returns] [port_buffers [port_bits ret_out]]]
-confine_to_strip ring_out_registers east 13.0 \
-  [concat [port_registers $ring_out] [port_buffers $ring_out]] $band
+set band [list [expr {$south_y + $bank_h - 4.0}] [expr {$north_y + 4.0}]]
+set ring_in_group [concat [port_registers $ring_in] [port_buffers $ring_in]]
+set ring_out_group [concat [port_registers $ring_out] [port_buffers $ring_out]]
+confine_to_strip ring_in_registers west 13.0 $ring_in_group $band
+confine_to_strip ring_out_registers east 13.0 $ring_out_group $band
+set return_out [port_bits ret_out]
+set half [expr {[llength $return_out] / 2}]
+foreach name {south_return_registers north_return_registers} \
+    bits [list [lrange $return_out 0 [expr {$half - 1}]] [lrange $return_out $half end]] \
+    span [list [list $core_ly [lindex $band 0]] [list [lindex $band 1] $core_uy]] {
+  set returns [port_registers $bits]
+  confine_to_strip $name west 13.0 \
+    [concat $returns [clock_gates_of $returns] [port_buffers $bits]] $span
+}
 
 check_all_pins_placed
