@@ -21,3 +21,6 @@ fe-cts-3,lpm_fe,clock tree,1.7,0.0,13.3,-,-,4461.1,59.0
 fe-grt-2,lpm_fe,global route,2.9,0.0,15.0,0,-,4516.1,59.5
 fe-cts-4,lpm_fe,clock tree (gate balancing; rejected),-5.9,-5.9,13.3,-,-,-,-
 top-place-2,lpm_top,placement (own paths; boundary paths await partition trees),174.3,0.0,-,0,-,563.2,-
+stage-cts-1,lpm_stage,clock tree,-5.8,-5.8,14.4,-,-,8357.1,54.2
+stage-grt-1,lpm_stage,global route stopped (GRT-0116),-,-,-,14370,-,8357.1,54.2
+fe-route-1,lpm_fe,routed and filled (first pin plan),-7.3,-7.3,-0.3,0,0,7417.7,59.5

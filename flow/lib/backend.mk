@@ -41,6 +41,11 @@ export BACKEND_SDC = $(SDC_FILE)
 # directly gets a buffer: the first for one load, the second for several.
 export BACKEND_MAX_BUFFER_PERCENT = 40
 export BACKEND_PORT_BUFFER = BUFx2_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Design repair aims 15% inside the slew and capacitance limits: in the
+# front end's first route, a 115-load net that met 320 ps at global route
+# reached 342 ps once routed (fe-route-1).
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 
 # ROUTING
 # Signals on M2 to M6 (set in config.mk); ASAP7 has no antenna rules, so the
