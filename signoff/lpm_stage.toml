@@ -1,10 +1,13 @@
 include = "signoff/lpm_stage.limits.toml"
 design = "designs/lpm_stage.json"
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/lpm_stage/results/asap7/lpm_stage/base/1_2_yosys.v"
-odb = "build/flow/lpm_stage/results/asap7/lpm_stage/base/6_final.odb"
-gds = "build/flow/lpm_stage/results/asap7/lpm_stage/base/6_final.gds"
+synth = "build/flow/lpm_stage/results/asap7/lpm_stage/$variant/1_2_yosys.v"
+odb = "build/flow/lpm_stage/results/asap7/lpm_stage/$variant/6_final.odb"
+gds = "build/flow/lpm_stage/results/asap7/lpm_stage/$variant/6_final.gds"
 
 # MODES
 [[mode]]

@@ -2,12 +2,13 @@ include = "signoff/lpm_top.limits.toml"
 design = "designs/lpm_top.json"
 
 [vars]
+variant = "base"
 views = "build/flow/lpm_top/views"
 
 [files]
-synth = "build/flow/lpm_top/results/asap7/lpm_top/base/1_2_yosys.v"
-odb = "build/flow/lpm_top/results/asap7/lpm_top/base/6_final.odb"
-gds = "build/flow/lpm_top/results/asap7/lpm_top/base/6_final.gds"
+synth = "build/flow/lpm_top/results/asap7/lpm_top/$variant/1_2_yosys.v"
+odb = "build/flow/lpm_top/results/asap7/lpm_top/$variant/6_final.odb"
+gds = "build/flow/lpm_top/results/asap7/lpm_top/$variant/6_final.gds"
 
 # MODES
 [[mode]]
