@@ -86,6 +86,7 @@ proc backend::detach_macro_clock_pins {} {
 # AFTER THE TREE
 proc backend::after_tree {} {
   read_constraints
+  buffer_far_clock_sinks
   attach_macro_clock_pins
   buffer_bare_ports
   report_corners "clock tree, before repair"
@@ -116,6 +117,99 @@ proc backend::after_tree {} {
 
   report_corners "clock tree, after repair"
   report_clock "clock tree, after repair"
+}
+
+# The tree builder hangs some registers on upper-level nets, up to 60 um
+# from the net's buffer, and their clock slew came out at up to 80 ps at TT
+# after the tree and higher once routed (the limit is 60). Where a net
+# reaches a register further than clock_reach from its driver, or also
+# drives tree buffers (the tree's dummy loads drive nothing), its registers
+# go behind buffers at the centres of squares of that size, so that the
+# long wire drives only buffers.
+# Tree buffers stay where they are, since the trunk's branches are balanced.
+namespace eval backend {
+  variable clock_reach 15.0
+}
+
+proc backend::buffer_far_clock_sinks {} {
+  variable clock_reach
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+  set reach [expr {round($clock_reach * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set count 0
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [centre [[$driver getInst] getBBox]] dx dy
+    set trunk 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![[$inst getMaster] isSequential]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            set trunk 1
+          }
+        }
+      }
+    }
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        lassign [centre [[$iterm getInst] getBBox]] x y
+        lappend registers [list $iterm $x $y]
+        if {abs($x - $dx) + abs($y - $dy) > $reach} {
+          set trunk 1
+        }
+      }
+    }
+    set bins [dict create]
+    if {$trunk} {
+      foreach register $registers {
+        lassign $register iterm x y
+        dict lappend bins [expr {$x / $reach}],[expr {$y / $reach}] $register
+      }
+    }
+    dict for {key members} $bins {
+      set sx 0
+      set sy 0
+      foreach member $members {
+        incr sx [lindex $member 1]
+        incr sy [lindex $member 2]
+      }
+      set name clock_reach_$count
+      incr count
+      set buffer [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block ${name}_net]
+      $branch setSigType CLOCK
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $branch
+        incr moved
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      $buffer setLocation [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  if {$count} {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts "backend: $moved registers off long clock nets, behind $count buffers"
 }
 
 # The nets below a root net, reached through buffers only, that feed
