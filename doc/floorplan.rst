@@ -138,8 +138,10 @@ Pins
 
 Pins are placed by the floorplan script with ``place_pin`` and are fixed. All
 positions lie on every other track of their layer, counted from the die
-origin, and the list is centred on the edge, so every partition of this height
-puts bit i at the same y.
+origin, so every partition of this height puts bit i at the same y. The ring
+and the key ports are centred on their edge. The return bus takes the two
+ends of its edge, the lower half from the bottom up and the upper half from
+the top down.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +160,7 @@ puts bit i at the same y.
      - west, east; east
      - M6
      - 0.128, skipping the M6 straps
-     - y = 16.144 to 119.568
+     - y = 2.192 to 54.416 and 80.784 to 132.112
    * - front end key ports with ``keyN_crd``, ``keyN_rdy`` (294)
      - west
      - M4
@@ -182,9 +184,17 @@ puts bit i at the same y.
 
 ``ring_out[i]`` is at the y of ``ring_in[i]``, and ``ret_in[i]`` at the y of
 ``ret_out[i]``, so that abutting stages connect straight across a channel, and
-the front end's east pins match a stage's west pins bit for bit. The return
-bus needs 104 um of edge rather than 86 um, because a pin on an M6 strap's
-track could not leave the edge on M6.
+the front end's east pins match a stage's west pins bit for bit. A pin on an
+M6 strap's track could not leave the edge on M6, so each half of the return
+bus needs about 52 um of edge rather than 43 um.
+
+The return bus was first centred like the ring. Its registers then shared
+the stage's west strip with the ring-in registers, the cells filled 90 to 92%
+of the strip between 50 and 90 um up, and the first global route after the
+clock tree ended with 14,370 overflows, every one within 13 um of the west
+edge (run stage-grt-1). At the ends of the edge the return pins sit beside
+the bank rows, the bus crosses the banks on M6 (the banks block M1 to M4),
+and the ring-in registers have the band's part of the strip to themselves.
 
 Boundary registers
 ------------------
@@ -197,8 +207,9 @@ combinational cells, and keeps them, with their port buffers, in inclusive
 regions 13 um wide:
 
 * stage: ring-in registers at the west edge and ring-out registers at the
-  east edge, level with the centre band (they connect to the lane logic);
-  return registers and their clock gates at the west edge, full height;
+  east edge, level with the centre band and 4 um beyond it (they connect to
+  the lane logic); return registers and their clock gates at the west edge
+  beside the bank rows, each half of the bus beside its pins;
 * front end: lane-out registers at the east edge, level with the centre band;
   return registers at the east edge, full height; key, credit and ready
   registers at the west edge.

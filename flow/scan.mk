@@ -1,9 +1,11 @@
 # SCAN CHECKS
-# flush-SHORT simulates the chains of a block's placed netlist in shift mode
-# (doc/scan.rst); at the top each partition is a stub whose scan path is one
-# flop, so that chains 2 to 6 check the top's wiring. xcheck is the
-# four-state check of the RTL; check-scan shows both failing on bad input.
+# flush-SHORT simulates the chains of a block's netlist in shift mode
+# (doc/scan.rst), placed or, with FLUSH_ODB=6_final.odb, routed. At the top
+# each partition is a stub whose scan path is one flop, so that chains 2 to
+# 6 check the top's wiring. xcheck is the four-state check of the RTL;
+# check-scan shows both failing on bad input.
 SCAN := $(CURDIR)/build/scan
+FLUSH_ODB ?= 3_place.odb
 TOP_SCAN_STUBS := --stub lpm_fe=$(call results,lpm_fe)/1_2_yosys.v \
 	--stub lpm_stage=$(call results,lpm_stage)/1_2_yosys.v \
 	--chain front_end,clk,scan_in[2],scan_out[2],1,0 --chain stage0,clk,scan_in[3],scan_out[3],1,0 \
@@ -13,7 +15,7 @@ TOP_SCAN_STUBS := --stub lpm_fe=$(call results,lpm_fe)/1_2_yosys.v \
 # $(call scan_flush,BLOCK[,OPTIONS])
 define scan_flush
 	$(call write_vars,$(1))
-	$(call openroad,$(1),3_place.odb,scan_flush.tcl,NETLIST=$(SCAN)/flush/$(1)/$(1).v)
+	$(call openroad,$(1),$(FLUSH_ODB),scan_flush.tcl,NETLIST=$(SCAN)/flush/$(1)/$(1).v)
 	python3 scripts/scan_flush.py --netlist $(SCAN)/flush/$(1)/$(1).v \
 	  --chains $(call reports,$(1))/scan_chains.tsv --work $(SCAN)/flush/$(1) $(2)
 endef
