@@ -24,3 +24,5 @@ top-place-2,lpm_top,placement (own paths; boundary paths await partition trees),
 stage-cts-1,lpm_stage,clock tree,-5.8,-5.8,14.4,-,-,8357.1,54.2
 stage-grt-1,lpm_stage,global route stopped (GRT-0116),-,-,-,14370,-,8357.1,54.2
 fe-route-1,lpm_fe,routed and filled (first pin plan),-7.3,-7.3,-0.3,0,0,7417.7,59.5
+stage-cts-2,lpm_stage,clock tree (second pin plan),1.2,0.0,14.7,-,-,-,-
+fe-cts-5,lpm_fe,clock tree (second pin plan),4.0,0.0,13.9,-,-,-,-
