@@ -44,3 +44,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow stitches the chains after placement; the RTL ties the scan output low"
+
+# UNREAD INPUTS
+# Bit 13 of the config address is a spare between the command (bits 15 and
+# 14) and the stage number (bits 12 and 11).
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[13]"]
+reason = "spare bit of the config address map"
