@@ -26,3 +26,6 @@ stage-grt-1,lpm_stage,global route stopped (GRT-0116),-,-,-,14370,-,8357.1,54.2
 fe-route-1,lpm_fe,routed and filled (first pin plan),-7.3,-7.3,-0.3,0,0,7417.7,59.5
 stage-cts-2,lpm_stage,clock tree (second pin plan),1.2,0.0,14.7,-,-,-,-
 fe-cts-5,lpm_fe,clock tree (second pin plan),4.0,0.0,13.9,-,-,-,-
+stage-grt-2,lpm_stage,global route (second pin plan),-49.3,-80.0,2.1,0,-,-,-
+fe-grt-3,lpm_fe,global route (second pin plan),13.0,0.0,15.0,0,-,-,-
+stage-route-1,lpm_stage,routed and filled,-33.6,-59.4,3.6,0,0,8860.1,57.5

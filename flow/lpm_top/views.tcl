@@ -25,3 +25,27 @@ file mkdir $::env(VIEW_DIR)
 write_timing_model $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).lib
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
 puts "views: $::env(DESIGN_NAME) $::env(VIEW_CORNER) from $stem.odb with [file tail $sdc]"
+
+# MEAN REGISTER ARRIVAL
+# The model gives only the least and most clock-tree delay. The top balances
+# a partition's clock pin against the mean arrival at its flops, so the mean
+# is written beside the view, in ps.
+if {$stage >= 4} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {!$count} {
+    error "views: no flop clock pin in $::env(DESIGN_NAME)"
+  }
+  set file [open $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).clock w]
+  puts $file [format "mean_flop_arrival_ps %.1f flops %d" [expr {$total / $count}] $count]
+  close $file
+  puts [format "views: %s %s mean flop clock arrival %.1f ps over %d flops" \
+    $::env(DESIGN_NAME) $::env(VIEW_CORNER) [expr {$total / $count}] $count]
+}
