@@ -103,11 +103,14 @@ check-measure:
 	@echo "ok   cell_count fails on synth_stat_no_cells.txt"
 
 # OTHER RULES
-# Back end of the partitions, the top, scan checks and flat timing
+# Back end and ECO rounds of the partitions, the top, scan checks, flat
+# timing and sign-off
 include flow/lib/backend.rules.mk
+include flow/lib/eco.rules.mk
 include flow/lpm_top/rules.mk
 include flow/scan.mk
 include flow/flat.mk
+include flow/signoff.mk
 
 # TESTS
 # The landing checks: model tests, lock, design, bench, coverage and mutants
