@@ -7,13 +7,14 @@ all on one y, so that ring and return pins face each other straight across
 every channel. The top's own cells live in the south strip and in the two end
 margins. The scripts are ``flow/lpm_top/outline.tcl`` (die and positions),
 ``floorplan.tcl`` (partitions, rows, pins), ``pdn.tcl`` and ``pdn_post.tcl``
-(grid and supply sources) and ``clock.tcl`` (tree plan).
+(grid and supply sources) and ``clock.tcl`` (the clock step).
 
 Outline
 -------
 
 The die is derived from the partitions' LEF outlines, so it follows them when
-their widths change. Partition x positions are snapped to 0.432 um, a common
+their widths change. The figures below are those of run t5, on views of the
+partitions' r1 clock tree step. Partition x positions are snapped to 0.432 um, a common
 multiple of the site width (0.054 um) and the M5 pitch (0.048 um), so the
 partitions' south pins land on the top's M5 tracks. Their y is snapped to
 0.192 um, a common multiple of the M4 (0.048 um) and M6 (0.064 um) pitches,
@@ -25,25 +26,26 @@ so the ring and return pins land on the top's tracks.
    * - item
      - value (um)
    * - die
-     - 609.984 x 150.144 (aspect 4.1, 0.092 mm2)
+     - 615.600 x 150.144 (aspect 4.1, 0.092 mm2)
    * - core (rows)
-     - 0.54, 0.54 to 609.444, 149.04
+     - 0.54, 0.54 to 615.06, 149.04
    * - south strip (partitions' lower edge)
      - 14.016
    * - west margin (die edge to the front end)
      - 4.320
    * - channels, FE to S0 and between stages
-     - 6.156, 6.264, 6.264, 6.264
+     - 6.048, 6.102, 6.102, 6.102
    * - east margin (stage 3 to die edge)
-     - 6.264
+     - 9.126
    * - north margin
      - 1.128
 
-The width is 4.32 + 94.932 + 4 x 119.88 + 6.156 + 3 x 6.264 + 6.264 = 609.984.
-The channels are the smallest widths on the 0.432 um grid that are at least
-6 um, against the specification's limit of 12 um. The east margin is at
-least 6 um and grows until its rows hold one M5 and one M7 strap pair (see
-Power grid).
+The width is 4.32 + 97.632 + 4 x 120.042 + 6.048 + 3 x 6.102 + 9.126 =
+615.600. The channels are the smallest widths that put the next partition on
+the 0.432 um grid at least 6 um away, against the specification's limit of
+12 um. The east margin is at least 9 um and grows until its rows hold one M5
+and one M7 strap pair (see Power grid). It was 6 um up to run t4, whose
+global route overflowed in the U-turn (see Rows, channels and margins).
 
 .. list-table:: Partitions
    :header-rows: 1
@@ -55,31 +57,31 @@ Power grid).
    * - ``u_fe``
      - ``lpm_fe``
      - 4.320, 14.016
-     - 94.932 x 135.0
+     - 97.632 x 135.0
    * - ``u_stage0``
      - ``lpm_stage``
-     - 105.408, 14.016
-     - 119.88 x 135.0
+     - 108.000, 14.016
+     - 120.042 x 135.0
    * - ``u_stage1``
      - ``lpm_stage``
-     - 231.552, 14.016
-     - 119.88 x 135.0
+     - 234.144, 14.016
+     - 120.042 x 135.0
    * - ``u_stage2``
      - ``lpm_stage``
-     - 357.696, 14.016
-     - 119.88 x 135.0
+     - 360.288, 14.016
+     - 120.042 x 135.0
    * - ``u_stage3``
      - ``lpm_stage``
-     - 483.840, 14.016
-     - 119.88 x 135.0
+     - 486.432, 14.016
+     - 120.042 x 135.0
 
 ``scripts/channels.tcl`` reads a placed database, finds the partitions as
 instances of CLASS BLOCK masters and checks every channel against 12 um,
 along with overlap and y alignment. It exits 1 on any fault or on a missing
-or unreadable database. On the placed top it reports the four widths above;
-on a copy with stage 3 moved 7 um east and stage 1 moved 2 um north it
-reported one channel of 13.264 um and two pairs not aligned in y, and exited
-1.
+or unreadable database. On run t5's placement it reports the four widths
+above; on a copy of an earlier placed top with stage 3 moved 7 um east and
+stage 1 moved 2 um north it reported one channel of 13.264 um and two pairs
+not aligned in y, and exited 1.
 
 Rows, channels and margins
 --------------------------
@@ -93,21 +95,29 @@ cells, no rails and no taps. Hold on these hops is a matter of clock skew
 between neighbouring partitions (see Clock).
 
 * West margin: the port buffers of the two key ports, one per bit, between
-  the top's pins and the front end's key pins at the same y.
+  the top's pins and the front end's key pins at the same y. They are added
+  in the clock step, after the tree, as in the partitions.
 * East margin: the four result registers (116 flops and their decode), the
   output buffers of the result lanes, and the U-turn from stage 3's
-  ``ring_out`` (M4) to its ``ret_in`` (M6). The ring pins span 35.2 to
-  99.7 um of the stage's edge and the return pins, which skip the M6 straps,
-  16.1 to 119.6 um, so the longest U-turn runs 19.9 um in y and up to 128 of
-  them overlap. On M5 alone they would need 6.1 um of tracks, so the U-turn
-  shares the margin's M5 and M7 tracks (about 124 and 80 free).
+  ``ring_out`` (M4) to its ``ret_in`` (M6). The ring pins are centred on the
+  stage's edge, 49.26 to 113.68 um in the top's y, and the return pins take
+  the two ends of the edge (partition floorplan note, Pins), 16.21 to 68.43
+  and 94.80 to 146.13 um. In run t5 every one of the 672 U-turns therefore
+  jogs 13.0 to 33.1 um in y (22.9 um on average), and up to 212 of the jogs
+  run side by side (at y = 48.9 um). With a 6 um margin, run t4's global
+  route overflowed there: 2,482 on M5 and 542 on M7, 3,103 in all. With 9 um,
+  run t5's global route had no overflow on any layer (146,198 um of wire; M4
+  19.9%, M6 17.0%, M5 4.6% used).
 * South strip: the AHB-Lite slave, the command queue, the config trunk and
   the five config stations, the fence accounting, the reset synchronisers
   and the clock spine.
 
-In the placed top, 2,753 cells sit in the south strip, 294 in the west margin
-and 417 in the east margin. The south strip is lightly used (about 6% of its
-row area); it is kept at 14 um for the config bus, which runs up to 162
+In run t5's placement, 3,231 cells (taps and end caps aside) sit in the
+south strip, none in the west margin and 303 in the east margin; the port
+buffers come later, in the clock step. In the first placed top, which
+buffered the ports at placement, the counts were 2,753, 294 and 417. The
+south strip is lightly used (about 6% of its row area in the first placed
+top); it is kept at 14 um for the config bus, which runs up to 162
 horizontal wires past the middle, and for the clock spine.
 
 Pin plan
@@ -123,35 +133,39 @@ Pin plan
    * - ``key0_*``, ``key1_*`` (294)
      - west
      - M4
-     - each at the y of the front end's pin of the same name, 67.6 to 81.6
+     - each at the y of the front end's pin of the same name, 67.4 to 95.5
    * - ``res0_*`` to ``res3_*`` (116)
      - east
      - M4
      - every other track, centred 15 um above the partitions' lower edge
-       (23.5 to 34.6), below the U-turn
+       (23.5 to 34.6), beside the lowest return pins of the U-turn
    * - ``clk``
      - south
      - M5
-     - x = 305.004, the middle of the die
+     - x = 307.776, the middle of the die
    * - ``hclk``, ``hresetn``, ``ahb_*`` (93)
      - south
      - M5
-     - west of ``clk``, 295.1 to 304.9
+     - west of ``clk``, 297.9 to 307.7
    * - ``rst_n``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
      - south
      - M5
-     - east of ``clk``, 305.1 to 305.6
+     - east of ``clk``, 307.9 to 308.4
    * - ``scan_in[6:2]``, ``scan_out[6:2]``
      - south
      - M5
      - below the scan pins of the front end and stages 0 to 3
 
 South pins use every other M5 track and keep clear of the top's M5 straps.
+Positions are those of run t5.
 A partition's chain pins sit under the partition, so no scan wire crosses
 more than the south strip.
 
-The partitions' ring pins are on M4 and their return pins on M6, centred on
-their west and east edges, with ``ring_out[i]`` at the y of ``ring_in[i]``.
+The partitions' ring pins are on M4, centred on their west and east edges,
+with ``ring_out[i]`` at the y of ``ring_in[i]``. Their return pins are on M6
+at the two ends of the same edges, the lower half from the bottom up and the
+upper half from the top down, skipping the M6 straps, with ``ret_out[i]`` at
+the y of ``ret_in[i]`` (partition floorplan note, Pins).
 Their config, reset, ``stage_id``, scan and clock pins are on M5 on their
 south edges, with the clock pin in the middle.
 
@@ -201,11 +215,12 @@ Notes:
   front end and the stage differ. After the grid is built, ``pdn_post.tcl``
   takes every M6 strap out of the channels, and out of the margins every M6
   strap that comes within the M6 spacing (0.032 um) of a partition's M6
-  signal pin, with their vias: 218 straps and 436 vias. The return wires
-  leave those pins straight on M6, and nine return pins on each partition
-  edge lie closer than the spacing to the partition's own VSS straps
-  (``ret_in[160]`` overlaps one by 0.023 um). M5 and M7 straps cross the
-  channels at right angles to the ring and return wires.
+  signal pin, with their vias: 173 straps and 341 vias in run t5. The return
+  wires leave those pins straight on M6. With the partitions' earlier pin
+  plan (218 straps and 436 vias), nine return pins on each partition edge lay
+  closer than the spacing to the partition's own VSS straps; the current
+  plan skips the straps, and this has not been measured again. M5 and M7
+  straps cross the channels at right angles to the ring and return wires.
 * M5 and M7 pairs share one lower edge, chosen so that one pair of each lies
   in the west margin's rows; the outline widens the die until the east
   margin's rows hold one too.
@@ -220,17 +235,20 @@ Notes:
 Bumps
 ~~~~~
 
-The mesh is fed from a bump array of 22 columns by 4 rows, 27.0 um by
-37.8 um apart, centred on the die (first bump at 21.492, 18.372), with 16 um
-pads. VDD and VSS alternate in a checkerboard with VDD at the south-west
-corner, so each rail has 44 bumps, its nearest bumps are 46 um apart, and
-each bump feeds about 2,000 um2. M9 is thin (about 0.4 ohm a square), so a
-bump is modelled as three points 6 um apart on each M9 strap of its rail under
-the pad, 132 points a rail. ``pdn_post.tcl`` finds those straps in the built grid
-and writes the points as ``power_sources.toml`` in the flow's results; they
-are the ``power.sources`` of the top's sign-off configuration.
+The mesh is fed from a bump array 27.0 um by 37.8 um apart, centred on the
+die, with 16 um pads; the array has as many columns as the die's width
+holds. In run t5 that is 23 columns by 4 rows, first bump at 10.800, 18.372
+(runs base to t4, on the narrower die: 23 by 4 from 9.720, 18.372). VDD and
+VSS alternate in a checkerboard with VDD at the south-west corner, so each
+rail has 46 bumps, its nearest bumps are 46 um apart, and each bump feeds
+about 2,000 um2. M9 is thin (about 0.4 ohm a square), so a bump is modelled
+as three points 6 um apart on each M9 strap of its rail under the pad: 138
+points a rail in run t5. ``pdn_post.tcl`` finds those straps in the built
+grid and writes the points as ``power_sources.toml`` in the flow's results;
+they are the ``power.sources`` of the top's sign-off configuration.
 
-Static drop estimate on the placed top, at 0.63 V, with 31 mW in each stage
+Static drop estimate on an earlier placed top (6 um east margin, 22 by 4
+bumps, views of the placed partitions; its run is not recorded), at 0.63 V, with 31 mW in each stage
 (eight 2.0 mW banks and an assumed 15 mW of logic), 29.4 mW in the front end
 (twelve 1.2 mW FIFO macros and an assumed 15 mW of logic) and the top's cells
 at the tool's default activity, 154 mW in all: 1.47% on VDD and 1.69% on VSS.
@@ -239,55 +257,119 @@ draws a whole partition's current at one point; the top's own cells see at
 most 0.64% (VDD) and 0.53% (VSS). Fed along every M9 strap instead of at the
 bumps, the same model gives 0.88%, so the bump array accounts for about 0.7%.
 These are estimates from views of the partitions; the top's share of the 3%
-limit is planned at 1.5%.
+limit is planned at 1.5%. They have not been repeated on the t5 outline.
 
 Clock
 -----
 
-The clock root is the ``clk`` pin in the middle of the south edge. Port
-budgets count from the mean arrival at the registers, and the key and credit
-registers are inside the front end while the result registers are in the
-top, so both must arrive at the same time. ``clock.tcl`` builds the tree in
-two parts:
+The clock root is the ``clk`` pin in the middle of the south edge. Sign-off
+counts port budgets from the mean clock arrival at the top's own registers
+(the partitions are macros there, so their registers do not count) and holds
+every register on a port path within 5% of the period of that mean, 44.4 ps
+for ``clk`` in ``func``. The key and credit ports run straight into the
+front end, so the top has no key or credit registers; its port registers are
+the result registers in the east margin, the AHB slave's and command queue's
+registers on ``ahb_*`` paths, and the first and last flops of its two scan
+chains. The partitions' registers must arrive with the top's for hold on the
+hops between them and on the boundary paths.
 
-1. Before the stock tree builder runs, the partitions' clock pins leave the
-   clock net, so that the builder balances only the top's registers and clock
-   gates.
-2. Afterwards a spine starts at a buffer beside the clock pin. One branch per
-   partition runs along the middle of the south strip (y = 7 um) with a
-   repeater every 60 um and ends under the partition's clock pin. Each
-   partition's registers arrive at P + L, its pin arrival plus its internal
-   insertion delay, which is the mean of the min and max clock tree paths in
-   its Liberty view. Delay buffers at the start of the faster branches bring
-   every partition within 10 ps of the latest.
-3. Then the shorter of the spine and the register tree gets delay buffers at
-   its root, one at a time, until the top's registers arrive within one buffer
-   delay of the partitions' mean.
+``clock.tcl`` is both PRE_CTS_TCL and POST_CTS_TCL, with the stock tree
+builder (``BUFx12f_ASAP7_75t_L``) in between:
 
-The numbers it needs, at SS and again at FF: L for the front end and the
-stage, from views written after their clock tree (4_cts or later); P for each
-branch; the mean and spread of the top's register arrivals; and the delay of
-one delay buffer (about 18 ps for ``BUFx4f_ASAP7_75t_L`` at SS). The window
-for port registers is 5% of the period, 44 ps, around the mean.
+1. Before the builder, clock wires are estimated on M5 and the partitions'
+   clock pins leave the clock net, so that the builder balances only the
+   top's registers and clock gates.
+2. After it, the shared far-sink pass (``flow/lib/clock.tcl``) puts
+   registers more than 15 um from their tree buffer behind buffers of their
+   own. It runs once a session, so it leaves the spine alone later.
+3. A spine starts at a buffer beside the clock pin. One branch per partition
+   runs along the middle of the south strip (y = 7 um) with a repeater every
+   60 um and ends under the partition's clock pin. Each partition's
+   registers arrive at P + L, its pin arrival plus its internal insertion
+   delay, the mean of the min and max clock tree paths in its Liberty view.
+   Delay buffers (``BUFx4f_ASAP7_75t_L``, about 18 ps at SS) at the start of
+   the faster branches bring every partition within 10 ps of the latest at
+   SS.
+4. The shorter of the spine and the register tree gets delay buffers at its
+   root, one at a time, until the two are within 10 ps at SS.
+5. Port registers more than 20 ps from their clock's mean at SS get a buffer
+   of their own, one for those that share a clock net, beside them. Its
+   input goes on a net of the same tree, below the same clock gate and off
+   the spine. The six nets that look best by arrival and distance are tried
+   in turn, and the one that leaves that clock's port registers nearest the
+   mean is kept; where the moved registers are still early, delay buffers go
+   before the new buffer.
+6. The shared step then reads the SDC again with the trees built, buffers
+   the ports and repairs setup and hold at SS and FF together, with the
+   clock nets estimated as clock wires; the spine's and the port registers'
+   buffers drive nets marked as clock nets.
 
-The procedure was run once on the placed top with the first views, and with
-latencies of 210 ps (stage) and 180 ps (front end) put into them by hand: the
-branches brought the five partitions within 7.6 ps of each other, and twelve
-delay buffers brought the top's registers to 7 ps of their mean. The stock
-tree spread the top's own registers over 121 ps, which is more than the port
-window; the tree settings for the top's registers are open. ``clock.tcl`` is
-not yet hooked into the flow's clock tree step.
+The step's log (``4_1_cts.log``, lines starting ``clock:``) gives at each
+corner, after the spine and again at the end: the top's registers on
+``clk`` (mean, least, most), each partition's P + L against that mean, and
+each group of port registers on each clock (count, and their mean, least and
+most against that clock's mean).
+
+.. list-table:: Port registers against their clock's mean at the end of the
+   clock step (ps, SS / FF)
+   :header-rows: 1
+
+   * - group
+     - run t5 (no port step)
+     - run t6
+   * - result (116, ``clk``)
+     - -2.9 to +64.2 / -3.1 to +40.6
+     - -19.2 to +19.9 / -3.2 to +17.4
+   * - AHB (551, ``hclk``)
+     - -13.0 to +30.5 / -8.1 to +18.2
+     - -13.4 to +16.5 / -8.3 to +11.9
+   * - scan (2 on ``clk``, 2 on ``hclk``)
+     - not reported
+     - -19.8 to -8.7 and -13.3 to -9.8 / -20.5 to -9.0 and -8.3 to -1.6
+   * - partitions' registers (``clk``, P + L)
+     - -14.1 to +11.7 / -15.3 to -8.7
+     - -13.5 to +14.8 / -11.2 to +0.1
+
+Run t5 used the clock step before step 5 existed and while the clock nets
+were estimated as signal wires during repair; its late result registers were the four ``res*_vld`` flops, which the far-sink
+pass had put behind buffers on a late net, and its late AHB registers were
+command queue entries. Run t6 is t5's placement with the present clock step,
+on the partitions' views of that time (the stage's from its routed r1
+layout, L = 230.2 ps at SS against 296.4 ps in t5; the front end's from its
+r1 clock tree step). In t6 the port step added eight buffers: two for the four
+``res*_vld`` flops (one onto an earlier net of the ungated tree, the other,
+for three of them, onto another with one delay buffer), five for command
+queue entries, on the first net below their clock gates, and one for a
+scan-end flop (``fence_done_last[1]``). Setup and hold were met at both
+corners after repair in t6 (worst setup slack 0.0 ps at SS, hold +34.4 ps
+at SS and +14.9 ps at FF).
+
+These are placement parasitics. After t6's global route (no overflow on any
+layer; setup +23.2 ps and hold +34.1 ps at SS, hold +13.7 ps at FF), a
+measure on global-route parasitics, made outside the flow, found the mean of
+the top's ``clk`` registers risen from 512.6 to 536.4 ps at SS, while the
+three ``res*_vld`` flops hung on an upper net did not follow: the result
+registers were -46.2 to +4.2 ps at SS (the three at -46.2, outside the
+window) and -23.5 to -0.2 ps at FF, the AHB registers -14.9 to +18.0 and
+-9.7 to +11.2 ps, and the scan-end flop on ``clk`` -31.7 ps at SS. t5's
+global-route database, by the same measure with the same partition views,
+had the four ``res*_vld`` flops at +50.5 to +59.0 ps at SS and up to +38.3
+ps at FF. The port step balances at placement parasitics only, and the
+result lanes' valid flops are still open at global route. Sign-off's clocks check has not
+been run on either run.
 
 Placement
 ---------
 
-Synthesis with the partitions as black boxes gives 2,792 cells for the top's
-own logic (1,020 flops and 15 clock gates, 457 um2), far below the 13,000
-that were planned. Placement adds the port buffers and repair buffers, 3,464
-cells and 2,674 taps and end caps. The five config stations were merged into
-one by synthesis (five copies of the same register), so one station drives
-all five partitions; the RTL must keep the copies apart before the station
-count and their placement mean anything.
+Synthesis with the partitions as black boxes gave 2,792 cells for the top's
+own logic (1,020 flops and 15 clock gates, 457 um2) in the first placed top,
+far below the 13,000 that were planned; there the five config stations were
+merged into one (five copies of the same register). Synthesis now keeps
+them apart (SYNTH_KEEP_REGISTERS), and in run t5 gives 3,410 cells for the
+top's own logic, 1,340 of them flops (625 on ``clk``, 715 on ``hclk``) and
+15 clock gates. In the first placed top, placement added the port and
+repair buffers (3,464 cells in all) and 2,674 taps and end caps; the figures
+below are from that top too.
 
 The partitions' views were written from their placed databases. Their pins
 match: all 1,344 ring and return pins on the front end's east edge lie at the

@@ -120,3 +120,291 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow stitches the chains after placement; the RTL ties the scan outputs low"
+
+# POWER
+# The bump array of the top's floorplan: 23 x 4 bumps of 16 um, 27.0 um by 37.8 um
+# apart, VDD and VSS in a checkerboard, each fed at three points on every M9
+# strap of its rail under the pad. The points follow the die: pdn_post.tcl
+# writes them as power_sources.toml into the top's results at each floorplan
+# (these from run t5), and they are copied here again when the outline changes.
+[power]
+sources.VDD = [
+  ["M9", 8.640, 12.372],
+  ["M9", 8.640, 18.372],
+  ["M9", 8.640, 24.372],
+  ["M9", 62.640, 12.372],
+  ["M9", 62.640, 18.372],
+  ["M9", 62.640, 24.372],
+  ["M9", 116.640, 12.372],
+  ["M9", 116.640, 18.372],
+  ["M9", 116.640, 24.372],
+  ["M9", 170.640, 12.372],
+  ["M9", 170.640, 18.372],
+  ["M9", 170.640, 24.372],
+  ["M9", 224.640, 12.372],
+  ["M9", 224.640, 18.372],
+  ["M9", 224.640, 24.372],
+  ["M9", 278.640, 12.372],
+  ["M9", 278.640, 18.372],
+  ["M9", 278.640, 24.372],
+  ["M9", 332.640, 12.372],
+  ["M9", 332.640, 18.372],
+  ["M9", 332.640, 24.372],
+  ["M9", 386.640, 12.372],
+  ["M9", 386.640, 18.372],
+  ["M9", 386.640, 24.372],
+  ["M9", 440.640, 12.372],
+  ["M9", 440.640, 18.372],
+  ["M9", 440.640, 24.372],
+  ["M9", 494.640, 12.372],
+  ["M9", 494.640, 18.372],
+  ["M9", 494.640, 24.372],
+  ["M9", 548.640, 12.372],
+  ["M9", 548.640, 18.372],
+  ["M9", 548.640, 24.372],
+  ["M9", 602.640, 12.372],
+  ["M9", 602.640, 18.372],
+  ["M9", 602.640, 24.372],
+  ["M9", 41.040, 50.172],
+  ["M9", 41.040, 56.172],
+  ["M9", 41.040, 62.172],
+  ["M9", 95.040, 50.172],
+  ["M9", 95.040, 56.172],
+  ["M9", 95.040, 62.172],
+  ["M9", 149.040, 50.172],
+  ["M9", 149.040, 56.172],
+  ["M9", 149.040, 62.172],
+  ["M9", 203.040, 50.172],
+  ["M9", 203.040, 56.172],
+  ["M9", 203.040, 62.172],
+  ["M9", 257.040, 50.172],
+  ["M9", 257.040, 56.172],
+  ["M9", 257.040, 62.172],
+  ["M9", 311.040, 50.172],
+  ["M9", 311.040, 56.172],
+  ["M9", 311.040, 62.172],
+  ["M9", 365.040, 50.172],
+  ["M9", 365.040, 56.172],
+  ["M9", 365.040, 62.172],
+  ["M9", 419.040, 50.172],
+  ["M9", 419.040, 56.172],
+  ["M9", 419.040, 62.172],
+  ["M9", 473.040, 50.172],
+  ["M9", 473.040, 56.172],
+  ["M9", 473.040, 62.172],
+  ["M9", 527.040, 50.172],
+  ["M9", 527.040, 56.172],
+  ["M9", 527.040, 62.172],
+  ["M9", 581.040, 50.172],
+  ["M9", 581.040, 56.172],
+  ["M9", 581.040, 62.172],
+  ["M9", 8.640, 87.972],
+  ["M9", 8.640, 93.972],
+  ["M9", 8.640, 99.972],
+  ["M9", 62.640, 87.972],
+  ["M9", 62.640, 93.972],
+  ["M9", 62.640, 99.972],
+  ["M9", 116.640, 87.972],
+  ["M9", 116.640, 93.972],
+  ["M9", 116.640, 99.972],
+  ["M9", 170.640, 87.972],
+  ["M9", 170.640, 93.972],
+  ["M9", 170.640, 99.972],
+  ["M9", 224.640, 87.972],
+  ["M9", 224.640, 93.972],
+  ["M9", 224.640, 99.972],
+  ["M9", 278.640, 87.972],
+  ["M9", 278.640, 93.972],
+  ["M9", 278.640, 99.972],
+  ["M9", 332.640, 87.972],
+  ["M9", 332.640, 93.972],
+  ["M9", 332.640, 99.972],
+  ["M9", 386.640, 87.972],
+  ["M9", 386.640, 93.972],
+  ["M9", 386.640, 99.972],
+  ["M9", 440.640, 87.972],
+  ["M9", 440.640, 93.972],
+  ["M9", 440.640, 99.972],
+  ["M9", 494.640, 87.972],
+  ["M9", 494.640, 93.972],
+  ["M9", 494.640, 99.972],
+  ["M9", 548.640, 87.972],
+  ["M9", 548.640, 93.972],
+  ["M9", 548.640, 99.972],
+  ["M9", 602.640, 87.972],
+  ["M9", 602.640, 93.972],
+  ["M9", 602.640, 99.972],
+  ["M9", 41.040, 125.772],
+  ["M9", 41.040, 131.772],
+  ["M9", 41.040, 137.772],
+  ["M9", 95.040, 125.772],
+  ["M9", 95.040, 131.772],
+  ["M9", 95.040, 137.772],
+  ["M9", 149.040, 125.772],
+  ["M9", 149.040, 131.772],
+  ["M9", 149.040, 137.772],
+  ["M9", 203.040, 125.772],
+  ["M9", 203.040, 131.772],
+  ["M9", 203.040, 137.772],
+  ["M9", 257.040, 125.772],
+  ["M9", 257.040, 131.772],
+  ["M9", 257.040, 137.772],
+  ["M9", 311.040, 125.772],
+  ["M9", 311.040, 131.772],
+  ["M9", 311.040, 137.772],
+  ["M9", 365.040, 125.772],
+  ["M9", 365.040, 131.772],
+  ["M9", 365.040, 137.772],
+  ["M9", 419.040, 125.772],
+  ["M9", 419.040, 131.772],
+  ["M9", 419.040, 137.772],
+  ["M9", 473.040, 125.772],
+  ["M9", 473.040, 131.772],
+  ["M9", 473.040, 137.772],
+  ["M9", 527.040, 125.772],
+  ["M9", 527.040, 131.772],
+  ["M9", 527.040, 137.772],
+  ["M9", 581.040, 125.772],
+  ["M9", 581.040, 131.772],
+  ["M9", 581.040, 137.772]
+]
+sources.VSS = [
+  ["M9", 35.640, 12.372],
+  ["M9", 35.640, 18.372],
+  ["M9", 35.640, 24.372],
+  ["M9", 89.640, 12.372],
+  ["M9", 89.640, 18.372],
+  ["M9", 89.640, 24.372],
+  ["M9", 143.640, 12.372],
+  ["M9", 143.640, 18.372],
+  ["M9", 143.640, 24.372],
+  ["M9", 197.640, 12.372],
+  ["M9", 197.640, 18.372],
+  ["M9", 197.640, 24.372],
+  ["M9", 251.640, 12.372],
+  ["M9", 251.640, 18.372],
+  ["M9", 251.640, 24.372],
+  ["M9", 305.640, 12.372],
+  ["M9", 305.640, 18.372],
+  ["M9", 305.640, 24.372],
+  ["M9", 359.640, 12.372],
+  ["M9", 359.640, 18.372],
+  ["M9", 359.640, 24.372],
+  ["M9", 413.640, 12.372],
+  ["M9", 413.640, 18.372],
+  ["M9", 413.640, 24.372],
+  ["M9", 467.640, 12.372],
+  ["M9", 467.640, 18.372],
+  ["M9", 467.640, 24.372],
+  ["M9", 521.640, 12.372],
+  ["M9", 521.640, 18.372],
+  ["M9", 521.640, 24.372],
+  ["M9", 575.640, 12.372],
+  ["M9", 575.640, 18.372],
+  ["M9", 575.640, 24.372],
+  ["M9", 14.040, 50.172],
+  ["M9", 14.040, 56.172],
+  ["M9", 14.040, 62.172],
+  ["M9", 68.040, 50.172],
+  ["M9", 68.040, 56.172],
+  ["M9", 68.040, 62.172],
+  ["M9", 122.040, 50.172],
+  ["M9", 122.040, 56.172],
+  ["M9", 122.040, 62.172],
+  ["M9", 176.040, 50.172],
+  ["M9", 176.040, 56.172],
+  ["M9", 176.040, 62.172],
+  ["M9", 230.040, 50.172],
+  ["M9", 230.040, 56.172],
+  ["M9", 230.040, 62.172],
+  ["M9", 284.040, 50.172],
+  ["M9", 284.040, 56.172],
+  ["M9", 284.040, 62.172],
+  ["M9", 338.040, 50.172],
+  ["M9", 338.040, 56.172],
+  ["M9", 338.040, 62.172],
+  ["M9", 392.040, 50.172],
+  ["M9", 392.040, 56.172],
+  ["M9", 392.040, 62.172],
+  ["M9", 446.040, 50.172],
+  ["M9", 446.040, 56.172],
+  ["M9", 446.040, 62.172],
+  ["M9", 500.040, 50.172],
+  ["M9", 500.040, 56.172],
+  ["M9", 500.040, 62.172],
+  ["M9", 554.040, 50.172],
+  ["M9", 554.040, 56.172],
+  ["M9", 554.040, 62.172],
+  ["M9", 608.040, 50.172],
+  ["M9", 608.040, 56.172],
+  ["M9", 608.040, 62.172],
+  ["M9", 35.640, 87.972],
+  ["M9", 35.640, 93.972],
+  ["M9", 35.640, 99.972],
+  ["M9", 89.640, 87.972],
+  ["M9", 89.640, 93.972],
+  ["M9", 89.640, 99.972],
+  ["M9", 143.640, 87.972],
+  ["M9", 143.640, 93.972],
+  ["M9", 143.640, 99.972],
+  ["M9", 197.640, 87.972],
+  ["M9", 197.640, 93.972],
+  ["M9", 197.640, 99.972],
+  ["M9", 251.640, 87.972],
+  ["M9", 251.640, 93.972],
+  ["M9", 251.640, 99.972],
+  ["M9", 305.640, 87.972],
+  ["M9", 305.640, 93.972],
+  ["M9", 305.640, 99.972],
+  ["M9", 359.640, 87.972],
+  ["M9", 359.640, 93.972],
+  ["M9", 359.640, 99.972],
+  ["M9", 413.640, 87.972],
+  ["M9", 413.640, 93.972],
+  ["M9", 413.640, 99.972],
+  ["M9", 467.640, 87.972],
+  ["M9", 467.640, 93.972],
+  ["M9", 467.640, 99.972],
+  ["M9", 521.640, 87.972],
+  ["M9", 521.640, 93.972],
+  ["M9", 521.640, 99.972],
+  ["M9", 575.640, 87.972],
+  ["M9", 575.640, 93.972],
+  ["M9", 575.640, 99.972],
+  ["M9", 14.040, 125.772],
+  ["M9", 14.040, 131.772],
+  ["M9", 14.040, 137.772],
+  ["M9", 68.040, 125.772],
+  ["M9", 68.040, 131.772],
+  ["M9", 68.040, 137.772],
+  ["M9", 122.040, 125.772],
+  ["M9", 122.040, 131.772],
+  ["M9", 122.040, 137.772],
+  ["M9", 176.040, 125.772],
+  ["M9", 176.040, 131.772],
+  ["M9", 176.040, 137.772],
+  ["M9", 230.040, 125.772],
+  ["M9", 230.040, 131.772],
+  ["M9", 230.040, 137.772],
+  ["M9", 284.040, 125.772],
+  ["M9", 284.040, 131.772],
+  ["M9", 284.040, 137.772],
+  ["M9", 338.040, 125.772],
+  ["M9", 338.040, 131.772],
+  ["M9", 338.040, 137.772],
+  ["M9", 392.040, 125.772],
+  ["M9", 392.040, 131.772],
+  ["M9", 392.040, 137.772],
+  ["M9", 446.040, 125.772],
+  ["M9", 446.040, 131.772],
+  ["M9", 446.040, 137.772],
+  ["M9", 500.040, 125.772],
+  ["M9", 500.040, 131.772],
+  ["M9", 500.040, 137.772],
+  ["M9", 554.040, 125.772],
+  ["M9", 554.040, 131.772],
+  ["M9", 554.040, 137.772],
+  ["M9", 608.040, 125.772],
+  ["M9", 608.040, 131.772],
+  ["M9", 608.040, 137.772]
+]

@@ -129,10 +129,18 @@ proc backend::after_tree {} {
 # Tree buffers stay where they are, since the trunk's branches are balanced.
 namespace eval backend {
   variable clock_reach 15.0
+  variable clock_reach_done 0
 }
 
+# Once a session: a second pass would find the spine of a top, whose long
+# branches are balanced by hand
 proc backend::buffer_far_clock_sinks {} {
   variable clock_reach
+  variable clock_reach_done
+  if {$clock_reach_done} {
+    return
+  }
+  set clock_reach_done 1
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
   set reach [expr {round($clock_reach * [[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -186,6 +194,9 @@ proc backend::buffer_far_clock_sinks {} {
       foreach member $members {
         incr sx [lindex $member 1]
         incr sy [lindex $member 2]
+      }
+      while {[$block findInst clock_reach_$count] ne "NULL"} {
+        incr count
       }
       set name clock_reach_$count
       incr count

@@ -51,5 +51,60 @@ export POST_PDN_TCL = $(TOP_FLOW)/pdn_post.tcl
 # The top's cells sit in the south strip and the two margins; signals stay
 # on M2 to M7, and M8 and M9 carry only the supply.
 export PLACE_DENSITY = 0.55
+# Ports are buffered after the tree, as in the partitions: with scan_en on
+# every scan flop, the timing-driven placement's repair stopped on the port
+# buffers (RSZ-2008, run t1).
+export DONT_BUFFER_PORTS = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# SCAN
+# The top's flops swapped after the floorplan (scan_swap.tcl) and stitched
+# after global placement, one chain a clock (flow/lib/scan_stitch_hook.tcl).
+# Chains 2 to 6 run through the partitions, wired in the RTL. scan_en stays
+# free in the flow SDC, so that hold repair also sees the shift paths.
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/scan_stitch_hook.tcl
+export SCAN_EN_FREE = 1
+
+# CORNERS
+# Repair at SS and FF together, each with the partitions' view of its corner
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_VIEWS)/lpm_fe_slow.lib $(TOP_VIEWS)/lpm_stage_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_VIEWS)/lpm_fe_fast.lib $(TOP_VIEWS)/lpm_stage_fast.lib
+export HOLD_SLACK_MARGIN = 15
+
+# CLOCK TREE
+# LVT BUFx12f, clock wires estimated on M5. The stock builder makes the
+# trees of the top's registers with the partitions' clock pins off the net;
+# clock.tcl then builds the spine to the partitions against their insertion
+# delays, reads the SDC again with the trees built and repairs.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CLOCK_WIRE_LAYER = M5
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW)/clock.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
+export BACKEND_SDC = $(SDC_FILE)
+export BACKEND_MAX_BUFFER_PERCENT = 40
+export BACKEND_PORT_BUFFER = BUFx2_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# ROUTING
+# Signals on M2 to M7 (above); figures at both corners after global route
+# and on the extracted layout. M8 and M9 get their resistance before the
+# final report's drop analysis.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/lib/route.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/lib/route.tcl
+
+# FILL AND GDS
+# Filler cells only, of each threshold, as in the partitions. The GDS takes
+# the partitions' routed layout once both exist; before that it is written
+# with the partitions empty.
+override export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+PARTITION_VARIANT ?= $(FLOW_VARIANT)
+PARTITION_GDS := $(foreach block,lpm_fe lpm_stage, \
+  $(PROJECT_ROOT)/build/flow/$(block)/results/asap7/$(block)/$(PARTITION_VARIANT)/6_final.gds)
+ifeq ($(words $(wildcard $(PARTITION_GDS))),2)
+export ADDITIONAL_GDS = $(PARTITION_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+endif

@@ -4,7 +4,7 @@
 namespace eval top_plan {
   # MARGINS
   variable west_margin  4.0    ;# key-port buffers
-  variable east_margin  6.0    ;# result registers and the U-turn
+  variable east_margin  9.0    ;# result registers and the U-turn; at 6 um its vertical jogs overflowed M5 and M7 at global route (run t4)
   variable channel      6.0    ;# least channel between partitions
   variable south_strip 14.0    ;# AHB, command queue, config stations
   variable north_margin 1.0

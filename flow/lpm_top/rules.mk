@@ -1,12 +1,36 @@
 # TOP LEVEL
 # Included from the Makefile, whose orfs, results and reports macros, BUILD
-# and FLOORPLAN_SCRIPTS it uses, after the partitions' place-stage and
-# place-fe.
+# and FLOORPLAN_SCRIPTS it uses, after the partitions' rules.
+#
+#   views-top    LEF and slow, typical and fast Liberty views of the partitions
+#   synth-top, floorplan-top, place-top
+#   cts-top      both trees, the SDC again, setup and hold repair (4_cts)
+#   grt-top      global route with its repairs (5_1_grt), where runs are judged
+#   route-top    global route with repair, detailed route, fillers (5_route)
+#   finish-top   final report at both corners, GDS with the partitions' GDS
+#
+# PARTITION_VARIANT names the partitions' run whose results the views and
+# the GDS come from. Given on the command line, the views read that run as it
+# stands and no partition is rebuilt; left out, it is VARIANT and the views
+# wait for place-stage and place-fe. KEEP_VIEWS=1 takes the views folder as
+# it is, for instance once views-stage and views-fe have written the routed
+# partitions' views there:
+#
+#   make views-stage views-fe VARIANT=r1
+#   make finish-top VARIANT=t1 PARTITION_VARIANT=r1 KEEP_VIEWS=1
+ifeq ($(origin PARTITION_VARIANT),undefined)
+partition_place := place-stage place-fe
+endif
+PARTITION_VARIANT ?= $(VARIANT)
+export PARTITION_VARIANT
+TOP_CORES ?= $(BACKEND_CORES)
 top_views := $(BUILD)/lpm_top/views
 top_scripts := flow/lpm_top/config.mk flow/lpm_top/outline.tcl flow/lpm_top/floorplan.tcl \
-	flow/lpm_top/pdn.tcl flow/lpm_top/pdn_post.tcl
+	flow/lpm_top/pdn.tcl flow/lpm_top/pdn_post.tcl flow/lpm_top/scan_swap.tcl
+partition_results = $(BUILD)/$(1)/results/asap7/$(1)/$(PARTITION_VARIANT)
 
-.PHONY: views-top synth-top floorplan-top place-top channels-top image-top clean-top
+.PHONY: views-top synth-top floorplan-top place-top cts-top grt-top route-top finish-top \
+	channels-top image-top clean-top
 
 # PARTITION VIEWS
 # LEF and one Liberty view a corner from each partition, written by views.tcl
@@ -16,15 +40,15 @@ top_scripts := flow/lpm_top/config.mk flow/lpm_top/outline.tcl flow/lpm_top/floo
 # the slow clock-to-output. Views from before a partition's clock tree see an
 # unbuffered clock net, so the top's boundary paths are not timed by them.
 view_source = $(or $(TOP_VIEW_SOURCE),$(firstword $(foreach stem,6_final 4_cts 3_place, \
-	$(if $(wildcard $(call results,$(1))/$(stem).odb),$(stem)))))
+	$(if $(wildcard $(call partition_results,$(1))/$(stem).odb),$(stem)))))
 
 define partition_view
-	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/lpm_top/views.tcl \
+	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/lpm_top/views.tcl FLOW_VARIANT=$(PARTITION_VARIANT) \
 	  CORNER=$(2) VIEW_CORNER=$(3) VIEW_SOURCE=$(call view_source,$(1)) \
 	  VIEW_DIR=$(top_views) LOG_DIR=$(top_views)/logs RUN_LOG_NAME_STEM=$(1)_$(3))
 endef
 
-views-top: place-stage place-fe
+views-top: $(partition_place)
 	$(call partition_view,lpm_stage,WC,slow)
 	$(call partition_view,lpm_stage,TC,typical)
 	$(call partition_view,lpm_stage,BC,fast)
@@ -35,7 +59,7 @@ views-top: place-stage place-fe
 # STAGES OF THE FLOW
 # A change of the views or of the top's scripts reruns the floorplan and all
 # that follows.
-synth-top: views-top
+synth-top: $(if $(filter 1,$(KEEP_VIEWS)),,views-top)
 	$(call orfs,lpm_top,synth)
 	@python3 scripts/cell_count.py $(call reports,lpm_top)/synth_stat.txt
 
@@ -48,6 +72,18 @@ $(call results,lpm_top)/2_floorplan.odb: $(call results,lpm_top)/1_synth.odb $(t
 
 place-top: floorplan-top
 	$(call orfs,lpm_top,place vars)
+
+cts-top: place-top
+	$(call orfs,lpm_top,cts NUM_CORES=$(TOP_CORES))
+
+grt-top: cts-top
+	$(call orfs,lpm_top,grt NUM_CORES=$(TOP_CORES))
+
+route-top: cts-top
+	$(call orfs,lpm_top,route NUM_CORES=$(TOP_CORES))
+
+finish-top: route-top
+	$(call orfs,lpm_top,finish NUM_CORES=$(TOP_CORES))
 
 clean-top:
 	$(call orfs,lpm_top,clean_all)
