@@ -80,15 +80,8 @@ module lpm_fe_arb
     end
   end
 
-  // Assertions hold from the first reset on: a random power-up state breaks
-  // them in the cycles before the registered reset arrives.
-  logic checks_on = 1'b0;
-  always_ff @(posedge clk) begin
-    if (!rst_n) checks_on <= 1'b1;
-  end
-
   for (genvar l = 0; l < LANES; l++) begin : g_limit
-    within_limit: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) total_q[l] <= TOTAL_W'(LIMIT));
+    within_limit: assert property (@(posedge clk) disable iff (!rst_n) ##3 total_q[l] <= TOTAL_W'(LIMIT));
   end
 
   // LANES OPEN TO NEW KEYS

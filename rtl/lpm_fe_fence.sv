@@ -140,14 +140,7 @@ module lpm_fe_fence
     end
   end
 
-  // Assertions hold from the first reset on: a random power-up state breaks
-  // them in the cycles before the registered reset arrives.
-  logic checks_on = 1'b0;
-  always_ff @(posedge clk) begin
-    if (!rst_n) checks_on <= 1'b1;
-  end
-
-  no_held_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  no_held_overflow: assert property (@(posedge clk) disable iff (!rst_n) ##3
     !(held_arrive && !held_start && held_q == '1));
 
   assign epoch      = epoch_q;

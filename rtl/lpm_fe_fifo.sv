@@ -87,17 +87,10 @@ module lpm_fe_fifo
     end
   end
 
-  // Assertions hold from the first reset on: a random power-up state breaks
-  // them in the cycles before the registered reset arrives.
-  logic checks_on = 1'b0;
-  always_ff @(posedge clk) begin
-    if (!rst_n) checks_on <= 1'b1;
-  end
-
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) ##3
     !(write && !read && write_ptr_q == {!read_ptr_q[PTR_W], read_ptr_q[PTR_W-1:0]}));
 
-  pop_needs_head: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !pop || head_q.rec.vld);
+  pop_needs_head: assert property (@(posedge clk) disable iff (!rst_n) ##3 !pop || head_q.rec.vld);
 
   // MACROS
   logic [WORDS*MACRO_W-1:0] read_word;

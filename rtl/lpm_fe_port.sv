@@ -106,15 +106,8 @@ module lpm_fe_port
     end
   end
 
-  // Assertions hold from the first reset on: a random power-up state breaks
-  // them in the cycles before the registered reset arrives.
-  logic checks_on = 1'b0;
-  always_ff @(posedge clk) begin
-    if (!rst_n) checks_on <= 1'b1;
-  end
-
   // The sender holds at most CREDITS keys, so the buffer cannot overflow.
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) ##3
     !(buffer_push && !buffer_pop && count_q == 4'(SLOTS)));
 
   // ROOT READ

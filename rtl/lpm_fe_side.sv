@@ -84,15 +84,8 @@ module lpm_fe_side
     end
   end
 
-  // Assertions hold from the first reset on: a random power-up state breaks
-  // them in the cycles before the registered reset arrives.
-  logic checks_on = 1'b0;
-  always_ff @(posedge clk) begin
-    if (!rst_n) checks_on <= 1'b1;
-  end
-
   // The ring never stalls, so every issued walk is back after RING_CYCLES.
-  aligned: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !line_vld[RING_CYCLES] || ret_q.vld);
+  aligned: assert property (@(posedge clk) disable iff (!rst_n) ##3 !line_vld[RING_CYCLES] || ret_q.vld);
 
   // RETURN CHECKS
   // Returns with no side-table entry are ignored, which covers stale ring
