@@ -81,7 +81,7 @@ module lpm_fe_arb
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_limit
-    within_limit: assert property (@(posedge clk) disable iff (!rst_n) ##3 total_q[l] <= TOTAL_W'(LIMIT));
+    within_limit: assert property (@(posedge clk) disable iff (!rst_n) ##3 (total_q[l] <= TOTAL_W'(LIMIT)));
   end
 
   // LANES OPEN TO NEW KEYS

@@ -140,8 +140,8 @@ module lpm_fe_fence
     end
   end
 
-  no_held_overflow: assert property (@(posedge clk) disable iff (!rst_n) ##3
-    !(held_arrive && !held_start && held_q == '1));
+  no_held_overflow: assert property (@(posedge clk) disable iff (!rst_n) ##3 (
+    (held_arrive && ~held_start && held_q == '1) == 1'b0));
 
   assign epoch      = epoch_q;
   assign fence_done = done_q;

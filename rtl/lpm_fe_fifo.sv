@@ -87,10 +87,10 @@ module lpm_fe_fifo
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) ##3
-    !(write && !read && write_ptr_q == {!read_ptr_q[PTR_W], read_ptr_q[PTR_W-1:0]}));
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) ##3 (
+    (write && ~read && write_ptr_q == {~read_ptr_q[PTR_W], read_ptr_q[PTR_W-1:0]}) == 1'b0));
 
-  pop_needs_head: assert property (@(posedge clk) disable iff (!rst_n) ##3 !pop || head_q.rec.vld);
+  pop_needs_head: assert property (@(posedge clk) disable iff (!rst_n) ##3 (~pop || head_q.rec.vld));
 
   // MACROS
   logic [WORDS*MACRO_W-1:0] read_word;

@@ -107,8 +107,8 @@ module lpm_fe_port
   end
 
   // The sender holds at most CREDITS keys, so the buffer cannot overflow.
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) ##3
-    !(buffer_push && !buffer_pop && count_q == 4'(SLOTS)));
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) ##3 (
+    (buffer_push && ~buffer_pop && count_q == 4'(SLOTS)) == 1'b0));
 
   // ROOT READ
   logic      family_ok;

@@ -85,7 +85,7 @@ module lpm_fe_side
   end
 
   // The ring never stalls, so every issued walk is back after RING_CYCLES.
-  aligned: assert property (@(posedge clk) disable iff (!rst_n) ##3 !line_vld[RING_CYCLES] || ret_q.vld);
+  aligned: assert property (@(posedge clk) disable iff (!rst_n) ##3 (~line_vld[RING_CYCLES] || ret_q.vld));
 
   // RETURN CHECKS
   // Returns with no side-table entry are ignored, which covers stale ring
