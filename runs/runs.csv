@@ -29,3 +29,4 @@ fe-cts-5,lpm_fe,clock tree (second pin plan),4.0,0.0,13.9,-,-,-,-
 stage-grt-2,lpm_stage,global route (second pin plan),-49.3,-80.0,2.1,0,-,-,-
 fe-grt-3,lpm_fe,global route (second pin plan),13.0,0.0,15.0,0,-,-,-
 stage-route-1,lpm_stage,routed and filled,-33.6,-59.4,3.6,0,0,8860.1,57.5
+stage-eco-1,lpm_stage,ECO round stopped (559 routing violations),7.8 (unextracted),-,15.0 (unextracted),-,559,-,-
