@@ -155,3 +155,36 @@ Second review
        outstanding keys as lost (interface, Key ports).
      - bench runs ``reset_core`` and ``credits``
      - closed: commit 0f6e926, both pass
+
+Layout review
+-------------
+
+The pin plan changed after the first routing runs, and the change was
+reviewed like the plan: the new pin order worked through both partitions and
+the top's east margin, with the register strips' area recomputed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - L1
+     - With the return bus centred like the ring, the stage's 672 ring-in
+       and 672 return registers share the west strip level with the centre
+       band: cells fill 90 to 92% of it, and global routing ends with 14,370
+       overflows within 13 um of the west edge.
+     - high
+     - The return bus takes the ends of the west and east edges, beside the
+       bank rows, and crosses the banks on M6; its registers are confined
+       there, each half beside its pins; the front end's ``ret_in`` pins
+       move with it (floorplan notes, Pins).
+     - stage global route after the tree; the top's global route, where the
+       east margin turns stage 3's ``ring_out`` into its ``ret_in`` with
+       jogs of up to 33 um
+     - closed at global route: stage without overflow (stage-grt-2), top
+       without overflow once its east margin grew to 9 um (top runs t5, t7)

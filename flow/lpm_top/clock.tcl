@@ -49,9 +49,21 @@ proc top_clock::step {} {
 }
 
 # LATENCIES
-# Mean insertion delay in ps of a partition's clock pin from its Liberty
-# view of a corner, rising edge
+# Mean insertion delay in ps of a partition's clock pin at a corner: the mean
+# flop arrival that the view step writes beside a routed partition's view,
+# else midway between the Liberty view's least and most clock-tree delay,
+# rising edge. On the routed stage the midpoint was 20.7 ps below the mean.
 proc top_clock::latency {master corner} {
+  set mean_file [file join $::env(TOP_VIEWS) ${master}_$corner.clock]
+  if {[file exists $mean_file]} {
+    set file [open $mean_file]
+    set text [read $file]
+    close $file
+    if {![regexp {mean_flop_arrival_ps\s+([-0-9.]+)} $text -> value]} {
+      error "clock: no mean flop arrival in $mean_file"
+    }
+    return $value
+  }
   set view [file join $::env(TOP_VIEWS) ${master}_$corner.lib]
   set file [open $view]
   set text [read $file]
