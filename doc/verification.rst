@@ -353,6 +353,14 @@ We also ran all twelve runs from random start states (Verilator
 and 12, and all ones with ``+verilator+rand+reset+1``), with the RTL's
 assertions off (``+verilator+noassert``). All pass on the current RTL.
 
+The front end's assertions check their condition three cycles after each
+attempt starts, and a low reset disables the attempt. From a random or
+all-ones start the registered reset reaches them only in the second cycle,
+and an assertion checked at once fired at time 0 in every ``gatesim`` run of
+the stage's first sign-off run (stage-route-1), where the bench simulates the
+front end's RTL beside the stage's netlist. The first three cycles after
+each reset are therefore not checked.
+
 Mutants and coverage
 --------------------
 

@@ -6,9 +6,15 @@
 # signed off.
 SIGNOFF_LEVELS := lpm_stage lpm_fe lpm_top
 
-.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-own
-$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
+# TOP_VARIANT names the top's run; the partitions' is VARIANT.
+TOP_VARIANT ?= $(VARIANT)
+
+.PHONY: signoff signoff-lpm_stage signoff-lpm_fe signoff-lpm_top signoff-own
+signoff-lpm_stage signoff-lpm_fe: signoff-%:
 	signoff run signoff/$*.toml -D variant=$(VARIANT)
+
+signoff-lpm_top:
+	signoff run signoff/lpm_top.toml -D variant=$(TOP_VARIANT) -D partitions=$(VARIANT)
 
 signoff-own:
 	@status=0; \
@@ -26,3 +32,16 @@ signoff:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
+
+# ROUTED LAYOUT PICTURES
+# doc/images/BLOCK_route.png from each level's 6_final.odb
+route_image = ODB=$(BUILD)/$(1)/results/asap7/$(1)/$(2)/6_final.odb \
+	IMAGE=$(CURDIR)/doc/images/$(1)_route.png QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit scripts/layout_image.tcl
+
+.PHONY: images-route
+images-route:
+	mkdir -p doc/images
+	$(call route_image,lpm_stage,$(VARIANT))
+	$(call route_image,lpm_fe,$(VARIANT))
+	$(call route_image,lpm_top,$(TOP_VARIANT))

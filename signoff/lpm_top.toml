@@ -3,6 +3,7 @@ design = "designs/lpm_top.json"
 
 [vars]
 variant = "base"
+partitions = "base"
 views = "build/flow/lpm_top/views"
 
 [files]
@@ -79,13 +80,13 @@ model = ["rtl/macro/fakeregfile_64x64.sv"]
 [[macro]]
 name = "lpm_fe"
 lef = "$views/lpm_fe.lef"
-gds = "build/flow/lpm_fe/results/asap7/lpm_fe/base/6_final.gds"
+gds = "build/flow/lpm_fe/results/asap7/lpm_fe/$partitions/6_final.gds"
 lib = { slow = "$views/lpm_fe_slow.lib", typical = "$views/lpm_fe_typical.lib", fast = "$views/lpm_fe_fast.lib" }
 
 [[macro]]
 name = "lpm_stage"
 lef = "$views/lpm_stage.lef"
-gds = "build/flow/lpm_stage/results/asap7/lpm_stage/base/6_final.gds"
+gds = "build/flow/lpm_stage/results/asap7/lpm_stage/$partitions/6_final.gds"
 lib = { slow = "$views/lpm_stage_slow.lib", typical = "$views/lpm_stage_typical.lib", fast = "$views/lpm_stage_fast.lib" }
 
 # CROSSINGS
@@ -408,3 +409,23 @@ sources.VSS = [
   ["M9", 608.040, 131.772],
   ["M9", 608.040, 137.772]
 ]
+
+# CONSTANT AND UNREAD PORTS
+# Reads return the ID, version and status words; these read-data bits are
+# zero in all three.
+[[allow]]
+what = "constant_output"
+names = [
+  "ahb_hrdata[2]", "ahb_hrdata[3]", "ahb_hrdata[4]", "ahb_hrdata[5]", "ahb_hrdata[6]", "ahb_hrdata[7]",
+  "ahb_hrdata[8]", "ahb_hrdata[9]", "ahb_hrdata[11]", "ahb_hrdata[12]", "ahb_hrdata[13]", "ahb_hrdata[14]",
+  "ahb_hrdata[15]", "ahb_hrdata[17]", "ahb_hrdata[18]", "ahb_hrdata[19]", "ahb_hrdata[21]", "ahb_hrdata[23]",
+  "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]",
+]
+reason = "read-data bits that are zero in every readable word"
+
+# An AHB-Lite slave decodes only HTRANS[1]: NONSEQ and SEQ start a transfer,
+# IDLE and BUSY do not.
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] tells SEQ from NONSEQ and BUSY from IDLE, which a slave without bursts need not"

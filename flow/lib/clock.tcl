@@ -423,8 +423,10 @@ proc backend::buffer_bare_ports {} {
     lassign [centre [$bterm getBBox]] x y
     lassign $::env(BACKEND_PORT_BUFFER) single several
     set cell [expr {[llength $iterms] == 1 ? $single : $several}]
+    # Brackets of a bus bit stay out of the name: sign-off's parasitics
+    # did not match nets on such buffers at the top (run t7).
     set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
-      -location [list [to_um $x] [to_um $y]] -buffer_name [$bterm getName]_buffer]
+      -location [list [to_um $x] [to_um $y]] -buffer_name [string map {[ _ ] _} [$bterm getName]]_buffer]
     puts "backend: $cell on input [$bterm getName] ([llength $iterms] loads)"
     if {[llength $iterms] > 1} {
       lappend fanout_nets [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]

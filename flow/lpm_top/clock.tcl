@@ -219,6 +219,7 @@ proc top_clock::after_tree {} {
   align_parts
   attach_port_registers
   report "spine built"
+  buffer_logic_outputs
   # The shared step's far-sink pass has run already, so it leaves the spine
   # alone. The top has no clock pin of a macro of its own, so its macro step
   # finds nothing to attach.
@@ -232,6 +233,40 @@ proc top_clock::after_tree {} {
   }
   estimate_parasitics -placement
   report "end of the clock step"
+}
+
+# OUTPUT BUFFERS
+# An output that logic drives, such as the AHB read-data mux, gets a buffer
+# beside its pin; register and tie outputs stay as they are.
+proc top_clock::buffer_logic_outputs {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getMaster]
+      }
+    }
+    if {$driver eq "" || [$driver isSequential] || [$driver isBlock] ||
+        [regexp {^(BUF|TIE)} [$driver getName]]} {
+      continue
+    }
+    lassign [backend::centre [$bterm getBBox]] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
+      -location [list [backend::to_um $x] [backend::to_um $y]] \
+      -buffer_name [string map {[ _ ] _} [$bterm getName]]_out_buffer
+    incr count
+  }
+  if {$count} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts "clock: $count outputs driven by logic, each behind a buffer"
 }
 
 # The spine starts at a buffer beside the clock port, and one repeated

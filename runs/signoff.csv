@@ -1,0 +1,49 @@
+name,figure,value
+lpm_fe,bench_busy_from_ns,2981
+lpm_fe,bench_busy_to_ns,10755
+lpm_fe,bench_cycles,12396
+lpm_fe,bench_hostroutes_v4_latency_cycles,43
+lpm_fe,bench_lanes,4
+lpm_fe,bench_pass_cycles,23
+lpm_fe,bench_sametable_v4_per_kcycle,2000
+lpm_fe,bench_solo_worst_passes,26
+lpm_fe,bench_v4_latency_cycles,43
+lpm_fe,bench_v4_per_kcycle,2000
+lpm_fe,bench_v6_per_kcycle,1000
+lpm_fe,bench_worst_passes,10
+lpm_fe,cell_area_um2,4692.65
+lpm_fe,core_area_um2,12476.3
+lpm_fe,die_area_um2,13180.3
+lpm_fe,excepted_endpoints,0
+lpm_fe,exceptions,1
+lpm_fe,hold_slack_ns,0.004241
+lpm_fe,period_ns,0.8889
+lpm_fe,power_mw,99.8793
+lpm_fe,setup_slack_ns,0.015264
+lpm_fe,synth_cells,20205
+lpm_fe,timed_endpoints,28084
+lpm_fe,wire_length_um,279537
+lpm_stage,bench_busy_from_ns,2981
+lpm_stage,bench_busy_to_ns,10755
+lpm_stage,bench_cycles,12396
+lpm_stage,bench_hostroutes_v4_latency_cycles,43
+lpm_stage,bench_lanes,4
+lpm_stage,bench_pass_cycles,23
+lpm_stage,bench_sametable_v4_per_kcycle,2000
+lpm_stage,bench_solo_worst_passes,26
+lpm_stage,bench_v4_latency_cycles,43
+lpm_stage,bench_v4_per_kcycle,2000
+lpm_stage,bench_v6_per_kcycle,1000
+lpm_stage,bench_worst_passes,10
+lpm_stage,cell_area_um2,3147.41
+lpm_stage,core_area_um2,15404.8
+lpm_stage,die_area_um2,16205.7
+lpm_stage,excepted_endpoints,0
+lpm_stage,exceptions,1
+lpm_stage,hold_slack_ns,0.005017
+lpm_stage,period_ns,0.8889
+lpm_stage,power_mw,51.9632
+lpm_stage,setup_slack_ns,-0.03624
+lpm_stage,synth_cells,13351
+lpm_stage,timed_endpoints,19160
+lpm_stage,wire_length_um,321524
