@@ -68,7 +68,7 @@ First review
      - medium
      - Own behavioural models with the Liberty's pins.
      - bench node-rewrite in ``fence``; sign-off check ``macros``
-     - open: ``fence`` passes (commit 0f6e926); the ``macros`` check needs a full run
+     - closed: ``fence`` passes (commit 0f6e926); sign-off's ``macros`` passes on the routed front end and stage (fe-route-2, stage-route-1)
    * - R7
      - The first sketch of the die could not reach 53% and 52%
        utilization.
@@ -90,7 +90,9 @@ First review
      - Clock root in the south strip; the top's tree built against each
        partition's insertion delay; port registers at the die edge.
      - top timing and flat timing of key, credit and result paths
-     - open: needs the routed partitions and the top's tree
+     - open: the top's tree puts every partition's flops within 16.3 ps of
+       the top's mean at SS (top run t7); flat timing of the key, credit
+       and result paths is pending
    * - R10
      - The stage has room for one extra cycle only; a fifth would break the
        28-cycle pass.

@@ -47,6 +47,44 @@ def mutate(files, spec, work):
     return [str(mutant) if path == matches[0] else path for path in files]
 
 
+def strip_assertions(files, work):
+    """Copies of the files that hold concurrent assertions, with each
+    assertion blanked and its lines kept: Icarus cannot parse a cycle delay
+    in a property, and it skips concurrent assertions anyway."""
+    stripped = []
+    for path in files:
+        text = Path(path).read_text()
+        if "assert property" not in text:
+            stripped.append(path)
+            continue
+        out = []
+        position = 0
+        for match in re.finditer(r"^[ \t]*\w+[ \t]*:[ \t]*assert property", text, re.M):
+            start = match.start()
+            if start < position:
+                continue
+            depth = 0
+            index = text.index("(", match.end())
+            while True:
+                if text[index] == "(":
+                    depth += 1
+                elif text[index] == ")":
+                    depth -= 1
+                    if depth == 0:
+                        break
+                index += 1
+            end = text.index(";", index) + 1
+            out.append(text[position:start])
+            out.append("\n" * text[start:end].count("\n"))
+            position = end
+        out.append(text[position:])
+        copy = work / "rtl" / Path(path).name
+        copy.parent.mkdir(parents=True, exist_ok=True)
+        copy.write_text("".join(out))
+        stripped.append(str(copy))
+    return stripped
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--work", default=str(ROOT / "build/scan/xcheck"), help="work folder")
@@ -64,10 +102,10 @@ def main():
     files += sorted(str(path) for path in (ROOT / "rtl/macro").glob("*.sv"))
     if args.mutate:
         files = mutate(files, args.mutate, work)
+    files = strip_assertions(files, work)
 
-    # Icarus skips concurrent assertions (-gsupported-assertions) and warns
-    # that always_comb processes with constant selects are sensitive to the
-    # whole vector; both leave the values simulated unchanged.
+    # Icarus warns that always_comb processes with constant selects are
+    # sensitive to the whole vector, which leaves the values unchanged.
     image = work / "xcheck.vvp"
     compile_log = work / "iverilog.log"
     command = ["iverilog", "-g2012", "-gsupported-assertions", "-s", "xcheck_tb",
