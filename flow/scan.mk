@@ -6,8 +6,8 @@
 # check-scan shows both failing on bad input.
 SCAN := $(CURDIR)/build/scan
 FLUSH_ODB ?= 3_place.odb
-TOP_SCAN_STUBS := --stub lpm_fe=$(call results,lpm_fe)/1_2_yosys.v \
-	--stub lpm_stage=$(call results,lpm_stage)/1_2_yosys.v \
+TOP_SCAN_STUBS := --stub lpm_fe=$(call partition_results,lpm_fe)/1_2_yosys.v \
+	--stub lpm_stage=$(call partition_results,lpm_stage)/1_2_yosys.v \
 	--chain front_end,clk,scan_in[2],scan_out[2],1,0 --chain stage0,clk,scan_in[3],scan_out[3],1,0 \
 	--chain stage1,clk,scan_in[4],scan_out[4],1,0 --chain stage2,clk,scan_in[5],scan_out[5],1,0 \
 	--chain stage3,clk,scan_in[6],scan_out[6],1,0

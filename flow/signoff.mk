@@ -18,10 +18,12 @@ signoff-lpm_top:
 
 signoff-own:
 	@status=0; \
-	for block in stage fe top; do \
+	for block in stage fe; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flush-$$block \
 	    FLUSH_ODB=6_final.odb || status=1; \
 	done; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flush-top \
+	  FLUSH_ODB=6_final.odb VARIANT=$(TOP_VARIANT) PARTITION_VARIANT=$(VARIANT) || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-all \
 	  FLAT_SOURCE=signoff || status=1; \
 	exit $$status

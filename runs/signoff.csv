@@ -47,3 +47,30 @@ lpm_stage,setup_slack_ns,-0.03624
 lpm_stage,synth_cells,13351
 lpm_stage,timed_endpoints,19160
 lpm_stage,wire_length_um,321524
+lpm_top,bench_busy_from_ns,2981
+lpm_top,bench_busy_to_ns,10755
+lpm_top,bench_cycles,12396
+lpm_top,bench_hostroutes_v4_latency_cycles,43
+lpm_top,bench_lanes,4
+lpm_top,bench_pass_cycles,23
+lpm_top,bench_sametable_v4_per_kcycle,2000
+lpm_top,bench_solo_worst_passes,26
+lpm_top,bench_v4_latency_cycles,43
+lpm_top,bench_v4_per_kcycle,2000
+lpm_top,bench_v6_per_kcycle,1000
+lpm_top,bench_worst_passes,10
+lpm_top,cell_area_um2,948.531
+lpm_top,core_area_um2,91256.2
+lpm_top,die_area_um2,92428.6
+lpm_top,excepted_endpoints,396
+lpm_top,exceptions,11
+lpm_top,hold_slack_ns,0.007474
+lpm_top,max_delays_ns,13.3889
+lpm_top,period_ns,0.8889
+lpm_top,power_mw,309.229
+lpm_top,setup_slack_ns,0.07202
+lpm_top,synth_cells,3410
+lpm_top,timed_endpoints,19068
+lpm_top,v4_per_lane_kcycle,500
+lpm_top,v6_per_lane_kcycle,250
+lpm_top,wire_length_um,128033

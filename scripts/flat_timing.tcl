@@ -126,17 +126,30 @@ foreach instance $partitions {
   }
 }
 
-# Drivers left without parasitics are unused outputs and unread ports; a SPEF
-# read under the wrong instance would leave thousands.
+# Drivers left without parasitics are unused outputs, the clock tree's dummy
+# loads and unread ports, which drive nothing; a SPEF read under the wrong
+# instance would leave thousands that do.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   fail "no parasitic annotation report"
 }
+set loaded 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  set net [expr {$pin ne "" ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    incr loaded
+  }
+}
 set leaf_count [llength [get_cells -hierarchical *]]
-if {$unannotated > 0.005 * $leaf_count} {
-  fail "$unannotated drivers have no parasitics"
+if {$loaded > 0.005 * $leaf_count} {
+  fail "$loaded of $unannotated drivers without parasitics have loads"
 }
 
 # CONSTRAINTS
@@ -292,7 +305,7 @@ foreach {setup hold} $rows {
     set closed 0
   }
 }
-puts "unannotated drivers $unannotated"
+puts "unannotated drivers $unannotated, $loaded with loads"
 puts "table $stem.tsv"
 puts "paths $stem.rpt"
 if {!$closed} {

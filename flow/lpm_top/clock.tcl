@@ -236,8 +236,9 @@ proc top_clock::after_tree {} {
 }
 
 # OUTPUT BUFFERS
-# An output that logic drives, such as the AHB read-data mux, gets a buffer
-# beside its pin; register and tie outputs stay as they are.
+# An output that logic or a partition drives, such as the AHB read-data mux
+# or the front end's credit and ready pins, gets a buffer beside its pin;
+# register and tie outputs stay as they are.
 proc top_clock::buffer_logic_outputs {} {
   set block [ord::get_db_block]
   set count 0
@@ -252,8 +253,9 @@ proc top_clock::buffer_logic_outputs {} {
         set driver [[$iterm getInst] getMaster]
       }
     }
-    if {$driver eq "" || [$driver isSequential] || [$driver isBlock] ||
-        [regexp {^(BUF|TIE)} [$driver getName]]} {
+    # A partition's view counts as sequential, so blocks are taken first
+    if {$driver eq "" || (![$driver isBlock] &&
+        ([$driver isSequential] || [regexp {^(BUF|TIE)} [$driver getName]]))} {
       continue
     }
     lassign [backend::centre [$bterm getBBox]] x y
