@@ -90,9 +90,11 @@ First review
      - Clock root in the south strip; the top's tree built against each
        partition's insertion delay; port registers at the die edge.
      - top timing and flat timing of key, credit and result paths
-     - open: the top's tree puts every partition's flops within 16.3 ps of
-       the top's mean at SS (top run t7); flat timing of the key, credit
-       and result paths is pending
+     - closed: every partition's flops within 16.3 ps of the top's mean at
+       SS (top runs t7, t8); flat timing from the sign-off netlists and
+       SPEF gives key ports +111.8 / +74.4 ps and results +171.6 / +72.4 ps
+       setup / hold at SS, +12.1 ps hold on the key ports at FF
+       (top-route-1)
    * - R10
      - The stage has room for one extra cycle only; a fifth would break the
        28-cycle pass.
