@@ -124,8 +124,9 @@ project's sign-off: only SIGNOFF PASS counts), OpenROAD-flow-scripts at
 - `make cts-fe route-fe finish-fe views-fe` (and `-stage`): the back end;
   `make eco-stage` an ECO round on the routed stage; `make finish-top` the
   top (see flow/lpm_top/rules.mk).
-- `make signoff VARIANT=...`: every level's sign-off run, then the chain
-  flush and flat timing on the routed netlists.
+- `make signoff VARIANT=r1 TOP_VARIANT=t8`: every level's sign-off run, then
+  the chain flush and flat timing on the routed netlists;
+  `make images-route VARIANT=r1 TOP_VARIANT=t8` the routed pictures.
 - `make flush-stage flush-fe xcheck flat-timing`: the project's own checks.
 
 The build folder `build/` is best made a link to a cache folder, so that a
