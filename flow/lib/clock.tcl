@@ -392,6 +392,16 @@ proc backend::attach_macro_clock_pins {} {
   }
 }
 
+# A buffer of cell on a port's net, beside the pin, named after the port
+# with suffix. Brackets of a bus bit stay out of the name: sign-off's
+# parasitics did not match nets on such buffers at the top (run t7).
+proc backend::buffer_port {bterm cell suffix} {
+  lassign [centre [$bterm getBBox]] x y
+  return [insert_buffer -buffer_cell $cell -net [get_nets [[$bterm getNet] getName]] \
+    -location [list [to_um $x] [to_um $y]] \
+    -buffer_name [string map {[ _ ] _} [$bterm getName]]_$suffix]
+}
+
 # A buffer at each data port whose net reaches cells directly (scan_in,
 # which the chain stitch joins to the first flop's SI), so that hold repair
 # can delay it and every switching port has a buffer
@@ -420,13 +430,9 @@ proc backend::buffer_bare_ports {} {
     if {[$bterm getIoType] ne "INPUT"} {
       continue
     }
-    lassign [centre [$bterm getBBox]] x y
     lassign $::env(BACKEND_PORT_BUFFER) single several
     set cell [expr {[llength $iterms] == 1 ? $single : $several}]
-    # Brackets of a bus bit stay out of the name: sign-off's parasitics
-    # did not match nets on such buffers at the top (run t7).
-    set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
-      -location [list [to_um $x] [to_um $y]] -buffer_name [string map {[ _ ] _} [$bterm getName]]_buffer]
+    set buffer [buffer_port $bterm $cell buffer]
     puts "backend: $cell on input [$bterm getName] ([llength $iterms] loads)"
     if {[llength $iterms] > 1} {
       lappend fanout_nets [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]

@@ -258,10 +258,7 @@ proc top_clock::buffer_logic_outputs {} {
         ([$driver isSequential] || [regexp {^(BUF|TIE)} [$driver getName]]))} {
       continue
     }
-    lassign [backend::centre [$bterm getBBox]] x y
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
-      -location [list [backend::to_um $x] [backend::to_um $y]] \
-      -buffer_name [string map {[ _ ] _} [$bterm getName]]_out_buffer
+    backend::buffer_port $bterm BUFx2_ASAP7_75t_L out_buffer
     incr count
   }
   if {$count} {
