@@ -61,11 +61,16 @@ proc eco::report_figures {label} {
 }
 
 # NETLIST STATE
+# Master and location of one instance
+proc eco::cell_key {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
 # Master and location of each instance
 proc eco::cell_state {} {
   set cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set cells [$inst getName] [cell_key $inst]
   }
   return $cells
 }
@@ -97,7 +102,7 @@ proc eco::legalise {before} {
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        [dict get $before $name] eq [cell_key $inst]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -121,7 +126,7 @@ proc eco::destroy_changed_wires {cells pins} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $cells $name] ||
-        [dict get $cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        [dict get $cells $name] ne [cell_key $inst]} {
       dict set changed $name 1
     }
   }
