@@ -31,7 +31,7 @@ openroad = cd $(FLOW_HOME) && export FLOW_HOME=$(FLOW_HOME) && . $(call measure_
 	$(CURDIR)/scripts/$(3)
 write_vars = $(call orfs,$(1),vars OBJECTS_DIR=$(BUILD)/$(1)/measure) > /dev/null
 
-FLOORPLAN_SCRIPTS := flow/lib/floorplan.tcl flow/lib/grid.tcl flow/lib/scan.tcl flow/lib/scan_swap_hook.tcl
+FLOORPLAN_SCRIPTS := flow/lib/partition.mk flow/lib/partition_pdn.tcl flow/lib/floorplan.tcl flow/lib/grid.tcl flow/lib/scan.tcl flow/lib/scan_swap_hook.tcl
 
 .PHONY: all
 all: place-stage place-fe
@@ -51,7 +51,7 @@ floorplan-$(1): synth-$(1)
 	$$(MAKE) --no-print-directory $$(call results,$(2))/2_floorplan.odb
 
 $$(call results,$(2))/2_floorplan.odb: $$(call results,$(2))/1_synth.odb flow/$(2)/config.mk \
-		flow/$(2)/floorplan.tcl flow/$(2)/pdn.tcl $$(FLOORPLAN_SCRIPTS)
+		flow/$(2)/floorplan.tcl $$(FLOORPLAN_SCRIPTS)
 	$$(call orfs,$(2),clean_floorplan floorplan)
 
 place-$(1): floorplan-$(1)

@@ -56,11 +56,14 @@ set_input_delay {*}$outside -min 0 [get_ports {key*_vld key*_key* key*_tag* key*
 set_output_delay {*}$outside -max $key_budget [get_ports {key*_crd key*_rdy}]
 set_output_delay {*}$outside -min 0 [get_ports {key*_crd key*_rdy}]
 
-# lane output and return bus
+# Lane output and return bus, toward stage 0: the same hop budgets as the
+# stage's ring and return ports (Timing constraints, Partition hops).
+set hop_in_min [expr {0.02 * $period}]
+set hop_out_min [expr {-0.04 * $period}]
 set_input_delay {*}$outside -max $budget [get_ports ret_in*]
-set_input_delay {*}$outside -min 0 [get_ports ret_in*]
+set_input_delay {*}$outside -min $hop_in_min [get_ports ret_in*]
 set_output_delay {*}$outside -max $budget [get_ports lane_out*]
-set_output_delay {*}$outside -min 0 [get_ports lane_out*]
+set_output_delay {*}$outside -min $hop_out_min [get_ports lane_out*]
 
 # config bus, reset and fence count
 set_input_delay {*}$outside -max $budget [get_ports {cfg_* rst_n}]

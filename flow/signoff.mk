@@ -1,20 +1,34 @@
 # SIGN-OFF
-# Each level's full sign-off run on the databases of VARIANT, then the
-# project's own checks on the routed netlists: the chain flush of every
+# 'make signoff' builds every level that is not up to date (build-all),
+# then runs each level's full sign-off on the databases of VARIANT, then
+# the project's own checks on the routed netlists: the chain flush of every
 # level and flat timing at both corners in both modes. Every part runs
 # before a failure stops the target. Only SIGNOFF PASS at every level is
-# signed off.
+# signed off. SIGNOFF_ARGS goes to each signoff run (--record, --release).
+#
+#   make signoff VARIANT=r2 TOP_VARIANT=t9
 SIGNOFF_LEVELS := lpm_stage lpm_fe lpm_top
+SIGNOFF_ARGS ?=
 
 # TOP_VARIANT names the top's run; the partitions' is VARIANT.
 TOP_VARIANT ?= $(VARIANT)
 
+# FULL BUILD
+# Both partitions side by side to their GDS, their views one corner a
+# session, then the top on those views and the partitions' GDS.
+.PHONY: build-all
+build-all:
+	$(MAKE) --no-print-directory -j2 -f $(firstword $(MAKEFILE_LIST)) finish-stage finish-fe
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-stage views-fe
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) finish-top \
+	  VARIANT=$(TOP_VARIANT) PARTITION_VARIANT=$(VARIANT) KEEP_VIEWS=1
+
 .PHONY: signoff signoff-lpm_stage signoff-lpm_fe signoff-lpm_top signoff-own
 signoff-lpm_stage signoff-lpm_fe: signoff-%:
-	signoff run signoff/$*.toml -D variant=$(VARIANT)
+	signoff run signoff/$*.toml -D variant=$(VARIANT) $(SIGNOFF_ARGS)
 
 signoff-lpm_top:
-	signoff run signoff/lpm_top.toml -D variant=$(TOP_VARIANT) -D partitions=$(VARIANT)
+	signoff run signoff/lpm_top.toml -D variant=$(TOP_VARIANT) -D partitions=$(VARIANT) $(SIGNOFF_ARGS)
 
 signoff-own:
 	@status=0; \
@@ -28,7 +42,7 @@ signoff-own:
 	  FLAT_SOURCE=signoff || status=1; \
 	exit $$status
 
-signoff:
+signoff: build-all
 	@status=0; \
 	for target in $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-own; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \

@@ -28,6 +28,15 @@ output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# The return bus comes from stage 0's register no earlier than 2% of the
+# period after the mean clock arrival (Timing constraints,
+# Partition hops).
+[[timing.port]]
+name = "ret_in*"
+input_pct = [2, 55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 # Every other port, and every port in shift mode, meets a register in a
 # stage or the top, so the outside has 55% of the period.
 [[timing.port]]

@@ -20,7 +20,21 @@ sdc = ["constraints/lpm_stage.sdc"]
 
 # PORT BUDGETS
 # Every port meets a register in the neighbouring partition or the top, so
-# the outside has 55% of the period, in both modes.
+# the outside has 55% of the period, in both modes. A ring or return input
+# comes from a neighbour's register no earlier than 2% of the period after
+# the mean clock arrival (Timing constraints, Partition hops).
+[[timing.port]]
+name = "ring_in*"
+input_pct = [2, 55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "ret_in*"
+input_pct = [2, 55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[timing.port]]
 name = "*"
 input_pct = [0, 55]

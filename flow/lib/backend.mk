@@ -1,5 +1,5 @@
 # BACK END OF THE PARTITIONS
-# Included at the end of a partition's config.mk: scan, corners, clock tree,
+# Included at the end of flow/lib/partition.mk: scan, corners, clock tree,
 # timing repair, routing and fill. doc/backend.rst gives the figures.
 
 # SCAN
@@ -23,7 +23,15 @@ export CORNERS = slow fast
 endif
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Margins of the repairs beyond the constraints' uncertainty (ps). Hold: in
+# the first full pass a 15 ps margin on placement estimates left 3.6 to
+# 5.0 ps of hold slack once extracted (stage-route-1, fe-route-2), so the
+# estimate overstates hold by about 10 ps; and flat timing reads a
+# partition's hold 4 to 6 ps worse than the partition alone. Setup: the
+# stage's return outputs missed by 2.1 ps at sign-off after +1.2 ps at the
+# clock step, so repair aims 10 ps inside.
 export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 10
 
 # CLOCK TREE
 # LVT BUFx12f throughout, clock wires estimated on M5. The macros' clock pins

@@ -1,7 +1,8 @@
 # BACK END OF THE PARTITIONS
 # Included from the Makefile after the partitions' rules, whose orfs and
 # results macros, BUILD and VARIANT it uses. Each partition's config.mk
-# includes flow/lib/backend.mk; the rules stop if it does not.
+# includes flow/lib/partition.mk, which includes flow/lib/backend.mk; the
+# rules stop if it does not.
 #
 #   cts-SHORT      clock tree, SDC again, setup and hold repair (4_cts)
 #   route-SHORT    global route with repair, detailed route, fillers (5_route)
@@ -17,8 +18,8 @@ BACKEND_VIEWS := $(BUILD)/lpm_top/views
 view_input = $(BUILD)/$(1)/view_input/$(VARIANT)
 
 define backend_check
-	@grep -q 'flow/lib/backend.mk' flow/$(1)/config.mk || \
-	  { echo "flow/$(1)/config.mk does not include flow/lib/backend.mk"; exit 1; }
+	@grep -q 'flow/lib/partition.mk' flow/$(1)/config.mk || \
+	  { echo "flow/$(1)/config.mk does not include flow/lib/partition.mk"; exit 1; }
 endef
 
 # $(call backend_view,BLOCK,CORNER,VIEW_CORNER)

@@ -88,6 +88,7 @@ proc backend::after_tree {} {
   read_constraints
   buffer_far_clock_sinks
   attach_macro_clock_pins
+  report_port_registers "clock tree"
   buffer_bare_ports
   report_corners "clock tree, before repair"
   if {[info exists ::env(BACKEND_REPAIR)] && !$::env(BACKEND_REPAIR)} {
@@ -390,6 +391,171 @@ proc backend::attach_macro_clock_pins {} {
     }
     puts [format "backend: macro clocks, round %d: at most %.1f ps from the target" $round $worst]
   }
+}
+
+# PORT REGISTERS
+# The port budgets count from the flops' mean clock arrival, and sign-off
+# holds the registers on port paths within 5% of the period of that mean at
+# every corner. Their arrivals are reported after the tree, at global route
+# and on the extracted layout.
+# Instances of the registers on port paths: those that a data input reaches
+# through logic and those that reach an output. The scan ports are left
+# out: scan_en is held in each mode, and the chains are flushed at 10 ns.
+proc backend::port_register_insts {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set seen [dict create]
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp {^scan_} [$bterm getName]]} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward $net
+    } else {
+      lappend backward $net
+    }
+  }
+  # through logic from the inputs to the registers that they reach
+  while {[llength $forward]} {
+    set net [lindex $forward end]
+    set forward [lrange $forward 0 end-1]
+    if {[dict exists $seen f,[$net getId]]} {
+      continue
+    }
+    dict set seen f,[$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        dict set found [$inst getName] $inst
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend forward [$output getNet]
+        }
+      }
+    }
+  }
+  # back through logic from the outputs to the registers that reach them
+  while {[llength $backward]} {
+    set net [lindex $backward end]
+    set backward [lrange $backward 0 end-1]
+    if {[dict exists $seen b,[$net getId]]} {
+      continue
+    }
+    dict set seen b,[$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        dict set found [$inst getName] $inst
+        continue
+      }
+      foreach input [$inst getITerms] {
+        set other [$input getNet]
+        if {[$input isInputSignal] && $other ne "NULL" && [$other getSigType] eq "SIGNAL"} {
+          lappend backward $other
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# The clock input of a register: its input on a clock net
+proc backend::clock_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Mean flop arrival in ps at each corner, and {pin {corner ps}} of every flop
+proc backend::flop_arrivals {} {
+  set flops [::clock_arrival::latencies [::clock_arrival::macros]]
+  set pins [dict create]
+  set sums [dict create]
+  dict for {clock members} $flops {
+    dict for {pin corners} $members {
+      set name [string map {\\ {}} [get_full_name $pin]]
+      dict for {corner time} $corners {
+        dict set pins $name $corner [ps $time]
+        set sum [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
+        dict set sums $corner [expr {$sum + [ps $time]}]
+      }
+    }
+  }
+  set means [dict map {corner sum} $sums {expr {$sum / max(1, [dict size $pins])}}]
+  return [list $means $pins]
+}
+
+# Largest distance in ps from the mean over the corners
+proc backend::off_mean {times means} {
+  set off 0.0
+  dict for {corner time} $times {
+    set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+  }
+  return $off
+}
+
+# Every port register's clock arrival against the flops' mean at each
+# corner, into REPORTS_DIR/port_registers_LABEL.txt, and a summary
+proc backend::report_port_registers {label} {
+  lassign [flop_arrivals] means pins
+  set rows {}
+  foreach inst [port_register_insts] {
+    set iterm [clock_iterm $inst]
+    if {$iterm eq ""} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+    if {[dict exists $pins $name]} {
+      lappend rows [list $name [off_mean [dict get $pins $name] $means] [dict get $pins $name]]
+    }
+  }
+  set rows [lsort -real -decreasing -index 1 $rows]
+  set file_name $::env(REPORTS_DIR)/port_registers_[string map {" " _ , ""} $label].txt
+  set file [open $file_name w]
+  puts $file "# Port registers' clock arrival against the flops' mean, $label (ps)"
+  dict for {corner mean} $means {
+    puts $file [format "# mean %s %.1f" $corner $mean]
+  }
+  foreach row $rows {
+    lassign $row name off times
+    set line [format "%-60s off %6.1f" $name $off]
+    dict for {corner time} $times {
+      append line [format "  %s %7.1f (%+6.1f)" $corner $time [expr {$time - [dict get $means $corner]}]]
+    }
+    puts $file $line
+  }
+  close $file
+  set beyond30 0
+  foreach row $rows {
+    if {[lindex $row 1] > 30.0} {
+      incr beyond30
+    }
+  }
+  puts [format "backend: %s: %d port registers, worst %.1f ps from the mean (%s), %d beyond 30 ps; list in %s" \
+    $label [llength $rows] [lindex $rows 0 1] [lindex $rows 0 0] $beyond30 [file tail $file_name]]
 }
 
 # A buffer of cell on a port's net, beside the pin, named after the port

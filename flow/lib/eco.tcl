@@ -132,12 +132,20 @@ proc eco::destroy_changed_wires {cells pins} {
   }
   set now [net_state]
   set count 0
+  set kept 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }
     set name [$net getName]
     set touched [expr {![dict exists $pins $name] || [dict get $pins $name] ne [dict get $now $name]}]
+    # A clock net keeps its wires unless its pins changed: the tree's
+    # double-spaced nets rerouted with the rest ended in spacing and short
+    # violations (stage-eco-1)
+    if {!$touched && [$net getSigType] eq "CLOCK"} {
+      incr kept
+      continue
+    }
     if {!$touched} {
       foreach iterm [$net getITerms] {
         if {[dict exists $changed [[$iterm getInst] getName]]} {
@@ -151,7 +159,7 @@ proc eco::destroy_changed_wires {cells pins} {
       incr count
     }
   }
-  puts "eco: [dict size $changed] new, resized or moved cells, wires of $count nets destroyed"
+  puts "eco: [dict size $changed] new, resized or moved cells, wires of $count nets destroyed, $kept clock nets kept"
 }
 
 # Names as the database and the router's log write them, brackets escaped,
@@ -272,8 +280,16 @@ proc eco::round {} {
   set pins [net_state]
   log_cmd global_route -start_incremental
 
-  # Repair with the flow's margins: design rules, then setup, then hold,
-  # which may use the LVT delay cells as after the clock tree
+  # Repair of design rules, then setup, then hold, which may use the LVT
+  # delay cells as after the clock tree. The round reads the extracted
+  # layout, so it repairs to the constraints' own uncertainty with no margin
+  # beyond it (ECO_SETUP_MARGIN and ECO_HOLD_MARGIN, 0 ps unless given): the
+  # flow's 15 ps hold margin stands for the drift from estimated to
+  # extracted parasitics, which an extracted layout does not have, and gave
+  # 275 hold buffers in stage-eco-1.
+  set ::env(SETUP_SLACK_MARGIN) [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+  set ::env(HOLD_SLACK_MARGIN) [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+  puts "eco: setup margin $::env(SETUP_SLACK_MARGIN) ps, hold margin $::env(HOLD_SLACK_MARGIN) ps"
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }

@@ -28,3 +28,4 @@ file delete $file
 backend::report_corners $stage
 backend::report_clock $stage
 backend::report_paths $file
+backend::report_port_registers $stage

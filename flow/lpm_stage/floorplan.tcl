@@ -82,6 +82,17 @@ place_side_pins $control M5 south [slots_beside $south_slots $clock_x [llength $
 # the bank rows, each half next to its pins. Each strip takes the port
 # buffers of its ports too.
 buffer_all_ports
+# The return wires cross the partition, 118 um on M6 from the east pins to
+# the west strip, in one span: their port buffers are BUFx4f, whose slew at
+# SS over that wire stays inside the limit without a repeater (doc/stage.rst,
+# Return feedthrough).
+set long_driver [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+foreach inst [port_buffers [port_bits ret_in]] {
+  $inst setDoNotTouch 0
+  $inst swapMaster $long_driver
+  $inst setDoNotTouch 1
+}
+puts "floorplan: [llength [port_buffers [port_bits ret_in]]] return input buffers are BUFx4f"
 set band [list [expr {$south_y + $bank_h - 4.0}] [expr {$north_y + 4.0}]]
 set ring_in_group [concat [port_registers $ring_in] [port_buffers $ring_in]]
 set ring_out_group [concat [port_registers $ring_out] [port_buffers $ring_out]]

@@ -1,3 +1,5 @@
+# Power grid of a partition (PDN_TCL of flow/lib/partition.mk); the strap
+# figures are in grid.tcl, which the pin planner reads too.
 source [file join $::env(PROJECT_ROOT) flow lib grid.tcl]
 
 # SUPPLIES
@@ -18,9 +20,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# REISSUE FIFOS
-# The FIFO macros' VDD and VSS are M4 bars across the macro; the M5 straps that
-# pass over each macro drop onto them.
-define_pdn_grid -name fifos -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+# MACROS
+# The banks' and FIFOs' VDD and VSS are M4 bars across the macro; the M5
+# straps that pass over each macro drop onto them.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(PARTITION_MACROS) \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid fifos -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M4 M5}
