@@ -58,8 +58,8 @@ set_output_delay {*}$outside -min 0 [get_ports {key*_crd key*_rdy}]
 
 # Lane output and return bus, toward stage 0: the same hop budgets as the
 # stage's ring and return ports (Timing constraints, Partition hops).
-set hop_in_min [expr {0.02 * $period}]
-set hop_out_min [expr {-0.04 * $period}]
+set hop_in_min 17.8
+set hop_out_min -35.6
 set_input_delay {*}$outside -max $budget [get_ports ret_in*]
 set_input_delay {*}$outside -min $hop_in_min [get_ports ret_in*]
 set_output_delay {*}$outside -max $budget [get_ports lane_out*]

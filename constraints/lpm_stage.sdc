@@ -50,13 +50,13 @@ set outside [at_mean_arrival clk]
 set budget [expr {0.55 * $period}]
 
 # Ring and return bus: the neighbour's register launches no earlier than
-# 4% of the period after its partition's mean clock arrival at the fast
-# corner (routed views: 36.4 ps at least, stage return outputs), and the
-# top holds the partitions' mean arrivals within 16.3 ps of each other. An
-# input may count on 2% after the mean, and an output must not leave before
-# 4% (Timing constraints, Partition hops).
-set hop_in_min [expr {0.02 * $period}]
-set hop_out_min [expr {-0.04 * $period}]
+# 36.4 ps after its partition's mean clock arrival at the fast corner
+# (routed views), and the top holds the partitions' mean arrivals within
+# 16.3 ps of each other. An input may count on 17.8 ps after the mean, and
+# an output must not leave before 35.6 ps, in both modes, since the tree is
+# the same (Timing constraints, Partition hops).
+set hop_in_min 17.8
+set hop_out_min -35.6
 set_input_delay {*}$outside -max $budget [get_ports {ring_in* ret_in*}]
 set_input_delay {*}$outside -min $hop_in_min [get_ports {ring_in* ret_in*}]
 set_output_delay {*}$outside -max $budget [get_ports {ring_out* ret_out*}]

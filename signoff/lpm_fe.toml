@@ -28,8 +28,8 @@ output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# The return bus comes from stage 0's register no earlier than 2% of the
-# period after the mean clock arrival (Timing constraints,
+# The return bus comes from stage 0's register no earlier than 17.8 ps (2%
+# of the functional period) after the mean clock arrival (Timing constraints,
 # Partition hops).
 [[timing.port]]
 name = "ret_in*"

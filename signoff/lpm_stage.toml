@@ -21,8 +21,9 @@ sdc = ["constraints/lpm_stage.sdc"]
 # PORT BUDGETS
 # Every port meets a register in the neighbouring partition or the top, so
 # the outside has 55% of the period, in both modes. A ring or return input
-# comes from a neighbour's register no earlier than 2% of the period after
-# the mean clock arrival (Timing constraints, Partition hops).
+# comes from a neighbour's register no earlier than 17.8 ps (2% of the
+# functional period) after the mean clock arrival (Timing constraints,
+# Partition hops).
 [[timing.port]]
 name = "ring_in*"
 input_pct = [2, 55]

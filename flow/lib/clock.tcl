@@ -87,6 +87,7 @@ proc backend::detach_macro_clock_pins {} {
 proc backend::after_tree {} {
   read_constraints
   buffer_far_clock_sinks
+  trim_delay_chains
   attach_macro_clock_pins
   report_port_registers "clock tree"
   buffer_bare_ports
@@ -222,6 +223,95 @@ proc backend::buffer_far_clock_sinks {} {
     estimate_parasitics -placement
   }
   puts "backend: $moved registers off long clock nets, behind $count buffers"
+}
+
+# The tree builder balances the ungated registers against the clock gates'
+# branches with chains of delay buffers, coarsely: in stage run r2 the
+# ungated registers, the ring and return outputs' valid bits among them,
+# came 46 to 68 ps after the flops' mean at SS, against sign-off's 44 ps
+# for port registers. Each chain whose registers arrive on average more
+# than half a buffer after the mean loses as many of its first buffers as
+# that lateness holds.
+proc backend::trim_delay_chains {} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  lassign [flop_arrivals] means pins
+  set mean [dict get $means slow]
+  # chain heads: delay buffers whose input net is not driven by another
+  set heads {}
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} {
+      lappend heads $inst
+    }
+  }
+  set removed 0
+  foreach head $heads {
+    # the chain while each buffer drives exactly the next one
+    set chain [list $head]
+    while {1} {
+      set loads {}
+      foreach iterm [[[[lindex $chain end] findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      if {[llength $loads] == 1 && [string match delaybuf_* [[lindex $loads 0] getName]]} {
+        lappend chain [lindex $loads 0]
+      } else {
+        break
+      }
+    }
+    # registers below the chain and their mean lateness at SS
+    set times {}
+    foreach net [concat [list [[[lindex $chain end] findITerm Y] getNet]] \
+        [register_tree_nets [[[lindex $chain end] findITerm Y] getNet]]] {
+      foreach iterm [$net getITerms] {
+        set name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+        if {[dict exists $pins $name]} {
+          lappend times [dict get $pins $name slow]
+        }
+      }
+    }
+    if {[llength $chain] < 2 || ![llength $times]} {
+      continue
+    }
+    set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+    set first [pin_arrival [[lindex $chain 0] getName]/A]
+    set last [pin_arrival [[lindex $chain end] getName]/A]
+    set step [expr {($last - $first) / ([llength $chain] - 1)}]
+    set count [expr {min([llength $chain] - 1, int(floor($late / $step + 0.5)))}]
+    puts [format "backend: delay chain from %s, %d buffers of %.1f ps, %d registers %.1f ps after the mean" \
+      [[lindex $chain 0] getName] [llength $chain] $step [llength $times] $late]
+    if {$count <= 0} {
+      continue
+    }
+    # the chain's input net feeds the first kept buffer directly
+    set input [[[lindex $chain 0] findITerm A] getNet]
+    set kept [[lindex $chain $count] findITerm A]
+    $kept disconnect
+    $kept connect $input
+    foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+  if {$removed} {
+    estimate_parasitics -placement
+  }
+  puts "backend: $removed delay buffers taken out of the tree's chains"
 }
 
 # The nets below a root net, reached through buffers only, that feed
