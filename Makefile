@@ -111,6 +111,8 @@ include flow/lpm_top/rules.mk
 include flow/scan.mk
 include flow/flat.mk
 include flow/signoff.mk
+include flow/handoff.mk
+include flow/pin_plan.mk
 
 # TESTS
 # The landing checks: model tests, lock, design, bench, coverage and mutants

@@ -123,6 +123,54 @@ not held by case analysis.
      - 55%: 489 ps
      - 5500 ps
 
+The table gives the maximum delays. The minimum delays are 0 against the
+mean clock arrival, except at the partition hops below.
+
+Partition hops
+--------------
+
+The ring and the return bus run from a register at one partition's edge to a
+register at the next partition's edge. With a minimum input delay of 0, hold
+repair assumed that the neighbour's register launches at the mean clock
+arrival with no clock-to-output delay at all. In the stage's first route that
+padded ``ring_in[125]`` with four hold buffers, 312 ps at SS, and the path
+missed setup by 36 ps, while the same path read +104.6 ps of hold in flat
+timing (stage-route-1, top-route-1).
+
+The minimum budgets now come from the routed partitions' fast views
+(front end and stage of run r1):
+
+* The earliest output of a hop, at FF with the smallest load of the table,
+  leaves 36.4 ps after the partition's mean flop arrival (the stage's
+  ``ret_out``; ``ring_out`` 39.0 ps, the front end's ``lane_out`` 36.8 ps).
+* The top holds each partition's mean arrival within 16.3 ps of the others
+  (top-route-1), so a neighbour's mean may be 16.3 ps early.
+* An input may therefore count on 36.4 - 16.3 = 20.1 ps after its own mean.
+  We take 17.8 ps (2% of the functional period) as the minimum input delay.
+* An output must then not leave before 17.8 + 16.3 = 34.1 ps after the mean.
+  We take 35.6 ps (4%) as the minimum output delay, set as -35.6 ps.
+
+Both figures are times, the same in ``func`` and ``shift``: the shift clock
+runs on the same tree, and a share of the 10 ns shift period would ask for
+400 ps at the outputs. Flat timing of the final databases checks every hop
+with its real registers and wires at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - minimum input delay
+     - minimum output delay
+   * - ``lpm_stage`` ``ring_in``, ``ret_in``; ``lpm_fe`` ``ret_in``
+     - 17.8 ps
+     -
+   * - ``lpm_stage`` ``ring_out``, ``ret_out``; ``lpm_fe`` ``lane_out``
+     -
+     - -35.6 ps
+   * - every other port
+     - 0
+     - 0
+
 Exceptions
 ----------
 

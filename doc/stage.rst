@@ -38,6 +38,18 @@ ring never stalls.
 The return bus passes through one register per bit (``ret_q``, which drives
 ``ret_out``), so ``ret_in`` appears on ``ret_out`` one cycle later.
 
+Return feedthrough
+~~~~~~~~~~~~~~~~~~
+
+``ret_in`` enters at the east edge and its register sits in the west strip
+beside ``ret_out``, so each return bit crosses the partition once, about
+118 um on M6 over the bank rows, in one span without a repeater. Its port
+buffer is a BUFx4f, set by the floorplan script, so that the wire is driven
+from the pin. In the first route a BUFx2 hold buffer drove that wire and gave
+411 ps of slew at the register (limit 320 ps, stage-route-1). With the hop
+budgets of the timing constraints (Partition hops) these paths need no hold
+buffer. The bus table gives the routed slew and slack of the span.
+
 Records that this stage does not serve (another stage's level, ``vld`` clear,
 ``node`` 0x7FF) and lanes that lose their bank pass R, P1, P2 and O unchanged.
 

@@ -83,7 +83,7 @@ results() {
 # Coverage and mutants of every level run beside the partition flows.
 rm -f build/ci/*.rc
 step model model_tests
-step own-checks-bad-input make check-measure check-scan
+step own-checks-bad-input make check-measure check-scan check-handoff
 step xcheck make xcheck
 for level in lpm_stage lpm_fe lpm_top; do
   step "sources-$level" signoff_sources "$level"
@@ -103,6 +103,7 @@ step early-lpm_fe signoff_early lpm_fe "$(results lpm_fe)/3_place.odb"
 # TOP
 # The top is synthesised against views of the placed partitions.
 step synth-top make views-top synth-top
+step pin-plan make pin-plan check-pin-plan
 step early-lpm_top signoff_early lpm_top "$(results lpm_top)/1_2_yosys.v"
 step_end mutants-lpm_top
 step_end mutants-partitions

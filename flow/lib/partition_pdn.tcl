@@ -21,8 +21,13 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # MACROS
-# The banks' and FIFOs' VDD and VSS are M4 bars across the macro; the M5
-# straps that pass over each macro drop onto them.
+# The banks' and FIFOs' VDD and VSS are M4 bars across the macro. The core
+# grid's M5 straps, one or two pairs over an 8.4 um FIFO, set the front
+# end's worst drop at its FIFOs (1.7%, run fe-route-2), so each macro gets
+# its own M5 pairs at a third of the core pitch, which drop onto the bars
+# and rise to the core's M6 straps.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(PARTITION_MACROS) \
   -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

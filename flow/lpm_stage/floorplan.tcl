@@ -83,9 +83,8 @@ place_side_pins $control M5 south [slots_beside $south_slots $clock_x [llength $
 # buffers of its ports too.
 buffer_all_ports
 # The return wires cross the partition, 118 um on M6 from the east pins to
-# the west strip, in one span: their port buffers are BUFx4f, whose slew at
-# SS over that wire stays inside the limit without a repeater (doc/stage.rst,
-# Return feedthrough).
+# the west strip, in one span, so their port buffers are BUFx4f (Stage
+# partition, Return feedthrough).
 set long_driver [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 foreach inst [port_buffers [port_bits ret_in]] {
   $inst setDoNotTouch 0

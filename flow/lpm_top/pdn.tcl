@@ -66,7 +66,9 @@ set m6_offset [lindex $phases 0]
 # margins (pdn_post.tcl takes the M6 straps out of the channels); M7 straps
 # cross every partition's M6 straps and reach the M8 and M9 mesh, which
 # carries the supply alone and holds the bump pins. The M5 and M7 pairs start
-# at one edge, so that one of each lies in both margins.
+# at one edge, so that one of each lies in both margins. M8 and M9 pairs
+# stand at the strap pitch at the layers' greatest width (2 um), 37% of
+# each layer for each rail (Top-level floorplan, Power grid).
 set pair_low [dict get $plan pair_low]
 define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with GROUND
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -77,8 +79,8 @@ add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch 
   -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch $pitch \
   -offset [strap_offset $pair_low 0.544 $core_lx]
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch [expr {2 * $pitch}] -offset 2.7
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch [expr {2 * $pitch}] -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 0.7 -pitch $pitch -offset 1.35
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 0.7 -pitch $pitch -offset 1.35
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -90,7 +92,12 @@ add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
-# Their supply pins are the M6 straps; the top's M7 straps drop onto them.
+# Their supply pins are the M6 straps. Over each partition the M7 pairs
+# stand at half the top's pitch, so that no point of a partition's M6 strap
+# lies more than 1.35 um from an M7 via (Top-level floorplan, Power grid).
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {lpm_fe lpm_stage} \
-  -halo {0.5 0.5 0.5 0.5}
+  -halo {0.5 0.5 0.5 0.5} -starts_with GROUND
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.096 \
+  -pitch [expr {$pitch / 2}] -offset 1.35
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch 0.078
