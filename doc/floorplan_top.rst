@@ -172,8 +172,68 @@ south edges, with the clock pin in the middle.
 Power grid
 ----------
 
+The grid is sized from a current budget. The requirements allow 3% of static
+drop per rail at the top, with the partitions' own drops included, since the
+drops of the two levels add. Sign-off's power of the first full pass, at
+0.7 V, gives each level's current:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power (mW)
+     - macros (mW)
+     - current (mA)
+     - area (um2)
+     - density (W/mm2)
+   * - front end (fe-route-2)
+     - 99.9
+     - 14.4 (12 x 1.2)
+     - 143
+     - 13,180
+     - 7.6
+   * - stage (stage-route-1), each
+     - 52.0
+     - 16.0 (8 x 2.0)
+     - 74
+     - 16,206
+     - 3.2
+   * - top, all levels (top-route-1)
+     - 309.2
+     -
+     - 442
+     - 92,429
+     - 3.3
+
+The front end draws twice the stage's current on less area, so the shares
+differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - partition's own drop
+     - top grid's drop at the partition
+   * - stage
+     - 1.5%
+     - 1.5%
+   * - front end
+     - 1.2%
+     - 1.8%
+
+In the first full pass the front end dropped 1.70% on its own, worst at its
+FIFO macros, whose M4 bars met one or two of the core's M5 pairs. The top
+grid added 3.2% at the front end (4.87% in all on VSS, top-route-1). The
+experiments of run top-grid-1 took the top's part apart on the routed t8
+database with sign-off's own drop model: the resistance lies in the M8 and
+M9 mesh between the bumps and the partitions, and in the partitions' M6
+straps between the top's M7 vias.
+
 Partitions use M1 to M6 and bring their supply out as M6 straps (VSS then VDD,
-0.288 um wide, 0.096 um apart, every 5.4 um). The top's grid is:
+0.288 um wide, 0.096 um apart, every 5.4 um). Inside a partition M5 pairs
+cross the rows every 5.4 um, and every macro has its own M5 pairs every 1.8
+um, which drop onto its M4 bars and rise to the M6 straps. The top's grid
+is:
 
 .. list-table::
    :header-rows: 1
@@ -197,30 +257,33 @@ Partitions use M1 to M6 and bring their supply out as M6 straps (VSS then VDD,
        none in the channels
    * - M7
      - vertical
-     - 0.544 / 0.096 / 5.4
-     - crosses every partition's M6 straps
+     - 0.544 / 0.096 / 5.4, over the partitions 2.7
+     - crosses every partition's M6 straps, so that no point of an M6
+       strap lies more than 1.35 um from a via
    * - M8
      - horizontal
-     - 1.6 / 3.8 / 10.8
-     - supply only
+     - 2.0 / 0.7 / 5.4
+     - supply only, 37% of the layer for each rail
    * - M9
      - vertical
-     - 1.6 / 3.8 / 10.8
+     - 2.0 / 0.7 / 5.4
      - supply only, bump pins
 
 Notes:
 
+* 2 um is the greatest width that pdngen allows on M8 and M9, so the mesh
+  grows by pitch, not by width.
 * The top's M6 straps are placed in line with the partitions' M6 straps.
   ``pdn.tcl`` reads the phase from both masters' supply pins and stops if the
   front end and the stage differ. After the grid is built, ``pdn_post.tcl``
   takes every M6 strap out of the channels, and out of the margins every M6
   strap that comes within the M6 spacing (0.032 um) of a partition's M6
-  signal pin, with their vias: 173 straps and 341 vias in run t5. The return
-  wires leave those pins straight on M6. With the partitions' earlier pin
-  plan (218 straps and 436 vias), nine return pins on each partition edge lay
-  closer than the spacing to the partition's own VSS straps; the current
-  plan skips the straps, and this has not been measured again. M5 and M7
-  straps cross the channels at right angles to the ring and return wires.
+  signal pin, with their vias (168 straps and 336 vias at the floorplan of
+  run pdntest). M5 and M7 straps cross the channels at right angles to the
+  ring and return wires.
+* The M7 pairs over the partitions belong to an instance grid of each
+  partition, which replaces the core grid's M7 inside the partition's
+  outline and its 0.5 um halo.
 * M5 and M7 pairs share one lower edge, chosen so that one pair of each lies
   in the west margin's rows; the outline widens the die until the east
   margin's rows hold one too.
@@ -229,35 +292,48 @@ Notes:
 * The platform gives M8 and M9 no resistance, so any drop analysis in the
   flow sets them first (8.4e-3 and 8.9e-3 per um at minimum width, the
   extraction rules' values).
-* ``check_power_grid`` finds every shape of VDD and VSS connected at the
-  floorplan.
 
 Bumps
 ~~~~~
 
 The mesh is fed from a bump array 27.0 um by 37.8 um apart, centred on the
 die, with 16 um pads; the array has as many columns as the die's width
-holds. In run t5 that is 23 columns by 4 rows, first bump at 10.800, 18.372
-(runs base to t4, on the narrower die: 23 by 4 from 9.720, 18.372). VDD and
-VSS alternate in a checkerboard with VDD at the south-west corner, so each
-rail has 46 bumps, its nearest bumps are 46 um apart, and each bump feeds
-about 2,000 um2. M9 is thin (about 0.4 ohm a square), so a bump is modelled
-as three points 6 um apart on each M9 strap of its rail under the pad: 138
-points a rail in run t5. ``pdn_post.tcl`` finds those straps in the built
-grid and writes the points as ``power_sources.toml`` in the flow's results;
-they are the ``power.sources`` of the top's sign-off configuration.
+holds: 23 columns by 4 rows, first bump at 10.800, 18.372. VDD and VSS
+alternate in a checkerboard with VDD at the south-west corner, so each rail
+has 46 bumps, its nearest bumps are 46 um apart, and each bump feeds about
+2,000 um2. M9 is thin (about 0.4 ohm a square), so a bump is modelled as
+three points 6 um apart on each M9 strap of its rail under the pad (414
+points for VDD and 276 for VSS at the floorplan of run pdntest).
+``pdn_post.tcl`` finds those straps in the built grid and writes the points
+as ``power_sources.toml`` in the flow's results; they are the
+``power.sources`` of the top's sign-off configuration. A bump array twice as
+dense in y took 0.3% off the front end's drop in run top-grid-1, less than
+the grid changes, and was not adopted.
 
-Static drop estimate on an earlier placed top (6 um east margin, 22 by 4
-bumps, views of the placed partitions; its run is not recorded), at 0.63 V, with 31 mW in each stage
-(eight 2.0 mW banks and an assumed 15 mW of logic), 29.4 mW in the front end
-(twelve 1.2 mW FIFO macros and an assumed 15 mW of logic) and the top's cells
-at the tool's default activity, 154 mW in all: 1.47% on VDD and 1.69% on VSS.
-The worst nodes are the partitions' supply terminals, where the analysis
-draws a whole partition's current at one point; the top's own cells see at
-most 0.64% (VDD) and 0.53% (VSS). Fed along every M9 strap instead of at the
-bumps, the same model gives 0.88%, so the bump array accounts for about 0.7%.
-These are estimates from views of the partitions; the top's share of the 3%
-limit is planned at 1.5%. They have not been repeated on the t5 outline.
+Drop at the top
+~~~~~~~~~~~~~~~
+
+Sign-off's model draws each partition's current at the partition's supply
+pins, so the top's figure is the drop from the bumps to those pins. The
+figures of run top-grid-1 (worst at each partition, VDD / VSS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - front end
+     - stages
+   * - t8 as routed (M7 5.4, M8 and M9 1.6 um at 10.8)
+     - 4.28% / 4.87%
+     - 1.88-2.20% / 2.05-2.32%
+   * - pdntest floorplan (this grid), partitions' power only
+     - 1.80% / 1.61%
+     - 0.84-0.98% / 0.69-0.78%
+
+With the partitions' own drops added, the stage stays inside 3% with its
+1.5% share; the front end does if its own drop stays at 1.2% or less, which
+the macro straps are meant to give. The final figures come from sign-off of
+the final databases (README, sign-off table).
 
 Clock
 -----
