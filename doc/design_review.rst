@@ -192,3 +192,107 @@ the top's east margin, with the register strips' area recomputed.
        jogs of up to 33 um
      - closed at global route: stage without overflow (stage-grt-2), top
        without overflow once its east margin grew to 9 um (top runs t5, t7)
+
+Implementation review
+---------------------
+
+The first full pass (every level routed and signed off once) was read path
+by path against its sign-off reports. Each row names a cause in the
+implementation, not only its symptom.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - C1
+     - ``ring_in[125]`` to ``g_lane[0].lane_nibbles[21]`` misses setup by
+       33.6 ps through four hold buffers and a port buffer (312 ps at SS),
+       while flat timing shows the hop at +104.6 ps of hold: the minimum
+       input budget of 0 against the mean made hold repair pad a path that
+       needs nothing.
+     - high
+     - Minimum budgets of the hops from the routed views: inputs 17.8 ps,
+       outputs -35.6 ps after the mean, in both modes (Timing constraints,
+       Partition hops).
+     - stage and front end rebuilt (r2): no hold buffer on a ring-in or
+       return-in path beyond what the budget asks; flat timing of the
+       final databases at FF
+     - open
+   * - C2
+     - A BUFx2 hold buffer drives 33.4 fF of return wire into
+       ``ret_out[526]``'s register: 410.5 ps of slew against 320 ps.
+     - high
+     - No hold buffer on the return inputs (C1); the return input buffers
+       are BUFx4f, set by the floorplan script, driving the 118 um span
+       (Stage partition, Return feedthrough).
+     - stage r2 sign-off (electrical); bus table of the final databases
+     - open
+   * - C3
+     - Two ring-out registers arrive 48.7 ps after the flops' mean at SS
+       (limit 44.4 ps). In stage r2's first clock tree the ungated
+       registers, the ring and return valid bits among them, came 46 to
+       68 ps late: the tree builder balances them against the clock gates'
+       branches with a chain of nine delay buffers, coarsely.
+     - high
+     - The clock step trims such a chain by as many buffers as its
+       registers' lateness holds, and reports every port register's
+       arrival against the mean at SS and FF after the tree, at global
+       route and once extracted (``port_registers_*.txt``).
+     - on r2's first tree: worst port register 68.1 to 38.0 ps; stage r2
+       sign-off (clocks)
+     - open
+   * - C4
+     - The ECO round put 275 hold buffers on 246 endpoints with a 15 ps
+       margin, destroyed the wires of 266 nets, clock nets among them, and
+       ended with 559 routing violations (stage-eco-1).
+     - medium
+     - The main flow must close on its own (C1 to C3). The ECO round
+       repairs to the constraints' own uncertainty (no margin, since it
+       reads the extracted layout) and keeps every clock net's wires unless
+       its pins change. The flow's 15 ps hold margin on estimates stands for
+       the 10 ps by which estimated hold overstated extracted hold in the
+       first pass (flow/lib/backend.mk).
+     - stage r2 without setup, hold, slew or skew miss before any ECO
+     - open
+   * - C5
+     - The top drops 4.87% (VSS) at the front end's supply pins, the front
+       end 1.70% on its own, against 3% for both together.
+     - high
+     - Grid from a current budget (Top-level floorplan, Power grid): macro
+       M5 pairs in the partitions, M7 at 2.7 um over the partitions, M8 and
+       M9 at 5.4 um and 2 um wide; shares 1.2% + 1.8% for the front end and
+       1.5% + 1.5% for a stage.
+     - top-grid-1 (1.80% / 1.61% at the floorplan); sign-off IR of every
+       final level
+     - open
+   * - C6
+     - Nine top outputs wired from partition pins have no port buffer: the
+       output-buffer step took a partition's view for a register.
+     - medium
+     - The step takes blocks first (flow/lpm_top/clock.tcl).
+     - top t9 sign-off (electrical)
+     - open
+   * - C7
+     - The front end's r1 layout was built in steps while a back-end setting
+       changed.
+     - medium
+     - ``make signoff`` builds every level that is not up to date before
+       signing off, and the result is taken from one such run of a fresh
+       clone with an empty build folder.
+     - the r2 / t9 build
+     - open
+   * - C8
+     - The partitions' grid scripts were one file twice, and their
+       ``config.mk`` shared most settings.
+     - low
+     - One grid script (flow/lib/partition_pdn.tcl) and one settings file
+       (flow/lib/partition.mk); each partition's ``config.mk`` keeps its
+       design, macros and outline.
+     - the r2 build reads them
+     - open
