@@ -125,289 +125,704 @@ reason = "the flow stitches the chains after placement; the RTL ties the scan ou
 # POWER
 # The bump array of the top's floorplan: 23 x 4 bumps of 16 um, 27.0 um by 37.8 um
 # apart, VDD and VSS in a checkerboard, each fed at three points on every M9
-# strap of its rail under the pad. The points follow the die: pdn_post.tcl
-# writes them as power_sources.toml into the top's results at each floorplan
-# (these from run t5), and they are copied here again when the outline changes.
+# strap of its rail under the pad. The points follow the die and the grid:
+# pdn_post.tcl writes them as power_sources.toml into the top's results at
+# each floorplan, and they are copied here again when either changes (these
+# from the floorplan of the grid of commit f53f180, top variant pdntest).
 [power]
 sources.VDD = [
-  ["M9", 8.640, 12.372],
-  ["M9", 8.640, 18.372],
-  ["M9", 8.640, 24.372],
-  ["M9", 62.640, 12.372],
-  ["M9", 62.640, 18.372],
-  ["M9", 62.640, 24.372],
-  ["M9", 116.640, 12.372],
-  ["M9", 116.640, 18.372],
-  ["M9", 116.640, 24.372],
-  ["M9", 170.640, 12.372],
-  ["M9", 170.640, 18.372],
-  ["M9", 170.640, 24.372],
-  ["M9", 224.640, 12.372],
-  ["M9", 224.640, 18.372],
-  ["M9", 224.640, 24.372],
-  ["M9", 278.640, 12.372],
-  ["M9", 278.640, 18.372],
-  ["M9", 278.640, 24.372],
-  ["M9", 332.640, 12.372],
-  ["M9", 332.640, 18.372],
-  ["M9", 332.640, 24.372],
-  ["M9", 386.640, 12.372],
-  ["M9", 386.640, 18.372],
-  ["M9", 386.640, 24.372],
-  ["M9", 440.640, 12.372],
-  ["M9", 440.640, 18.372],
-  ["M9", 440.640, 24.372],
-  ["M9", 494.640, 12.372],
-  ["M9", 494.640, 18.372],
-  ["M9", 494.640, 24.372],
-  ["M9", 548.640, 12.372],
-  ["M9", 548.640, 18.372],
-  ["M9", 548.640, 24.372],
-  ["M9", 602.640, 12.372],
-  ["M9", 602.640, 18.372],
-  ["M9", 602.640, 24.372],
-  ["M9", 41.040, 50.172],
-  ["M9", 41.040, 56.172],
-  ["M9", 41.040, 62.172],
-  ["M9", 95.040, 50.172],
-  ["M9", 95.040, 56.172],
-  ["M9", 95.040, 62.172],
-  ["M9", 149.040, 50.172],
-  ["M9", 149.040, 56.172],
-  ["M9", 149.040, 62.172],
-  ["M9", 203.040, 50.172],
-  ["M9", 203.040, 56.172],
-  ["M9", 203.040, 62.172],
-  ["M9", 257.040, 50.172],
-  ["M9", 257.040, 56.172],
-  ["M9", 257.040, 62.172],
-  ["M9", 311.040, 50.172],
-  ["M9", 311.040, 56.172],
-  ["M9", 311.040, 62.172],
-  ["M9", 365.040, 50.172],
-  ["M9", 365.040, 56.172],
-  ["M9", 365.040, 62.172],
-  ["M9", 419.040, 50.172],
-  ["M9", 419.040, 56.172],
-  ["M9", 419.040, 62.172],
-  ["M9", 473.040, 50.172],
-  ["M9", 473.040, 56.172],
-  ["M9", 473.040, 62.172],
-  ["M9", 527.040, 50.172],
-  ["M9", 527.040, 56.172],
-  ["M9", 527.040, 62.172],
-  ["M9", 581.040, 50.172],
-  ["M9", 581.040, 56.172],
-  ["M9", 581.040, 62.172],
-  ["M9", 8.640, 87.972],
-  ["M9", 8.640, 93.972],
-  ["M9", 8.640, 99.972],
-  ["M9", 62.640, 87.972],
-  ["M9", 62.640, 93.972],
-  ["M9", 62.640, 99.972],
-  ["M9", 116.640, 87.972],
-  ["M9", 116.640, 93.972],
-  ["M9", 116.640, 99.972],
-  ["M9", 170.640, 87.972],
-  ["M9", 170.640, 93.972],
-  ["M9", 170.640, 99.972],
-  ["M9", 224.640, 87.972],
-  ["M9", 224.640, 93.972],
-  ["M9", 224.640, 99.972],
-  ["M9", 278.640, 87.972],
-  ["M9", 278.640, 93.972],
-  ["M9", 278.640, 99.972],
-  ["M9", 332.640, 87.972],
-  ["M9", 332.640, 93.972],
-  ["M9", 332.640, 99.972],
-  ["M9", 386.640, 87.972],
-  ["M9", 386.640, 93.972],
-  ["M9", 386.640, 99.972],
-  ["M9", 440.640, 87.972],
-  ["M9", 440.640, 93.972],
-  ["M9", 440.640, 99.972],
-  ["M9", 494.640, 87.972],
-  ["M9", 494.640, 93.972],
-  ["M9", 494.640, 99.972],
-  ["M9", 548.640, 87.972],
-  ["M9", 548.640, 93.972],
-  ["M9", 548.640, 99.972],
-  ["M9", 602.640, 87.972],
-  ["M9", 602.640, 93.972],
-  ["M9", 602.640, 99.972],
-  ["M9", 41.040, 125.772],
-  ["M9", 41.040, 131.772],
-  ["M9", 41.040, 137.772],
-  ["M9", 95.040, 125.772],
-  ["M9", 95.040, 131.772],
-  ["M9", 95.040, 137.772],
-  ["M9", 149.040, 125.772],
-  ["M9", 149.040, 131.772],
-  ["M9", 149.040, 137.772],
-  ["M9", 203.040, 125.772],
-  ["M9", 203.040, 131.772],
-  ["M9", 203.040, 137.772],
-  ["M9", 257.040, 125.772],
-  ["M9", 257.040, 131.772],
-  ["M9", 257.040, 137.772],
-  ["M9", 311.040, 125.772],
-  ["M9", 311.040, 131.772],
-  ["M9", 311.040, 137.772],
-  ["M9", 365.040, 125.772],
-  ["M9", 365.040, 131.772],
-  ["M9", 365.040, 137.772],
-  ["M9", 419.040, 125.772],
-  ["M9", 419.040, 131.772],
-  ["M9", 419.040, 137.772],
-  ["M9", 473.040, 125.772],
-  ["M9", 473.040, 131.772],
-  ["M9", 473.040, 137.772],
-  ["M9", 527.040, 125.772],
-  ["M9", 527.040, 131.772],
-  ["M9", 527.040, 137.772],
-  ["M9", 581.040, 125.772],
-  ["M9", 581.040, 131.772],
-  ["M9", 581.040, 137.772]
+  ["M9", 15.390, 12.372],
+  ["M9", 15.390, 18.372],
+  ["M9", 15.390, 24.372],
+  ["M9", 9.990, 12.372],
+  ["M9", 9.990, 18.372],
+  ["M9", 9.990, 24.372],
+  ["M9", 4.590, 12.372],
+  ["M9", 4.590, 18.372],
+  ["M9", 4.590, 24.372],
+  ["M9", 69.390, 12.372],
+  ["M9", 69.390, 18.372],
+  ["M9", 69.390, 24.372],
+  ["M9", 63.990, 12.372],
+  ["M9", 63.990, 18.372],
+  ["M9", 63.990, 24.372],
+  ["M9", 58.590, 12.372],
+  ["M9", 58.590, 18.372],
+  ["M9", 58.590, 24.372],
+  ["M9", 123.390, 12.372],
+  ["M9", 123.390, 18.372],
+  ["M9", 123.390, 24.372],
+  ["M9", 117.990, 12.372],
+  ["M9", 117.990, 18.372],
+  ["M9", 117.990, 24.372],
+  ["M9", 112.590, 12.372],
+  ["M9", 112.590, 18.372],
+  ["M9", 112.590, 24.372],
+  ["M9", 177.390, 12.372],
+  ["M9", 177.390, 18.372],
+  ["M9", 177.390, 24.372],
+  ["M9", 171.990, 12.372],
+  ["M9", 171.990, 18.372],
+  ["M9", 171.990, 24.372],
+  ["M9", 166.590, 12.372],
+  ["M9", 166.590, 18.372],
+  ["M9", 166.590, 24.372],
+  ["M9", 231.390, 12.372],
+  ["M9", 231.390, 18.372],
+  ["M9", 231.390, 24.372],
+  ["M9", 225.990, 12.372],
+  ["M9", 225.990, 18.372],
+  ["M9", 225.990, 24.372],
+  ["M9", 220.590, 12.372],
+  ["M9", 220.590, 18.372],
+  ["M9", 220.590, 24.372],
+  ["M9", 285.390, 12.372],
+  ["M9", 285.390, 18.372],
+  ["M9", 285.390, 24.372],
+  ["M9", 279.990, 12.372],
+  ["M9", 279.990, 18.372],
+  ["M9", 279.990, 24.372],
+  ["M9", 274.590, 12.372],
+  ["M9", 274.590, 18.372],
+  ["M9", 274.590, 24.372],
+  ["M9", 339.390, 12.372],
+  ["M9", 339.390, 18.372],
+  ["M9", 339.390, 24.372],
+  ["M9", 333.990, 12.372],
+  ["M9", 333.990, 18.372],
+  ["M9", 333.990, 24.372],
+  ["M9", 328.590, 12.372],
+  ["M9", 328.590, 18.372],
+  ["M9", 328.590, 24.372],
+  ["M9", 393.390, 12.372],
+  ["M9", 393.390, 18.372],
+  ["M9", 393.390, 24.372],
+  ["M9", 387.990, 12.372],
+  ["M9", 387.990, 18.372],
+  ["M9", 387.990, 24.372],
+  ["M9", 382.590, 12.372],
+  ["M9", 382.590, 18.372],
+  ["M9", 382.590, 24.372],
+  ["M9", 447.390, 12.372],
+  ["M9", 447.390, 18.372],
+  ["M9", 447.390, 24.372],
+  ["M9", 441.990, 12.372],
+  ["M9", 441.990, 18.372],
+  ["M9", 441.990, 24.372],
+  ["M9", 436.590, 12.372],
+  ["M9", 436.590, 18.372],
+  ["M9", 436.590, 24.372],
+  ["M9", 501.390, 12.372],
+  ["M9", 501.390, 18.372],
+  ["M9", 501.390, 24.372],
+  ["M9", 495.990, 12.372],
+  ["M9", 495.990, 18.372],
+  ["M9", 495.990, 24.372],
+  ["M9", 490.590, 12.372],
+  ["M9", 490.590, 18.372],
+  ["M9", 490.590, 24.372],
+  ["M9", 555.390, 12.372],
+  ["M9", 555.390, 18.372],
+  ["M9", 555.390, 24.372],
+  ["M9", 549.990, 12.372],
+  ["M9", 549.990, 18.372],
+  ["M9", 549.990, 24.372],
+  ["M9", 544.590, 12.372],
+  ["M9", 544.590, 18.372],
+  ["M9", 544.590, 24.372],
+  ["M9", 609.390, 12.372],
+  ["M9", 609.390, 18.372],
+  ["M9", 609.390, 24.372],
+  ["M9", 603.990, 12.372],
+  ["M9", 603.990, 18.372],
+  ["M9", 603.990, 24.372],
+  ["M9", 598.590, 12.372],
+  ["M9", 598.590, 18.372],
+  ["M9", 598.590, 24.372],
+  ["M9", 42.390, 50.172],
+  ["M9", 42.390, 56.172],
+  ["M9", 42.390, 62.172],
+  ["M9", 36.990, 50.172],
+  ["M9", 36.990, 56.172],
+  ["M9", 36.990, 62.172],
+  ["M9", 31.590, 50.172],
+  ["M9", 31.590, 56.172],
+  ["M9", 31.590, 62.172],
+  ["M9", 96.390, 50.172],
+  ["M9", 96.390, 56.172],
+  ["M9", 96.390, 62.172],
+  ["M9", 90.990, 50.172],
+  ["M9", 90.990, 56.172],
+  ["M9", 90.990, 62.172],
+  ["M9", 85.590, 50.172],
+  ["M9", 85.590, 56.172],
+  ["M9", 85.590, 62.172],
+  ["M9", 150.390, 50.172],
+  ["M9", 150.390, 56.172],
+  ["M9", 150.390, 62.172],
+  ["M9", 144.990, 50.172],
+  ["M9", 144.990, 56.172],
+  ["M9", 144.990, 62.172],
+  ["M9", 139.590, 50.172],
+  ["M9", 139.590, 56.172],
+  ["M9", 139.590, 62.172],
+  ["M9", 204.390, 50.172],
+  ["M9", 204.390, 56.172],
+  ["M9", 204.390, 62.172],
+  ["M9", 198.990, 50.172],
+  ["M9", 198.990, 56.172],
+  ["M9", 198.990, 62.172],
+  ["M9", 193.590, 50.172],
+  ["M9", 193.590, 56.172],
+  ["M9", 193.590, 62.172],
+  ["M9", 258.390, 50.172],
+  ["M9", 258.390, 56.172],
+  ["M9", 258.390, 62.172],
+  ["M9", 252.990, 50.172],
+  ["M9", 252.990, 56.172],
+  ["M9", 252.990, 62.172],
+  ["M9", 247.590, 50.172],
+  ["M9", 247.590, 56.172],
+  ["M9", 247.590, 62.172],
+  ["M9", 312.390, 50.172],
+  ["M9", 312.390, 56.172],
+  ["M9", 312.390, 62.172],
+  ["M9", 306.990, 50.172],
+  ["M9", 306.990, 56.172],
+  ["M9", 306.990, 62.172],
+  ["M9", 301.590, 50.172],
+  ["M9", 301.590, 56.172],
+  ["M9", 301.590, 62.172],
+  ["M9", 366.390, 50.172],
+  ["M9", 366.390, 56.172],
+  ["M9", 366.390, 62.172],
+  ["M9", 360.990, 50.172],
+  ["M9", 360.990, 56.172],
+  ["M9", 360.990, 62.172],
+  ["M9", 355.590, 50.172],
+  ["M9", 355.590, 56.172],
+  ["M9", 355.590, 62.172],
+  ["M9", 420.390, 50.172],
+  ["M9", 420.390, 56.172],
+  ["M9", 420.390, 62.172],
+  ["M9", 414.990, 50.172],
+  ["M9", 414.990, 56.172],
+  ["M9", 414.990, 62.172],
+  ["M9", 409.590, 50.172],
+  ["M9", 409.590, 56.172],
+  ["M9", 409.590, 62.172],
+  ["M9", 474.390, 50.172],
+  ["M9", 474.390, 56.172],
+  ["M9", 474.390, 62.172],
+  ["M9", 468.990, 50.172],
+  ["M9", 468.990, 56.172],
+  ["M9", 468.990, 62.172],
+  ["M9", 463.590, 50.172],
+  ["M9", 463.590, 56.172],
+  ["M9", 463.590, 62.172],
+  ["M9", 528.390, 50.172],
+  ["M9", 528.390, 56.172],
+  ["M9", 528.390, 62.172],
+  ["M9", 522.990, 50.172],
+  ["M9", 522.990, 56.172],
+  ["M9", 522.990, 62.172],
+  ["M9", 517.590, 50.172],
+  ["M9", 517.590, 56.172],
+  ["M9", 517.590, 62.172],
+  ["M9", 582.390, 50.172],
+  ["M9", 582.390, 56.172],
+  ["M9", 582.390, 62.172],
+  ["M9", 576.990, 50.172],
+  ["M9", 576.990, 56.172],
+  ["M9", 576.990, 62.172],
+  ["M9", 571.590, 50.172],
+  ["M9", 571.590, 56.172],
+  ["M9", 571.590, 62.172],
+  ["M9", 15.390, 87.972],
+  ["M9", 15.390, 93.972],
+  ["M9", 15.390, 99.972],
+  ["M9", 9.990, 87.972],
+  ["M9", 9.990, 93.972],
+  ["M9", 9.990, 99.972],
+  ["M9", 4.590, 87.972],
+  ["M9", 4.590, 93.972],
+  ["M9", 4.590, 99.972],
+  ["M9", 69.390, 87.972],
+  ["M9", 69.390, 93.972],
+  ["M9", 69.390, 99.972],
+  ["M9", 63.990, 87.972],
+  ["M9", 63.990, 93.972],
+  ["M9", 63.990, 99.972],
+  ["M9", 58.590, 87.972],
+  ["M9", 58.590, 93.972],
+  ["M9", 58.590, 99.972],
+  ["M9", 123.390, 87.972],
+  ["M9", 123.390, 93.972],
+  ["M9", 123.390, 99.972],
+  ["M9", 117.990, 87.972],
+  ["M9", 117.990, 93.972],
+  ["M9", 117.990, 99.972],
+  ["M9", 112.590, 87.972],
+  ["M9", 112.590, 93.972],
+  ["M9", 112.590, 99.972],
+  ["M9", 177.390, 87.972],
+  ["M9", 177.390, 93.972],
+  ["M9", 177.390, 99.972],
+  ["M9", 171.990, 87.972],
+  ["M9", 171.990, 93.972],
+  ["M9", 171.990, 99.972],
+  ["M9", 166.590, 87.972],
+  ["M9", 166.590, 93.972],
+  ["M9", 166.590, 99.972],
+  ["M9", 231.390, 87.972],
+  ["M9", 231.390, 93.972],
+  ["M9", 231.390, 99.972],
+  ["M9", 225.990, 87.972],
+  ["M9", 225.990, 93.972],
+  ["M9", 225.990, 99.972],
+  ["M9", 220.590, 87.972],
+  ["M9", 220.590, 93.972],
+  ["M9", 220.590, 99.972],
+  ["M9", 285.390, 87.972],
+  ["M9", 285.390, 93.972],
+  ["M9", 285.390, 99.972],
+  ["M9", 279.990, 87.972],
+  ["M9", 279.990, 93.972],
+  ["M9", 279.990, 99.972],
+  ["M9", 274.590, 87.972],
+  ["M9", 274.590, 93.972],
+  ["M9", 274.590, 99.972],
+  ["M9", 339.390, 87.972],
+  ["M9", 339.390, 93.972],
+  ["M9", 339.390, 99.972],
+  ["M9", 333.990, 87.972],
+  ["M9", 333.990, 93.972],
+  ["M9", 333.990, 99.972],
+  ["M9", 328.590, 87.972],
+  ["M9", 328.590, 93.972],
+  ["M9", 328.590, 99.972],
+  ["M9", 393.390, 87.972],
+  ["M9", 393.390, 93.972],
+  ["M9", 393.390, 99.972],
+  ["M9", 387.990, 87.972],
+  ["M9", 387.990, 93.972],
+  ["M9", 387.990, 99.972],
+  ["M9", 382.590, 87.972],
+  ["M9", 382.590, 93.972],
+  ["M9", 382.590, 99.972],
+  ["M9", 447.390, 87.972],
+  ["M9", 447.390, 93.972],
+  ["M9", 447.390, 99.972],
+  ["M9", 441.990, 87.972],
+  ["M9", 441.990, 93.972],
+  ["M9", 441.990, 99.972],
+  ["M9", 436.590, 87.972],
+  ["M9", 436.590, 93.972],
+  ["M9", 436.590, 99.972],
+  ["M9", 501.390, 87.972],
+  ["M9", 501.390, 93.972],
+  ["M9", 501.390, 99.972],
+  ["M9", 495.990, 87.972],
+  ["M9", 495.990, 93.972],
+  ["M9", 495.990, 99.972],
+  ["M9", 490.590, 87.972],
+  ["M9", 490.590, 93.972],
+  ["M9", 490.590, 99.972],
+  ["M9", 555.390, 87.972],
+  ["M9", 555.390, 93.972],
+  ["M9", 555.390, 99.972],
+  ["M9", 549.990, 87.972],
+  ["M9", 549.990, 93.972],
+  ["M9", 549.990, 99.972],
+  ["M9", 544.590, 87.972],
+  ["M9", 544.590, 93.972],
+  ["M9", 544.590, 99.972],
+  ["M9", 609.390, 87.972],
+  ["M9", 609.390, 93.972],
+  ["M9", 609.390, 99.972],
+  ["M9", 603.990, 87.972],
+  ["M9", 603.990, 93.972],
+  ["M9", 603.990, 99.972],
+  ["M9", 598.590, 87.972],
+  ["M9", 598.590, 93.972],
+  ["M9", 598.590, 99.972],
+  ["M9", 42.390, 125.772],
+  ["M9", 42.390, 131.772],
+  ["M9", 42.390, 137.772],
+  ["M9", 36.990, 125.772],
+  ["M9", 36.990, 131.772],
+  ["M9", 36.990, 137.772],
+  ["M9", 31.590, 125.772],
+  ["M9", 31.590, 131.772],
+  ["M9", 31.590, 137.772],
+  ["M9", 96.390, 125.772],
+  ["M9", 96.390, 131.772],
+  ["M9", 96.390, 137.772],
+  ["M9", 90.990, 125.772],
+  ["M9", 90.990, 131.772],
+  ["M9", 90.990, 137.772],
+  ["M9", 85.590, 125.772],
+  ["M9", 85.590, 131.772],
+  ["M9", 85.590, 137.772],
+  ["M9", 150.390, 125.772],
+  ["M9", 150.390, 131.772],
+  ["M9", 150.390, 137.772],
+  ["M9", 144.990, 125.772],
+  ["M9", 144.990, 131.772],
+  ["M9", 144.990, 137.772],
+  ["M9", 139.590, 125.772],
+  ["M9", 139.590, 131.772],
+  ["M9", 139.590, 137.772],
+  ["M9", 204.390, 125.772],
+  ["M9", 204.390, 131.772],
+  ["M9", 204.390, 137.772],
+  ["M9", 198.990, 125.772],
+  ["M9", 198.990, 131.772],
+  ["M9", 198.990, 137.772],
+  ["M9", 193.590, 125.772],
+  ["M9", 193.590, 131.772],
+  ["M9", 193.590, 137.772],
+  ["M9", 258.390, 125.772],
+  ["M9", 258.390, 131.772],
+  ["M9", 258.390, 137.772],
+  ["M9", 252.990, 125.772],
+  ["M9", 252.990, 131.772],
+  ["M9", 252.990, 137.772],
+  ["M9", 247.590, 125.772],
+  ["M9", 247.590, 131.772],
+  ["M9", 247.590, 137.772],
+  ["M9", 312.390, 125.772],
+  ["M9", 312.390, 131.772],
+  ["M9", 312.390, 137.772],
+  ["M9", 306.990, 125.772],
+  ["M9", 306.990, 131.772],
+  ["M9", 306.990, 137.772],
+  ["M9", 301.590, 125.772],
+  ["M9", 301.590, 131.772],
+  ["M9", 301.590, 137.772],
+  ["M9", 366.390, 125.772],
+  ["M9", 366.390, 131.772],
+  ["M9", 366.390, 137.772],
+  ["M9", 360.990, 125.772],
+  ["M9", 360.990, 131.772],
+  ["M9", 360.990, 137.772],
+  ["M9", 355.590, 125.772],
+  ["M9", 355.590, 131.772],
+  ["M9", 355.590, 137.772],
+  ["M9", 420.390, 125.772],
+  ["M9", 420.390, 131.772],
+  ["M9", 420.390, 137.772],
+  ["M9", 414.990, 125.772],
+  ["M9", 414.990, 131.772],
+  ["M9", 414.990, 137.772],
+  ["M9", 409.590, 125.772],
+  ["M9", 409.590, 131.772],
+  ["M9", 409.590, 137.772],
+  ["M9", 474.390, 125.772],
+  ["M9", 474.390, 131.772],
+  ["M9", 474.390, 137.772],
+  ["M9", 468.990, 125.772],
+  ["M9", 468.990, 131.772],
+  ["M9", 468.990, 137.772],
+  ["M9", 463.590, 125.772],
+  ["M9", 463.590, 131.772],
+  ["M9", 463.590, 137.772],
+  ["M9", 528.390, 125.772],
+  ["M9", 528.390, 131.772],
+  ["M9", 528.390, 137.772],
+  ["M9", 522.990, 125.772],
+  ["M9", 522.990, 131.772],
+  ["M9", 522.990, 137.772],
+  ["M9", 517.590, 125.772],
+  ["M9", 517.590, 131.772],
+  ["M9", 517.590, 137.772],
+  ["M9", 582.390, 125.772],
+  ["M9", 582.390, 131.772],
+  ["M9", 582.390, 137.772],
+  ["M9", 576.990, 125.772],
+  ["M9", 576.990, 131.772],
+  ["M9", 576.990, 137.772],
+  ["M9", 571.590, 125.772],
+  ["M9", 571.590, 131.772],
+  ["M9", 571.590, 137.772]
 ]
 sources.VSS = [
-  ["M9", 35.640, 12.372],
-  ["M9", 35.640, 18.372],
-  ["M9", 35.640, 24.372],
-  ["M9", 89.640, 12.372],
-  ["M9", 89.640, 18.372],
-  ["M9", 89.640, 24.372],
-  ["M9", 143.640, 12.372],
-  ["M9", 143.640, 18.372],
-  ["M9", 143.640, 24.372],
-  ["M9", 197.640, 12.372],
-  ["M9", 197.640, 18.372],
-  ["M9", 197.640, 24.372],
-  ["M9", 251.640, 12.372],
-  ["M9", 251.640, 18.372],
-  ["M9", 251.640, 24.372],
-  ["M9", 305.640, 12.372],
-  ["M9", 305.640, 18.372],
-  ["M9", 305.640, 24.372],
-  ["M9", 359.640, 12.372],
-  ["M9", 359.640, 18.372],
-  ["M9", 359.640, 24.372],
-  ["M9", 413.640, 12.372],
-  ["M9", 413.640, 18.372],
-  ["M9", 413.640, 24.372],
-  ["M9", 467.640, 12.372],
-  ["M9", 467.640, 18.372],
-  ["M9", 467.640, 24.372],
-  ["M9", 521.640, 12.372],
-  ["M9", 521.640, 18.372],
-  ["M9", 521.640, 24.372],
-  ["M9", 575.640, 12.372],
-  ["M9", 575.640, 18.372],
-  ["M9", 575.640, 24.372],
-  ["M9", 14.040, 50.172],
-  ["M9", 14.040, 56.172],
-  ["M9", 14.040, 62.172],
-  ["M9", 68.040, 50.172],
-  ["M9", 68.040, 56.172],
-  ["M9", 68.040, 62.172],
-  ["M9", 122.040, 50.172],
-  ["M9", 122.040, 56.172],
-  ["M9", 122.040, 62.172],
-  ["M9", 176.040, 50.172],
-  ["M9", 176.040, 56.172],
-  ["M9", 176.040, 62.172],
-  ["M9", 230.040, 50.172],
-  ["M9", 230.040, 56.172],
-  ["M9", 230.040, 62.172],
-  ["M9", 284.040, 50.172],
-  ["M9", 284.040, 56.172],
-  ["M9", 284.040, 62.172],
-  ["M9", 338.040, 50.172],
-  ["M9", 338.040, 56.172],
-  ["M9", 338.040, 62.172],
-  ["M9", 392.040, 50.172],
-  ["M9", 392.040, 56.172],
-  ["M9", 392.040, 62.172],
-  ["M9", 446.040, 50.172],
-  ["M9", 446.040, 56.172],
-  ["M9", 446.040, 62.172],
-  ["M9", 500.040, 50.172],
-  ["M9", 500.040, 56.172],
-  ["M9", 500.040, 62.172],
-  ["M9", 554.040, 50.172],
-  ["M9", 554.040, 56.172],
-  ["M9", 554.040, 62.172],
-  ["M9", 608.040, 50.172],
-  ["M9", 608.040, 56.172],
-  ["M9", 608.040, 62.172],
-  ["M9", 35.640, 87.972],
-  ["M9", 35.640, 93.972],
-  ["M9", 35.640, 99.972],
-  ["M9", 89.640, 87.972],
-  ["M9", 89.640, 93.972],
-  ["M9", 89.640, 99.972],
-  ["M9", 143.640, 87.972],
-  ["M9", 143.640, 93.972],
-  ["M9", 143.640, 99.972],
-  ["M9", 197.640, 87.972],
-  ["M9", 197.640, 93.972],
-  ["M9", 197.640, 99.972],
-  ["M9", 251.640, 87.972],
-  ["M9", 251.640, 93.972],
-  ["M9", 251.640, 99.972],
-  ["M9", 305.640, 87.972],
-  ["M9", 305.640, 93.972],
-  ["M9", 305.640, 99.972],
-  ["M9", 359.640, 87.972],
-  ["M9", 359.640, 93.972],
-  ["M9", 359.640, 99.972],
-  ["M9", 413.640, 87.972],
-  ["M9", 413.640, 93.972],
-  ["M9", 413.640, 99.972],
-  ["M9", 467.640, 87.972],
-  ["M9", 467.640, 93.972],
-  ["M9", 467.640, 99.972],
-  ["M9", 521.640, 87.972],
-  ["M9", 521.640, 93.972],
-  ["M9", 521.640, 99.972],
-  ["M9", 575.640, 87.972],
-  ["M9", 575.640, 93.972],
-  ["M9", 575.640, 99.972],
-  ["M9", 14.040, 125.772],
-  ["M9", 14.040, 131.772],
-  ["M9", 14.040, 137.772],
-  ["M9", 68.040, 125.772],
-  ["M9", 68.040, 131.772],
-  ["M9", 68.040, 137.772],
-  ["M9", 122.040, 125.772],
-  ["M9", 122.040, 131.772],
-  ["M9", 122.040, 137.772],
-  ["M9", 176.040, 125.772],
-  ["M9", 176.040, 131.772],
-  ["M9", 176.040, 137.772],
-  ["M9", 230.040, 125.772],
-  ["M9", 230.040, 131.772],
-  ["M9", 230.040, 137.772],
-  ["M9", 284.040, 125.772],
-  ["M9", 284.040, 131.772],
-  ["M9", 284.040, 137.772],
-  ["M9", 338.040, 125.772],
-  ["M9", 338.040, 131.772],
-  ["M9", 338.040, 137.772],
-  ["M9", 392.040, 125.772],
-  ["M9", 392.040, 131.772],
-  ["M9", 392.040, 137.772],
-  ["M9", 446.040, 125.772],
-  ["M9", 446.040, 131.772],
-  ["M9", 446.040, 137.772],
-  ["M9", 500.040, 125.772],
-  ["M9", 500.040, 131.772],
-  ["M9", 500.040, 137.772],
-  ["M9", 554.040, 125.772],
-  ["M9", 554.040, 131.772],
-  ["M9", 554.040, 137.772],
-  ["M9", 608.040, 125.772],
-  ["M9", 608.040, 131.772],
-  ["M9", 608.040, 137.772]
+  ["M9", 39.690, 12.372],
+  ["M9", 39.690, 18.372],
+  ["M9", 39.690, 24.372],
+  ["M9", 34.290, 12.372],
+  ["M9", 34.290, 18.372],
+  ["M9", 34.290, 24.372],
+  ["M9", 93.690, 12.372],
+  ["M9", 93.690, 18.372],
+  ["M9", 93.690, 24.372],
+  ["M9", 88.290, 12.372],
+  ["M9", 88.290, 18.372],
+  ["M9", 88.290, 24.372],
+  ["M9", 147.690, 12.372],
+  ["M9", 147.690, 18.372],
+  ["M9", 147.690, 24.372],
+  ["M9", 142.290, 12.372],
+  ["M9", 142.290, 18.372],
+  ["M9", 142.290, 24.372],
+  ["M9", 201.690, 12.372],
+  ["M9", 201.690, 18.372],
+  ["M9", 201.690, 24.372],
+  ["M9", 196.290, 12.372],
+  ["M9", 196.290, 18.372],
+  ["M9", 196.290, 24.372],
+  ["M9", 255.690, 12.372],
+  ["M9", 255.690, 18.372],
+  ["M9", 255.690, 24.372],
+  ["M9", 250.290, 12.372],
+  ["M9", 250.290, 18.372],
+  ["M9", 250.290, 24.372],
+  ["M9", 309.690, 12.372],
+  ["M9", 309.690, 18.372],
+  ["M9", 309.690, 24.372],
+  ["M9", 304.290, 12.372],
+  ["M9", 304.290, 18.372],
+  ["M9", 304.290, 24.372],
+  ["M9", 363.690, 12.372],
+  ["M9", 363.690, 18.372],
+  ["M9", 363.690, 24.372],
+  ["M9", 358.290, 12.372],
+  ["M9", 358.290, 18.372],
+  ["M9", 358.290, 24.372],
+  ["M9", 417.690, 12.372],
+  ["M9", 417.690, 18.372],
+  ["M9", 417.690, 24.372],
+  ["M9", 412.290, 12.372],
+  ["M9", 412.290, 18.372],
+  ["M9", 412.290, 24.372],
+  ["M9", 471.690, 12.372],
+  ["M9", 471.690, 18.372],
+  ["M9", 471.690, 24.372],
+  ["M9", 466.290, 12.372],
+  ["M9", 466.290, 18.372],
+  ["M9", 466.290, 24.372],
+  ["M9", 525.690, 12.372],
+  ["M9", 525.690, 18.372],
+  ["M9", 525.690, 24.372],
+  ["M9", 520.290, 12.372],
+  ["M9", 520.290, 18.372],
+  ["M9", 520.290, 24.372],
+  ["M9", 579.690, 12.372],
+  ["M9", 579.690, 18.372],
+  ["M9", 579.690, 24.372],
+  ["M9", 574.290, 12.372],
+  ["M9", 574.290, 18.372],
+  ["M9", 574.290, 24.372],
+  ["M9", 12.690, 50.172],
+  ["M9", 12.690, 56.172],
+  ["M9", 12.690, 62.172],
+  ["M9", 7.290, 50.172],
+  ["M9", 7.290, 56.172],
+  ["M9", 7.290, 62.172],
+  ["M9", 66.690, 50.172],
+  ["M9", 66.690, 56.172],
+  ["M9", 66.690, 62.172],
+  ["M9", 61.290, 50.172],
+  ["M9", 61.290, 56.172],
+  ["M9", 61.290, 62.172],
+  ["M9", 120.690, 50.172],
+  ["M9", 120.690, 56.172],
+  ["M9", 120.690, 62.172],
+  ["M9", 115.290, 50.172],
+  ["M9", 115.290, 56.172],
+  ["M9", 115.290, 62.172],
+  ["M9", 174.690, 50.172],
+  ["M9", 174.690, 56.172],
+  ["M9", 174.690, 62.172],
+  ["M9", 169.290, 50.172],
+  ["M9", 169.290, 56.172],
+  ["M9", 169.290, 62.172],
+  ["M9", 228.690, 50.172],
+  ["M9", 228.690, 56.172],
+  ["M9", 228.690, 62.172],
+  ["M9", 223.290, 50.172],
+  ["M9", 223.290, 56.172],
+  ["M9", 223.290, 62.172],
+  ["M9", 282.690, 50.172],
+  ["M9", 282.690, 56.172],
+  ["M9", 282.690, 62.172],
+  ["M9", 277.290, 50.172],
+  ["M9", 277.290, 56.172],
+  ["M9", 277.290, 62.172],
+  ["M9", 336.690, 50.172],
+  ["M9", 336.690, 56.172],
+  ["M9", 336.690, 62.172],
+  ["M9", 331.290, 50.172],
+  ["M9", 331.290, 56.172],
+  ["M9", 331.290, 62.172],
+  ["M9", 390.690, 50.172],
+  ["M9", 390.690, 56.172],
+  ["M9", 390.690, 62.172],
+  ["M9", 385.290, 50.172],
+  ["M9", 385.290, 56.172],
+  ["M9", 385.290, 62.172],
+  ["M9", 444.690, 50.172],
+  ["M9", 444.690, 56.172],
+  ["M9", 444.690, 62.172],
+  ["M9", 439.290, 50.172],
+  ["M9", 439.290, 56.172],
+  ["M9", 439.290, 62.172],
+  ["M9", 498.690, 50.172],
+  ["M9", 498.690, 56.172],
+  ["M9", 498.690, 62.172],
+  ["M9", 493.290, 50.172],
+  ["M9", 493.290, 56.172],
+  ["M9", 493.290, 62.172],
+  ["M9", 552.690, 50.172],
+  ["M9", 552.690, 56.172],
+  ["M9", 552.690, 62.172],
+  ["M9", 547.290, 50.172],
+  ["M9", 547.290, 56.172],
+  ["M9", 547.290, 62.172],
+  ["M9", 606.690, 50.172],
+  ["M9", 606.690, 56.172],
+  ["M9", 606.690, 62.172],
+  ["M9", 601.290, 50.172],
+  ["M9", 601.290, 56.172],
+  ["M9", 601.290, 62.172],
+  ["M9", 39.690, 87.972],
+  ["M9", 39.690, 93.972],
+  ["M9", 39.690, 99.972],
+  ["M9", 34.290, 87.972],
+  ["M9", 34.290, 93.972],
+  ["M9", 34.290, 99.972],
+  ["M9", 93.690, 87.972],
+  ["M9", 93.690, 93.972],
+  ["M9", 93.690, 99.972],
+  ["M9", 88.290, 87.972],
+  ["M9", 88.290, 93.972],
+  ["M9", 88.290, 99.972],
+  ["M9", 147.690, 87.972],
+  ["M9", 147.690, 93.972],
+  ["M9", 147.690, 99.972],
+  ["M9", 142.290, 87.972],
+  ["M9", 142.290, 93.972],
+  ["M9", 142.290, 99.972],
+  ["M9", 201.690, 87.972],
+  ["M9", 201.690, 93.972],
+  ["M9", 201.690, 99.972],
+  ["M9", 196.290, 87.972],
+  ["M9", 196.290, 93.972],
+  ["M9", 196.290, 99.972],
+  ["M9", 255.690, 87.972],
+  ["M9", 255.690, 93.972],
+  ["M9", 255.690, 99.972],
+  ["M9", 250.290, 87.972],
+  ["M9", 250.290, 93.972],
+  ["M9", 250.290, 99.972],
+  ["M9", 309.690, 87.972],
+  ["M9", 309.690, 93.972],
+  ["M9", 309.690, 99.972],
+  ["M9", 304.290, 87.972],
+  ["M9", 304.290, 93.972],
+  ["M9", 304.290, 99.972],
+  ["M9", 363.690, 87.972],
+  ["M9", 363.690, 93.972],
+  ["M9", 363.690, 99.972],
+  ["M9", 358.290, 87.972],
+  ["M9", 358.290, 93.972],
+  ["M9", 358.290, 99.972],
+  ["M9", 417.690, 87.972],
+  ["M9", 417.690, 93.972],
+  ["M9", 417.690, 99.972],
+  ["M9", 412.290, 87.972],
+  ["M9", 412.290, 93.972],
+  ["M9", 412.290, 99.972],
+  ["M9", 471.690, 87.972],
+  ["M9", 471.690, 93.972],
+  ["M9", 471.690, 99.972],
+  ["M9", 466.290, 87.972],
+  ["M9", 466.290, 93.972],
+  ["M9", 466.290, 99.972],
+  ["M9", 525.690, 87.972],
+  ["M9", 525.690, 93.972],
+  ["M9", 525.690, 99.972],
+  ["M9", 520.290, 87.972],
+  ["M9", 520.290, 93.972],
+  ["M9", 520.290, 99.972],
+  ["M9", 579.690, 87.972],
+  ["M9", 579.690, 93.972],
+  ["M9", 579.690, 99.972],
+  ["M9", 574.290, 87.972],
+  ["M9", 574.290, 93.972],
+  ["M9", 574.290, 99.972],
+  ["M9", 12.690, 125.772],
+  ["M9", 12.690, 131.772],
+  ["M9", 12.690, 137.772],
+  ["M9", 7.290, 125.772],
+  ["M9", 7.290, 131.772],
+  ["M9", 7.290, 137.772],
+  ["M9", 66.690, 125.772],
+  ["M9", 66.690, 131.772],
+  ["M9", 66.690, 137.772],
+  ["M9", 61.290, 125.772],
+  ["M9", 61.290, 131.772],
+  ["M9", 61.290, 137.772],
+  ["M9", 120.690, 125.772],
+  ["M9", 120.690, 131.772],
+  ["M9", 120.690, 137.772],
+  ["M9", 115.290, 125.772],
+  ["M9", 115.290, 131.772],
+  ["M9", 115.290, 137.772],
+  ["M9", 174.690, 125.772],
+  ["M9", 174.690, 131.772],
+  ["M9", 174.690, 137.772],
+  ["M9", 169.290, 125.772],
+  ["M9", 169.290, 131.772],
+  ["M9", 169.290, 137.772],
+  ["M9", 228.690, 125.772],
+  ["M9", 228.690, 131.772],
+  ["M9", 228.690, 137.772],
+  ["M9", 223.290, 125.772],
+  ["M9", 223.290, 131.772],
+  ["M9", 223.290, 137.772],
+  ["M9", 282.690, 125.772],
+  ["M9", 282.690, 131.772],
+  ["M9", 282.690, 137.772],
+  ["M9", 277.290, 125.772],
+  ["M9", 277.290, 131.772],
+  ["M9", 277.290, 137.772],
+  ["M9", 336.690, 125.772],
+  ["M9", 336.690, 131.772],
+  ["M9", 336.690, 137.772],
+  ["M9", 331.290, 125.772],
+  ["M9", 331.290, 131.772],
+  ["M9", 331.290, 137.772],
+  ["M9", 390.690, 125.772],
+  ["M9", 390.690, 131.772],
+  ["M9", 390.690, 137.772],
+  ["M9", 385.290, 125.772],
+  ["M9", 385.290, 131.772],
+  ["M9", 385.290, 137.772],
+  ["M9", 444.690, 125.772],
+  ["M9", 444.690, 131.772],
+  ["M9", 444.690, 137.772],
+  ["M9", 439.290, 125.772],
+  ["M9", 439.290, 131.772],
+  ["M9", 439.290, 137.772],
+  ["M9", 498.690, 125.772],
+  ["M9", 498.690, 131.772],
+  ["M9", 498.690, 137.772],
+  ["M9", 493.290, 125.772],
+  ["M9", 493.290, 131.772],
+  ["M9", 493.290, 137.772],
+  ["M9", 552.690, 125.772],
+  ["M9", 552.690, 131.772],
+  ["M9", 552.690, 137.772],
+  ["M9", 547.290, 125.772],
+  ["M9", 547.290, 131.772],
+  ["M9", 547.290, 137.772],
+  ["M9", 606.690, 125.772],
+  ["M9", 606.690, 131.772],
+  ["M9", 606.690, 137.772],
+  ["M9", 601.290, 125.772],
+  ["M9", 601.290, 131.772],
+  ["M9", 601.290, 137.772]
 ]
 
 # CONSTANT AND UNREAD PORTS
