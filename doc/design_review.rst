@@ -276,7 +276,7 @@ implementation, not only its symptom.
        output-buffer step took a partition's view for a register.
      - medium
      - The step takes blocks first (flow/lpm_top/clock.tcl).
-     - top t9 sign-off (electrical)
+     - top t10 sign-off (electrical)
      - open
    * - C7
      - The front end's r1 layout was built in steps while a back-end setting
@@ -285,7 +285,7 @@ implementation, not only its symptom.
      - ``make signoff`` builds every level that is not up to date before
        signing off, and the result is taken from one such run of a fresh
        clone with an empty build folder.
-     - the r2 / t9 build
+     - the r2 / t10 build
      - open
    * - C8
      - The partitions' grid scripts were one file twice, and their

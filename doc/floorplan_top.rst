@@ -142,7 +142,7 @@ Pin plan
    * - ``clk``
      - south
      - M5
-     - x = 307.776, the middle of the die
+     - x = 307.788, the middle of the die (floorplan logs of runs t5 to t8)
    * - ``hclk``, ``hresetn``, ``ahb_*`` (93)
      - south
      - M5

@@ -436,7 +436,7 @@ Partitions and budgets
        feedthrough
      - 53%
    * - ``lpm_top``
-     - die 613.440 x 150.144
+     - die 615.600 x 150.144 (top run t5 and later)
      - AHB slave, command queue, config stations, result registers, reset
        synchronisers, in a 14 um south strip and the end margins
      - none

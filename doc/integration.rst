@@ -1,0 +1,300 @@
+Integration notes
+=================
+
+These notes give the NPU top what it needs to place ``lpm_top`` in its chip.
+They gather what the other documents specify and what the runs measured, and
+each figure names the document or run that it comes from. Figures that only
+the final signed-off databases can give (the r2 / t10 build of Design review,
+Implementation review C7) are left as placeholders marked ``TBD``.
+Positions are in um in the block's own R0 frame, origin at its lower left.
+
+The block
+---------
+
+``lpm_top`` is Aoudad-LPM, the longest-prefix-match lookup coprocessor of
+one packet-engine cluster: a hard block of 615.600 x 150.144 um that holds
+the front end and four stage partitions in one row above a south strip
+(Top-level floorplan, Outline). It takes keys on two credit ports at its
+west edge, returns each result by tag on one of four result lanes at its east
+edge, and has its tables written over a 32-bit AHB-Lite slave at its south
+edge. From the chip it needs the core clock ``clk`` at 1.125 GHz and the
+fabric clock ``hclk`` at 400 MHz, asynchronous to each other; one active-low
+reset for each; a scan interface of seven chains; VDD and VSS from a bump
+array over the whole die; and layers M8 and M9 over the die for its own
+supply mesh, with no NPU wiring there.
+
+Clocks
+------
+
+=========  ====================  =========  ==============  ===================================
+port       ``func``              ``shift``  setup / hold    pin, south edge, M5
+                                            uncertainty
+=========  ====================  =========  ==============  ===================================
+``clk``    888.9 ps (1.125 GHz)  10 ns      27 / 8 ps       x = 307.788, the middle of the die
+``hclk``   2.5 ns (400 MHz)      10 ns      75 / 8 ps       x = 297.900, west end of the AHB
+                                                            group
+=========  ====================  =========  ==============  ===================================
+
+The periods and uncertainties are those of Timing constraints, Clocks;
+jitter of the delivered clocks has no budget of its own beyond these
+uncertainties. Pin positions are those of the floorplans of runs t5, t6 and
+t8 (Top-level floorplan, Pin plan). Inside the block, ``clk`` drives a spine
+along the south strip (y = 7 um, a repeater every 60 um) to each
+partition's clock pin and a tree of the top's own registers; the two are
+balanced at the slow corner to within 10 ps (Top-level floorplan, Clock).
+``hclk`` clocks only the top's own registers in the south strip: the AHB
+slave, the write side of the command queue and the fabric scan chain.
+
+Insertion delay from each clock port to its registers (min / mean / max,
+ps), as the NPU's tree sees it; the earlier figures are the means of the
+top's registers at the clock step of run t8 (top-route-1):
+
+* ``clk`` at SS: ``|TBD: clk min / mean / max at SS, top t10 hand-off Liberty
+  view (clock tree paths) and clock step log (mean)|`` (t8: 466.5);
+  at FF: ``|TBD: clk min / mean / max at FF, same sources|`` (t8: 287.5).
+* ``hclk`` at SS: ``|TBD: hclk min / mean / max at SS, same sources|``
+  (t8: 181.0); at FF: ``|TBD: hclk min / mean / max at FF, same sources|``
+  (t8: 100.6).
+
+**Target for the NPU's clock tree.** Every port budget counts from the mean
+clock arrival at the top's own registers, which sign-off measures on the
+built tree (Timing constraints, Port budgets); the partitions, macros at
+that level, do not count in the mean, but the spine brings their registers
+to it (within 16.3 ps at SS and 14.3 ps at FF in run t8, top-route-1).
+Sign-off holds every register on a port path within 5% of the period of the
+mean, 44.4 ps for ``clk`` in ``func`` (Top-level floorplan, Clock). The NPU
+should therefore balance the block's ``clk`` pin as a sink whose insertion
+delay is the mean above, not the minimum or the maximum, against its own
+registers on the key and result paths, and likewise ``hclk`` against its
+AHB registers. With s the NPU register's clock arrival minus the block's
+mean, a positive s is taken from the setup budget of the paths that the NPU
+launches (inputs to the block) and from the hold margin of those it
+captures; a negative s the other way round.
+
+**Relation between the clocks.** ``clk`` and ``hclk`` are asynchronous, with
+no phase relation (the documents time them only at the periods above), and
+every port belongs to one clock, so no boundary path crosses. All crossings lie
+inside (Top level, Clocks and resets): the command queue's Gray-coded
+pointers, its flush requests and acknowledges and the Gray-coded fence
+counts, each through a two-flop synchroniser, and the queue words, which
+``clk`` reads only behind the synchronised write pointer. The constraints
+bound each crossing to one ``clk`` period (Timing constraints, Exceptions).
+
+Resets
+------
+
+====================  =================  ===============================================
+port                  minimum length     polarity and synchroniser
+====================  =================  ===============================================
+``rst_n`` (core)      16 ``clk`` cycles  active low, asserted asynchronously into two
+                                         flops on ``clk`` and released through them;
+                                         each partition registers it once more
+``hresetn`` (fabric)  8 ``hclk`` cycles  active low, the same on ``hclk``; drives the
+                                         AHB slave and the command queue's write side
+====================  =================  ===============================================
+
+Order: the specification imposes none. Either reset may be asserted at any
+time, together or alone, and released in any order, but each must be held
+for its minimum length while both clocks run (Aoudad-LPM interface, Clocks
+and resets): the command queue's pointers are cleared by a handshake across
+both domains (Aoudad-LPM specification, Command queue and resets). The
+ports are not timed against either clock: the constraints bound only the
+wire from each port to its synchroniser to one period of its clock, and the
+removal check does not apply (Timing constraints, Exceptions). What the
+chip must do around them:
+
+* During ``hresetn``, AHB masters drive IDLE, as AHB-Lite requires; the
+  slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` low, and a transfer
+  started in the first cycle after the release is served.
+* When ``keyN_rdy`` falls (within 3 ``clk`` cycles of ``rst_n`` falling), a
+  key sender sets its credit count to zero, treats all its outstanding tags
+  as lost and sends nothing until ``keyN_rdy`` rises and returns 8 credits.
+* While STATUS.CORE_RESET reads 1, writes to FENCE, ROOT and NODE_HI get an
+  ERROR response.
+* Node memory is not cleared by any reset and is undefined at power-up:
+  software writes every node that a walk can reach before it makes a root
+  entry valid (Aoudad-LPM specification, Step at a node).
+
+Scan
+----
+
+Seven chains, one for each clock domain of each level (Scan, Chains); the
+four reset-synchroniser flops are the only flops off them. Lengths are those
+of the chain flushes of the routed levels:
+
+=====  ========  ============  ==========  ============  ===================
+chain  clock     level         flops       output        run
+=====  ========  ============  ==========  ============  ===================
+0      ``clk``   top core      623         inverted      top-route-1 (t8)
+1      ``hclk``  top fabric    713         inverted      top-route-1 (t8)
+2      ``clk``   front end     6,148       not inverted  fe-route-2 (r1)
+3-6    ``clk``   stages 0-3    3,811 each  inverted      stage-route-1 (r1)
+=====  ========  ============  ==========  ============  ===================
+
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. Final lengths:
+``|TBD: chain lengths and inversion, scan chain reports of r2 and t10|``.
+
+* Shift: ``scan_en`` 1, ``clk`` and ``hclk`` both at 10 ns (100 MHz). Each
+  flop inverts (the ASAP7 scan flop has only QN), so a chain's output is
+  inverted when its length is odd. One chain a clock, ordered by placement,
+  so there is no lockup latch in the block; a chain that the NPU joins to
+  one of the other clock needs its own.
+* ``scan_en`` is a ``clk`` input; it is 0 in ``func`` and must be held there
+  by the NPU. While it is 1 every clock gate is enabled.
+* Scan ports have 55% of their chain clock's period outside: 5500 ps in
+  ``shift``; 489 ps (``clk``) and 1375 ps (``hclk``) in ``func``.
+* Chain flush (Scan, Chain flush): a functional simulation of the gate
+  netlist in shift mode, every other input at 0. Each chain must give a
+  known pattern back after exactly as many cycles as it has flops, inverted
+  as its report says, and the netlist's scan flops must number the sum of
+  the chain lengths, so no flop is left off. At the top each partition is a
+  one-flop stub, which checks the top's wiring to chains 2 to 6; the
+  partitions' chains are flushed at their own level. A broken scan input is
+  seen to fail it.
+
+Power
+-----
+
+One voltage domain, VDD and VSS; the power figures are at 0.7 V. The
+block's supply pins are its M9 straps over the whole die. M8 (horizontal)
+and M9 (vertical) carry supply only: 2.0 um straps 0.7 um apart at a 5.4 um
+pitch, VSS first, 37% of each layer for each rail (Top-level floorplan, Power
+grid). The drop analysis feeds them from this bump array (Top-level
+floorplan, Bumps):
+
+============  ==============================================================
+array         23 columns x 4 rows, centred on the die
+pitch         27.0 um in x, 37.8 um in y
+pad           16 um
+bump centres  x = 10.800 + 27.0 c (c = 0 to 22); y = 18.372, 56.172, 93.972,
+              131.772
+rails         checkerboard, VDD at the south-west corner (row + column even);
+              46 bumps a rail, nearest bumps of a rail 46 um apart, about
+              2,000 um2 a bump
+============  ==============================================================
+
+IR budget: 3% static drop per rail (Top-level floorplan, Power grid),
+counted from the bumps to the cells with the partitions' own drops
+included: 1.5% in a stage and 1.5% in the top's grid at it; 1.2% in the
+front end and 1.8% in the top's grid at it. Sign-off models each bump as
+ideal sources, three points 6 um apart on each M9 strap of its rail under
+the pad, so the documents leave no share of the 3% to the NPU's package,
+bumps or supply network: whatever those drop comes on top.
+
+* Power and current: ``|TBD: total power (mW) and current (mA) at 0.7 V,
+  top t10 sign-off, power check|``; t8 (top-route-1): 309.2 mW, 442 mA.
+* Worst static drop, VDD / VSS: ``|TBD: worst drop per rail (%), top t10
+  sign-off, ir check|``; t8: 4.28% / 4.87% at the front end, over the limit.
+
+The present grid (Top-level floorplan, Power grid) replaced t8's. On its
+floorplan (run pdntest, analysed in run top-grid-1) the top's own drop at
+the front end was 1.80% / 1.61% with the partitions' power only.
+
+Physical
+--------
+
+* Die 615.600 x 150.144 um (0.092 mm2; 92,428.6 um2 in t8's sign-off
+  record), from 4.320 + 97.632 + 4 x 120.042 + 6.048 + 3 x 6.102 + 9.126 in
+  x (Top-level floorplan, Outline), the same in runs t5, t6 and t8.
+* M1 to M7 carry the block's signals (M2 to M7: ring on M4, return bus on
+  M6, config trunk on M5) and its lower grid (M1 and M2 rails, M5 to M7
+  straps) over the whole die; M8 and M9 hold the supply mesh alone, 74% of
+  each layer. The NPU routes no signal over the
+  block on M8 or M9, and the documents offer it no routing over the block
+  on M1 to M7 either.
+* Pins sit on the die edge and reach 0.3 um into it; the documents set no
+  halo outside the die.
+
+==========================================  =====  =====  ==========================================
+ports                                       side   layer  position (um)
+==========================================  =====  =====  ==========================================
+``key0_*``, ``key1_*`` (294)                west   M4     y = 67.4 to 95.5, each at the y of the
+                                                          front end's pin of the same name, port 0
+                                                          south of port 1
+``res0_*`` to ``res3_*`` (116)              east   M4     y = 23.5 to 34.6, every other track
+``hclk``, ``hresetn``, ``ahb_*`` (93)       south  M5     x = 297.900 (``hclk``) to 307.692
+``clk``                                     south  M5     x = 307.788
+``rst_n``, ``scan_en``, ``scan_*[1:0]``     south  M5     x = 307.884 (``rst_n``) to 308.364
+``scan_in[N]``, N = 2 to 6                  south  M5     below each partition's scan pins: x =
+                                                          53.580, 168.492, 294.636, 420.780, 547.116
+``scan_out[N]``, N = 2 to 6                 south  M5     0.096 east of ``scan_in[N]``
+==========================================  =====  =====  ==========================================
+
+Interfaces at the boundary
+--------------------------
+
+**Key ports** (Aoudad-LPM interface, Key ports), on ``clk``: each port takes
+``keyN_vld``, ``keyN_key[127:0]``, ``keyN_tag[9:0]``, ``keyN_tsel[3:0]``
+and ``keyN_af[1:0]`` into an 8-entry ingress buffer. The sender keeps a
+credit count, sends only while ``keyN_rdy`` is high and its count is above
+zero, and spends one credit a key; each one-cycle ``keyN_crd`` pulse returns
+one. After reset ``keyN_rdy`` rises and 8 credits follow on 8 consecutive
+cycles. A key sent while ``keyN_rdy`` is low is dropped. The key inputs have
+no register in the top: they run through a port buffer in the west margin
+to the front end's key input register, one cycle after the port.
+
+**Result lanes** (Aoudad-LPM interface, Result lanes), on ``clk``: four
+lanes, each registered at the east edge. ``resN_vld`` marks a result for one
+cycle with ``resN_tag``, ``resN_leaf`` and ``resN_status`` (0x0 miss, 0x1
+hit, 0x8 + cause an error). There is no back pressure: the NPU takes up to
+four results a cycle. Every accepted key gives exactly one result unless a
+core reset intervenes, in any order; an IPv4 key takes 43 cycles from port
+to result uncontended, against a bound of 60 (Aoudad-LPM specification,
+Latency).
+
+**AHB-Lite** (Aoudad-LPM interface, AHB-Lite slave), on ``hclk``: a 32-bit
+slave selected by ``ahb_hsel``, word transfers only, bursts served as single
+transfers, wait states while the command queue is full, two-cycle ERROR
+responses.
+
+Budgets, the share of the period outside the block, counted from the
+block's mean register arrival on the port's clock (Timing constraints, Port
+budgets):
+
+====================================================  ========  ===================  ===  =======
+ports                                                 clock     ``func``, max        min  shift
+====================================================  ========  ===================  ===  =======
+``key*_vld``, ``_key``, ``_tag``, ``_tsel``, ``_af``  ``clk``   400 ps in            0    5500 ps
+``key*_crd``, ``key*_rdy``                            ``clk``   400 ps out           0    5500 ps
+``res*``                                              ``clk``   445 ps out           0    5500 ps
+``ahb_*``                                             ``hclk``  1100 ps in and out   0    5500 ps
+====================================================  ========  ===================  ===  =======
+
+What the NPU guarantees, with s as under Clocks:
+
+* Inputs: s plus the NPU's clock-to-output and wire to the pin is at most
+  the budget (400 ps on the key inputs, 1100 ps on the AHB inputs) and at
+  least 0, at every corner.
+* Outputs: the NPU's wire from the pin plus its register's setup, less s,
+  is at most the budget (400 ps on the credits, 445 ps on the results,
+  1100 ps on the AHB outputs); its register's hold plus s, less its
+  shortest wire, is at most 0.
+* Every input is driven no weaker than ``BUFx2_ASAP7_75t_R`` and every
+  output sees at most 4 fF (Timing constraints, Drivers and loads).
+
+What was not checked
+--------------------
+
+* The SRAM macros have only a typical Liberty view. Both corners read it
+  with a 10% derate, and the partitions' views and the top's figures rest
+  on it: every timing figure through a macro is an estimate.
+* The drop analysis rests on M8 and M9 resistances that the platform lacks;
+  we set the extraction rules' values at minimum width. Only static drop is
+  analysed, from ideal sources at the bumps; the package is not modelled.
+* Scan: the documents report no capture test and no fault coverage, and
+  sign-off does not trace chains. Sign-off holds ``scan_en`` by case
+  analysis in both modes, so its own transitions are not timed. The top's flush replaces the partitions
+  with stubs; no flush of the whole netlist with the partitions' chains in
+  place was run.
+* Clock crossings rest on the synchronisers and their bounds. The unit
+  benches delay synchronised bits at random but cannot show a reset that
+  falls inside a flop's setup window, and four changes to the handshake
+  pass them (Top level, Verification). The block is timed only at the
+  ``func`` and ``shift`` periods.
+* In t8, nine outputs (``key0_crd``, ``key0_rdy``, ``key1_crd``,
+  ``key1_rdy``, ``scan_out[2]`` to ``[6]``) had no port buffer and the drop
+  was over 3%; both stay open until the final top signs off (Design
+  review, Implementation review C5 and C6).
+* The hand-off holds the top's GDS, netlist, SPEF, Liberty views at SS and
+  FF and its SDC; it holds an abstract LEF for the partitions only, none for
+  ``lpm_top``.
