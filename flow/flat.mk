@@ -72,15 +72,65 @@ flat-timing-all: $(flat_inputs)
 	exit $$status
 
 # BUS TABLE
-# Long-bus figures from each level's layout, routed where it is and placed
-# otherwise, and the flat timing tables of FLAT_SOURCE, into the hand-off
-# notes
-bus_database = $(firstword $(wildcard $(call results,$(1))/6_final.odb) $(call results,$(1))/3_place.odb)
+# Long-bus figures from each level's layout (the routed 6_final.odb of its
+# variant where it exists, the placed 3_place.odb otherwise), joined hop by hop
+# with the flat timing tables of FLAT_SOURCE, into the hand-off notes. The
+# partitions' variant is VARIANT, the top's TOP_VARIANT (as for sign-off):
+#
+#   make bus-table VARIANT=r1 TOP_VARIANT=t8 FLAT_SOURCE=signoff
+#
+# check-bus-table runs the generator on good input into a copy of the notes,
+# then on each bad case of tests/cases/bus_table, where it must stop.
+bus_variant = $(if $(filter lpm_top,$(1)),$(TOP_VARIANT),$(VARIANT))
+bus_results = $(BUILD)/$(1)/results/asap7/$(1)/$(call bus_variant,$(1))
+bus_database = $(firstword $(wildcard $(call bus_results,$(1))/6_final.odb) $(call bus_results,$(1))/3_place.odb)
+bus_layout = $(FLAT)/bus/$(1)_$(call bus_variant,$(1)).tsv
+bus_timing = $(foreach corner,slow fast,$(foreach mode,func shift,$(FLAT)/$(FLAT_SOURCE)/flat_timing_$(corner)_$(mode).tsv))
+bus_measure = mkdir -p $(FLAT)/bus && $(foreach level,$(flat_levels),ODB=$(call bus_database,$(level)) \
+	BUS_OUT=$(call bus_layout,$(level)) openroad -no_init -no_splash -exit -threads 1 scripts/bus_table.tcl &&) true
+# $(call bus_python,SETTINGS): the generator; SETTINGS come last and replace any
+bus_python = python3 scripts/bus_table.py --timing $(bus_timing) --flat-source $(FLAT_SOURCE) \
+	--flat-netlist $(foreach level,$(flat_levels),$(level)=$(call flat_netlist,$(level))) \
+	--layout $(foreach level,$(flat_levels),$(level)=$(call bus_layout,$(level))) \
+	--variant $(VARIANT) --top-variant $(TOP_VARIANT) --spec doc/spec.rst --out doc/handoff.rst $(1)
+BUS_CASES := $(CURDIR)/tests/cases/bus_table
 
-.PHONY: bus-table
+.PHONY: bus-table check-bus-table
 bus-table:
-	mkdir -p $(FLAT)/bus
-	$(foreach level,$(flat_levels),ODB=$(call bus_database,$(level)) BUS_OUT=$(FLAT)/bus/$(level).tsv \
-	  openroad -no_init -no_splash -exit -threads 1 scripts/bus_table.tcl &&) true
-	python3 scripts/bus_table.py --timing $(FLAT)/$(FLAT_SOURCE)/flat_timing_*.tsv \
-	  --layout $(foreach level,$(flat_levels),$(FLAT)/bus/$(level).tsv) --spec doc/spec.rst --out doc/handoff.rst
+	$(bus_measure)
+	$(call bus_python)
+
+check-bus-table:
+	@{ $(bus_measure); } > /dev/null
+	@mkdir -p $(FLAT)/bus/check
+	@cp doc/handoff.rst $(FLAT)/bus/check/handoff.rst
+	@$(call bus_python,--out $(FLAT)/bus/check/handoff.rst) > /dev/null || \
+	  { echo "FAIL bus_table stops on good input"; exit 1; }
+	@echo "ok   bus_table runs on good input"
+	@cp $(FLAT)/bus/check/handoff.rst $(FLAT)/bus/check/good.rst
+	@check() { \
+	  if "$$@" --out $(FLAT)/bus/check/handoff.rst > /dev/null 2> $(FLAT)/bus/check/stderr; then \
+	    echo "FAIL bus_table accepted $$case"; exit 1; \
+	  fi; \
+	  if ! grep -q "$$want" $(FLAT)/bus/check/stderr || \
+	     ! cmp -s $(FLAT)/bus/check/handoff.rst $(FLAT)/bus/check/good.rst; then \
+	    echo "FAIL bus_table on $$case: $$(cat $(FLAT)/bus/check/stderr)"; exit 1; \
+	  fi; \
+	  echo "ok   bus_table stops on $$case: $$(cat $(FLAT)/bus/check/stderr)"; \
+	}; \
+	case=truncated_mid_line.tsv want="unparsed line"; \
+	  check $(call bus_python,--timing $(BUS_CASES)/truncated_mid_line.tsv $(wordlist 2,4,$(bus_timing))); \
+	case=truncated_at_line.tsv want="the flat timing has no"; \
+	  check $(call bus_python,--timing $(BUS_CASES)/truncated_at_line.tsv $(wordlist 2,4,$(bus_timing))); \
+	case=missing_timing.tsv want="cannot read"; \
+	  check $(call bus_python,--timing $(BUS_CASES)/missing_timing.tsv $(wordlist 2,4,$(bus_timing))); \
+	case=layout_short_path.tsv want="unparsed line"; \
+	  check $(call bus_python,--layout lpm_top=$(BUS_CASES)/layout_short_path.tsv \
+	    $(foreach level,lpm_fe lpm_stage,$(level)=$(call bus_layout,$(level)))); \
+	case=spec_no_walk_bound.rst want="no walk total"; \
+	  check $(call bus_python,--spec $(BUS_CASES)/spec_no_walk_bound.rst)
+	@if ODB=tests/cases/measure/not_a_database.odb BUS_OUT=$(FLAT)/bus/check/bad.tsv \
+	    openroad -no_init -no_splash -exit -threads 1 scripts/bus_table.tcl > /dev/null 2>&1; then \
+	  echo "FAIL bus_table.tcl accepted not_a_database.odb"; exit 1; \
+	fi
+	@echo "ok   bus_table.tcl stops on not_a_database.odb"
