@@ -5,7 +5,7 @@
 #
 #   handoff        build/handoff: per level GDS, netlist, SPEF at SS and FF,
 #                  SDC per mode and Liberty views at SS and FF, LEF abstracts
-#                  of the partitions, and MANIFEST.json over them all
+#                  of every level, and MANIFEST.json over them all
 #   check-handoff  the manifest checker on the cases in tests/cases/handoff,
 #                  and the input search on a variant that does not exist
 #
@@ -64,7 +64,7 @@ handoff:
 	$(call handoff_view,lpm_fe,FF,$$FAST_LIB_FILES)
 	$(call handoff_view,lpm_stage,SS,$$SLOW_LIB_FILES,$(HANDOFF)/lpm_stage/lpm_stage.lef)
 	$(call handoff_view,lpm_stage,FF,$$FAST_LIB_FILES)
-	$(call handoff_view,lpm_top,SS,$$WC_NLDM_LIB_FILES $(call handoff_partition_libs,SS))
+	$(call handoff_view,lpm_top,SS,$$WC_NLDM_LIB_FILES $(call handoff_partition_libs,SS),$(HANDOFF)/lpm_top/lpm_top.lef)
 	$(call handoff_view,lpm_top,FF,$$BC_NLDM_LIB_FILES $(call handoff_partition_libs,FF))
 	python3 scripts/handoff.py manifest --inputs $(HANDOFF_WORK)/inputs.json --out $(HANDOFF)
 	python3 scripts/handoff.py check --sources $(HANDOFF)/MANIFEST.json

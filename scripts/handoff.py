@@ -44,8 +44,7 @@ def expected_views():
     views = []
     for level in LEVELS:
         views.append((level, "gds", None, None))
-        if level in PARTITIONS:
-            views.append((level, "lef", None, None))
+        views.append((level, "lef", None, None))
         views += [(level, "liberty", corner, None) for corner in CORNERS]
         views.append((level, "netlist", None, None))
         views += [(level, "spef", corner, None) for corner in CORNERS]
