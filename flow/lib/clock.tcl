@@ -88,6 +88,7 @@ proc backend::after_tree {} {
   read_constraints
   buffer_far_clock_sinks
   trim_delay_chains
+  balance_gate_branches
   attach_macro_clock_pins
   report_port_registers "clock tree"
   buffer_bare_ports
@@ -312,6 +313,121 @@ proc backend::trim_delay_chains {} {
     estimate_parasitics -placement
   }
   puts "backend: $removed delay buffers taken out of the tree's chains"
+}
+
+# A clock gate's registers sit one or two buffer levels below it, and the
+# tree builder balances its branch against the free registers coarsely: in
+# stage run r2, 132 ring-out registers behind their gates came 30 to 40 ps
+# after the flops' mean at SS and 47 config data registers 30 to 51 ps
+# before it (sign-off allows 44 ps at port registers). A gate whose port
+# registers lie further than gate_branch_target from the mean is moved:
+# one level up the tree when its port registers are late by more than half
+# a buffer on average, or behind as many new buffers as their earliness
+# holds.
+namespace eval backend {
+  variable gate_branch_target 30.0
+}
+
+proc backend::balance_gate_branches {} {
+  variable gate_branch_target
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+  estimate_parasitics -placement
+  lassign [flop_arrivals] means pins
+  set mean [dict get $means slow]
+  set ports [dict create]
+  foreach inst [port_register_insts] {
+    dict set ports [string map {\\ {}} [$inst getName]] 1
+  }
+  # one buffer's delay on the tree, from the first tree buffer met
+  set step 0.0
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+      set step [expr {[pin_arrival [$inst getName]/Y] - [pin_arrival [$inst getName]/A]}]
+      break
+    }
+  }
+  if {$step <= 0.0} {
+    puts "backend: no tree buffer to measure, clock gates left as they are"
+    return
+  }
+  set raised 0
+  set delayed 0
+  set added 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set output [[$gate findITerm GCLK] getNet]
+    set clock [$gate findITerm CLK]
+    if {$output eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set offsets {}
+    foreach net [concat [list $output] [register_tree_nets $output]] {
+      foreach iterm [$net getITerms] {
+        set name [string map {\\ {}} [[$iterm getInst] getName]]
+        set pin $name/[[$iterm getMTerm] getName]
+        if {[dict exists $ports $name] && [dict exists $pins $pin]} {
+          lappend offsets [expr {[dict get $pins $pin slow] - $mean}]
+        }
+      }
+    }
+    if {![llength $offsets]} {
+      continue
+    }
+    set worst [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+    set average [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    if {$worst <= $gate_branch_target} {
+      continue
+    }
+    if {$average > $step / 2} {
+      # late: the gate's clock input moves to the net that feeds its buffer
+      set driver ""
+      foreach iterm [[$clock getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        continue
+      }
+      set upper [[$driver findITerm A] getNet]
+      $clock disconnect
+      $clock connect $upper
+      incr raised
+    } elseif {$average < -$step / 2} {
+      # early: buffers in front of the gate's clock input
+      set count [expr {int(floor(-$average / $step + 0.5))}]
+      lassign [$gate getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        set name clock_gate_delay_$added
+        incr added
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        set feed [$clock getNet]
+        $clock disconnect
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $clock connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+      }
+      incr delayed
+    }
+    puts [format "backend: clock gate %s, %d port registers %.1f ps from the mean on average, %.1f at worst" \
+      [$gate getName] [llength $offsets] $average $worst]
+  }
+  if {$added} {
+    global_connect
+    detailed_placement
+  }
+  if {$raised || $added} {
+    estimate_parasitics -placement
+  }
+  puts [format "backend: %d clock gates one level up, %d behind %d new buffers (%.1f ps a buffer)" \
+    $raised $delayed $added $step]
 }
 
 # The nets below a root net, reached through buffers only, that feed
