@@ -25,9 +25,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 # grid's M5 straps, one or two pairs over an 8.4 um FIFO, set the front
 # end's worst drop at its FIFOs (1.7%, run fe-route-2), so each macro gets
 # its own M5 pairs at a third of the core pitch, which drop onto the bars
-# and rise to the core's M6 straps.
+# and rise to the core's M6 straps. The macro grid has no halo: with one of
+# 2 um the core's M5 straps stopped 2 um short of each macro, and the row
+# rail at that edge reached no M5 strap over the 33 um of the stage's two
+# middle banks (18.5 mV of drop, stage run r2).
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(PARTITION_MACROS) \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {0 0 0 0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
