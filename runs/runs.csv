@@ -32,3 +32,4 @@ stage-route-1,lpm_stage,routed and filled,-33.6,-59.4,3.6,0,0,8860.1,57.5
 stage-eco-1,lpm_stage,ECO round stopped (559 routing violations),7.8 (unextracted),-,15.0 (unextracted),-,559,-,-
 fe-route-2,lpm_fe,routed and filled; SIGNOFF PASS,15.3,0.0,4.2,0,0,7594.3,60.9
 top-route-1,lpm_top,routed and filled (t8),72.0,0.0,7.5,0,0,948.5,-
+stage-route-2,lpm_stage,routed and filled (r2; stage IR 2.64% from the macro grid's halo),10.2,0.0,4.8,0,0,3131.5,-
