@@ -106,10 +106,14 @@ Partition budgets
 -----------------
 
 A budget is the share of the period outside the partition, as an input or
-output delay from the mean clock arrival at the registers. Every minimum delay
-is 0. Every partition port has a register at the partition's edge on both
-sides, so each side keeps 45% of the period for its clock-to-output or setup
-and its wire to the edge.
+output delay from the mean clock arrival at the registers. Every partition
+port has a register at the partition's edge on both sides, so each side
+keeps 45% of the period for its clock-to-output or setup and its wire to the
+edge. The minimum delays are 0, except on the ring and return hops: there an
+input may count on 17.8 ps after the mean and an output must not leave
+before 35.6 ps, in both modes (Timing constraints, Partition hops, where the
+figures are derived from the routed views). The tables give the maximum
+delays.
 
 .. list-table:: ``lpm_fe``
    :header-rows: 1
@@ -169,9 +173,10 @@ y. Pins are placed by the floorplan scripts of each level, which find the
 ports by name and the slots on the track grid.
 
 * Stage (``flow/lpm_stage/floorplan.tcl``): ``ring_in`` on the west edge and
-  ``ring_out`` on the east edge on M4, ``ret_out`` west and ``ret_in`` east on
-  M6, each bus at every second track and centred on the edge. The west and
-  east edges use the same slots, so ``ring_out[i]`` faces the next stage's
+  ``ring_out`` on the east edge on M4, at every second track and centred on
+  the edge; ``ret_out`` west and ``ret_in`` east on M6, at every second track
+  at the two ends of the edge, beside the bank rows. The west and east edges
+  use the same slots, so ``ring_out[i]`` faces the next stage's
   ``ring_in[i]`` and ``ret_in[i]`` the next stage's ``ret_out[i]``. The M6
   slots skip the M6 straps. The south edge holds, on M5 and clear of the M5
   straps, the clock in the middle, the config bus west of it, and the reset,
@@ -188,6 +193,15 @@ ports by name and the slots on the track grid.
   port with ``hclk`` and ``hresetn`` west of it, and ``rst_n``, ``scan_en``
   and the top's own chains east of it. Each partition's chain enters and
   leaves at top pins right below the partition's scan pins.
+
+``make pin-plan`` checks the plan on the partitions' LEF abstracts with
+``scripts/pin_plan.py``: every hop bit must face its partner within half a
+track of its layer, on its edge and layer. On the views of run r3
+(closure-1) all four hops hold, 672 pairs each, with no offset; the
+generated tables of every edge's pin groups (layer, count, pitch, order,
+span) are in Pin plan tables. ``make check-pin-plan``
+shows the check fail on a pin shifted by one track, half a track, a missing
+pin, a wrong layer, a pin off its edge and on unreadable files.
 
 Boundary registers are confined by the same scripts: ring-in and return
 registers within 13 um of a stage's west edge, ring-out registers within
@@ -660,24 +674,7 @@ pins that reach no cell:
 Measured and planned
 --------------------
 
-Measured so far, on the placed databases of the three levels:
-
-* flat timing at both corners and in both modes, with estimated parasitics
-  and ideal clocks, so the hold figures, taken before the clock tree and
-  hold repair, say little;
-* the bus legs of each level (registers, repeaters, wire spans), from the
-  placed cells and pins.
-
-Planned only, until the levels are routed:
-
-* the layers of the buses, which are the layers of their pins;
-* routed slack, which needs the sign-off SPEF of each level.
-
-The placed top holds one set of 80 config station registers for all five
-partitions, where the RTL writes one station per partition, so the config
-bus runs about 400 um from that set to stage 3. This hop has the least setup
-slack of all groups at the slow corner.
-
-``make bus-table`` reads the routed database of each level where one exists
-and its placed database otherwise, and the flat timing tables of
-``FLAT_SOURCE``.
+The flat timing and bus tables above come from the routed databases and the
+sign-off extraction of the runs they name. The budgets of the ring and
+return hops are checked hop by hop there; the remaining margin of each
+budget is the hop's slack in the bus table.
