@@ -220,10 +220,10 @@ implementation, not only its symptom.
      - Minimum budgets of the hops from the routed views: inputs 17.8 ps,
        outputs -35.6 ps after the mean, in both modes (Timing constraints,
        Partition hops).
-     - stage and front end rebuilt (r2): no hold buffer on a ring-in or
+     - stage and front end rebuilt (r3): no hold buffer on a ring-in or
        return-in path beyond what the budget asks; flat timing of the
        final databases at FF
-     - open
+     - closed: stage r3 at SIGNOFF PASS, setup +26.1 ps (closure-1); hold buffers on ring-in paths 2,947 to 1,833, at most 3 on a path; flat timing of the final databases at FF in closure-1
    * - C2
      - A BUFx2 hold buffer drives 33.4 fF of return wire into
        ``ret_out[526]``'s register: 410.5 ps of slew against 320 ps.
@@ -231,8 +231,8 @@ implementation, not only its symptom.
      - No hold buffer on the return inputs (C1); the return input buffers
        are BUFx4f, set by the floorplan script, driving the 118 um span
        (Stage partition, Return feedthrough).
-     - stage r2 sign-off (electrical); bus table of the final databases
-     - open
+     - stage sign-off (electrical)
+     - closed: no slew miss in stage r3 (closure-1)
    * - C3
      - Two ring-out registers arrive 48.7 ps after the flops' mean at SS
        (limit 44.4 ps). In stage r2's first clock tree the ungated
@@ -246,7 +246,7 @@ implementation, not only its symptom.
        route and once extracted (``port_registers_*.txt``).
      - on r2's first tree: worst port register 68.1 to 38.0 ps; stage r2
        sign-off (clocks)
-     - open
+     - closed at the partitions: port skew 41.9 ps (stage), 28.2 ps (front end) in closure-1; open at the top (signoff/pending)
    * - C4
      - The ECO round put 275 hold buffers on 246 endpoints with a 15 ps
        margin, destroyed the wires of 266 nets, clock nets among them, and
@@ -259,7 +259,7 @@ implementation, not only its symptom.
        the 10 ps by which estimated hold overstated extracted hold in the
        first pass (flow/lib/backend.mk).
      - stage r2 without setup, hold, slew or skew miss before any ECO
-     - open
+     - closed for the main flow: both partitions signed off with no ECO (closure-1); the changed ECO round has not been run since
    * - C5
      - The top drops 4.87% (VSS) at the front end's supply pins, the front
        end 1.70% on its own, against 3% for both together.
@@ -270,14 +270,14 @@ implementation, not only its symptom.
        1.5% + 1.5% for a stage.
      - top-grid-1 (1.80% / 1.61% at the floorplan); sign-off IR of every
        final level
-     - open
+     - closed: front end 1.07% + top 1.74%, stage 0.59% + top 1.74% (closure-1)
    * - C6
      - Nine top outputs wired from partition pins have no port buffer: the
        output-buffer step took a partition's view for a register.
      - medium
      - The step takes blocks first (flow/lpm_top/clock.tcl).
      - top t10 sign-off (electrical)
-     - open
+     - closed: the top's port-buffer item passes (closure-1)
    * - C7
      - The front end's r1 layout was built in steps while a back-end setting
        changed.
@@ -285,8 +285,8 @@ implementation, not only its symptom.
      - ``make signoff`` builds every level that is not up to date before
        signing off, and the result is taken from one such run of a fresh
        clone with an empty build folder.
-     - the r2 / t10 build
-     - open
+     - the r3 / t10 build (closure-1)
+     - closed: closure-1, built by make build-all in a fresh clone with an empty build folder and signed off there level by level
    * - C8
      - The partitions' grid scripts were one file twice, and their
        ``config.mk`` shared most settings.
@@ -294,5 +294,5 @@ implementation, not only its symptom.
      - One grid script (flow/lib/partition_pdn.tcl) and one settings file
        (flow/lib/partition.mk); each partition's ``config.mk`` keeps its
        design, macros and outline.
-     - the r2 build reads them
-     - open
+     - the r3 build reads them
+     - closed: the r3 build reads them (closure-1)
