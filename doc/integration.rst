@@ -132,7 +132,9 @@ chain  clock     level         flops       output        run
 =====  ========  ============  ==========  ============  ===================
 
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. Final lengths:
-``|TBD: chain lengths and inversion, scan chain reports of r2 and t10|``.
+the same in closure-1 (r3 and t10): 623 and 713 at the top, 6,148 in the
+front end and 3,811 in each stage, with the inversions above; every chain
+flushed on the routed netlists (run closure-1).
 
 * Shift: ``scan_en`` 1, ``clk`` and ``hclk`` both at 10 ns (100 MHz). Each
   flop inverts (the ASAP7 scan flop has only QN), so a chain's output is
@@ -183,8 +185,9 @@ bumps or supply network: whatever those drop comes on top.
 
 * Power and current: ``|TBD: total power (mW) and current (mA) at 0.7 V,
   top t10 sign-off, power check|``; t8 (top-route-1): 309.2 mW, 442 mA.
-* Worst static drop, VDD / VSS: ``|TBD: worst drop per rail (%), top t10
-  sign-off, ir check|``; t8: 4.28% / 4.87% at the front end, over the limit.
+* Worst static drop, VDD / VSS: 1.74% / 1.72% at the top in closure-1
+  (t10), with the partitions' own drops (front end 1.07%, stage 0.59%) to be
+  added; t8 had 4.28% / 4.87% at the front end, over the limit.
 
 The present grid (Top-level floorplan, Power grid) replaced t8's. On its
 floorplan (run pdntest, analysed in run top-grid-1) the top's own drop at
