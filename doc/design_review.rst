@@ -270,7 +270,7 @@ implementation, not only its symptom.
        1.5% + 1.5% for a stage.
      - top-grid-1 (1.80% / 1.61% at the floorplan); sign-off IR of every
        final level
-     - closed: front end 1.07% + top 1.74%, stage 0.59% + top 1.74% (closure-1)
+     - closed at the partitions: front end 1.07%, stage 0.59% (closure-1); at the top 1.74% in sign-off without the stages' current (its run found no judged stage GDS) and 1.80% at the floorplan with it (top-grid-1), so the sign-off of the top with every partition's current is still open
    * - C6
      - Nine top outputs wired from partition pins have no port buffer: the
        output-buffer step took a partition's view for a register.

@@ -89,10 +89,10 @@ Top
 
 The top (t10) was built on the r3 partitions' views and GDS with the grid
 of top-grid-1. Flow figures once extracted: setup +16.9 ps at SS, hold
-+2.8 ps at FF. Its sign-off (``closure-1/signoff_top.txt``) passes slack,
-IR drop (1.74% VDD, 1.72% VSS), the bench, gate-level simulation, coverage,
++2.8 ps at FF. Its sign-off (``closure-1/signoff_top.txt``) passes slack
+(setup +16.9 ps, hold +4.3 ps), IR drop (1.74% VDD, 1.72% VSS), the bench, gate-level simulation, coverage,
 equivalence, crossings, mutants, routing, the grid and the port buffers that
-top-route-1 missed, and fails three items, listed in ``signoff/pending``:
+top-route-1 missed, and fails five items, listed in ``signoff/pending``:
 
 * port-register skew: four result-valid registers
   (``g_result[*].u_result.res_vld``) arrive 114 ps before the ``clk`` mean
@@ -103,9 +103,21 @@ top-route-1 missed, and fails three items, listed in ``signoff/pending``:
   already spread from 320 to 537 ps. The cause was not found in this run.
 * slew: one pin, ``_3924_/Y``, at 320.9 ps against 320 ps at SS.
 * LVS: the ``lpm_stage`` cell of the top's GDS is not drawn as in its
-  library view, so the connections were not traced. The top merged the r3
-  stage's ``6_final.gds``, on which the stage's own LVS passes. The cause
-  was not found in this run.
+  library view, so the connections were not traced. The cause was not
+  found in this run.
+* DRC: eight ``M6 may not bend`` markers (M6.AUX.3) of the top's own wiring
+  near (530.5, 146.5), inside stage 3's outline by its north edge.
+* levels: no stage run had judged the stage GDS that the top merged. The
+  build's view step called the flow's finish target again after the
+  stage's sign-off, and the flow wrote the stage's GDS anew (01:24 against
+  00:41; the front end's GDS was written once, before its sign-off). The
+  view step now leaves a finished partition alone (flow/lib/backend.rules.mk).
+  Without a judged stage run, the top's power (101.3 mW) holds the front
+  end and the top's own cells but not the four stages, so its IR figure
+  above leaves the stages' current out; the floorplan analysis with all
+  partitions' power (top-grid-1, case p1) read 1.80% / 1.61% at the front
+  end. The stage's sign-off was run again on the rewritten GDS; the top's
+  was not run again before landing.
 
 With the partitions' own drops added, the front end sees at most
 1.07 + 1.74 = 2.81% and a stage 0.59 + 1.74 = 2.33%, inside the 3% that the

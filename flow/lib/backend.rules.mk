@@ -44,7 +44,10 @@ route-$(1): cts-$(1)
 finish-$(1): route-$(1)
 	$$(call orfs,$(2),finish NUM_CORES=$$(BACKEND_CORES))
 
-views-$(1): finish-$(1)
+# A finished partition is not made again: the flow's finish target re-merged
+# the stage's GDS after its sign-off (closure-1), so the top took a GDS that
+# no sign-off run had judged.
+views-$(1): $$(if $$(wildcard $$(call results,$(2))/6_final.gds),,finish-$(1))
 	mkdir -p $$(call view_input,$(2)) $$(BACKEND_VIEWS)/logs
 	ln -sf $$(call results,$(2))/6_final.odb $$(call view_input,$(2))/6_final.odb
 	ln -sf $$(call results,$(2))/6_final.spef $$(call view_input,$(2))/6_final.spef

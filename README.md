@@ -14,7 +14,7 @@ west, then four copies of one stage partition (`lpm_stage`), under the top
 
 Routed partitions (variant r3): [stage](doc/images/lpm_stage_route.png), [front end](doc/images/lpm_fe_route.png).
 
-**State: both partitions signed off; the top not yet.** `lpm_stage` and `lpm_fe` reach SIGNOFF PASS (27 checks each) from one clean build (closure-1). `lpm_top` passes timing, IR drop, the bench, equivalence and mutants but fails port-register skew, one slew pin by 0.9 ps and LVS (signoff/pending). RTL freeze: the RTL of commit 0c6298e; later RTL
+**State: both partitions signed off; the top not yet.** `lpm_stage` and `lpm_fe` reach SIGNOFF PASS (27 checks each) from one clean build (closure-1). `lpm_top` passes timing, the bench, equivalence and mutants but fails port-register skew, one slew pin by 0.9 ps, LVS of the stage cell, eight M6 bends in DRC and `levels` (it merged a stage GDS that the flow had rewritten after the stage's sign-off); all in signoff/pending. RTL freeze: the RTL of commit 0c6298e; later RTL
 changes need a reason from a report, a review finding or a failing test.
 
 The figures below come from one build of every level in a fresh clone with
@@ -43,7 +43,7 @@ applicable; the lock was compared in the working tree.
 | setup / hold at SS and FF, extracted | 0 | stage +26.1 / +9.9 ps; FE +2.7 / +5.3 ps; top passes (slack check) | sign-off runs of closure-1 (slack) |
 | clock-pin slew at TT | 60 ps (ASAP7) | stage 20.2 ps; FE 28.3 ps; top passes | same runs (clocks) |
 | port-register skew | 44.4 ps | stage 41.9 ps; FE 28.2 ps; top fails: 114 ps on clk, 131 ps on hclk (limits 44.4 and 125 ps) | same runs (clocks) |
-| static IR drop, per rail, levels added | 3% | stage 0.59% + top 1.74% = at most 2.33%; FE 1.07% + top 1.74% = 2.81% | same runs (ir) |
+| static IR drop, per rail, levels added | 3% | stage 0.59%; FE 1.07%; top 1.74% without the stages' current (its run did not find a judged stage GDS), 1.80% at the front end with every partition's power at the floorplan (top-grid-1): FE 2.87% at most | same runs (ir) |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | passed at every level | same runs (mutants) |
 | RTL line and branch coverage | 90% | passed at every level | same runs (coverage) |
 | DRC and LVS | no class beyond a stock block's | pass at every level | same runs (drc, lvs) |
@@ -63,7 +63,7 @@ Outlines at freeze: stage 120.042 x 135 um, front end 97.632 x 135 um, die
 |---|---|---|---|---|
 | `lpm_stage` | r3 | 15fc781 (clean clone) | SIGNOFF PASS, 27 checks | none |
 | `lpm_fe` | r3 | 15fc781 (clean clone) | SIGNOFF PASS, 27 checks | none |
-| `lpm_top` | t10 | 15fc781 (clean clone) | SIGNOFF FAIL | port-register skew (clk, hclk), one slew pin, LVS of the stage cell (signoff/pending) |
+| `lpm_top` | t10 | 15fc781 (clean clone) | SIGNOFF FAIL, 23 checks pass | port-register skew (clk, hclk), one slew pin, LVS of the stage cell, DRC M6.AUX.3, levels (signoff/pending) |
 
 `runs/signoff.csv` holds the figures recorded by these runs. runs/ has a
 record of each run that decided something: closure-1 (this build),
@@ -88,7 +88,7 @@ Closed:
   branches balanced where port registers came late or early; every port
   register's arrival reported at SS and FF.
 - Both partitions at SIGNOFF PASS from one clean build (closure-1).
-- The top's IR drop: 1.74%, and at most 2.81% with a partition's own drop added (closure-1); its output buffers on the ports wired from partition pins; every hop of flat timing closes; every chain of every level flushes on the routed netlists (runs/closure-1/scan_flush.txt).
+- The top's IR drop over the front end: 1.80% with every partition's power at the floorplan (top-grid-1), 2.87% with the front end's own 1.07%; its output buffers on the ports wired from partition pins; every hop of flat timing closes; every chain of every level flushes on the routed netlists (runs/closure-1/scan_flush.txt).
 - Hand-off tooling: `make handoff` (views with a manifest), `make pin-plan`
   (pin plan checked on the LEFs, every hop bit at its partner's y),
   `make bus-table` (routed bus table), each with a bad-input check.
@@ -102,13 +102,15 @@ Open:
 - `lpm_top`: one pin over the slew limit by 0.9 ps (`_3924_/Y`), awaiting an
   ECO resize.
 - `lpm_top`: LVS finds the stage cell in the top's GDS not drawn as in its
-  library view, so the connections were not traced; the stage's own LVS
-  passes on the same GDS. Cause not yet found.
+  library view, so the connections were not traced; cause not yet found.
+  DRC finds eight M6 bends of the top's wiring near (530.5, 146.5).
+- `lpm_top`: the build's view step made the flow rewrite the stage's GDS
+  after the stage's sign-off, so the top merged an unjudged GDS (`levels`)
+  and its power and IR left out the stages' current. The step is mended and
+  the stage's sign-off was run again on that GDS; the top's was not.
 - Flat timing: one top path from `scan_in[0]` to the first register of the
   core chain misses hold by 2.6 ps at FF in `func` (runs/closure-1); the
   top's own sign-off timing of the same path passes.
-- The top's sign-off DRC result of t10 is recorded in runs/closure-1.rst
-  if it finished before landing.
 - The ECO round was changed (no margin beyond the constraints, clock nets
   kept) but has not been run since; no level needed it.
 - The bus table in doc/handoff.rst comes from the routed r1 partitions and
