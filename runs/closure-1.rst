@@ -116,8 +116,9 @@ top-route-1 missed, and fails five items, listed in ``signoff/pending``:
   end and the top's own cells but not the four stages, so its IR figure
   above leaves the stages' current out; the floorplan analysis with all
   partitions' power (top-grid-1, case p1) read 1.80% / 1.61% at the front
-  end. The stage's sign-off was run again on the rewritten GDS; the top's
-  was not run again before landing.
+  end. The stage's sign-off was run again on the rewritten GDS and gave
+  SIGNOFF PASS again, 27 checks (``closure-1/signoff_stage_rewritten_gds.txt``);
+  the top's was not run again before landing.
 
 With the partitions' own drops added, the front end sees at most
 1.07 + 1.74 = 2.81% and a stage 0.59 + 1.74 = 2.33%, inside the 3% that the
