@@ -41,13 +41,14 @@ cts-$(1): place-$(1)
 route-$(1): cts-$(1)
 	$$(call orfs,$(2),route NUM_CORES=$$(BACKEND_CORES))
 
+# The flow's merged GDS depends on its phony klayout check, so every call of
+# its finish target wrote the GDS anew: after the stage's sign-off, the top
+# then took a GDS that no sign-off run had judged (closure-1). With the check
+# taken as old, the GDS is merged again only when its inputs change.
 finish-$(1): route-$(1)
-	$$(call orfs,$(2),finish NUM_CORES=$$(BACKEND_CORES))
+	$$(call orfs,$(2),finish NUM_CORES=$$(BACKEND_CORES) -o check-klayout)
 
-# A finished partition is not made again: the flow's finish target re-merged
-# the stage's GDS after its sign-off (closure-1), so the top took a GDS that
-# no sign-off run had judged.
-views-$(1): $$(if $$(wildcard $$(call results,$(2))/6_final.gds),,finish-$(1))
+views-$(1): finish-$(1)
 	mkdir -p $$(call view_input,$(2)) $$(BACKEND_VIEWS)/logs
 	ln -sf $$(call results,$(2))/6_final.odb $$(call view_input,$(2))/6_final.odb
 	ln -sf $$(call results,$(2))/6_final.spef $$(call view_input,$(2))/6_final.spef

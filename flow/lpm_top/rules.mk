@@ -82,8 +82,10 @@ grt-top: cts-top
 route-top: cts-top
 	$(call orfs,lpm_top,route NUM_CORES=$(TOP_CORES))
 
+# As at the partitions (flow/lib/backend.rules.mk): the GDS is merged again
+# only when its inputs change.
 finish-top: route-top
-	$(call orfs,lpm_top,finish NUM_CORES=$(TOP_CORES))
+	$(call orfs,lpm_top,finish NUM_CORES=$(TOP_CORES) -o check-klayout)
 
 clean-top:
 	$(call orfs,lpm_top,clean_all)
