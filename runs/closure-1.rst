@@ -110,8 +110,11 @@ top-route-1 missed, and fails five items, listed in ``signoff/pending``:
 * levels: no stage run had judged the stage GDS that the top merged. The
   build's view step called the flow's finish target again after the
   stage's sign-off, and the flow wrote the stage's GDS anew (01:24 against
-  00:41; the front end's GDS was written once, before its sign-off). The
-  view step now leaves a finished partition alone (flow/lib/backend.rules.mk).
+  00:41; the front end's GDS was written once, before its sign-off): the
+  flow's merged GDS depends on a phony klayout check, so every finish call
+  merged it again. The finish targets now take that check as old, so the GDS
+  is merged again only when its inputs change (flow/lib/backend.rules.mk,
+  flow/lpm_top/rules.mk).
   Without a judged stage run, the top's power (101.3 mW) holds the front
   end and the top's own cells but not the four stages, so its IR figure
   above leaves the stages' current out; the floorplan analysis with all

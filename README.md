@@ -106,8 +106,9 @@ Open:
   DRC finds eight M6 bends of the top's wiring near (530.5, 146.5).
 - `lpm_top`: the build's view step made the flow rewrite the stage's GDS
   after the stage's sign-off, so the top merged an unjudged GDS (`levels`)
-  and its power and IR left out the stages' current. The step is mended and
-  the stage's sign-off was run again on that GDS; the top's was not.
+  and its power and IR left out the stages' current. The finish targets now
+  merge a GDS again only when its inputs change, and the stage's sign-off
+  was run again on that GDS; the top's was not.
 - Flat timing: one top path from `scan_in[0]` to the first register of the
   core chain misses hold by 2.6 ps at FF in `func` (runs/closure-1); the
   top's own sign-off timing of the same path passes.
