@@ -1,5 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR ?= /tmp
+# Python with the klayout module, for the GDS steps
+PYTHON_EXE ?= python3
 
 # FLOW SETTINGS
 # Four threads a run up to placement and seven in the back end, so that two

@@ -14,21 +14,33 @@ SIGNOFF_ARGS ?=
 TOP_VARIANT ?= $(VARIANT)
 
 # FULL BUILD
-# Both partitions side by side to their GDS, their views one corner a
-# session, then the top on those views and the partitions' GDS.
-.PHONY: build-all
-build-all:
+# Both partitions side by side to their GDS (two runs of BACKEND_CORES
+# threads), their views one corner a session, then the top on those views
+# and the partitions' GDS.
+.PHONY: build-all build-partitions build-top
+build-partitions:
 	$(MAKE) --no-print-directory -j2 -f $(firstword $(MAKEFILE_LIST)) finish-stage finish-fe
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-stage views-fe
+
+build-top:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) finish-top \
 	  VARIANT=$(TOP_VARIANT) PARTITION_VARIANT=$(VARIANT) KEEP_VIEWS=1
 
+build-all: build-partitions
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) build-top
+
+# SIGN-OFF RUNS
+# SIGNOFF_JOBS, when given, caps each run's cores.
+SIGNOFF_JOBS ?=
+signoff_jobs = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+
 .PHONY: signoff signoff-lpm_stage signoff-lpm_fe signoff-lpm_top signoff-own
 signoff-lpm_stage signoff-lpm_fe: signoff-%:
-	signoff run signoff/$*.toml -D variant=$(VARIANT) $(SIGNOFF_ARGS)
+	signoff run signoff/$*.toml -D variant=$(VARIANT) $(signoff_jobs) $(SIGNOFF_ARGS)
 
 signoff-lpm_top:
-	signoff run signoff/lpm_top.toml -D variant=$(TOP_VARIANT) -D partitions=$(VARIANT) $(SIGNOFF_ARGS)
+	signoff run signoff/lpm_top.toml -D variant=$(TOP_VARIANT) -D partitions=$(VARIANT) \
+	  $(signoff_jobs) $(SIGNOFF_ARGS)
 
 signoff-own:
 	@status=0; \
@@ -42,11 +54,16 @@ signoff-own:
 	  FLAT_SOURCE=signoff || status=1; \
 	exit $$status
 
-signoff: build-all
+# Once the partitions are built, the top's build (BACKEND_CORES threads)
+# runs beside the partitions' sign-off runs (4 cores each), so that 15
+# cores are busy; then the top's sign-off and the project's own checks.
+# Every part runs before a failure stops the target.
+signoff: build-partitions
 	@status=0; \
-	for target in $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-own; do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
-	done; \
+	$(MAKE) --no-print-directory -k -j3 -f $(firstword $(MAKEFILE_LIST)) \
+	  build-top signoff-lpm_stage signoff-lpm_fe SIGNOFF_JOBS=4 || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-lpm_top || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-own || status=1; \
 	exit $$status
 
 # ROUTED LAYOUT PICTURES

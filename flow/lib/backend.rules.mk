@@ -45,8 +45,16 @@ route-$(1): cts-$(1)
 # its finish target wrote the GDS anew: after the stage's sign-off, the top
 # then took a GDS that no sign-off run had judged (closure-1). With the check
 # taken as old, the GDS is merged again only when its inputs change.
+#
+# The flow names each via cell of the GDS after its DEF via, and both
+# partitions generate vias of one name with different shapes; merged at the
+# top, they were united, and the stage's copy lost its own drawing (run t10:
+# lvs and drc gds/cells, M6 bends). Each partition's via cells get its
+# design's name in front (scripts/gds_via_names.py), before its sign-off;
+# a second call leaves the file as it is.
 finish-$(1): route-$(1)
 	$$(call orfs,$(2),finish NUM_CORES=$$(BACKEND_CORES) -o check-klayout)
+	$$(PYTHON_EXE) scripts/gds_via_names.py $(2) $$(call results,$(2))/6_final.gds
 
 views-$(1): finish-$(1)
 	mkdir -p $$(call view_input,$(2)) $$(BACKEND_VIEWS)/logs

@@ -236,8 +236,7 @@ proc backend::buffer_far_clock_sinks {} {
 proc backend::trim_delay_chains {} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
-  lassign [flop_arrivals] means pins
-  set mean [dict get $means slow]
+  lassign [flop_arrivals] means pins clocks
   # chain heads: delay buffers whose input net is not driven by another
   set heads {}
   foreach inst [$block getInsts] {
@@ -271,14 +270,17 @@ proc backend::trim_delay_chains {} {
         break
       }
     }
-    # registers below the chain and their mean lateness at SS
+    # registers below the chain and their mean lateness at SS, against the
+    # mean of their clock
     set times {}
+    set mean ""
     foreach net [concat [list [[[lindex $chain end] findITerm Y] getNet]] \
         [register_tree_nets [[[lindex $chain end] findITerm Y] getNet]]] {
       foreach iterm [$net getITerms] {
         set name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
         if {[dict exists $pins $name]} {
           lappend times [dict get $pins $name slow]
+          set mean [dict get [flop_means $means $clocks $name] slow]
         }
       }
     }
@@ -333,8 +335,7 @@ proc backend::balance_gate_branches {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
   estimate_parasitics -placement
-  lassign [flop_arrivals] means pins
-  set mean [dict get $means slow]
+  lassign [flop_arrivals] means pins clocks
   set ports [dict create]
   foreach inst [port_register_insts] {
     dict set ports [string map {\\ {}} [$inst getName]] 1
@@ -369,7 +370,7 @@ proc backend::balance_gate_branches {} {
         set name [string map {\\ {}} [[$iterm getInst] getName]]
         set pin $name/[[$iterm getMTerm] getName]
         if {[dict exists $ports $name] && [dict exists $pins $pin]} {
-          lappend offsets [expr {[dict get $pins $pin slow] - $mean}]
+          lappend offsets [expr {[dict get $pins $pin slow] - [dict get [flop_means $means $clocks $pin] slow]}]
         }
       }
     }
@@ -695,23 +696,40 @@ proc backend::clock_iterm {inst} {
   return ""
 }
 
-# Mean flop arrival in ps at each corner, and {pin {corner ps}} of every flop
+# Each clock's mean flop arrival in ps at each corner, {clock {corner ps}};
+# every flop's arrivals, {pin {corner ps}}; and each flop's clock, {pin
+# clock}. Each clock has its own mean, as in sign-off's port-register
+# check: at the top, one mean over clk and hclk registers lay between the
+# two, and the gate and chain steps then delayed most hclk registers by
+# 134 ps and hastened four clk result registers (run t10).
 proc backend::flop_arrivals {} {
   set flops [::clock_arrival::latencies [::clock_arrival::macros]]
   set pins [dict create]
-  set sums [dict create]
+  set clocks [dict create]
+  set means [dict create]
   dict for {clock members} $flops {
+    set sums [dict create]
     dict for {pin corners} $members {
       set name [string map {\\ {}} [get_full_name $pin]]
+      if {![dict exists $clocks $name]} {
+        dict set clocks $name $clock
+      }
       dict for {corner time} $corners {
-        dict set pins $name $corner [ps $time]
+        if {[dict get $clocks $name] eq $clock} {
+          dict set pins $name $corner [ps $time]
+        }
         set sum [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
         dict set sums $corner [expr {$sum + [ps $time]}]
       }
     }
+    dict set means $clock [dict map {corner sum} $sums {expr {$sum / max(1, [dict size $members])}}]
   }
-  set means [dict map {corner sum} $sums {expr {$sum / max(1, [dict size $pins])}}]
-  return [list $means $pins]
+  return [list $means $pins $clocks]
+}
+
+# A flop's clock's means, {corner ps}
+proc backend::flop_means {means clocks pin} {
+  return [dict get $means [dict get $clocks $pin]]
 }
 
 # Largest distance in ps from the mean over the corners
@@ -726,7 +744,7 @@ proc backend::off_mean {times means} {
 # Every port register's clock arrival against the flops' mean at each
 # corner, into REPORTS_DIR/port_registers_LABEL.txt, and a summary
 proc backend::report_port_registers {label} {
-  lassign [flop_arrivals] means pins
+  lassign [flop_arrivals] means pins clocks
   set rows {}
   foreach inst [port_register_insts] {
     set iterm [clock_iterm $inst]
@@ -735,21 +753,25 @@ proc backend::report_port_registers {label} {
     }
     set name [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
     if {[dict exists $pins $name]} {
-      lappend rows [list $name [off_mean [dict get $pins $name] $means] [dict get $pins $name]]
+      set own [flop_means $means $clocks $name]
+      lappend rows [list $name [off_mean [dict get $pins $name] $own] [dict get $pins $name] \
+        [dict get $clocks $name] $own]
     }
   }
   set rows [lsort -real -decreasing -index 1 $rows]
   set file_name $::env(REPORTS_DIR)/port_registers_[string map {" " _ , ""} $label].txt
   set file [open $file_name w]
-  puts $file "# Port registers' clock arrival against the flops' mean, $label (ps)"
-  dict for {corner mean} $means {
-    puts $file [format "# mean %s %.1f" $corner $mean]
+  puts $file "# Port registers' clock arrival against the mean of their clock's flops, $label (ps)"
+  dict for {clock corners} $means {
+    dict for {corner mean} $corners {
+      puts $file [format "# mean %s %s %.1f" $clock $corner $mean]
+    }
   }
   foreach row $rows {
-    lassign $row name off times
-    set line [format "%-60s off %6.1f" $name $off]
+    lassign $row name off times clock own
+    set line [format "%-60s %-5s off %6.1f" $name $clock $off]
     dict for {corner time} $times {
-      append line [format "  %s %7.1f (%+6.1f)" $corner $time [expr {$time - [dict get $means $corner]}]]
+      append line [format "  %s %7.1f (%+6.1f)" $corner $time [expr {$time - [dict get $own $corner]}]]
     }
     puts $file $line
   }

@@ -73,6 +73,11 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_VIEWS)/lpm_fe_slow.lib $(TOP_VIEWS)/lpm_stage_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_VIEWS)/lpm_fe_fast.lib $(TOP_VIEWS)/lpm_stage_fast.lib
 export HOLD_SLACK_MARGIN = 15
+# Slew and capacitance repaired with 15% to spare, as in the partitions: the
+# estimate before routing left an INVx1 on a config-station wire at 320.9 ps
+# against 320 on the extracted layout at SS (run t10).
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 
 # CLOCK TREE
 # LVT BUFx12f, clock wires estimated on M5. The stock builder makes the
