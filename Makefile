@@ -104,6 +104,11 @@ check-measure:
 	fi
 	@echo "ok   cell_count fails on synth_stat_no_cells.txt"
 
+# The partitions' via renaming on three small GDS files
+.PHONY: check-gds-via-names
+check-gds-via-names:
+	$(PYTHON_EXE) tests/cases/gds_via_names/check.py $(BUILD)/gds_via_names_cases
+
 # OTHER RULES
 # Back end and ECO rounds of the partitions, the top, scan checks, flat
 # timing and sign-off
