@@ -220,6 +220,7 @@ proc top_clock::after_tree {} {
   attach_port_registers
   report "spine built"
   buffer_logic_outputs
+  repeat_port_wires
   # The shared step's far-sink pass has run already, so it leaves the spine
   # alone. The top has no clock pin of a macro of its own, so its macro step
   # finds nothing to attach.
@@ -266,6 +267,85 @@ proc top_clock::buffer_logic_outputs {} {
     estimate_parasitics -placement
   }
   puts "clock: $count outputs driven by logic, each behind a buffer"
+}
+
+# LONG PORT WIRES
+# An output whose buffer lies far from its pin drives the whole wire from
+# one cell: the core chain ends at the result registers by the east edge,
+# and its scan_out pin lies in the middle of the south edge, so the chain's
+# output buffer drove 329 um (1127 ps of slew at the pin, setup -73.4 ps at
+# global route, run t11x on t10's placement). Such an output's buffer moves
+# beside its pin, and repeaters go on the wire from the buffer's driver, one
+# every port_wire_step um, placed on the line between the two.
+namespace eval top_clock {
+  variable port_wire_step 80.0
+  variable port_wire_buffer BUFx4f_ASAP7_75t_L
+}
+
+proc top_clock::repeat_port_wires {} {
+  variable port_wire_step
+  variable port_wire_buffer
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "" || ![regexp {^BUF} [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    set driver ""
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock]} {
+      continue
+    }
+    lassign [backend::centre [$bterm getBBox]] px py
+    lassign [$driver getLocation] dx dy
+    set length [backend::to_um [expr {abs($px - $dx) + abs($py - $dy)}]]
+    if {$length <= $port_wire_step} {
+      continue
+    }
+    # the output buffer beside its pin, inside the core
+    set core [$block getCoreArea]
+    set bx [expr {min(max($px, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set by [expr {min(max($py, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
+    # insert_buffer stops on parasitics that predate odb edits (EST-0104)
+    estimate_parasitics -placement
+    set segments [expr {int(ceil($length / $port_wire_step))}]
+    set load [get_pins [string map {\\ {}} [$buffer getName]]/A]
+    set name [string map {[ _ ] _} [$bterm getName]]
+    for {set k 1} {$k < $segments} {incr k} {
+      set f [expr {double($k) / $segments}]
+      set x [backend::to_um [expr {int($bx + ($dx - $bx) * $f)}]]
+      set y [backend::to_um [expr {int($by + ($dy - $by) * $f)}]]
+      set repeater [insert_buffer -buffer_cell $port_wire_buffer -load_pins $load \
+        -location [list $x $y] -buffer_name ${name}_repeater_$k -net_name ${name}_repeater_${k}_net]
+      set load [get_pins [get_full_name $repeater]/A]
+    }
+    puts [format "clock: output %s, %.1f um from %s, buffer moved to its pin and %d repeaters" \
+      [$bterm getName] $length [$driver getName] [expr {$segments - 1}]]
+    incr count
+  }
+  if {$count} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts "clock: $count long output wires repeated"
 }
 
 # The spine starts at a buffer beside the clock port, and one repeated
