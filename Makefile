@@ -104,6 +104,22 @@ check-measure:
 	fi
 	@echo "ok   cell_count fails on synth_stat_no_cells.txt"
 
+# The IR map on a good file and on each bad one in tests/cases/ir_map
+IR_MAP_CASES := $(CURDIR)/tests/cases/ir_map
+.PHONY: check-ir-map
+check-ir-map:
+	@mkdir -p $(BUILD)/ir_map_cases
+	@python3 scripts/ir_map.py $(IR_MAP_CASES)/good.csv VDD 0.7 $(BUILD)/ir_map_cases/good.png > /dev/null || \
+	  { echo "FAIL ir_map refused good.csv"; exit 1; }
+	@echo "ok   ir_map draws good.csv"
+	@for case in wrong_header unread_row above_supply no_pin short_row missing; do \
+	  if python3 scripts/ir_map.py $(IR_MAP_CASES)/$$case.csv VDD 0.7 $(BUILD)/ir_map_cases/$$case.png \
+	      > /dev/null 2>&1; then \
+	    echo "FAIL ir_map accepted $$case.csv"; exit 1; \
+	  fi; \
+	  echo "ok   ir_map fails on $$case.csv"; \
+	done
+
 # The partitions' via renaming on three small GDS files
 .PHONY: check-gds-via-names
 check-gds-via-names:

@@ -78,3 +78,19 @@ images-route:
 	$(call route_image,lpm_stage,$(VARIANT))
 	$(call route_image,lpm_fe,$(VARIANT))
 	$(call route_image,lpm_top,$(TOP_VARIANT))
+
+# IR DROP MAPS
+# doc/images/LEVEL_NET_ir.png from each level's last sign-off run
+# (build/signoff/LEVEL/ir/NET.voltage.csv), red at 3% of the 0.7 V supply,
+# drawn by scripts/ir_map.py; its summary lines go to build/signoff/ir_maps.txt
+.PHONY: ir-maps
+ir-maps:
+	mkdir -p doc/images
+	@rm -f build/signoff/ir_maps.txt
+	@for level in lpm_stage lpm_fe lpm_top; do \
+	  zoom=$$([ $$level = lpm_top ] && echo 2 || echo 3); \
+	  for net in VDD VSS; do \
+	    python3 scripts/ir_map.py build/signoff/$$level/ir/$$net.voltage.csv $$net 0.7 \
+	      doc/images/$${level}_$${net}_ir.png --zoom $$zoom | tee -a build/signoff/ir_maps.txt || exit 1; \
+	  done; \
+	done
