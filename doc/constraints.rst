@@ -97,8 +97,8 @@ Top level:
      - as ``func``
 
 The key, result and AHB budgets are the specification's. The scan ports carry
-no functional data, and we give them 55% of their chain's clock period in
-both modes, as at the partitions, rather than cutting them.
+no functional data, and the constraints give them 55% of their chain's clock
+period in both modes, as at the partitions, rather than cutting them.
 
 Partitions: every partition port meets a register at the edge of the
 partition on one side and at the edge of the neighbour or in the top's
@@ -146,9 +146,9 @@ The minimum budgets now come from the routed partitions' fast views
 * The top holds each partition's mean arrival within 16.3 ps of the others
   (top-route-1), so a neighbour's mean may be 16.3 ps early.
 * An input may therefore count on 36.4 - 16.3 = 20.1 ps after its own mean.
-  We take 17.8 ps (2% of the functional period) as the minimum input delay.
+  The minimum input delay is taken as 17.8 ps (2% of the functional period).
 * An output must then not leave before 17.8 + 16.3 = 34.1 ps after the mean.
-  We take 35.6 ps (4%) as the minimum output delay, set as -35.6 ps.
+  The minimum output delay is taken as 35.6 ps (4%), set as -35.6 ps.
 
 Both figures are times, the same in ``func`` and ``shift``: the shift clock
 runs on the same tree, and a share of the 10 ns shift period would ask for
@@ -222,7 +222,7 @@ Sign-off settings
 Each ``signoff/NAME.toml`` includes the locked ``NAME.limits.toml`` and adds
 what the limits leave out: the two modes, the port budgets of the tables above
 (at the top for the scan ports, the clock ports and the resets, and for every
-port in ``shift``), the macros with our behavioural models
+port in ``shift``), the macros with the project's behavioural models
 (``rtl/macro/fakeram_256x64.sv``, ``rtl/macro/fakeregfile_64x64.sv``), the
 scan ports as inserted after synthesis with ``scan_en`` held at 0, and at the
 top the hardened partitions and the crossing schemes. A partition is tested

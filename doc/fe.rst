@@ -4,8 +4,8 @@ Front end microarchitecture
 The front end (``lpm_fe``) takes keys on its two west ports, reads their root
 entries, issues walks on the four lanes of the ring at its east edge and takes
 them back from the return bus. A walk that is not done waits in its lane's
-reissue FIFO and goes round again. We describe here how the partition is
-built. The behaviour it implements is given in the Aoudad-LPM specification
+reissue FIFO and goes round again. This document describes how the partition
+is built. The behaviour it implements is given in the Aoudad-LPM specification
 (Front end) and its ports in the Aoudad-LPM interface (Partition ports).
 
 Pipeline
@@ -185,7 +185,7 @@ root valid bits.
 Size
 ----
 
-We synthesised the partition with Yosys onto the ASAP7 RVT cells for an
+The partition was synthesised with Yosys onto the ASAP7 RVT cells for an
 estimate. It has 6,148 flops, about 850 above the planned 5,300. The main
 groups are listed below.
 
@@ -210,9 +210,9 @@ groups are listed below.
      - 180
 
 The deepest logic between flops is 12 cells before buffering. As a timing
-estimate we placed that netlist with OpenROAD global placement (timing
+estimate, that netlist was placed with OpenROAD global placement (timing
 driven, 86 x 136 um, ports on their edges, macros placed by the placer),
-repaired it and timed it at SS with ideal clocks, RVT cells only and no clock
+repaired and timed at SS with ideal clocks, RVT cells only and no clock
 gating. The worst slack was -0.8 ps over 2 endpoints, so the partition is
 at the limit of RVT cells before clock gating and faster cells. The tightest
 paths are:

@@ -24,7 +24,7 @@ and 2.16 um at the south and north. 2.16 um is a multiple of both the row
 height (0.27 um) and the M4 pitch (0.048 um), so a macro placed on that grid
 has its pins on M4 tracks and its origin on a row. The core is 484 rows tall.
 
-We sized each width from a placement and set it again from the next, keeping
+Each width was sized from a placement and set again from the next, keeping
 the core a whole number of sites wide. The figures count the flops as scan
 flops (SDFHx1), since the flow swaps them after the floorplan.
 

@@ -49,9 +49,9 @@ with two differences that follow from timing flat:
 
 Each SPEF is read once, ahead of the SDC, because the SDC measures the mean
 clock arrival on the built tree. This OpenSTA adds a second read of a SPEF to
-the first (a stage net of 22.8 fF read twice gave 38.9 fF). We checked that
-the SDC's port loads, set after the read, give the same paths as when they are
-set before it.
+the first (a stage net of 22.8 fF read twice gave 38.9 fF). The SDC's port
+loads, set after the read, were checked to give the same paths as when they
+are set before it.
 
 .. list-table:: Path groups
    :header-rows: 1

@@ -282,8 +282,9 @@ What was not checked
   with a 10% derate, and the partitions' views and the top's figures rest
   on it: every timing figure through a macro is an estimate.
 * The drop analysis rests on M8 and M9 resistances that the platform lacks;
-  we set the extraction rules' values at minimum width. Only static drop is
-  analysed, from ideal sources at the bumps; the package is not modelled.
+  they are set to the extraction rules' values at minimum width. Only static
+  drop is analysed, from ideal sources at the bumps; the package is not
+  modelled.
 * Scan: the documents report no capture test and no fault coverage, and
   sign-off does not trace chains. Sign-off holds ``scan_en`` by case
   analysis in both modes, so its own transitions are not timed. The top's flush replaces the partitions

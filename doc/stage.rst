@@ -68,8 +68,8 @@ not 0x7FF and ``lvl[1:0]`` equal to the registered ``stage_id``. In each bank:
   single read serves them all.
 
 The winner and merge logic is an AND-OR of one-hot terms with no wide mux, so
-the path from ``ring_r`` to the macro address pins stays short. We register
-``stage_id`` inside the partition so that this path starts at a flop rather
+the path from ``ring_r`` to the macro address pins stays short. ``stage_id``
+is registered inside the partition so that this path starts at a flop rather
 than at a port.
 
 Walker
@@ -81,14 +81,14 @@ word. It holds what the step needs: ``child_base``, ``leaf_base``,
 internal-prefix hits, the half counts of the masked bitmaps and the base of
 the end-node leaves.
 
-In the read cycle we select the word with the registered one-hot bank select,
-mask ``ext_map`` and ``int_map`` with masks decoded from the registered
-nibble, and count each masked bitmap in two halves of eight bits. The counts
-use thermometer codes of four-bit groups. They are shallower than an adder
-tree here, and a serial adder chain did not fit the cycle.
+In the read cycle the walker selects the word with the registered one-hot
+bank select, masks ``ext_map`` and ``int_map`` with masks decoded from the
+registered nibble, and counts each masked bitmap in two halves of eight bits.
+The counts use thermometer codes of four-bit groups. They are shallower than
+an adder tree here, and a serial adder chain did not fit the cycle.
 
-In the step cycle we add the half counts to their base. Each sum adds the
-counts to the low five bits of the base and selects the upper bits by the
+In the step cycle the walker adds the half counts to their base. Each sum adds
+the counts to the low five bits of the base and selects the upper bits by the
 carry. The pointer check adds the same counts to base + 8 (leaf) or base + 1
 (child) and tests the carry into the reserved range, so it does not wait for
 the whole sum. The pointer error only selects between finished results at the
@@ -151,9 +151,9 @@ round-robin bits and 11 others. Without clock gates the mapping has 16,400
 cells, including the enable logic of about 3,750 flops that clock gates will
 replace.
 
-We timed that mapping with OpenSTA at the SS corner, 888.9 ps and 27 ps setup
-uncertainty. Clocks were ideal, wires had no load, the SRAM figures came from
-the abstract model (218 ps clock-to-output, 50 ps setup) and only the
+That mapping was timed with OpenSTA at the SS corner, 888.9 ps and 27 ps
+setup uncertainty. Clocks were ideal, wires had no load, the SRAM figures came
+from the abstract model (218 ps clock-to-output, 50 ps setup) and only the
 resizer's buffering was applied. The slacks are estimates:
 
 .. list-table::
@@ -176,7 +176,7 @@ resizer's buffering was applied. The slacks are estimates:
      - 298
 
 The read and step cycles leave little room at RVT for wire delay between the
-macros, the walkers and the east edge. We expect the placed design to need
+macros, the walkers and the east edge. The placed design is expected to need
 faster-threshold cells on these paths. If it still misses, the fallback is a
 fourth stage cycle, which moves the sums into their own cycle.
 

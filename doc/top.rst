@@ -46,13 +46,13 @@ placement. Chains 2 to 6 pass through the front end and stages 0 to 3.
 AHB slave
 ---------
 
-We decode the address phase into an access class and register it with the
-write flag and address bits 15:2. The registers load whenever ``ahb_hready``
-is high and have no reset. Masters drive IDLE during reset, so the registers
-hold IDLE by the time the reset ends, and a transfer that a master starts in
-the first cycle after ``hresetn`` rises is kept while the synchroniser
-releases. While the slave is in reset it drives ``ahb_hreadyout`` high and
-``ahb_hresp`` low, and no data phase takes effect.
+The slave decodes the address phase into an access class and registers it
+with the write flag and address bits 15:2. The registers load whenever
+``ahb_hready`` is high and have no reset. Masters drive IDLE during reset, so
+the registers hold IDLE by the time the reset ends, and a transfer that a
+master starts in the first cycle after ``hresetn`` rises is kept while the
+synchroniser releases. While the slave is in reset it drives ``ahb_hreadyout``
+high and ``ahb_hresp`` low, and no data phase takes effect.
 
 The data phase is decided from the registered class and the queue state. The
 first matching row applies.
@@ -88,11 +88,11 @@ node write and the entry number for a root write; the word of a node write is
 cleared by a fabric reset only.
 
 STATUS.CORE_RESET is the core side's flush request as seen through the
-synchroniser, or our acknowledge of it. It rises within four ``hclk`` cycles
-of ``rst_n`` falling and falls when the fabric side resumes after the core
-side has cleared its pointer. The flush that a fabric reset starts does not
-set it; commands written before that flush ends get wait states (at most 6
-in the unit bench).
+synchroniser, or the fabric side's acknowledge of it. It rises within four
+``hclk`` cycles of ``rst_n`` falling and falls when the fabric side resumes
+after the core side has cleared its pointer. The flush that a fabric reset
+starts does not set it; commands written before that flush ends get wait
+states (at most 6 in the unit bench).
 
 Command queue and its reset handshake
 -------------------------------------
@@ -157,7 +157,7 @@ Config stations
 The popped entry is registered in the trunk, then in five station registers,
 one at the south edge of each partition, so all five see a command in the
 same cycle, two registers after the queue. The stations hold the same value, so the
-top's synthesis must mark their flops ``keep``; we use
+top's synthesis must mark their flops ``keep``; it uses
 ``setattr -set keep 1 w:station_* %ci1:+[Q] w:station_* %d`` after ``proc``.
 Valid bits are reset by the core reset and the data registers load only with
 a valid command.
@@ -272,7 +272,7 @@ that does not refuse writes during a core reset. ``tb_queue`` fails on copies
 without the forgotten fence count, without the fence limit, without the
 result reset, and with a holding word that a fabric reset does not clear.
 
-Four changes pass both benches, and we found none of them to be observable
+Four changes pass both benches, and none of them was found to be observable
 in an RTL simulation: advancing the write pointer at a reset edge (the hazard
 is a reset that falls inside the setup window), letting a requester lower its
 request before its reset ends, resuming the fabric port without waiting for

@@ -223,12 +223,12 @@ Runs
        VERSION, STATUS and unmapped addresses, every ``ahb_hsize`` but 2 and
        every misaligned address, with no effect. IDLE and BUSY complete at
        once with OKAY and do nothing. Transfers to the other slave do nothing
-       here, and its wait states hold our address phase. Node and root writes
-       are seen by a lookup 40 cycles after they complete. A high word alone
-       reuses the held low word. FENCE reads busy at once and clears. With
-       ``clk`` slowed to 20 ns, back-to-back NODE_HI writes fill the queue and
-       wait, a NODE_LO write does not wait, the fourth of four FENCE writes
-       gets ERROR, and the last node write wins.
+       here, and its wait states hold the top's address phase. Node and root
+       writes are seen by a lookup 40 cycles after they complete. A high word
+       alone reuses the held low word. FENCE reads busy at once and clears.
+       With ``clk`` slowed to 20 ns, back-to-back NODE_HI writes fill the
+       queue and wait, a NODE_LO write does not wait, the fourth of four FENCE
+       writes gets ERROR, and the last node write wins.
      - interface, AHB-Lite slave and Fence
      - none
 
@@ -246,7 +246,7 @@ each cycle of its crossing. Six more start in a pause of the writer, when
 every command left in the queue is old. Every run also begins with both
 resets together at their minimum lengths.
 
-After a core reset we check that:
+After a core reset the bench checks that:
 
 * a key sent in the first ``clk`` cycle after ``rst_n`` rises, while
   ``rdy`` is still low, gives no result;
@@ -262,11 +262,11 @@ After a core reset we check that:
   clear;
 * the roots reload, a new FENCE clears, and the case's keys match again.
 
-After a fabric reset we check that ID reads correctly in the first ``hclk``
-cycle after ``hresetn`` rises, that a high word written alone commits with a
-low word of 0, that STATUS reads 0 (outstanding fences are forgotten), that a
-new FENCE clears, and that no key is lost (``rdy`` stays high and every key
-returns).
+After a fabric reset the bench checks that ID reads correctly in the first
+``hclk`` cycle after ``hresetn`` rises, that a high word written alone commits
+with a low word of 0, that STATUS reads 0 (outstanding fences are forgotten),
+that a new FENCE clears, and that no key is lost (``rdy`` stays high and every
+key returns).
 
 After every reset the three value nodes are read by lookups. The writes that
 completed more than 45 ``clk`` cycles before the reset, and those after it,
@@ -340,7 +340,7 @@ bench build.
      -
      - 1,447
 
-To check the testbench itself, we built twelve copies of the RTL with one
+To check the testbench itself, twelve copies of the RTL were built with one
 fault each (the read pointer not cleared by a fabric flush, the write pointer
 not cleared by a core flush, writes taken during core reset, no wait state
 with the queue full, the low word kept over a fabric reset, ``ahb_hready``
@@ -348,7 +348,7 @@ ignored, nine initial credits, no fence limit, a one-cycle ERROR, a fence
 that does not drain, and two faults in the stage's leaf sums). Each was caught
 by the run named for it.
 
-We also ran all twelve runs from random start states (Verilator
+All twelve runs were also run from random start states (Verilator
 ``--x-initial unique`` with ``+verilator+rand+reset+2``, seeds 1, 2, 3, 6, 11
 and 12, and all ones with ``+verilator+rand+reset+1``), with the RTL's
 assertions off (``+verilator+noassert``). All pass on the current RTL.

@@ -2,10 +2,10 @@ top-grid-1: the top's drop taken apart on the routed t8 database
 =================================================================
 
 The top of the first full pass failed IR drop at sign-off: 4.87% on VSS and
-4.28% on VDD, worst at the front end's supply pins (top-route-1). We reran
-sign-off's own drop analysis of that run (the per-rail scripts that
-``signoff run`` writes under ``build/signoff/lpm_top/ir``, unchanged except
-for the database and the feed points) on copies of the routed database whose
+4.28% on VDD, worst at the front end's supply pins (top-route-1). Sign-off's
+own drop analysis of that run (the per-rail scripts that ``signoff run``
+writes under ``build/signoff/lpm_top/ir``, unchanged except for the database
+and the feed points) was rerun on copies of the routed database whose
 grid was changed by the scripts in ``top-grid-1/``: ``widen.tcl`` widens the
 M8 and M9 straps in place, ``m7.tcl`` adds M7 pairs between the existing ones
 where they cross a partition's M6 straps and an M8 strap (with vias to both),
