@@ -120,6 +120,34 @@ check-ir-map:
 	  echo "ok   ir_map fails on $$case.csv"; \
 	done
 
+# The budget table on good flat-timing tables and on each bad one in
+# tests/cases/budget_table (each bad table stands in for the slow func one)
+BUDGET_CASES := $(CURDIR)/tests/cases/budget_table
+budget_good = $(foreach table,slow_func fast_func slow_shift fast_shift,$(BUDGET_CASES)/good_$(table).tsv)
+.PHONY: check-budget-table
+check-budget-table:
+	@mkdir -p $(BUILD)/budget_cases
+	@cp $(BUDGET_CASES)/notes.rst $(BUILD)/budget_cases/notes.rst
+	@python3 scripts/budget_table.py --timing $(budget_good) --source cases \
+	  --out $(BUILD)/budget_cases/notes.rst > /dev/null || { echo "FAIL budget_table refused good tables"; exit 1; }
+	@grep -q '+10.0 / +10.0' $(BUILD)/budget_cases/notes.rst || { echo "FAIL budget_table wrote no slack"; exit 1; }
+	@echo "ok   budget_table writes the good tables"
+	@for case in bad_header bad_slack missing_hop wrong_corner missing; do \
+	  cp $(BUDGET_CASES)/notes.rst $(BUILD)/budget_cases/notes.rst; \
+	  if python3 scripts/budget_table.py --timing $(BUDGET_CASES)/$${case}_slow_func.tsv \
+	      $(filter-out %slow_func.tsv,$(budget_good)) --source cases \
+	      --out $(BUILD)/budget_cases/notes.rst > /dev/null 2>&1; then \
+	    echo "FAIL budget_table accepted $$case"; exit 1; \
+	  fi; \
+	  echo "ok   budget_table fails on $$case"; \
+	done
+	@cp $(BUDGET_CASES)/notes_no_markers.rst $(BUILD)/budget_cases/notes.rst
+	@if python3 scripts/budget_table.py --timing $(budget_good) --source cases \
+	    --out $(BUILD)/budget_cases/notes.rst > /dev/null 2>&1; then \
+	  echo "FAIL budget_table accepted notes without markers"; exit 1; \
+	fi
+	@echo "ok   budget_table fails on notes without markers"
+
 # The partitions' via renaming on three small GDS files
 .PHONY: check-gds-via-names
 check-gds-via-names:

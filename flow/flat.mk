@@ -134,3 +134,15 @@ check-bus-table:
 	  echo "FAIL bus_table.tcl accepted not_a_database.odb"; exit 1; \
 	fi
 	@echo "ok   bus_table.tcl stops on not_a_database.odb"
+
+# PARTITION BUDGETS
+# The port budgets of the partitions with the least flat-timing slack of the
+# hops through each group, into the hand-off notes (scripts/budget_table.py):
+#
+#   make budget-table FLAT_SOURCE=signoff BUDGET_RUN='run closure-2 (r4 / t11)'
+BUDGET_RUN ?= the flat timing of FLAT_SOURCE=$(FLAT_SOURCE)
+.PHONY: budget-table
+budget-table:
+	python3 scripts/budget_table.py --timing $(bus_timing) \
+	  --source "$(BUDGET_RUN), tables build/flat/$(FLAT_SOURCE)/flat_timing_CORNER_MODE.tsv" \
+	  --out doc/handoff.rst

@@ -83,7 +83,7 @@ results() {
 # Coverage and mutants of every level run beside the partition flows.
 rm -f build/ci/*.rc
 step model model_tests
-step own-checks-bad-input make check-measure check-scan check-handoff check-gds-via-names check-ir-map
+step own-checks-bad-input make check-measure check-scan check-handoff check-gds-via-names check-ir-map check-budget-table
 step xcheck make xcheck
 for level in lpm_stage lpm_fe lpm_top; do
   step "sources-$level" signoff_sources "$level"
