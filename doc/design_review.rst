@@ -198,7 +198,9 @@ Implementation review
 
 The first full pass (every level routed and signed off once) was read path
 by path against its sign-off reports. Each row names a cause in the
-implementation, not only its symptom.
+implementation, not only its symptom. Rows C9 to C12 come from the top's
+runs t10 and t11 and their experiments (run records top-clock-1 and
+closure-2).
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +248,7 @@ implementation, not only its symptom.
        route and once extracted (``port_registers_*.txt``).
      - on r2's first tree: worst port register 68.1 to 38.0 ps; stage r2
        sign-off (clocks)
-     - closed at the partitions: port skew 41.9 ps (stage), 28.2 ps (front end) in closure-1; open at the top (signoff/pending)
+     - closed: port skew 41.9 ps (stage), 28.2 ps (front end) in closure-1 and closure-2; at the top 31.9 ps on ``clk`` and 17.7 ps on ``hclk`` (closure-2), once the shared steps measured each clock against its own mean (C10)
    * - C4
      - The ECO round put 275 hold buffers on 246 endpoints with a 15 ps
        margin, destroyed the wires of 266 nets, clock nets among them, and
@@ -259,7 +261,7 @@ implementation, not only its symptom.
        the 10 ps by which estimated hold overstated extracted hold in the
        first pass (flow/lib/backend.mk).
      - stage r2 without setup, hold, slew or skew miss before any ECO
-     - closed for the main flow: both partitions signed off with no ECO (closure-1); the changed ECO round has not been run since
+     - closed for the main flow: every level signed off with no ECO (closure-2); the changed ECO round has not been run since, so its own behaviour is not shown
    * - C5
      - The top drops 4.87% (VSS) at the front end's supply pins, the front
        end 1.70% on its own, against 3% for both together.
@@ -270,7 +272,7 @@ implementation, not only its symptom.
        1.5% + 1.5% for a stage.
      - top-grid-1 (1.80% / 1.61% at the floorplan); sign-off IR of every
        final level
-     - closed at the partitions: front end 1.07%, stage 0.59% (closure-1); at the top 1.74% in sign-off without the stages' current (its run found no judged stage GDS) and 1.80% at the floorplan with it (top-grid-1), so the sign-off of the top with every partition's current is still open
+     - closed: front end 1.07%, stage 0.59% on their own; the top 1.74% (VDD) and 1.72% (VSS) with every partition's current, worst at the front end's supply pins, so 2.81% at the front end with its own drop added (closure-2)
    * - C6
      - Nine top outputs wired from partition pins have no port buffer: the
        output-buffer step took a partition's view for a register.
@@ -286,7 +288,7 @@ implementation, not only its symptom.
        signing off, and the result is taken from one such run of a fresh
        clone with an empty build folder.
      - the r3 / t10 build (closure-1)
-     - closed: closure-1, built by make build-all in a fresh clone with an empty build folder and signed off there level by level
+     - closed: closure-2, one ``make signoff`` of a fresh clone with an empty build folder, SIGNOFF PASS at every level
    * - C8
      - The partitions' grid scripts were one file twice, and their
        ``config.mk`` shared most settings.
@@ -295,4 +297,48 @@ implementation, not only its symptom.
        (flow/lib/partition.mk); each partition's ``config.mk`` keeps its
        design, macros and outline.
      - the r3 build reads them
-     - closed: the r3 build reads them (closure-1)
+     - closed: the r3 and r4 builds read them (closure-1, closure-2)
+   * - C9
+     - Both partitions generate a via of one name (``VIA56_3_2_66_58``)
+       with different M6 enclosures; the top's GDS merge united the two
+       cells, so the stage cell was not drawn as in its own GDS (LVS and
+       DRC ``gds/cells``) and M6 bent inside stage 3 (M6.AUX.3, run t10).
+     - high
+     - Each partition's via cells carry its design's name in its own GDS,
+       renamed right after the flow merges it and before its sign-off
+       (``scripts/gds_via_names.py``, with its bad-input cases).
+     - stage r3 GDS renamed: drc and lvs pass (top-clock-1); top t11
+       sign-off
+     - closed: top t11 passes drc, lvs and ``levels`` (closure-2)
+   * - C10
+     - The shared clock steps measured every register against one mean
+       over all flops; at the top it mixed ``clk`` and ``hclk`` (376 ps
+       between 471 and 185 ps at SS), and the gate and chain steps then
+       delayed most ``hclk`` registers by 134 ps and hastened four result
+       registers by 93 ps (t10: port skew 114 and 131 ps).
+     - high
+     - One mean a clock, as sign-off measures it (``backend::flop_arrivals``).
+     - t11x on t10's placement (top-clock-1); top t11 sign-off
+     - closed: port skew 31.9 ps (``clk``) and 17.7 ps (``hclk``) (closure-2)
+   * - C11
+     - The core chain ends by the east edge and its ``scan_out[0]`` pin lies
+       mid-die: one output buffer drove 329 um (1127 ps of slew at the pin,
+       setup -73.4 ps at global route, t11x).
+     - medium
+     - The top's clock step moves such an output's buffer beside its pin and
+       puts a repeater every 80 um on the wire
+       (``top_clock::repeat_port_wires``).
+     - t11x at global route (top-clock-1); top t11 sign-off
+     - closed: top setup +46.5 ps, worst slew 311.6 ps against 320 (closure-2)
+   * - C12
+     - Flat timing takes the mean clock arrival over every register it sees
+       (partitions and SRAMs included, 260.2 ps at FF), while the top's port
+       budgets count from the top's own registers (287.6 ps): the top's
+       port path from ``scan_in[0]`` misses hold by 3.3 ps at FF there and
+       passes in the top's sign-off.
+     - low
+     - None made: the check stays as it is, and the miss is listed. A
+       flat check of the top's port paths against the top's own mean would
+       be a new check, to be shown failing on a bad input first.
+     - flat timing of closure-2 (diagnostic run of the flat session)
+     - open (own check, port path only; every hop closes)

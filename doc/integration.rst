@@ -4,8 +4,8 @@ Integration notes
 These notes give the NPU top what it needs to place ``lpm_top`` in its chip.
 They gather what the other documents specify and what the runs measured, and
 each figure names the document or run that it comes from. Figures that only
-the final signed-off databases can give (the r2 / t10 build of Design review,
-Implementation review C7) are left as placeholders marked ``TBD``.
+the final signed-off databases can give come from closure-2, the one
+``make signoff`` of a fresh clone that signed off every level (r4 / t11).
 Positions are in um in the block's own R0 frame, origin at its lower left.
 
 The block
@@ -45,22 +45,27 @@ balanced at the slow corner to within 10 ps (Top-level floorplan, Clock).
 ``hclk`` clocks only the top's own registers in the south strip: the AHB
 slave, the write side of the command queue and the fabric scan chain.
 
-Insertion delay from each clock port to its registers (min / mean / max,
-ps), as the NPU's tree sees it; the earlier figures are the means of the
-top's registers at the clock step of run t8 (top-route-1):
+Insertion delay from each clock port to its registers (least / mean / most,
+ps), as the NPU's tree sees it: the top's own registers on extracted
+parasitics, each register midway between its early and late arrival, from
+the final report of top run t11 (closure-2); the means equal sign-off's
+``clock_arrival`` figures of the same run. The partitions' registers are
+brought to the ``clk`` mean by the spine (within 22.3 ps at SS and 15.9 ps
+at FF at the clock step of t11).
 
-* ``clk`` at SS: ``|TBD: clk min / mean / max at SS, top t10 hand-off Liberty
-  view (clock tree paths) and clock step log (mean)|`` (t8: 466.5);
-  at FF: ``|TBD: clk min / mean / max at FF, same sources|`` (t8: 287.5).
-* ``hclk`` at SS: ``|TBD: hclk min / mean / max at SS, same sources|``
-  (t8: 181.0); at FF: ``|TBD: hclk min / mean / max at FF, same sources|``
-  (t8: 100.6).
+=========  =========================  =========================
+clock      SS                         FF
+=========  =========================  =========================
+``clk``    422.5 / 462.3 / 509.5      253.7 / 287.6 / 326.8
+``hclk``   162.6 / 177.0 / 207.2      89.5 / 99.1 / 117.4
+=========  =========================  =========================
 
 **Target for the NPU's clock tree.** Every port budget counts from the mean
 clock arrival at the top's own registers, which sign-off measures on the
 built tree (Timing constraints, Port budgets); the partitions, macros at
 that level, do not count in the mean, but the spine brings their registers
-to it (within 16.3 ps at SS and 14.3 ps at FF in run t8, top-route-1).
+to it (within 22.3 ps at SS and 15.9 ps at FF at the clock step of run t11,
+closure-2).
 Sign-off holds every register on a port path within 5% of the period of the
 mean, 44.4 ps for ``clk`` in ``func`` (Top-level floorplan, Clock). The NPU
 should therefore balance the block's ``clk`` pin as a sink whose insertion
@@ -132,9 +137,10 @@ chain  clock     level         flops       output        run
 =====  ========  ============  ==========  ============  ===================
 
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. Final lengths:
-the same in closure-1 (r3 and t10): 623 and 713 at the top, 6,148 in the
-front end and 3,811 in each stage, with the inversions above; every chain
-flushed on the routed netlists (run closure-1).
+the same in closure-1 (r3 and t10) and closure-2 (r4 and t11): 623 and 713
+at the top, 6,148 in the front end and 3,811 in each stage, with the
+inversions above; every chain flushed on the routed netlists (runs
+closure-1 and closure-2).
 
 * Shift: ``scan_en`` 1, ``clk`` and ``hclk`` both at 10 ns (100 MHz). Each
   flop inverts (the ASAP7 scan flop has only QN), so a chain's output is
@@ -183,11 +189,17 @@ ideal sources, three points 6 um apart on each M9 strap of its rail under
 the pad, so the documents leave no share of the 3% to the NPU's package,
 bumps or supply network: whatever those drop comes on top.
 
-* Power and current: ``|TBD: total power (mW) and current (mA) at 0.7 V,
-  top t10 sign-off, power check|``; t8 (top-route-1): 309.2 mW, 442 mA.
-* Worst static drop, VDD / VSS: 1.74% / 1.72% at the top in closure-1
-  (t10), with the partitions' own drops (front end 1.07%, stage 0.59%) to be
-  added; t8 had 4.28% / 4.87% at the front end, over the limit.
+* Power at TT on the workload run, from the top's sign-off of closure-2:
+  307.8 mW, 440 mA at 0.7 V. Of it 306.4 mW are the partitions' (the front
+  end 99.79 mW and each stage 51.66 mW, each from its own run) and 1.37 mW
+  the top's own cells (internal 0.87, switching 0.50, leakage 0.01 mW; its
+  clock network 1.16 mW). The SRAM macros have typical views only, so their
+  part of the partitions' power rests on typical models at every corner.
+* Worst static drop at the top, VDD / VSS: 1.74% / 1.72%, at the front
+  end's supply pins (closure-2, every partition's current included). With
+  each partition's own drop added (front end 1.07%, stage 0.59%), the worst
+  cell of the front end sees 2.81% and of a stage at most 2.33%, against
+  3%. t8 had 4.28% / 4.87% at the front end, over the limit.
 
 The present grid (Top-level floorplan, Power grid) replaced t8's. On its
 floorplan (run pdntest, analysed in run top-grid-1) the top's own drop at
@@ -295,10 +307,11 @@ What was not checked
   falls inside a flop's setup window, and four changes to the handshake
   pass them (Top level, Verification). The block is timed only at the
   ``func`` and ``shift`` periods.
-* In t8, nine outputs (``key0_crd``, ``key0_rdy``, ``key1_crd``,
-  ``key1_rdy``, ``scan_out[2]`` to ``[6]``) had no port buffer and the drop
-  was over 3%; both stay open until the final top signs off (Design
-  review, Implementation review C5 and C6).
+* Flat timing of closure-2 takes the mean clock arrival over every register
+  of the flat netlist, 27.4 ps before the top's own mean at FF, and finds
+  the top's port path from ``scan_in[0]`` 3.3 ps short of hold there; the
+  top's sign-off, against its own mean, passes it (Design review,
+  Implementation review C12). Every hop between the levels closes.
 * The hand-off holds the top's GDS, netlist, SPEF, Liberty views at SS and
   FF and its SDC; it holds an abstract LEF for the partitions only, none for
   ``lpm_top``.

@@ -82,7 +82,8 @@ images-route:
 # IR DROP MAPS
 # doc/images/LEVEL_NET_ir.png from each level's last sign-off run
 # (build/signoff/LEVEL/ir/NET.voltage.csv), red at 3% of the 0.7 V supply,
-# drawn by scripts/ir_map.py; its summary lines go to build/signoff/ir_maps.txt
+# drawn by scripts/ir_map.py, the partitions' pins at the top as squares;
+# its summary lines go to build/signoff/ir_maps.txt
 .PHONY: ir-maps
 ir-maps:
 	mkdir -p doc/images
@@ -91,6 +92,7 @@ ir-maps:
 	  zoom=$$([ $$level = lpm_top ] && echo 2 || echo 3); \
 	  for net in VDD VSS; do \
 	    python3 scripts/ir_map.py build/signoff/$$level/ir/$$net.voltage.csv $$net 0.7 \
-	      doc/images/$${level}_$${net}_ir.png --zoom $$zoom | tee -a build/signoff/ir_maps.txt || exit 1; \
+	      doc/images/$${level}_$${net}_ir.png --zoom $$zoom --block 'u_(fe|stage[0-3])' \
+	      | tee -a build/signoff/ir_maps.txt || exit 1; \
 	  done; \
 	done

@@ -59,18 +59,18 @@ lpm_top,bench_v4_latency_cycles,43
 lpm_top,bench_v4_per_kcycle,2000
 lpm_top,bench_v6_per_kcycle,1000
 lpm_top,bench_worst_passes,10
-lpm_top,cell_area_um2,1016.15
+lpm_top,cell_area_um2,928.163
 lpm_top,core_area_um2,91256.2
 lpm_top,die_area_um2,92428.6
 lpm_top,excepted_endpoints,396
 lpm_top,exceptions,11
-lpm_top,hold_slack_ns,0.004343
+lpm_top,hold_slack_ns,0.006117
 lpm_top,max_delays_ns,13.3889
 lpm_top,period_ns,0.8889
-lpm_top,power_mw,101.303
-lpm_top,setup_slack_ns,0.016898
+lpm_top,power_mw,307.814
+lpm_top,setup_slack_ns,0.046475
 lpm_top,synth_cells,3410
 lpm_top,timed_endpoints,19068
 lpm_top,v4_per_lane_kcycle,500
 lpm_top,v6_per_lane_kcycle,250
-lpm_top,wire_length_um,131196
+lpm_top,wire_length_um,126958

@@ -12,12 +12,15 @@ the worst drop and where it is.
     python3 scripts/ir_map.py CSV NET SUPPLY_V OUT.png [--pixel 1.0] [--full-scale 3] [--zoom 1]
 
 --zoom repeats each pixel that many times in x and y, for a readable size.
+--block REGEX draws the pins of instances whose name matches (a hardened
+block, which the drop analysis sees as one pin) as squares of 9 pixels.
 
 NET is VDD or VSS (its kind is taken from the name: VSS and GND are ground).
 The script fails on a missing or empty file, a header other than the one
 above, a row it cannot read, or a drop below zero by more than 1 mV.
 """
 import argparse
+import re
 import csv
 import struct
 import sys
@@ -51,7 +54,7 @@ def read(path, ground, supply):
             drop = volts if ground else supply - volts
             if drop < -0.001:
                 fail(f"{path}:{number}: drop {drop * 1000:.2f} mV below zero")
-            points.append((x, y, max(drop, 0.0)))
+            points.append((x, y, max(drop, 0.0), row[0]))
     if not points:
         fail(f"{path}: no pin")
     return points
@@ -93,6 +96,7 @@ def main():
     parser.add_argument("--pixel", type=float, default=1.0)
     parser.add_argument("--full-scale", type=float, default=3.0)
     parser.add_argument("--zoom", type=int, default=1)
+    parser.add_argument("--block", default="")
     args = parser.parse_args()
     if args.supply <= 0 or args.pixel <= 0 or args.full_scale <= 0 or args.zoom < 1:
         fail("supply, pixel, full scale and zoom must be positive")
@@ -106,12 +110,16 @@ def main():
         fail(f"{width} x {height} pixels: choose a larger --pixel")
     worst = [0.0] * (width * height)
     seen = [False] * (width * height)
-    for x, y, drop in points:
+    block = re.compile(args.block) if args.block else None
+    for x, y, drop, name in points:
         column = int((x - x0) / args.pixel)
         row = height - 1 - int((y - y0) / args.pixel)
-        index = row * width + column
-        seen[index] = True
-        worst[index] = max(worst[index], drop)
+        reach = 4 if block is not None and block.fullmatch(name) else 0
+        for r in range(max(row - reach, 0), min(row + reach, height - 1) + 1):
+            for c in range(max(column - reach, 0), min(column + reach, width - 1) + 1):
+                index = r * width + c
+                seen[index] = True
+                worst[index] = max(worst[index], drop)
     full = args.supply * args.full_scale / 100.0
     pixels = bytearray(width * height * 3)
     for index in range(width * height):
@@ -127,7 +135,7 @@ def main():
             zoomed += line * args.zoom
         pixels, width, height = zoomed, width * args.zoom, height * args.zoom
     write_png(args.out, width, height, pixels)
-    x, y, drop = max(points, key=lambda point: point[2])
+    x, y, drop, _ = max(points, key=lambda point: point[2])
     print(f"ir_map: {args.net} worst drop {drop * 1000:.2f} mV ({100 * drop / args.supply:.2f}% "
           f"of {args.supply} V) at ({x:.1f}, {y:.1f}) um; {len(points)} pins; "
           f"{grid}, red at {args.full_scale}%; "
