@@ -312,6 +312,11 @@ What was not checked
   the top's port path from ``scan_in[0]`` 3.3 ps short of hold there; the
   top's sign-off, against its own mean, passes it (Design review,
   Implementation review C12). Every hop between the levels closes.
-* The hand-off holds the top's GDS, netlist, SPEF, Liberty views at SS and
-  FF and its SDC; it holds an abstract LEF for the partitions only, none for
-  ``lpm_top``.
+* The hand-off (``make handoff VARIANT=r4 TOP_VARIANT=t11`` on the databases
+  of closure-2: 30 views, each with its sha256 in MANIFEST.json) holds each
+  level's GDS, netlist, SPEF at SS and FF, Liberty views at SS and FF, SDC
+  of each mode and an abstract LEF, ``lpm_top``'s included. The Liberty
+  views are timing models: their mean clock-to-output is 614.6 ps at SS and
+  357.0 ps at FF for ``lpm_top`` (``closure-2/handoff.txt``); no view was
+  compared with the layout's own timing by a check of sign-off (its
+  ``rebuilt`` check lists none).

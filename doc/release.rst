@@ -1,0 +1,160 @@
+Release 1.0
+===========
+
+Release 1.0 of Aoudad-LPM is commit ff66d90: its RTL (frozen at 0c6298e),
+benches, constraints, flow, design files and sign-off configurations. It
+was built and signed off by one command in a fresh clone of that commit with
+an empty build folder (run closure-2):
+
+.. code-block:: sh
+
+   make signoff VARIANT=r4 TOP_VARIANT=t11 SIGNOFF_ARGS=--record
+
+and the databases of that build were then judged with the release bars,
+in the same clone:
+
+.. code-block:: sh
+
+   make signoff-lpm_stage signoff-lpm_fe VARIANT=r4 SIGNOFF_ARGS=--release
+   make signoff-lpm_top VARIANT=r4 TOP_VARIANT=t11 SIGNOFF_ARGS=--release
+
+The commits after ff66d90 add run records, documents, pictures, and report
+scripts with their CI cases (IR maps, the budget table, the sign-off
+summary); none of them changes a file that the build or a sign-off run reads.
+The clone has no ``../shared``, so the runs there report ``lock`` as not
+applicable; ``signoff run --only lock`` in the working tree compares the
+locked limits and passes at every level.
+
+Sign-off verdicts
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - variant
+     - ``make signoff`` (``--record``)
+     - ``--release``
+   * - ``lpm_stage``
+     - r4
+     - SIGNOFF PASS, 27 checks; not applicable: lock, frozen, antenna,
+       rebuilt, levels, faults, record
+     - SIGNOFF PASS, 28 checks (record compared); not applicable: lock,
+       frozen, antenna, rebuilt, levels, faults
+   * - ``lpm_fe``
+     - r4
+     - SIGNOFF PASS, 27 checks; the same not applicable
+     - SIGNOFF PASS, 28 checks; the same not applicable
+   * - ``lpm_top``
+     - t11
+     - SIGNOFF PASS, 28 checks (``levels`` passes); not applicable: lock,
+       frozen, antenna, rebuilt, faults, record
+     - SIGNOFF PASS, 29 checks (``levels`` and record compared); not
+       applicable: lock, frozen, antenna, rebuilt, faults
+
+Reasons for the checks that were not applicable, as the runs give them:
+``lock``, no ``../shared`` in the clone; ``frozen``, the configuration
+freezes nothing; ``antenna``, the kit has no antenna rules; ``rebuilt``, no
+committed view is listed; ``levels`` at a partition, no hardened block below
+it; ``faults``, none listed; ``record`` in a ``--record`` run, the figures
+were written, not compared.
+
+Figures
+-------
+
+Each from the sign-off runs of closure-2 unless named otherwise; the README
+gives them against the specification's targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``lpm_stage``
+     - ``lpm_fe``
+     - ``lpm_top``
+   * - setup at SS / hold at FF
+     - +26.1 / +9.9 ps
+     - +2.7 / +5.3 ps
+     - +46.5 / +6.1 ps
+   * - port-register skew (limit 44.4 ps; ``hclk`` 125 ps)
+     - 41.9 ps
+     - 28.2 ps
+     - 31.9 ps, ``hclk`` 17.7 ps
+   * - clock-pin slew at TT (limit 60 ps)
+     - 20.2 ps
+     - 28.3 ps
+     - 29.4 ps
+   * - clock arrival, mean at SS / FF
+     - 291.3 / 164.3 ps
+     - 281.9 / 158.8 ps
+     - ``clk`` 462.3 / 287.6 ps, ``hclk`` 177.0 / 99.1 ps
+   * - static drop, VDD / VSS (limit 3%)
+     - 0.56% / 0.59%
+     - 1.07% / 0.98%
+     - 1.74% / 1.72%, at the front end's supply pins
+   * - power at TT, workload
+     - 51.66 mW
+     - 99.79 mW
+     - 307.8 mW with the partitions
+   * - die area (goal)
+     - 16,206 um2 (16,300)
+     - 13,180 um2 (13,300)
+     - 92,429 um2 (96,000)
+   * - placed cells
+     - 22,732
+     - 33,181
+     - 5,772 own; 129,881 over all levels (``all_levels_cells``: 73,333)
+   * - signal wire
+     - 306,211 um
+     - 269,460 um
+     - 126,958 um
+   * - mutants, all / control (limits 85% / 70%)
+     - 100% / 100%
+     - 90% / 80%
+     - 90% / 85%
+
+Bench (every level's run, on the top's bench): IPv4 port to port 43 cycles,
+walk pass 23 cycles, 2,000 IPv4 and 1,000 IPv6 lookups per 1,000 cycles,
+2,000 on one table, 4 lanes; line and branch coverage 100%.
+
+Own checks on the same databases (``make signoff-own`` in closure-2): every
+chain of every level flushes; flat timing closes every hop at SS and FF in
+both modes (least hop setup +280.0 ps, least hop hold +10.8 ps), and misses
+on one top port path (below). Hand-off tables: the budget table and the bus
+table in Hand-off notes come from the same flat timing and databases; the
+clock insertion delays and power in Integration notes from the same runs.
+
+Open and unchecked
+------------------
+
+* Flat timing, own check: the top's port path from ``scan_in[0]`` to
+  ``trunk_cmd[34]``'s scan input misses hold by 3.3 ps at FF in ``func``.
+  The flat session takes the mean clock arrival over every register
+  (260.2 ps at FF), while the top's constraints and its sign-off take the
+  top's own registers (287.6 ps); the top's sign-off passes the path. The
+  check stays as it is (Design review, Implementation review C12).
+* The ECO round (flow/lib/eco.tcl) was changed after its one run and has
+  not been run since; no level needed it, so it is not shown to work.
+* Margins that are small: the front end's setup +2.7 ps, the stage's port
+  skew 2.5 ps under its limit, the top's worst slew 311.6 ps against 320 ps.
+* The SRAM macros have only typical views: both corners read them with a
+  10% derate, and their power is typical at every corner.
+* The drop analysis is static, from ideal sources at the bumps; the package
+  is not modelled and no share of the 3% is left to the NPU.
+* DRC ran on a sample of windows (37 of 182 in the stage, 36 of 140 in the
+  front end, 199 of 992 at the top); ASAP7 has no LVS deck, so LVS traced
+  metal and vias to the cells' pins and extracted no device.
+* Mutant survivors (six at the top, seven in the front end, listed in the
+  runs' summaries) stand, with the reasons of Verification, Mutants and
+  coverage. Most change nothing at the ports or stay within the
+  specification's freedom; two can be caught and have no test yet: a reissued
+  walk that waits 16 to 31 cycles while aged keys arrive (``lpm_fe_fifo``,
+  ``lpm_fe`` stamp bit), and a lane holding 64 walks (``lpm_fe_arb`` admission
+  count). The rates pass the limits.
+* Scan: no capture test and no fault coverage; sign-off does not trace
+  chains, which the project's flush covers.
+* Cell counts: 129,881 placed cells over all levels (the stage four times; no
+  fill, decap or tap) against the plan's 116,000 (sign-off's own
+  ``all_levels_cells`` figure, which counts differently, is 73,333); synthesis
+  gave fewer cells than planned (stage 13,351 against 21,000), and nothing was
+  added to reach a size.

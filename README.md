@@ -10,64 +10,93 @@ the east edge. Software writes the tables over a 32-bit AHB-Lite slave on a
 west, then four copies of one stage partition (`lpm_stage`), under the top
 (`lpm_top`).
 
-![lpm_top routed: front end and four stages above the south strip (top run t10)](doc/images/lpm_top_route.png)
+![lpm_top routed: front end and four stages above the south strip (top run t11, closure-2)](doc/images/lpm_top_route.png)
 
-Routed partitions (variant r3): [stage](doc/images/lpm_stage_route.png), [front end](doc/images/lpm_fe_route.png).
+Routed partitions (variant r4, identical to r3): [stage](doc/images/lpm_stage_route.png), [front end](doc/images/lpm_fe_route.png).
 
-**State: both partitions signed off; the top not yet.** `lpm_stage` and `lpm_fe` reach SIGNOFF PASS (27 checks each) from one clean build (closure-1). `lpm_top` passes timing, the bench, equivalence and mutants but fails port-register skew, one slew pin by 0.9 ps, LVS of the stage cell, eight M6 bends in DRC and `levels` (it merged a stage GDS that the flow had rewritten after the stage's sign-off); all in signoff/pending. RTL freeze: the RTL of commit 0c6298e; later RTL
-changes need a reason from a report, a review finding or a failing test.
+**Release 1.0 is commit ff66d90.** One `make signoff VARIANT=r4
+TOP_VARIANT=t11 SIGNOFF_ARGS=--record` in a fresh clone of that commit with
+an empty build folder built every level and signed it off: `lpm_stage`,
+`lpm_fe` and `lpm_top` each reach SIGNOFF PASS (run closure-2), and `signoff
+run --release` on the same databases passes at every level (stage and front
+end 28 checks, top 29). The commits after ff66d90 add run records,
+documents, pictures, report scripts (IR maps, the budget table, a sign-off
+summary) with their make targets and bad-input cases in CI; none changes the
+RTL, benches, constraints, designs, sign-off configurations or a step of the
+build or of a sign-off run. The one open item of the project's own checks is
+a flat-timing hold miss of 3.3 ps on one top port path whose clock reference
+differs from the top's (Closed and open). RTL freeze: the RTL of commit
+0c6298e. doc/release.rst gives the release; doc/handoff.rst and
+doc/integration.rst what the NPU top takes.
 
-The figures below come from one build of every level in a fresh clone with
-an empty build folder at commit 15fc781 (`make build-all VARIANT=r3
-TOP_VARIANT=t10`: both partitions from synthesis to GDS side by side, their
-views one corner a session, then the top), signed off there by
-`make signoff-lpm_stage signoff-lpm_fe signoff-lpm_top VARIANT=r3
-TOP_VARIANT=t10 SIGNOFF_ARGS=--record` and checked by `make signoff-own` (the
-parts of `make signoff`, run as each level was ready). The clone has no
-`../shared`, so its sign-off runs report the `lock` check as not
-applicable; the lock was compared in the working tree.
+The figures below come from closure-2 (commit ff66d90, variants r4 and t11)
+unless a row names another run. The clone has no `../shared`, so its
+sign-off runs report the `lock` check as not applicable; the lock was
+compared in the working tree.
 
 ## Targets and results
 
 | target (specification) | bound | measured | source |
 |---|---|---|---|
-| IPv4 port to port, uncontended | at most 60 cycles | 43 cycles | bench `workload` in the sign-off runs of closure-1 |
+| IPv4 port to port, uncontended | at most 60 cycles | 43 cycles | bench `workload` in the sign-off runs of closure-2 |
 | walk pass with reissue turn-around | at most 28 cycles | 23 cycles | same runs |
 | lanes | 3 or 4 | 4 | same runs |
 | IPv4 throughput, 2 ports, no bank conflict | 1,996 per 1,000 cycles | 2,000 | same runs |
 | IPv6 throughput, 1 port, no bank conflict | 996 per 1,000 cycles | 1,000 | same runs |
 | both ports on one table (design review R2) | 2 IPv4 a cycle | 2,000 per 1,000 cycles | bench `sametable`, same runs |
-| die area at RTL freeze | stage 16,300, front end 13,300, top 96,000 um2 | 16,206, 13,180, 92,429 um2 | sign-off runs of closure-1 (goals) |
+| die area at RTL freeze | stage 16,300, front end 13,300, top 96,000 um2 | 16,206, 13,180, 92,429 um2 | sign-off runs of closure-2 (goals) |
 | SLVT share per level | at most 35% | stage 9.0%, front end 3.4% (placement of the frozen RTL) | `make measure-stage measure-fe` |
-| channels between partitions | at most 12 um | 6.048 and 6.102 um | `scripts/channels.tcl`, top run t5 |
-| setup / hold at SS and FF, extracted | 0 | stage +26.1 / +9.9 ps; FE +2.7 / +5.3 ps; top passes (slack check) | sign-off runs of closure-1 (slack) |
-| clock-pin slew at TT | 60 ps (ASAP7) | stage 20.2 ps; FE 28.3 ps; top passes | same runs (clocks) |
-| port-register skew | 44.4 ps | stage 41.9 ps; FE 28.2 ps; top fails: 114 ps on clk, 131 ps on hclk (limits 44.4 and 125 ps) | same runs (clocks) |
-| static IR drop, per rail, levels added | 3% | stage 0.59%; FE 1.07%; top 1.74% without the stages' current (its run did not find a judged stage GDS), 1.80% at the front end with every partition's power at the floorplan (top-grid-1): FE 2.87% at most | same runs (ir) |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | passed at every level | same runs (mutants) |
-| RTL line and branch coverage | 90% | passed at every level | same runs (coverage) |
+| channels between partitions | at most 12 um | 6.048 and 6.102 um | `scripts/channels.tcl`, top run t5 (same outline since) |
+| setup / hold at SS and FF, extracted | 0 | stage +26.1 / +9.9 ps; FE +2.7 / +5.3 ps; top +46.5 / +6.1 ps | sign-off runs of closure-2 (slack) |
+| clock-pin slew at TT | 60 ps (ASAP7) | stage 20.2 ps; FE 28.3 ps; top 29.4 ps | same runs (clocks) |
+| port-register skew | 44.4 ps (`clk`), 125 ps (`hclk`) | stage 41.9 ps; FE 28.2 ps; top 31.9 ps (`clk`), 17.7 ps (`hclk`) | same runs (clocks) |
+| static IR drop per rail, levels added | 3% | stage 0.59%; FE 1.07%; top 1.74% (VDD) / 1.72% (VSS) at the front end's pins with every partition's current; 2.81% at the front end's cells with its own drop added | same runs (ir); maps: [stage](doc/images/lpm_stage_VSS_ir.png), [front end](doc/images/lpm_fe_VDD_ir.png), [top](doc/images/lpm_top_VDD_ir.png) |
+| power at TT, workload | (reported) | 307.8 mW: front end 99.79, each stage 51.66, top's own cells 1.37 mW | same runs (power) |
+| mutants caught (all / control) | 85% / 70% | top 90% / 85%; FE 90% / 80%; stage 100% / 100% | same runs (mutants) |
+| RTL line and branch coverage | 90% | 100% / 100% at every level | same runs (coverage) |
 | DRC and LVS | no class beyond a stock block's | pass at every level | same runs (drc, lvs) |
-| flat timing across the levels, every hop, SS and FF, both modes | 0 | every hop closes at SS and FF in both modes; worst hop setup +10.7 ps (SS func), hold +1.5 ps (FF func, config to stage 2); one top path from `scan_in[0]` misses hold by 2.6 ps at FF | `make signoff-own` of closure-1 |
+| flat timing across the levels, every hop, SS and FF, both modes | 0 | every hop closes; least hop setup +280.0 ps (ring `fe_s0`, SS), least hop hold +10.8 ps (`s3_top`, FF); one top port path (`scan_in[0]`) -3.3 ps of hold at FF against the flat mean (open, Design review C12) | `make signoff-own` of closure-2 |
+
+Flat timing of the final databases by hop group (closure-2, `make
+signoff-own`): the least slack of each group over SS and FF, with its hop
+and corner, from runs/closure-2/flat_timing_*.tsv. Every hop closes; the
+per-hop figures and the stations of each bus are in doc/handoff.rst (Bus
+table).
+
+| hop group | setup, `func` | hold, `func` | setup, `shift` | hold, `shift` |
+|---|---|---|---|---|
+| ring | +280.0 ps (`fe_s0`, SS) | +36.5 ps (`fe_s0`, FF) | +9391.1 ps (`fe_s0`, SS) | +72.8 ps (`s0_s1`, FF) |
+| return | +291.0 ps (`s1_s0`, SS) | +37.0 ps (`s2_s1`, FF) | +9419.7 ps (`s1_s0`, SS) | +73.9 ps (`s2_s1`, FF) |
+| key | +121.7 ps (`port_fe`, SS) | +19.7 ps (`port_fe`, FF) | +4142.1 ps (`port_fe`, SS) | +27.5 ps (`port_fe`, FF) |
+| result | +187.3 ps (`top_port`, SS) | +10.8 ps (`s3_top`, FF) | +4234.0 ps (`top_port`, SS) | +75.9 ps (`s3_top`, FF) |
+| config | +183.0 ps (`top_s3`, SS) | +54.4 ps (`top_s1`, FF) | +9294.1 ps (`top_s3`, SS) | +66.0 ps (`top_s2`, FF) |
+| fence | +113.5 ps (`fe_top`, SS) | +122.5 ps (`fe_top`, FF) | +9224.6 ps (`fe_top`, SS) | +122.5 ps (`fe_top`, FF) |
+| reset | +116.4 ps (`top_s3`, SS) | +136.8 ps (`top_s1`, FF) | +9227.5 ps (`top_s3`, SS) | +136.8 ps (`top_s1`, FF) |
+| ahb | +936.2 ps (`port_top`, SS) | +20.8 ps (`port_top`, FF) | +4031.9 ps (`top_port`, SS) | +21.5 ps (`port_top`, FF) |
 
 Cell counts after synthesis: stage 13,351 (plan 21,000), front end 20,205
-(plan 19,000), top's own logic 3,410 (plan 13,000), about 76,000 placed with
-the stage four times against the plan's 116,000. `LANES` is at its planned
-maximum of 4, and nothing was added to reach a size.
+(plan 19,000), top's own logic 3,410 (plan 13,000). As placed and routed
+(sign-off's `placed_cells`, no fill, decap or tap): stage 22,732 (four
+times), front end 33,181, top 5,772, together 129,881 against the plan's
+116,000 (the top's sign-off figure `all_levels_cells`, which counts
+differently, is 73,333). `LANES` is at its planned maximum of 4, and nothing
+was added to reach a size.
 
 Outlines at freeze: stage 120.042 x 135 um, front end 97.632 x 135 um, die
 615.600 x 150.144 um.
 
 ## Sign-off runs
 
-| level | variant | commit | verdict | open items |
+| level | variant | commit | verdict (`--record`, closure-2) | `--release` on the same databases |
 |---|---|---|---|---|
-| `lpm_stage` | r3 | 15fc781 (clean clone) | SIGNOFF PASS, 27 checks | none |
-| `lpm_fe` | r3 | 15fc781 (clean clone) | SIGNOFF PASS, 27 checks | none |
-| `lpm_top` | t10 | 15fc781 (clean clone) | SIGNOFF FAIL, 23 checks pass | port-register skew (clk, hclk), one slew pin, LVS of the stage cell, DRC M6.AUX.3, levels (signoff/pending) |
+| `lpm_stage` | r4 | ff66d90 (fresh clone) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
+| `lpm_fe` | r4 | ff66d90 (fresh clone) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
+| `lpm_top` | t11 | ff66d90 (fresh clone) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
 
-`runs/signoff.csv` holds the figures recorded by these runs. runs/ has a
-record of each run that decided something: closure-1 (this build),
-stage-route-2, top-grid-1 and the earlier ones; runs/runs.csv lists them.
+`runs/signoff.csv` holds the figures recorded by the closure-2 runs. runs/
+has a record of each run that decided something: closure-2 (this build),
+top-clock-1 (the causes of t10's open items), closure-1 and the earlier
+ones; runs/runs.csv lists them.
 
 ## Closed and open
 
@@ -75,58 +104,56 @@ Closed:
 
 - Specification, interface and review tables (doc/spec.rst,
   doc/interface.rst, doc/design_review.rst), with the implementation review
-  rows C1 to C8 of the first full pass; reference model with 62 tests.
+  rows C1 to C12; reference model with 62 tests.
 - RTL of all three levels at full size, frozen; the top-level bench (12 runs)
   passes from zero, all-ones and random starts on RTL and netlists.
 - Constraints for `func` and `shift` at every level, with the partition hops'
   minimum budgets derived from the routed views (doc/constraints.rst,
   Partition hops).
-- A power grid sized from a current budget (doc/floorplan_top.rst, Power
-  grid; run top-grid-1): macro straps in the partitions, M7 at half pitch
-  over the partitions, a denser M8 and M9 mesh.
-- Clock step: delay chains of the tree builder trimmed and clock-gate
-  branches balanced where port registers came late or early; every port
-  register's arrival reported at SS and FF.
-- Both partitions at SIGNOFF PASS from one clean build (closure-1).
-- The top's IR drop over the front end: 1.80% with every partition's power at the floorplan (top-grid-1), 2.87% with the front end's own 1.07%; its output buffers on the ports wired from partition pins; every hop of flat timing closes; every chain of every level flushes on the routed netlists (runs/closure-1/scan_flush.txt).
-- Hand-off tooling: `make handoff` (views with a manifest), `make pin-plan`
-  (pin plan checked on the LEFs, every hop bit at its partner's y),
-  `make bus-table` (routed bus table), each with a bad-input check.
+- Every level at SIGNOFF PASS from one `make signoff` of a fresh clone
+  (closure-2), and `signoff run --release` on those databases.
+- Clock: each clock's registers balanced against their own mean (the
+  shared steps once mixed `clk` and `hclk` at the top, C10); port-register
+  arrivals reported at SS and FF after the tree, at global route and
+  extracted.
+- GDS: each partition's via cells carry its own name, so the top's merge
+  keeps each partition as drawn (C9).
+- Power grid sized from a current budget; the worst supply, the front
+  end's, at 2.81% with the top's drop added.
+- Every chain of every level flushes on the routed netlists; every hop of
+  flat timing closes at SS and FF in both modes.
+- Hand-off: `make handoff` (views with a manifest), `make pin-plan`,
+  `make bus-table` and `make budget-table` (doc/handoff.rst), integration
+  notes (doc/integration.rst) with the clock insertion delays and power of
+  closure-2, each generator with a bad-input check.
 
 Open:
 
-- `lpm_top` (t10): four result-valid registers arrive 114 ps before the clk
-  mean at SS and sixteen hclk port registers up to 131 ps before the hclk
-  mean (limits 44.4 and 125 ps). The clock step put them within 30 ps at the
-  tree; they moved after it, and the cause is not yet found.
-- `lpm_top`: one pin over the slew limit by 0.9 ps (`_3924_/Y`), awaiting an
-  ECO resize.
-- `lpm_top`: LVS finds the stage cell in the top's GDS not drawn as in its
-  library view, so the connections were not traced; cause not yet found.
-  DRC finds eight M6 bends of the top's wiring near (530.5, 146.5).
-- `lpm_top`: the build's view step made the flow rewrite the stage's GDS
-  after the stage's sign-off, so the top merged an unjudged GDS (`levels`)
-  and its power and IR left out the stages' current. The finish targets now
-  merge a GDS again only when its inputs change, and the stage's sign-off
-  was run again on that GDS; the top's was not.
-- Flat timing: one top path from `scan_in[0]` to the first register of the
-  core chain misses hold by 2.6 ps at FF in `func` (runs/closure-1); the
-  top's own sign-off timing of the same path passes.
+- Flat timing (own check): the top's port path from `scan_in[0]` to
+  `trunk_cmd[34]`'s scan input misses hold by 3.3 ps at FF in `func`. The
+  flat session takes the mean clock arrival over every register it sees
+  (260.2 ps at FF), the top's constraints and sign-off over the top's own
+  registers (287.6 ps); the top's sign-off passes the path. The check is
+  kept as it is (Design review C12, runs/closure-2.rst).
 - The ECO round was changed (no margin beyond the constraints, clock nets
   kept) but has not been run since; no level needed it.
-- The bus table in doc/handoff.rst comes from the routed r1 partitions and
-  the t8 top, not from closure-1.
-- Hand-off release items (Liberty of the final databases, power and IR
-  figures in the integration notes, `signoff run --release`) are not done.
-
-## Tools
+- Margins: the front end's setup +2.7 ps and the stage's port skew 2.5 ps
+  under its limit; the top's worst slew 311.6 ps against 320.
+- The SRAM macros have only typical views: timing through them and their
+  power rest on typical models with a 10% derate (doc/integration.rst, What
+  was not checked).
+- Mutant survivors at the top (six) and the front end (seven) stand with
+  the reasons of doc/verification.rst (Mutants and coverage); two kinds can
+  be caught and have no test yet (a reissued walk waiting 16 to 31 cycles
+  among aged keys; a lane holding 64 walks). The rates pass the limits.
 
 ## Tools
 
 The project needs the installed tools and nothing else: `signoff` (the
 project's sign-off: only SIGNOFF PASS counts), OpenROAD-flow-scripts at
 `$FLOW_HOME` with its ASAP7 platform, OpenROAD, OpenSTA, Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
+`read_slang`, Verilator, Icarus Verilog, KLayout (with its Python module)
+and Python 3 with pytest.
 
 ## Use
 
@@ -139,14 +166,19 @@ project's sign-off: only SIGNOFF PASS counts), OpenROAD-flow-scripts at
 - `make cts-fe route-fe finish-fe views-fe` (and `-stage`): the back end;
   `make eco-stage` an ECO round on the routed stage; `make finish-top` the
   top (see flow/lpm_top/rules.mk).
-- `make signoff VARIANT=r3 TOP_VARIANT=t10 SIGNOFF_ARGS=--record`: builds
-  every level that is not up to date (`make build-all`), then every level's
-  sign-off run, the chain flush and flat timing on the routed netlists;
-  `make images-route VARIANT=r3 TOP_VARIANT=t10` the routed pictures.
-- `make handoff VARIANT=r3 TOP_VARIANT=t10`: the hand-off views in
+- `make signoff VARIANT=r4 TOP_VARIANT=t11 SIGNOFF_ARGS=--record`: builds
+  both partitions (`make build-partitions`), then the top (`make build-top`)
+  beside the partitions' sign-off runs, then the top's sign-off, the chain
+  flush and flat timing on the routed netlists; `SIGNOFF_ARGS=--release` for
+  the release runs. `make images-route ir-maps VARIANT=r4 TOP_VARIANT=t11`
+  draws the routed pictures and the IR maps.
+- `make handoff VARIANT=r4 TOP_VARIANT=t11`: the hand-off views in
   build/handoff with MANIFEST.json; `make pin-plan`, `make bus-table
-  VARIANT=r3 TOP_VARIANT=t10 FLAT_SOURCE=signoff`.
-- `make flush-stage flush-fe xcheck flat-timing`: the project's own checks.
+  VARIANT=r4 TOP_VARIANT=t11 FLAT_SOURCE=signoff` and `make budget-table`
+  write the tables of doc/handoff.rst.
+- `make flush-stage flush-fe xcheck flat-timing`: the project's own checks;
+  `make check-measure check-scan check-handoff check-gds-via-names
+  check-ir-map check-budget-table` their bad-input cases.
 
 The build folder `build/` is best made a link to a cache folder, so that a
 clean checkout starts empty.
