@@ -118,6 +118,40 @@ Own checks
   registers arrive 28 ps before the top's at FF in the flat reading, while
   the top's clock step, balancing at SS, had them 9 to 16 ps early at FF.
 
+Own measurements on the final databases
+---------------------------------------
+
+Run in the clone after the build, with the scripts of commit ff66d90, on
+each level's 6_final.odb (``closure-2/own_checks.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stage r4
+     - front end r4
+     - top t11
+   * - utilisation (cells, taps and macros over the core)
+     - 57.0%
+     - 60.4%
+     - 86.6% (the partitions are macros)
+   * - SLVT share of the logic cells (limit 35%)
+     - 7.4%
+     - 2.9%
+     - 5.6%
+   * - channels between partitions (limit 12 um)
+     - 
+     - 
+     - 6.048 and 6.102 um
+   * - port registers from their clock's mean at SS, extracted (limit 44.4 ps)
+     - 41.9 ps (``ret_out[29]``)
+     - 28.2 ps (``u_arb.lane_out[18]``)
+     - 31.9 ps (``clk``), within 17.7 ps on ``hclk`` in sign-off
+
+The four-state check of the RTL top (``make xcheck``, from an all-X start)
+passes: every control output is known after its reset. The port-register
+lists are in ``closure-2/*_port_registers_final_extracted.txt``.
+
 Release runs
 ------------
 
