@@ -140,8 +140,8 @@ each level's 6_final.odb (``closure-2/own_checks.txt``):
      - 2.9%
      - 5.6%
    * - channels between partitions (limit 12 um)
-     - 
-     - 
+     - (none inside)
+     - (none inside)
      - 6.048 and 6.102 um
    * - port registers from their clock's mean at SS, extracted (limit 44.4 ps)
      - 41.9 ps (``ret_out[29]``)
