@@ -40,8 +40,10 @@ jitter of the delivered clocks has no budget of its own beyond these
 uncertainties. Pin positions are those of the floorplans of runs t5, t6 and
 t8 (Top-level floorplan, Pin plan). Inside the block, ``clk`` drives a spine
 along the south strip (y = 7 um, a repeater every 60 um) to each
-partition's clock pin and a tree of the top's own registers; the two are
-balanced at the slow corner to within 10 ps (Top-level floorplan, Clock).
+partition's clock pin and a tree of the top's own registers; the clock step
+balances the two at the slow corner to within 10 ps (Top-level floorplan,
+Clock; t11: -1.6 to +9.7 ps when the spine is built), and the buffers and
+repairs after it left the partitions' registers within 22.3 ps of the mean.
 ``hclk`` clocks only the top's own registers in the south strip: the AHB
 slave, the write side of the command queue and the fabric scan chain.
 
@@ -196,10 +198,11 @@ bumps or supply network: whatever those drop comes on top.
   clock network 1.16 mW). The SRAM macros have typical views only, so their
   part of the partitions' power rests on typical models at every corner.
 * Worst static drop at the top, VDD / VSS: 1.74% / 1.72%, at the front
-  end's supply pins (closure-2, every partition's current included). With
-  each partition's own drop added (front end 1.07%, stage 0.59%), the worst
-  cell of the front end sees 2.81% and of a stage at most 2.33%, against
-  3%. t8 had 4.28% / 4.87% at the front end, over the limit.
+  end's supply pins (closure-2, every partition's current included). Adding
+  each partition's own worst drop on the same rail gives a bound on the
+  drop at its cells: the front end 1.74 + 1.07 = 2.81% (VDD) and 1.72 +
+  0.98 = 2.70% (VSS), a stage at most 1.74 + 0.56 = 2.30% (VDD) and 1.72 +
+  0.59 = 2.31% (VSS), against 3%. t8 had 4.28% / 4.87% at the front end, over the limit.
 
 The present grid (Top-level floorplan, Power grid) replaced t8's. On its
 floorplan (run pdntest, analysed in run top-grid-1) the top's own drop at

@@ -18,12 +18,19 @@ in the same clone:
    make signoff-lpm_stage signoff-lpm_fe VARIANT=r4 SIGNOFF_ARGS=--release
    make signoff-lpm_top VARIANT=r4 TOP_VARIANT=t11 SIGNOFF_ARGS=--release
 
+The ``make signoff`` command ended with exit status 2: its last part, the
+project's own flat timing, found one top port path 3.3 ps short of hold
+against the flat session's clock reference (Open and unchecked); every
+sign-off run in it says SIGNOFF PASS.
+
 The commits after ff66d90 add run records, documents, pictures, and report
-scripts with their CI cases (IR maps, the budget table, the sign-off
-summary); none of them changes a file that the build or a sign-off run reads.
-The clone has no ``../shared``, so the runs there report ``lock`` as not
-applicable; ``signoff run --only lock`` in the working tree compares the
-locked limits and passes at every level.
+scripts with their make targets and CI cases (IR maps, the budget table,
+the sign-off summary), and runs/signoff.csv as the ``--record`` runs wrote
+it, which the release runs compared; none of them changes the RTL,
+benches, constraints, designs, sign-off configurations, or a step of the
+build or of a sign-off run. The clone has no ``../shared``, so the runs
+there report ``lock`` as not applicable; ``signoff run --only lock`` in the
+working tree compares the locked limits and passes at every level.
 
 Sign-off verdicts
 -----------------
@@ -72,7 +79,8 @@ gives them against the specification's targets.
      - ``lpm_stage``
      - ``lpm_fe``
      - ``lpm_top``
-   * - setup at SS / hold at FF
+   * - worst setup / hold, any corner (SS / FF for the top and the front
+       end; the stage's hold is worst at SS, +10.0 ps at FF)
      - +26.1 / +9.9 ps
      - +2.7 / +5.3 ps
      - +46.5 / +6.1 ps
@@ -119,7 +127,8 @@ walk pass 23 cycles, 2,000 IPv4 and 1,000 IPv6 lookups per 1,000 cycles,
 
 Own checks on the same databases (``make signoff-own`` in closure-2): every
 chain of every level flushes; flat timing closes every hop at SS and FF in
-both modes (least hop setup +280.0 ps, least hop hold +10.8 ps), and misses
+both modes (least hop setup +113.5 ps, fence ``fe_top`` at SS; least hop
+hold +10.8 ps, result ``s3_top`` at FF), and misses
 on one top port path (below). Hand-off tables: the budget table and the bus
 table in Hand-off notes come from the same flat timing and databases; the
 clock insertion delays and power in Integration notes from the same runs.

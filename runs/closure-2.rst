@@ -8,8 +8,8 @@ One command in a fresh clone of commit ff66d90 with an empty build folder
 
    make signoff VARIANT=r4 TOP_VARIANT=t11 SIGNOFF_ARGS=--record
 
-It built both partitions from synthesis to GDS side by side (seven threads
-each), wrote their views one corner a session, then built the top
+It built both partitions from synthesis to GDS side by side (four threads
+each to placement, seven in the back end), wrote their views one corner a session, then built the top
 (``build-top``, seven threads) while the partitions' sign-off runs went on
 beside it (four cores each), then signed off the top and ran the project's
 own checks (``signoff-own``: the chain flush of every level and flat timing
@@ -76,7 +76,7 @@ and trimmed no chain; its only new work was the long ``scan_out[0]`` wire
      - pass; pass
    * - top's placed cells, signal wire
      - 6,784, 131,196 um
-     - 5,772, 126,957 um
+     - 5,772, 126,958 um
    * - verdict
      - FAIL
      - PASS
@@ -84,10 +84,11 @@ and trimmed no chain; its only new work was the long ``scan_out[0]`` wire
 Every port register of the top lies within 31.9 ps of its clock's mean at
 SS once extracted (``closure-2/top_port_registers_final_extracted.txt``);
 the flow's own figures at its final report were +30.2 ps setup (SS) and
-+6.1 ps hold (FF). With each partition's own drop added to the top's at its
-supply pins, the worst supply is the front end's, 1.74% + 1.07% = 2.81%
-against 3%, and a stage's at most 1.74% + 0.59% = 2.33% (the top's drop at a
-stage's pins is below its drop at the front end's).
++6.1 ps hold (FF). With each partition's own worst drop on the same rail added to the top's
+worst, a bound on the drop at the partitions' cells: the front end 2.81%
+(VDD, 1.74 + 1.07) and 2.70% (VSS), a stage at most 2.30% (VDD) and 2.31%
+(VSS), against 3% (the top's drop at a stage's pins is below its drop at
+the front end's).
 
 Own checks
 ----------
@@ -109,7 +110,8 @@ Own checks
   the top's SDC's, which counts from the mean clock arrival; sign-off, and
   the top's constraints, take that mean over the top's own registers, while
   the flat session takes it over every register it sees. A diagnostic run of
-  the flat session at FF gave: top registers 287.6 ps (625), partitions'
+  the flat session at FF (``closure-2/flat_mean.tcl``, output in
+  ``closure-2/flat_mean.txt``) gave: top registers 287.6 ps (625), partitions'
   registers 259.4 ps (21,392), SRAM clock pins 257.1 ps (44), and a mean of
   260.2 ps, so the flat input delay starts 27.4 ps earlier than the top's
   constraints intend. The top's sign-off, which times this path against its

@@ -12,22 +12,24 @@ west, then four copies of one stage partition (`lpm_stage`), under the top
 
 ![lpm_top routed: front end and four stages above the south strip (top run t11, closure-2)](doc/images/lpm_top_route.png)
 
-Routed partitions (variant r4, identical to r3): [stage](doc/images/lpm_stage_route.png), [front end](doc/images/lpm_fe_route.png).
+Routed partitions (variant r4: r3's databases, with the GDS via cells renamed): [stage](doc/images/lpm_stage_route.png), [front end](doc/images/lpm_fe_route.png).
 
 **Release 1.0 is commit ff66d90.** One `make signoff VARIANT=r4
 TOP_VARIANT=t11 SIGNOFF_ARGS=--record` in a fresh clone of that commit with
 an empty build folder built every level and signed it off: `lpm_stage`,
 `lpm_fe` and `lpm_top` each reach SIGNOFF PASS (run closure-2), and `signoff
 run --release` on the same databases passes at every level (stage and front
-end 28 checks, top 29). The commits after ff66d90 add run records,
-documents, pictures, report scripts (IR maps, the budget table, a sign-off
-summary) with their make targets and bad-input cases in CI; none changes the
+end 28 checks, top 29). The command itself ended with exit status 2, from
+the project's own flat timing: one top port path misses hold by 3.3 ps
+against the flat session's clock reference, which is not the top's (Closed
+and open); every hop between the levels closes. The commits after ff66d90
+add run records, documents, pictures, report scripts (IR maps, the budget
+table, a sign-off summary) with their make targets and bad-input cases in
+CI, and runs/signoff.csv as the --record runs wrote it; none changes the
 RTL, benches, constraints, designs, sign-off configurations or a step of the
-build or of a sign-off run. The one open item of the project's own checks is
-a flat-timing hold miss of 3.3 ps on one top port path whose clock reference
-differs from the top's (Closed and open). RTL freeze: the RTL of commit
-0c6298e. doc/release.rst gives the release; doc/handoff.rst and
-doc/integration.rst what the NPU top takes.
+build or of a sign-off run. RTL freeze: the RTL of commit 0c6298e. Release
+1.0 (doc/release.rst) gives the release; Hand-off notes and Integration
+notes (doc/handoff.rst, doc/integration.rst) what the NPU top takes.
 
 The figures below come from closure-2 (commit ff66d90, variants r4 and t11)
 unless a row names another run. The clone has no `../shared`, so its
@@ -45,23 +47,23 @@ compared in the working tree.
 | IPv6 throughput, 1 port, no bank conflict | 996 per 1,000 cycles | 1,000 | same runs |
 | both ports on one table (design review R2) | 2 IPv4 a cycle | 2,000 per 1,000 cycles | bench `sametable`, same runs |
 | die area at RTL freeze | stage 16,300, front end 13,300, top 96,000 um2 | 16,206, 13,180, 92,429 um2 | sign-off runs of closure-2 (goals) |
-| SLVT share per level | at most 35% | stage 9.0%, front end 3.4% (placement of the frozen RTL) | `make measure-stage measure-fe` |
+| SLVT share per level | at most 35% | stage 7.4%, front end 2.9%, top 5.6% of the logic cells | `scripts/vt_share.tcl` on the final databases of closure-2 |
 | channels between partitions | at most 12 um | 6.048 and 6.102 um | `scripts/channels.tcl`, top run t5 (same outline since) |
 | setup / hold at SS and FF, extracted | 0 | stage +26.1 / +9.9 ps; FE +2.7 / +5.3 ps; top +46.5 / +6.1 ps | sign-off runs of closure-2 (slack) |
 | clock-pin slew at TT | 60 ps (ASAP7) | stage 20.2 ps; FE 28.3 ps; top 29.4 ps | same runs (clocks) |
 | port-register skew | 44.4 ps (`clk`), 125 ps (`hclk`) | stage 41.9 ps; FE 28.2 ps; top 31.9 ps (`clk`), 17.7 ps (`hclk`) | same runs (clocks) |
-| static IR drop per rail, levels added | 3% | stage 0.59%; FE 1.07%; top 1.74% (VDD) / 1.72% (VSS) at the front end's pins with every partition's current; 2.81% at the front end's cells with its own drop added | same runs (ir); maps: [stage](doc/images/lpm_stage_VSS_ir.png), [front end](doc/images/lpm_fe_VDD_ir.png), [top](doc/images/lpm_top_VDD_ir.png) |
+| static IR drop per rail, levels added | 3% | stage 0.59%; FE 1.07%; top 1.74% (VDD) / 1.72% (VSS) at the front end's pins with every partition's current; a bound of 2.81% at the front end's cells with its own drop added (VDD; 2.70% VSS) | same runs (ir); maps: [stage](doc/images/lpm_stage_VSS_ir.png), [front end](doc/images/lpm_fe_VDD_ir.png), [top](doc/images/lpm_top_VDD_ir.png) |
 | power at TT, workload | (reported) | 307.8 mW: front end 99.79, each stage 51.66, top's own cells 1.37 mW | same runs (power) |
 | mutants caught (all / control) | 85% / 70% | top 90% / 85%; FE 90% / 80%; stage 100% / 100% | same runs (mutants) |
 | RTL line and branch coverage | 90% | 100% / 100% at every level | same runs (coverage) |
 | DRC and LVS | no class beyond a stock block's | pass at every level | same runs (drc, lvs) |
-| flat timing across the levels, every hop, SS and FF, both modes | 0 | every hop closes; least hop setup +280.0 ps (ring `fe_s0`, SS), least hop hold +10.8 ps (`s3_top`, FF); one top port path (`scan_in[0]`) -3.3 ps of hold at FF against the flat mean (open, Design review C12) | `make signoff-own` of closure-2 |
+| flat timing across the levels, every hop, SS and FF, both modes | 0 | every hop closes; least hop setup +113.5 ps (fence `fe_top`, SS), least hop hold +10.8 ps (result `s3_top`, FF); one top port path (`scan_in[0]`) -3.3 ps of hold at FF against the flat mean (open, Design review C12) | `make signoff-own` of closure-2 |
 
 Flat timing of the final databases by hop group (closure-2, `make
 signoff-own`): the least slack of each group over SS and FF, with its hop
 and corner, from runs/closure-2/flat_timing_*.tsv. Every hop closes; the
-per-hop figures and the stations of each bus are in doc/handoff.rst (Bus
-table).
+per-hop figures and the stations of each bus are in Hand-off notes, Bus
+table.
 
 | hop group | setup, `func` | hold, `func` | setup, `shift` | hold, `shift` |
 |---|---|---|---|---|
@@ -102,13 +104,15 @@ ones; runs/runs.csv lists them.
 
 Closed:
 
-- Specification, interface and review tables (doc/spec.rst,
-  doc/interface.rst, doc/design_review.rst), with the implementation review
+- Specification, interface and review tables (Aoudad-LPM specification,
+  Aoudad-LPM interface, Design review), with the implementation review
   rows C1 to C12; reference model with 62 tests.
 - RTL of all three levels at full size, frozen; the top-level bench (12 runs)
-  passes from zero, all-ones and random starts on RTL and netlists.
+  passes on the RTL from zero, all-ones and random starts (Verification),
+  and on the netlists of every level in sign-off's gate simulation from
+  all-ones and three random starts (closure-2).
 - Constraints for `func` and `shift` at every level, with the partition hops'
-  minimum budgets derived from the routed views (doc/constraints.rst,
+  minimum budgets derived from the routed views (Timing constraints,
   Partition hops).
 - Every level at SIGNOFF PASS from one `make signoff` of a fresh clone
   (closure-2), and `signoff run --release` on those databases.
@@ -119,12 +123,12 @@ Closed:
 - GDS: each partition's via cells carry its own name, so the top's merge
   keeps each partition as drawn (C9).
 - Power grid sized from a current budget; the worst supply, the front
-  end's, at 2.81% with the top's drop added.
+  end's, at most 2.81% with the top's drop added (a bound).
 - Every chain of every level flushes on the routed netlists; every hop of
   flat timing closes at SS and FF in both modes.
 - Hand-off: `make handoff` (views with a manifest), `make pin-plan`,
-  `make bus-table` and `make budget-table` (doc/handoff.rst), integration
-  notes (doc/integration.rst) with the clock insertion delays and power of
+  `make bus-table` and `make budget-table` (Hand-off notes), Integration
+  notes with the clock insertion delays and power of
   closure-2, each generator with a bad-input check.
 
 Open:
@@ -140,10 +144,10 @@ Open:
 - Margins: the front end's setup +2.7 ps and the stage's port skew 2.5 ps
   under its limit; the top's worst slew 311.6 ps against 320.
 - The SRAM macros have only typical views: timing through them and their
-  power rest on typical models with a 10% derate (doc/integration.rst, What
+  power rest on typical models with a 10% derate (Integration notes, What
   was not checked).
 - Mutant survivors at the top (six) and the front end (seven) stand with
-  the reasons of doc/verification.rst (Mutants and coverage); two kinds can
+  the reasons of Verification, Mutants and coverage; two kinds can
   be caught and have no test yet (a reissued walk waiting 16 to 31 cycles
   among aged keys; a lane holding 64 walks). The rates pass the limits.
 
@@ -175,7 +179,7 @@ and Python 3 with pytest.
 - `make handoff VARIANT=r4 TOP_VARIANT=t11`: the hand-off views in
   build/handoff with MANIFEST.json; `make pin-plan`, `make bus-table
   VARIANT=r4 TOP_VARIANT=t11 FLAT_SOURCE=signoff` and `make budget-table`
-  write the tables of doc/handoff.rst.
+  write the tables of Hand-off notes.
 - `make flush-stage flush-fe xcheck flat-timing`: the project's own checks;
   `make check-measure check-scan check-handoff check-gds-via-names
   check-ir-map check-budget-table` their bad-input cases.
