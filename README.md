@@ -163,7 +163,9 @@ and Python 3 with pytest.
 
 - `make ci`: the test command, run by `.ci/run` on every landing (model
   tests, own checks on bad input, lock, design, bench, coverage and mutants
-  at every level, both partitions placed and measured, early sign-off).
+  at every level, both partitions placed and measured, early sign-off). In a
+  fresh clone of commit 6cfddc5 with an empty HOME, `.ci/run` passed 17 of
+  17 steps in 19 min 45 s.
 - `make vectors`: regenerate the bench vectors from the model.
 - `make place-stage place-fe place-top`: the flow through placement;
   `make measure-stage measure-fe channels-top image-top` for the figures.
