@@ -261,7 +261,7 @@ closure-2).
        the 10 ps by which estimated hold overstated extracted hold in the
        first pass (flow/lib/backend.mk).
      - stage r2 without setup, hold, slew or skew miss before any ECO
-     - closed for the main flow: every level signed off with no ECO (closure-2); the changed ECO round has not been run since, so its own behaviour is not shown
+     - closed for the main flow: every level signed off with no ECO (closure-2). Open for the ECO stage: run on the signed-off stage (stage-eco-2) it repaired nothing beyond three slew buffers and kept every clock net, but its detailed route ended with 157 spacing violations, 92 of them on clock nets, cause not found
    * - C5
      - The top drops 4.87% (VSS) at the front end's supply pins, the front
        end 1.70% on its own, against 3% for both together.

@@ -142,8 +142,11 @@ Open and unchecked
   (260.2 ps at FF), while the top's constraints and its sign-off take the
   top's own registers (287.6 ps); the top's sign-off passes the path. The
   check stays as it is (Design review, Implementation review C12).
-* The ECO round (flow/lib/eco.tcl) was changed after its one run and has
-  not been run since; no level needed it, so it is not shown to work.
+* The ECO stage is not shown to work: run once on the signed-off stage
+  (run stage-eco-2), it repaired nothing beyond three slew buffers and kept
+  every clock net, but its incremental detailed route ended with 157 spacing
+  violations, 92 of them on clock nets, cause not found. No level's
+  sign-off uses it (Design review, Implementation review C4).
 * Margins that are small: the front end's setup +2.7 ps, the stage's port
   skew 2.5 ps under its limit, the top's worst slew 311.6 ps against 320 ps.
 * The SRAM macros have only typical views: both corners read them with a

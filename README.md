@@ -97,8 +97,9 @@ Outlines at freeze: stage 120.042 x 135 um, front end 97.632 x 135 um, die
 
 `runs/signoff.csv` holds the figures recorded by the closure-2 runs. runs/
 has a record of each run that decided something: closure-2 (this build),
-top-clock-1 (the causes of t10's open items), closure-1 and the earlier
-ones; runs/runs.csv lists them.
+top-clock-1 (the causes of t10's open items), stage-eco-2 (the ECO stage on
+the signed-off stage), closure-1 and the earlier ones; runs/runs.csv lists
+them.
 
 ## Closed and open
 
@@ -139,8 +140,11 @@ Open:
   (260.2 ps at FF), the top's constraints and sign-off over the top's own
   registers (287.6 ps); the top's sign-off passes the path. The check is
   kept as it is (Design review C12, runs/closure-2.rst).
-- The ECO round was changed (no margin beyond the constraints, clock nets
-  kept) but has not been run since; no level needed it.
+- The ECO stage: run once on the signed-off stage (runs/stage-eco-2.rst),
+  it repaired nothing beyond three slew buffers and kept every clock net,
+  but its incremental detailed route ended with 157 spacing violations (92
+  on clock nets), cause not found; no level's sign-off uses it (Design
+  review C4).
 - Margins: the front end's setup +2.7 ps and the stage's port skew 2.5 ps
   under its limit; the top's worst slew 311.6 ps against 320.
 - The SRAM macros have only typical views: timing through them and their
