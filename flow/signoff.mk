@@ -91,8 +91,8 @@ ir-maps:
 	@for level in lpm_stage lpm_fe lpm_top; do \
 	  zoom=$$([ $$level = lpm_top ] && echo 2 || echo 3); \
 	  for net in VDD VSS; do \
-	    python3 scripts/ir_map.py build/signoff/$$level/ir/$$net.voltage.csv $$net 0.7 \
-	      doc/images/$${level}_$${net}_ir.png --zoom $$zoom --block 'u_(fe|stage[0-3])' \
-	      | tee -a build/signoff/ir_maps.txt || exit 1; \
+	    line=$$(python3 scripts/ir_map.py build/signoff/$$level/ir/$$net.voltage.csv $$net 0.7 \
+	      doc/images/$${level}_$${net}_ir.png --zoom $$zoom --block 'u_(fe|stage[0-3])') || exit 1; \
+	    echo "$$line" | tee -a build/signoff/ir_maps.txt; \
 	  done; \
 	done
