@@ -240,20 +240,36 @@ proc top_clock::after_tree {} {
 # An output that logic or a partition drives, such as the AHB read-data mux
 # or the front end's credit and ready pins, gets a buffer beside its pin;
 # register and tie outputs stay as they are.
-proc top_clock::buffer_logic_outputs {} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach bterm [$block getBTerms] {
+# The output ports on signal nets, in the database's order; both output
+# steps walk these
+proc top_clock::signal_outputs {} {
+  set outputs {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
+    if {[$bterm getIoType] eq "OUTPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend outputs $bterm
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [[$iterm getInst] getMaster]
-      }
+  }
+  return $outputs
+}
+
+# The cell that drives a net, "" when none does. Read when a port's turn
+# comes: a buffer put on one port's net drives every port of that net.
+proc top_clock::net_driver {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
     }
+  }
+  return $driver
+}
+
+proc top_clock::buffer_logic_outputs {} {
+  set count 0
+  foreach bterm [signal_outputs] {
+    set inst [net_driver [$bterm getNet]]
+    set driver [expr {$inst eq "" ? "" : [$inst getMaster]}]
     # A partition's view counts as sequential, so blocks are taken first
     if {$driver eq "" || (![$driver isBlock] &&
         ([$driver isSequential] || [regexp {^(BUF|TIE)} [$driver getName]]))} {
@@ -287,17 +303,9 @@ proc top_clock::repeat_port_wires {} {
   variable port_wire_buffer
   set block [ord::get_db_block]
   set count 0
-  foreach bterm [$block getBTerms] {
+  foreach bterm [signal_outputs] {
     set net [$bterm getNet]
-    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set buffer ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set buffer [$iterm getInst]
-      }
-    }
+    set buffer [net_driver $net]
     if {$buffer eq "" || ![regexp {^BUF} [[$buffer getMaster] getName]]} {
       continue
     }
