@@ -11,6 +11,22 @@ NUM_CORES := 4
 BACKEND_CORES := 7
 VARIANT ?= base
 BUILD := $(CURDIR)/build/flow
+
+# VARIANTS OF EACH LEVEL
+# The steps that read several levels (sign-off, flat timing, scan flush,
+# hand-off) take each level's variant: STAGE_VARIANT, FE_VARIANT and
+# TOP_VARIANT, each VARIANT unless given. With no variant on the command
+# line they are the release's (flow/release.mk).
+include flow/release.mk
+STAGE_VARIANT ?= $(VARIANT)
+FE_VARIANT ?= $(VARIANT)
+TOP_VARIANT ?= $(VARIANT)
+level_variant = $(if $(filter lpm_stage,$(1)),$(STAGE_VARIANT),$(if $(filter lpm_fe,$(1)),$(FE_VARIANT),$(TOP_VARIANT)))
+level_results = $(BUILD)/$(1)/results/asap7/$(1)/$(call level_variant,$(1))
+level_reports = $(BUILD)/$(1)/reports/asap7/$(1)/$(call level_variant,$(1))
+# $(call variant_views,BLOCK,VARIANT): a partition variant's LEF and Liberty
+# views, one corner a session, which a top built on that variant reads
+variant_views = $(BUILD)/views/$(1)/$(2)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # $(call orfs,BLOCK,TARGETS): one job inside, since goals such as
@@ -174,3 +190,20 @@ ci:
 
 vectors:
 	PYTHONPATH=model python3 -m lpm.vectors --out tests/cases
+
+# The start-hash check on a stand-in database: the good list passes; a wrong
+# hash, a missing database, an unparsed line and a list without the variant
+# each fail
+START_CASES := $(CURDIR)/tests/cases/start_hashes
+.PHONY: check-start-hashes
+check-start-hashes:
+	@python3 scripts/check_start.py --hashes $(START_CASES)/good.sha1 --build $(START_CASES)/build \
+	  blk v1 > /dev/null || { echo "FAIL check_start refused good.sha1"; exit 1; }
+	@echo "ok   check_start passes good.sha1"
+	@for case in wrong_hash missing_file unparsed_line other_variant; do \
+	  if python3 scripts/check_start.py --hashes $(START_CASES)/$$case.sha1 \
+	      --build $(START_CASES)/build blk v1 > /dev/null 2>&1; then \
+	    echo "FAIL check_start accepted $$case.sha1"; exit 1; \
+	  fi; \
+	  echo "ok   check_start fails on $$case.sha1"; \
+	done

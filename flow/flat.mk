@@ -74,15 +74,18 @@ flat-timing-all: $(flat_inputs)
 # BUS TABLE
 # Long-bus figures from each level's layout (the routed 6_final.odb of its
 # variant where it exists, the placed 3_place.odb otherwise), joined hop by hop
-# with the flat timing tables of FLAT_SOURCE, into the hand-off notes. The
-# partitions' variant is VARIANT, the top's TOP_VARIANT (as for sign-off):
+# with the flat timing tables of FLAT_SOURCE, into the hand-off notes. Each
+# level is read in its own variant (the Makefile's STAGE_VARIANT, FE_VARIANT
+# and TOP_VARIANT, as for sign-off):
 #
-#   make bus-table VARIANT=r1 TOP_VARIANT=t8 FLAT_SOURCE=signoff
+#   make bus-table FLAT_SOURCE=signoff          the release's variants
+#   make bus-table STAGE_VARIANT=r4 FE_VARIANT=r5 TOP_VARIANT=t12 FLAT_SOURCE=signoff
+#   make bus-table VARIANT=r4 TOP_VARIANT=t11 FLAT_SOURCE=signoff
 #
 # check-bus-table runs the generator on good input into a copy of the notes,
 # then on each bad case of tests/cases/bus_table, where it must stop.
-bus_variant = $(if $(filter lpm_top,$(1)),$(TOP_VARIANT),$(VARIANT))
-bus_results = $(BUILD)/$(1)/results/asap7/$(1)/$(call bus_variant,$(1))
+bus_variant = $(call level_variant,$(1))
+bus_results = $(call level_results,$(1))
 bus_database = $(firstword $(wildcard $(call bus_results,$(1))/6_final.odb) $(call bus_results,$(1))/3_place.odb)
 bus_layout = $(FLAT)/bus/$(1)_$(call bus_variant,$(1)).tsv
 bus_timing = $(foreach corner,slow fast,$(foreach mode,func shift,$(FLAT)/$(FLAT_SOURCE)/flat_timing_$(corner)_$(mode).tsv))
@@ -92,7 +95,7 @@ bus_measure = mkdir -p $(FLAT)/bus && $(foreach level,$(flat_levels),ODB=$(call 
 bus_python = python3 scripts/bus_table.py --timing $(bus_timing) --flat-source $(FLAT_SOURCE) \
 	--flat-netlist $(foreach level,$(flat_levels),$(level)=$(call flat_netlist,$(level))) \
 	--layout $(foreach level,$(flat_levels),$(level)=$(call bus_layout,$(level))) \
-	--variant $(VARIANT) --top-variant $(TOP_VARIANT) --spec doc/spec.rst --out doc/handoff.rst $(1)
+	--stage-variant $(STAGE_VARIANT) --fe-variant $(FE_VARIANT) --top-variant $(TOP_VARIANT) --spec doc/spec.rst --out doc/handoff.rst $(1)
 BUS_CASES := $(CURDIR)/tests/cases/bus_table
 
 .PHONY: bus-table check-bus-table

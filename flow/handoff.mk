@@ -1,6 +1,7 @@
 # HAND-OFF VIEWS
-# Included from the Makefile after flow/signoff.mk, whose TOP_VARIANT it
-# uses, and the Makefile's BUILD, FLOW_HOME and DONT_USE. Reads each level's
+# Included from the Makefile, whose BUILD, FLOW_HOME, DONT_USE and variants
+# of each level (STAGE_VARIANT, FE_VARIANT, TOP_VARIANT) it uses, after
+# flow/scan.mk, whose top_partition_variants it uses. Reads each level's
 # routed results and sign-off extraction; runs no flow step.
 #
 #   handoff        build/handoff: per level GDS, netlist, SPEF at SS and FF,
@@ -9,16 +10,17 @@
 #   check-handoff  the manifest checker on the cases in tests/cases/handoff,
 #                  and the input search on a variant that does not exist
 #
-#   make handoff VARIANT=r1 TOP_VARIANT=t8
+#   make handoff                          release's variants (flow/release.mk)
+#   make handoff STAGE_VARIANT=r4 FE_VARIANT=r5 TOP_VARIANT=t12
+#   make handoff VARIANT=r4 TOP_VARIANT=t11   both partitions r4
 #
-# VARIANT names the partitions' run, TOP_VARIANT the top's. Each Liberty
+# Each level's run is its own variant; the manifest records each. Each Liberty
 # view is written by scripts/handoff_view.tcl in an openroad session of its
 # own with one corner loaded, in the level's flow environment (written by
 # the flow's vars target into build/handoff_work, which only prints
 # variables). The top's views take the partitions' hand-off views of the
 # same corner, so the partitions' sessions run first. build/handoff and
 # build/handoff_work are written anew each time and are never committed.
-TOP_VARIANT ?= $(VARIANT)
 HANDOFF := $(CURDIR)/build/handoff
 HANDOFF_WORK := $(CURDIR)/build/handoff_work
 HANDOFF_CASES := $(CURDIR)/tests/cases/handoff
@@ -53,13 +55,13 @@ handoff:
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)/logs
 	@date +%s > $(HANDOFF_WORK)/start
-	python3 scripts/handoff.py inputs --root $(CURDIR) --variant $(VARIANT) \
-	  --top-variant $(TOP_VARIANT) --out $(HANDOFF_WORK)/inputs.json
+	python3 scripts/handoff.py inputs --root $(CURDIR) --stage-variant $(STAGE_VARIANT) \
+	  --fe-variant $(FE_VARIANT) --top-variant $(TOP_VARIANT) --out $(HANDOFF_WORK)/inputs.json
 	python3 scripts/handoff.py stage --inputs $(HANDOFF_WORK)/inputs.json \
 	  --out $(HANDOFF) --work $(HANDOFF_WORK)
-	$(call handoff_vars,lpm_fe,$(VARIANT))
-	$(call handoff_vars,lpm_stage,$(VARIANT))
-	$(call handoff_vars,lpm_top,$(TOP_VARIANT),PARTITION_VARIANT=$(VARIANT))
+	$(call handoff_vars,lpm_fe,$(FE_VARIANT))
+	$(call handoff_vars,lpm_stage,$(STAGE_VARIANT))
+	$(call handoff_vars,lpm_top,$(TOP_VARIANT),$(top_partition_variants))
 	$(call handoff_view,lpm_fe,SS,$$SLOW_LIB_FILES,$(HANDOFF)/lpm_fe/lpm_fe.lef)
 	$(call handoff_view,lpm_fe,FF,$$FAST_LIB_FILES)
 	$(call handoff_view,lpm_stage,SS,$$SLOW_LIB_FILES,$(HANDOFF)/lpm_stage/lpm_stage.lef)
@@ -68,27 +70,32 @@ handoff:
 	$(call handoff_view,lpm_top,FF,$$BC_NLDM_LIB_FILES $(call handoff_partition_libs,FF))
 	python3 scripts/handoff.py manifest --inputs $(HANDOFF_WORK)/inputs.json --out $(HANDOFF)
 	python3 scripts/handoff.py check --sources $(HANDOFF)/MANIFEST.json
-	@echo "handoff: $(VARIANT) and top $(TOP_VARIANT) in $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s"
+	@echo "handoff: stage $(STAGE_VARIANT), front end $(FE_VARIANT) and top $(TOP_VARIANT) in $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s"
 	@cd $(HANDOFF) && find . -type f | sort | xargs ls -l | awk '{printf "%12d  %s\n", $$5, $$9}'
 
-# The checker must pass the good case and fail each broken one (a listed
-# file missing, a file changed after the manifest, a view left out, a view
-# of another variant, a fast Liberty view with the slow clock-to-output);
-# the input search must fail on a variant that has no results. Needs no
-# database.
-HANDOFF_BROKEN := missing_file changed_file missing_view other_variant slow_fast_view
+# The checker must pass the good cases (both partitions of one variant,
+# each partition its own, and the form of release 1.0's manifests with one
+# variant for both partitions) and fail each broken one (a listed file
+# missing, a file changed after the manifest, a view left out, a view of
+# another variant, a fast Liberty view with the slow clock-to-output, no
+# variant of each level); the input search must fail on a variant that has
+# no results. Needs no database.
+HANDOFF_GOOD := good good_mixed good_one_partition_variant
+HANDOFF_BROKEN := missing_file changed_file missing_view other_variant slow_fast_view no_variants
 check-handoff:
-	@python3 scripts/handoff.py check $(HANDOFF_CASES)/good.json > /dev/null || \
-	  { echo "FAIL handoff check refused good.json"; exit 1; }
-	@echo "ok   handoff check passes good.json"
+	@for case in $(HANDOFF_GOOD); do \
+	  python3 scripts/handoff.py check $(HANDOFF_CASES)/$$case.json > /dev/null || \
+	    { echo "FAIL handoff check refused $$case.json"; exit 1; }; \
+	  echo "ok   handoff check passes $$case.json"; \
+	done
 	@for case in $(HANDOFF_BROKEN); do \
 	  if python3 scripts/handoff.py check $(HANDOFF_CASES)/$$case.json > /dev/null 2>&1; then \
 	    echo "FAIL handoff check accepted $$case.json"; exit 1; \
 	  fi; \
 	  echo "ok   handoff check fails on $$case.json"; \
 	done
-	@if python3 scripts/handoff.py inputs --root $(CURDIR) --variant handoff-no-such-run \
-	    --top-variant handoff-no-such-run --out $(BUILD)/handoff_cases/inputs.json > /dev/null 2>&1; then \
+	@if python3 scripts/handoff.py inputs --root $(CURDIR) --stage-variant handoff-no-such-run \
+	    --fe-variant handoff-no-such-run --top-variant handoff-no-such-run --out $(BUILD)/handoff_cases/inputs.json > /dev/null 2>&1; then \
 	  echo "FAIL handoff inputs accepted a variant without results"; exit 1; \
 	fi
 	@echo "ok   handoff inputs fails on a variant without results"

@@ -1,68 +1,135 @@
 # SIGN-OFF
-# 'make signoff' builds every level that is not up to date (build-all),
-# then runs each level's full sign-off on the databases of VARIANT, then
-# the project's own checks on the routed netlists: the chain flush of every
-# level and flat timing at both corners in both modes. Every part runs
-# before a failure stops the target. Only SIGNOFF PASS at every level is
-# signed off. SIGNOFF_ARGS goes to each signoff run (--record, --release).
+# 'make signoff' builds each level's variant (STAGE_VARIANT, FE_VARIANT,
+# TOP_VARIANT; release 1.1's when no variant is given), runs each level's
+# full sign-off on it, then the project's own checks on the routed
+# netlists: the chain flush of every level and flat timing at both corners
+# in both modes. Every part runs before a failure stops the target. Only
+# SIGNOFF PASS at every level is signed off. SIGNOFF_ARGS goes to each
+# signoff run (--record, --release).
 #
-#   make signoff VARIANT=r2 TOP_VARIANT=t9
+#   make signoff                            release 1.1: stage r4, front end r5, top t12
+#   make signoff VARIANT=r4 TOP_VARIANT=t11 release 1.0, from the plain flow
+#
+# A variant that flow/release.mk lists as an ECO variant is built by its
+# ECO round on its base, which the plain flow builds first and which must
+# match release 1.0's hashes (flow/lib/eco.rules.mk); it is signed off with
+# the level's ECO configuration (signoff/LEVEL_eco.toml), whose [frozen]
+# compares it with that base.
 SIGNOFF_LEVELS := lpm_stage lpm_fe lpm_top
 SIGNOFF_ARGS ?=
 
-# TOP_VARIANT names the top's run; the partitions' is VARIANT.
-TOP_VARIANT ?= $(VARIANT)
+# The plain flow's variants under each level's variant
+stage_plain = $(call plain_variant,lpm_stage,$(STAGE_VARIANT))
+fe_plain = $(call plain_variant,lpm_fe,$(FE_VARIANT))
+top_plain = $(call plain_variant,lpm_top,$(TOP_VARIANT))
+# $(call is_eco,LEVEL): non-empty for an ECO variant
+is_eco = $(call eco_base,$(1),$(call level_variant,$(1)))
 
-# FULL BUILD
-# Both partitions side by side to their GDS (two runs of BACKEND_CORES
-# threads), their views one corner a session, then the top on those views
-# and the partitions' GDS.
-.PHONY: build-all build-partitions build-top
+# FULL BUILD OF THE PLAIN FLOW
+# Both partitions side by side to their GDS and views (two runs of
+# BACKEND_CORES threads), then the top on those views and the partitions'
+# GDS.
+.PHONY: build-all build-partitions build-stage-plain build-fe-plain build-top
+build-stage-plain:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) finish-stage views-stage \
+	  VARIANT=$(stage_plain)
+
+build-fe-plain:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) finish-fe views-fe \
+	  VARIANT=$(fe_plain)
+
 build-partitions:
-	$(MAKE) --no-print-directory -j2 -f $(firstword $(MAKEFILE_LIST)) finish-stage finish-fe
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-stage views-fe
+	$(MAKE) --no-print-directory -j2 -f $(firstword $(MAKEFILE_LIST)) build-stage-plain build-fe-plain
 
+# The plain top reads the views folder that views-stage and views-fe wrote
 build-top:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) finish-top \
-	  VARIANT=$(TOP_VARIANT) PARTITION_VARIANT=$(VARIANT) KEEP_VIEWS=1
+	  VARIANT=$(top_plain) PARTITION_VARIANT=$(stage_plain) \
+	  STAGE_PARTITION_VARIANT=$(stage_plain) FE_PARTITION_VARIANT=$(fe_plain) KEEP_VIEWS=1
 
 build-all: build-partitions
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) build-top
 
 # SIGN-OFF RUNS
-# SIGNOFF_JOBS, when given, caps each run's cores.
+# SIGNOFF_JOBS, when given, caps each run's cores. An ECO variant's run
+# takes the except list that its round wrote.
 SIGNOFF_JOBS ?=
 signoff_jobs = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+# $(call signoff_config,LEVEL): the configuration and its variables
+signoff_config = $(if $(call is_eco,$(1)),signoff/$(1)_eco.toml -D start=$(call is_eco,$(1)),signoff/$(1).toml) \
+	-D variant=$(call level_variant,$(1))
+define signoff_frozen
+	$(if $(call is_eco,$(1)),mkdir -p build/eco && \
+	  cp $(call level_results,$(1))/frozen.toml build/eco/$(1).frozen.toml)
+endef
 
 .PHONY: signoff signoff-lpm_stage signoff-lpm_fe signoff-lpm_top signoff-own
 signoff-lpm_stage signoff-lpm_fe: signoff-%:
-	signoff run signoff/$*.toml -D variant=$(VARIANT) $(signoff_jobs) $(SIGNOFF_ARGS)
+	$(call signoff_frozen,$*)
+	signoff run $(call signoff_config,$*) $(signoff_jobs) $(SIGNOFF_ARGS)
 
 signoff-lpm_top:
-	signoff run signoff/lpm_top.toml -D variant=$(TOP_VARIANT) -D partitions=$(VARIANT) \
+	$(call signoff_frozen,lpm_top)
+	signoff run $(call signoff_config,lpm_top) -D stage=$(STAGE_VARIANT) -D fe=$(FE_VARIANT) \
 	  $(signoff_jobs) $(SIGNOFF_ARGS)
 
 signoff-own:
 	@status=0; \
-	for block in stage fe; do \
+	for block in stage fe top; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flush-$$block \
 	    FLUSH_ODB=6_final.odb || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flush-top \
-	  FLUSH_ODB=6_final.odb VARIANT=$(TOP_VARIANT) PARTITION_VARIANT=$(VARIANT) || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-all \
 	  FLAT_SOURCE=signoff || status=1; \
 	exit $$status
 
-# Once the partitions are built, the top's build (BACKEND_CORES threads)
-# runs beside the partitions' sign-off runs (4 cores each), so that 15
-# cores are busy; then the top's sign-off and the project's own checks.
-# Every part runs before a failure stops the target.
-signoff: build-partitions
+# ORDER OF WORK
+# After the partitions' plain build (two runs of BACKEND_CORES threads),
+# the top's plain build runs beside the partitions' ECO rounds; then the
+# partitions' sign-off runs (SIGNOFF_JOBS=4 each) beside the top's ECO
+# round, then the top's sign-off, so that about 15 cores are busy. A
+# sign-off run that fails does not stop the others: each writes its status
+# into build/signoff_status, and the target fails at the end.
+SIGNOFF_STATUS := build/signoff_status
+signoff_mark = mkdir -p $(SIGNOFF_STATUS) && echo $(2) > $(SIGNOFF_STATUS)/$(1)
+
+.PHONY: signoff-build-top signoff-eco-stage signoff-eco-fe signoff-eco-top \
+	signoff-run-stage signoff-run-fe signoff-run-top signoff-levels
+signoff-build-top: build-partitions
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) build-top
+
+signoff-eco-stage signoff-eco-fe: signoff-eco-%: build-partitions
+	$(if $(call is_eco,$(if $(filter stage,$*),lpm_stage,lpm_fe)), \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-$*)
+
+signoff-eco-top: signoff-build-top signoff-eco-stage signoff-eco-fe
+	$(if $(call is_eco,lpm_top),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-top)
+
+# The stage's run waits for the top's plain build, so that it shares the
+# cores with the top's ECO round rather than with both builds
+signoff-run-stage: signoff-eco-stage signoff-build-top
+signoff-run-fe: signoff-eco-fe
+signoff-run-stage signoff-run-fe: signoff-run-%:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  signoff-$(if $(filter stage,$*),lpm_stage,lpm_fe) SIGNOFF_JOBS=4 && \
+	  $(call signoff_mark,$*,0) || $(call signoff_mark,$*,1)
+
+signoff-run-top: signoff-eco-top signoff-run-stage signoff-run-fe
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-lpm_top && \
+	  $(call signoff_mark,top,0) || $(call signoff_mark,top,1)
+
+signoff-levels: signoff-run-top
+
+signoff:
+	@rm -rf $(SIGNOFF_STATUS)
+	@echo "signoff: lpm_stage $(STAGE_VARIANT), lpm_fe $(FE_VARIANT), lpm_top $(TOP_VARIANT)"
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j3 -f $(firstword $(MAKEFILE_LIST)) \
-	  build-top signoff-lpm_stage signoff-lpm_fe SIGNOFF_JOBS=4 || status=1; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-lpm_top || status=1; \
+	$(MAKE) --no-print-directory -k -j3 -f $(firstword $(MAKEFILE_LIST)) signoff-levels || status=1; \
+	for level in stage fe top; do \
+	  if [ "$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null)" != 0 ]; then \
+	    echo "signoff: the $$level's sign-off did not pass"; status=1; \
+	  fi; \
+	done; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-own || status=1; \
 	exit $$status
 
@@ -75,8 +142,8 @@ route_image = ODB=$(BUILD)/$(1)/results/asap7/$(1)/$(2)/6_final.odb \
 .PHONY: images-route
 images-route:
 	mkdir -p doc/images
-	$(call route_image,lpm_stage,$(VARIANT))
-	$(call route_image,lpm_fe,$(VARIANT))
+	$(call route_image,lpm_stage,$(STAGE_VARIANT))
+	$(call route_image,lpm_fe,$(FE_VARIANT))
 	$(call route_image,lpm_top,$(TOP_VARIANT))
 
 # IR DROP MAPS

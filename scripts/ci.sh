@@ -83,7 +83,7 @@ results() {
 # Coverage and mutants of every level run beside the partition flows.
 rm -f build/ci/*.rc
 step model model_tests
-step own-checks-bad-input make check-measure check-scan check-handoff check-gds-via-names check-ir-map check-budget-table
+step own-checks-bad-input make check-measure check-scan check-handoff check-gds-via-names check-ir-map check-budget-table check-start-hashes
 step xcheck make xcheck
 for level in lpm_stage lpm_fe lpm_top; do
   step "sources-$level" signoff_sources "$level"
@@ -93,10 +93,12 @@ step_start mutants-partitions signoff_mutants lpm_stage lpm_fe
 
 # PARTITION FLOWS
 # The stage and the front end are placed side by side, four threads each.
+# The flush reads each level's own variant, which with no variant on the
+# command line is the release's: VARIANT=base names the one placed here.
 step place-partitions make -j "${CI_FLOW_JOBS:-2}" place-stage place-fe
 step measure-stage make measure-stage
 step measure-fe make measure-fe
-step flush-stage make flush-stage
+step flush-stage make flush-stage VARIANT=base
 step early-lpm_stage signoff_early lpm_stage "$(results lpm_stage)/3_place.odb"
 step early-lpm_fe signoff_early lpm_fe "$(results lpm_fe)/3_place.odb"
 

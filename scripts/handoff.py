@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Hand-off views of the signed-off levels, for 'make handoff' (flow/handoff.mk).
 
-  inputs    find each level's sources, stop on a missing one (inputs.json)
+  inputs    find each level's sources in its own variant (--stage-variant,
+            --fe-variant, --top-variant), stop on a missing one (inputs.json)
   stage     copy GDS, netlist, SPEF and constraints; write the mode SDCs and
             the view SDCs for the Liberty sessions
   manifest  MANIFEST.json over every view, with sha256 and the git commit
-  check     check a manifest: every view there, every file there with its
-            sha256; exit 1 on any fault
+  check     check a manifest: every view there, of its level's variant, every
+            file there with its sha256; exit 1 on any fault
 
 The Liberty views and the LEF abstracts are written between stage and
 manifest by scripts/handoff_view.tcl.
@@ -72,10 +73,28 @@ def fail(tool, problems):
     sys.exit(1)
 
 
+# The make variable that names each level's variant
+VARIANT_NAMES = {"lpm_fe": "FE_VARIANT", "lpm_stage": "STAGE_VARIANT", "lpm_top": "TOP_VARIANT"}
+
+
+def manifest_variants(document):
+    """{level: variant} of a manifest: its "variants", or in the form of
+    release 1.0's manifests "variant" for both partitions and "top_variant";
+    None if it has neither."""
+    if "variants" in document:
+        variants = document["variants"]
+        return variants if isinstance(variants, dict) else {}
+    if "variant" in document and "top_variant" in document:
+        return {"lpm_fe": document["variant"], "lpm_stage": document["variant"],
+                "lpm_top": document["top_variant"]}
+    return None
+
+
 # INPUTS
 def inputs(args):
     root = os.path.abspath(args.root)
-    variants = {"lpm_fe": args.variant, "lpm_stage": args.variant, "lpm_top": args.top_variant}
+    variants = {"lpm_fe": args.fe_variant, "lpm_stage": args.stage_variant,
+                "lpm_top": args.top_variant}
     problems = []
     levels = {}
     for level in LEVELS:
@@ -119,13 +138,15 @@ def inputs(args):
         # the sign-off run of this very database, as its report names it
         signed = None if reason else {"report": report, "verdict": verdict}
         if signed and level == "lpm_top":
-            # the top's layout holds the partitions' GDS of the run it was built on
+            # the top's layout holds the partitions' GDS of the runs it was
+            # built on: each partition's must be that partition's variant
             for block in PARTITIONS:
                 used = {path.split("/")[6] for path in named
                         if path.startswith(f"build/flow/{block}/results/")}
-                if used and used != {args.variant}:
+                if used and used != {variants[block]}:
                     problems.append(f"lpm_top {variant} was signed off on {block} "
-                                    f"{' '.join(sorted(used))}, not VARIANT {args.variant}")
+                                    f"{' '.join(sorted(used))}, not {VARIANT_NAMES[block]} "
+                                    f"{variants[block]}")
         if reason is None and not all(os.path.isfile(path) for path in spef.values()):
             reason = f"no sign-off SS.spef and FF.spef in {signoff}/parasitics"
         if reason is None:
@@ -142,8 +163,7 @@ def inputs(args):
         fail("inputs", problems)
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as file:
-        json.dump({"root": root, "variant": args.variant, "top_variant": args.top_variant,
-                   "levels": levels}, file, indent=1)
+        json.dump({"root": root, "variants": variants, "levels": levels}, file, indent=1)
     for level, entry in levels.items():
         print(f"handoff inputs: {level} {entry['variant']}: SPEF from the {entry['spef_from']}")
 
@@ -364,8 +384,7 @@ def manifest(args):
         "generated_at": time.strftime("%Y-%m-%dT%H:%M:%SZ", time.gmtime()),
         "git": {"commit": git(root, "rev-parse", "HEAD").strip(), "dirty": bool(status),
                 "changes": status},
-        "variant": found["variant"],
-        "top_variant": found["top_variant"],
+        "variants": {level: found["levels"][level]["variant"] for level in LEVELS},
         "tools": {"openroad": tool_version(["openroad", "-version"]),
                   "python": sys.version.split()[0]},
         "sdc_form": "per-mode wrapper SDCs around a copy of the committed constraints",
@@ -389,9 +408,17 @@ def check(args):
     except (OSError, ValueError) as error:
         fail("check", [f"{args.manifest}: {error}"])
     folder = os.path.dirname(os.path.abspath(args.manifest))
-    for key in ("generated_by", "variant", "top_variant", "views"):
+    for key in ("generated_by", "views"):
         if key not in document:
             problems.append(f"no {key}")
+    variants = manifest_variants(document)
+    if variants is None:
+        problems.append("no variants (nor variant and top_variant)")
+        variants = {}
+    else:
+        for level in LEVELS:
+            if not variants.get(level):
+                problems.append(f"variants names no {level} variant")
     gitinfo = document.get("git", {})
     if not re.fullmatch(r"[0-9a-f]{40}", str(gitinfo.get("commit", ""))):
         problems.append("no git commit")
@@ -411,7 +438,7 @@ def check(args):
             if record.get(field) and not os.path.isabs(record[field]):
                 problems.append(f"{label}: {field} {record[field]} is no full path")
         level = record.get("level")
-        wanted = document.get("top_variant") if level == "lpm_top" else document.get("variant")
+        wanted = variants.get(level)
         if record.get("variant") != wanted:
             problems.append(f"{label}: variant {record.get('variant')}, the manifest says {wanted}")
         path = record.get("path")
@@ -444,8 +471,9 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     command = commands.add_parser("inputs")
     command.add_argument("--root", required=True)
-    command.add_argument("--variant", required=True)
-    command.add_argument("--top-variant", required=True)
+    command.add_argument("--stage-variant", required=True, help="lpm_stage's run (STAGE_VARIANT)")
+    command.add_argument("--fe-variant", required=True, help="lpm_fe's run (FE_VARIANT)")
+    command.add_argument("--top-variant", required=True, help="lpm_top's run (TOP_VARIANT)")
     command.add_argument("--out", required=True)
     command = commands.add_parser("stage")
     command.add_argument("--inputs", required=True)

@@ -3,8 +3,8 @@ design = "designs/lpm_top.json"
 
 [vars]
 variant = "base"
-partitions = "base"
-views = "build/flow/lpm_top/views"
+stage = "base"
+fe = "base"
 
 [files]
 synth = "build/flow/lpm_top/results/asap7/lpm_top/$variant/1_2_yosys.v"
@@ -76,18 +76,19 @@ name = "fakeregfile_64x64"
 model = ["rtl/macro/fakeregfile_64x64.sv"]
 
 # The partitions as hardened blocks: their abstracts and one Liberty view a
-# corner, written by the flow into the views folder.
+# corner, written by the flow into each partition variant's views folder,
+# and their GDS; stage and fe name the partitions' variants.
 [[macro]]
 name = "lpm_fe"
-lef = "$views/lpm_fe.lef"
-gds = "build/flow/lpm_fe/results/asap7/lpm_fe/$partitions/6_final.gds"
-lib = { slow = "$views/lpm_fe_slow.lib", typical = "$views/lpm_fe_typical.lib", fast = "$views/lpm_fe_fast.lib" }
+lef = "build/flow/views/lpm_fe/$fe/lpm_fe.lef"
+gds = "build/flow/lpm_fe/results/asap7/lpm_fe/$fe/6_final.gds"
+lib = { slow = "build/flow/views/lpm_fe/$fe/lpm_fe_slow.lib", typical = "build/flow/views/lpm_fe/$fe/lpm_fe_typical.lib", fast = "build/flow/views/lpm_fe/$fe/lpm_fe_fast.lib" }
 
 [[macro]]
 name = "lpm_stage"
-lef = "$views/lpm_stage.lef"
-gds = "build/flow/lpm_stage/results/asap7/lpm_stage/$partitions/6_final.gds"
-lib = { slow = "$views/lpm_stage_slow.lib", typical = "$views/lpm_stage_typical.lib", fast = "$views/lpm_stage_fast.lib" }
+lef = "build/flow/views/lpm_stage/$stage/lpm_stage.lef"
+gds = "build/flow/lpm_stage/results/asap7/lpm_stage/$stage/6_final.gds"
+lib = { slow = "build/flow/views/lpm_stage/$stage/lpm_stage_slow.lib", typical = "build/flow/views/lpm_stage/$stage/lpm_stage_typical.lib", fast = "build/flow/views/lpm_stage/$stage/lpm_stage_fast.lib" }
 
 # CROSSINGS
 [[crossing]]

@@ -15,10 +15,14 @@ export VERILOG_FILES = $(filter-out $(PARTITION_RTL),$(TOP_RTL))
 
 # PARTITIONS
 # Abstracts of lpm_fe and lpm_stage, one Liberty view per corner, each
-# written in a session of its own
+# written in a session of its own. The plain flow reads both from TOP_VIEWS;
+# an ECO round of the top names each partition variant's own folder
+# (FE_VIEWS, STAGE_VIEWS).
 export TOP_VIEWS ?= $(PROJECT_ROOT)/build/flow/lpm_top/views
-export ADDITIONAL_LEFS = $(TOP_VIEWS)/lpm_fe.lef $(TOP_VIEWS)/lpm_stage.lef
-export ADDITIONAL_LIBS = $(TOP_VIEWS)/lpm_fe_slow.lib $(TOP_VIEWS)/lpm_stage_slow.lib
+export FE_VIEWS ?= $(TOP_VIEWS)
+export STAGE_VIEWS ?= $(TOP_VIEWS)
+export ADDITIONAL_LEFS = $(FE_VIEWS)/lpm_fe.lef $(STAGE_VIEWS)/lpm_stage.lef
+export ADDITIONAL_LIBS = $(FE_VIEWS)/lpm_fe_slow.lib $(STAGE_VIEWS)/lpm_stage_slow.lib
 export GDS_ALLOW_EMPTY = lpm_fe lpm_stage fake.*
 
 # SYNTHESIS
@@ -38,7 +42,7 @@ export SYNTH_CLOCK_GATE_MIN_FLOPS = 4
 # FLOORPLAN
 # The die follows from the partitions' outlines (outline.tcl): one row above
 # the south strip, margins at the west and east ends.
-TOP_OUTLINE := $(shell tclsh $(TOP_FLOW)/outline.tcl $(TOP_VIEWS)/lpm_fe.lef $(TOP_VIEWS)/lpm_stage.lef)
+TOP_OUTLINE := $(shell tclsh $(TOP_FLOW)/outline.tcl $(FE_VIEWS)/lpm_fe.lef $(STAGE_VIEWS)/lpm_stage.lef)
 export DIE_AREA = $(wordlist 1,4,$(TOP_OUTLINE))
 export CORE_AREA = $(wordlist 5,8,$(TOP_OUTLINE))
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
@@ -70,8 +74,8 @@ export SCAN_EN_FREE = 1
 # CORNERS
 # Repair at SS and FF together, each with the partitions' view of its corner
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_VIEWS)/lpm_fe_slow.lib $(TOP_VIEWS)/lpm_stage_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_VIEWS)/lpm_fe_fast.lib $(TOP_VIEWS)/lpm_stage_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FE_VIEWS)/lpm_fe_slow.lib $(STAGE_VIEWS)/lpm_stage_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FE_VIEWS)/lpm_fe_fast.lib $(STAGE_VIEWS)/lpm_stage_fast.lib
 export HOLD_SLACK_MARGIN = 15
 # Slew and capacitance repaired with 15% to spare, as in the partitions: the
 # estimate before routing left an INVx1 on a config-station wire at 320.9 ps
@@ -106,9 +110,13 @@ export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/lib/route.tcl
 # the partitions' routed layout once both exist; before that it is written
 # with the partitions empty.
 override export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+# STAGE_PARTITION_VARIANT and FE_PARTITION_VARIANT name each partition's
+# run where they differ, as for an ECO round of the top.
 PARTITION_VARIANT ?= $(FLOW_VARIANT)
-PARTITION_GDS := $(foreach block,lpm_fe lpm_stage, \
-  $(PROJECT_ROOT)/build/flow/$(block)/results/asap7/$(block)/$(PARTITION_VARIANT)/6_final.gds)
+STAGE_PARTITION_VARIANT ?= $(PARTITION_VARIANT)
+FE_PARTITION_VARIANT ?= $(PARTITION_VARIANT)
+PARTITION_GDS := $(PROJECT_ROOT)/build/flow/lpm_fe/results/asap7/lpm_fe/$(FE_PARTITION_VARIANT)/6_final.gds \
+  $(PROJECT_ROOT)/build/flow/lpm_stage/results/asap7/lpm_stage/$(STAGE_PARTITION_VARIANT)/6_final.gds
 ifeq ($(words $(wildcard $(PARTITION_GDS))),2)
 export ADDITIONAL_GDS = $(PARTITION_GDS)
 export GDS_ALLOW_EMPTY = fake.*

@@ -1,0 +1,35 @@
+# RELEASES
+# Included from the Makefile before the variants of each level are set.
+#
+# Release 1.0 (commit ff66d90): the stage and the front end r4 and the top
+# t11, each built by the plain flow (make build-all VARIANT=r4
+# TOP_VARIANT=t11). Release 1.1: the stage's r4, the front end's r5 and the
+# top's t12, the last two from ECO rounds on 1.0's routed databases
+# (flow/lib/eco.rules.mk, the change lists in flow/BLOCK/eco.tcl).
+RELEASE := 1.1
+RELEASE_STAGE := r4
+RELEASE_FE := r5
+RELEASE_TOP := t12
+
+# ECO VARIANTS
+# LEVEL:VARIANT:BASE, the base being the routed variant that the round
+# starts from. A variant listed here is built only by its ECO target.
+ECO_VARIANTS := lpm_fe:r5:r4 lpm_top:t12:t11
+# $(call eco_base,LEVEL,VARIANT): the base of an ECO variant, empty for a
+# variant of the plain flow
+eco_base = $(word 3,$(subst :, ,$(filter $(1):$(2):%,$(ECO_VARIANTS))))
+# $(call plain_variant,LEVEL,VARIANT): the plain flow's variant under it
+plain_variant = $(or $(call eco_base,$(1),$(2)),$(2))
+
+# START DATABASES
+# SHA-1 of the databases that sign-off judged in release 1.0 (run
+# closure-2), which an ECO round may start from: before each round the
+# rebuilt start is compared with them (make check-start).
+START_HASHES := flow/release-1.0.sha1
+
+# With no variant on the command line, every step takes release 1.1's
+ifeq ($(filter command line,$(origin VARIANT) $(origin STAGE_VARIANT) $(origin FE_VARIANT) $(origin TOP_VARIANT)),)
+STAGE_VARIANT := $(RELEASE_STAGE)
+FE_VARIANT := $(RELEASE_FE)
+TOP_VARIANT := $(RELEASE_TOP)
+endif
