@@ -180,6 +180,7 @@ include flow/flat.mk
 include flow/signoff.mk
 include flow/handoff.mk
 include flow/pin_plan.mk
+include flow/mutants.mk
 
 # TESTS
 # The landing checks: model tests, lock, design, bench, coverage and mutants

@@ -141,11 +141,31 @@ Runs
        second pass ask for one row and lanes 2 and 3 in their first pass for
        the other, after a lookup alone on lane 0, and lane 1 must win with
        lane 0 served by its read. Every key states its lane and its exact
-       latency (one more pass for a loser). Last, every slot of the four
+       latency (one more pass for a loser). Then every slot of the four
        lanes is filled with IPv6 walks of four passes, and a key on each port
        waits at its buffer head: it must be issued after exactly 32 cycles
-       (AGE_NEW), port 0's on lane 0 and port 1's on lane 1.
-     - R2; specification, Bank arbitration and Arbiter
+       (AGE_NEW), port 0's on lane 0 and port 1's on lane 1. Then the
+       admission sweep: for n from 1 to 23 (one pass), chain walks sent in
+       pairs for n cycles take lanes 0 and 1, and first-pass misses sent one
+       pass later beside their reissues take lanes 2 and 3, so each lane
+       holds n walks at once. Each key states its lane and exact latency, and
+       after each n a probe on each lane must take the lane that the lane
+       steering gives it, since only 64 walks close a lane. Last, 47 freezes
+       with ``clk`` at 5 ns: port 0 fills every slot of lane 0 with walks
+       starved of value node 0's bank by back-to-back NODE_HI writes. After 8
+       passes they are issued solo, so every cycle is solo until the writes
+       stop and a walk finds its node. When the freeze ends, a chain walk held
+       on lane 1 has waited 32 cycles or more, one held on lane 2 has waited
+       16 to 31, lane 3 is empty and a first-pass miss on each port has waited
+       32 cycles or more at its buffer head. In the first cycle after the
+       freeze port 0's key must take lane 0 and port 1's lane 2, and lane 1
+       must issue its aged reissue, all with exact latencies. Lane 2's held
+       walk follows one cycle later. The end of each freeze is found from the
+       starved walks' latencies and must lie 35 to 50 cycles after its first
+       solo cycle. The freezes are 305 cycles apart, so lane 2's hold covers
+       every offset of a 1,024-cycle span of the front end's cycle count, and
+       the run fails if one is left out.
+     - R2; specification, Bank arbitration, Arbiter and Reissue FIFOs
      - ``worst_passes``
    * - ``fence``
      - The three phases of the fence case: ``keys.hex`` with ``cfg2.hex``
@@ -279,9 +299,10 @@ lists.
 Results
 -------
 
-Measured with Verilator 5.046 on the current RTL, with ``+period_ns=0.8889``.
-The twelve runs take 2.6 s together (build excluded), in the sign-off's
-bench build.
+Measured with Verilator 5.046 on the current RTL, with ``+period_ns=0.8889``,
+in the bench step of sign-off run e5 (below). The twelve runs took 4.5 s
+together there (build excluded, ``contended`` 0.8 s), on a machine shared
+with other work, against the design's limit of 30 s.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +327,7 @@ bench build.
    * - ``contended``
      - pass
      - ``worst_passes`` 10
-     - 19,268
+     - 36,517
    * - ``fence``
      - pass
      -
@@ -368,7 +389,13 @@ The sign-off's ``mutants`` and ``coverage`` checks run the twelve runs on
 ``lpm_top`` and on the two partitions where they stand in it
 (``signoff run signoff/<level>.toml --only design,bench,coverage,mutants``).
 The bars are 26 of 30 mutants over all modules, 14 of 20 in control logic,
-and 90% of lines and branches.
+and 90% of lines and branches. The figures below are from sign-off run e5,
+one such run a level on the current RTL and bench. Run e5-base, the
+``mutants`` check (with ``design`` and ``bench``) on ``lpm_top`` and
+``lpm_fe`` with the bench before the admission sweep and the held reissue
+freezes, gave 27 of 30 and 17 of 20 on ``lpm_top`` and 27 of 30 and 16 of
+20 on ``lpm_fe``, the figures recorded here before. ``lpm_stage`` was not
+run in e5-base.
 
 .. list-table::
    :header-rows: 1
@@ -379,12 +406,12 @@ and 90% of lines and branches.
      - lines
      - branches
    * - ``lpm_top``
-     - 27 of 30
+     - 28 of 30
      - 17 of 20
      - 100% (687)
      - 100% (267)
    * - ``lpm_fe``
-     - 27 of 30
+     - 29 of 30
      - 16 of 20
      - 100% (282)
      - 100% (128)
@@ -401,8 +428,38 @@ bench. Before the sign-off runs, each was tried on a copy of the RTL with the
 survivor's fault written in by hand (16 faults); each copy failed the run
 that the test is in, and the RTL as it is passes every run.
 
-These survivors stand. The first group changes nothing at the ports under
-any input:
+The admission sweep and the held reissue freezes of ``contended`` were added
+for three survivors of run e5-base, and run e5 catches all three with
+``contended``:
+
+* ``lpm_fe_fifo`` (lane 2's reissues aged after 16 cycles) and ``lpm_fe``
+  (bit 10 of the write-cycle stamp stuck at 1, so the count steps by 1,025
+  once every 1,024 cycles and a walk written before the step looks aged
+  after it). A reissue's age matters only against an aged key, and only
+  once the reissue has waited at the head. Only solo cycles hold reissues
+  for long, which is why the freezes are built from starved solo walks. The
+  stamp fault shows only in the freeze whose lane 2 hold contains a step.
+* ``lpm_fe_arb`` (bit 3 of lane 1's admission count cleared before the drop
+  is subtracted). It was taken before for a count that reads 8 low from 8
+  walks up. In fact the count loses 8 whenever an issue or a drop would
+  leave bit 3 set, so it no longer returns to 0 when lane 1 empties: it
+  rests at a multiple of 16, 16 lower after each time the lane held 8 to 15
+  walks at once. Resting at 64, it closes lane 1 to new keys with no walk
+  on it, and the sweep finds this. The limit itself cannot be seen at the
+  ports with the specification's ``AGE_RE`` of 32: a lane of 64 walks has
+  at least 41 of them in its FIFO, so its head has waited 32 cycles or more
+  and the lane is closed to every key anyway.
+
+The three faults are kept as patches in ``tests/mutants``, each with the run
+that must catch it. ``make check-mutant-tests`` copies the RTL, the bench and
+its data to ``build/mutant_tests``, builds the bench there as the sign-off's
+bench step builds it, and fails unless the named run passes on the clean
+copy and fails on each patched copy. The patched copies run with the RTL's
+assertions off, as the sign-off's mutants do. ``contended`` also passes from
+the random and all-ones start states listed above.
+
+These survivors of run e5 stand. The first group changes nothing at the
+ports under any input:
 
 * ``lpm_fe_arb`` (bit 87 of a port 0 record into lane 1 cleared) and
   ``lpm_fe_fifo`` (bit 102 of the bypass entry cleared): bits 47 and 62 of
@@ -433,13 +490,3 @@ or by timing that no port shows to the cycle:
   walks that read their root entry in those cycles. Nothing at the
   ports shows the completion of a fence to the cycle; STATUS shows it
   through two synchronisers, up to 8 ``hclk`` cycles later.
-* ``lpm_fe_fifo`` (lane 2's reissued walks aged after 16 cycles) and
-  ``lpm_fe`` (bit 10 of the stamp counter stuck at 1, so a walk stamped
-  before a step of 1,024 cycles looks aged after it): a reissued head's age
-  only matters against an aged new key, and only once the head has waited
-  at least one cycle; the key age test has no such head. A test for them
-  needs a reissued walk that waits 16 to 31 cycles while aged keys arrive.
-* ``lpm_fe_arb`` (bit 3 of the admission count dropped): the count then
-  reads 8 low from 8 walks up, which only acts when a lane holds 64 walks in
-  flight and in its FIFO: the lane is then still given new keys. No run
-  checks the lanes of keys while a lane is that full.

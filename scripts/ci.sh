@@ -90,6 +90,8 @@ for level in lpm_stage lpm_fe lpm_top; do
 done
 step_start mutants-lpm_top signoff_mutants lpm_top
 step_start mutants-partitions signoff_mutants lpm_stage lpm_fe
+# Each deliberate fault of tests/mutants must fail the bench run it names
+step_start mutant-tests make check-mutant-tests
 
 # PARTITION FLOWS
 # The stage and the front end are placed side by side, four threads each.
@@ -109,6 +111,7 @@ step pin-plan make pin-plan check-pin-plan
 step early-lpm_top signoff_early lpm_top "$(results lpm_top)/1_2_yosys.v"
 step_end mutants-lpm_top
 step_end mutants-partitions
+step_end mutant-tests
 
 echo
 if [ ${#failures[@]} -gt 0 ]; then
