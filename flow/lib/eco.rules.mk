@@ -1,34 +1,110 @@
-# ECO ROUNDS OF THE PARTITIONS
-# Included from the Makefile after the back-end rules, whose orfs and
-# results macros and backend_check it uses.
+# ECO ROUNDS
+# Included from the Makefile after the back-end rules and the top's rules,
+# whose orfs, results and backend_views macros it uses, and flow/release.mk,
+# whose ECO_VARIANTS and START_HASHES it reads.
 #
-#   eco-SHORT   an ECO round (flow/BLOCK/eco.tcl) on the routed database of
-#               $(VARIANT), written as 6_1_fill of variant $(ECO_VARIANT);
-#               the flow's final report and GDS then give its 6_final
+#   check-start-SHORT  the base's databases against release 1.0's hashes
+#   eco-SHORT          an ECO round on the routed base of ECO variant
+#                      $(SHORT_VARIANT), e.g. make eco-fe FE_VARIANT=r5
 #
-# ECO_DESTROY_NETS names nets whose wires go as well, such as one that an
-# earlier round's router stopped on with DRT-1231 (a pin without an access
-# point), which costs a whole second detailed route when met in the round.
-# The later FLOW_VARIANT and NUM_CORES on the flow's command line override
-# those that the orfs macro sets.
-ECO_CORES ?= 4
-ECO_VARIANT ?= $(VARIANT)-eco
+# A round (flow/lib/eco.tcl, with the level's change list and margins in
+# flow/BLOCK/eco.tcl) loads the base's 6_final.odb with its extracted SPEF
+# at both corners, applies the change list, repairs at the level's margins,
+# legalises only new and resized cells, routes only the nets whose pins
+# changed, fills and writes 6_1_fill of the ECO variant, with a database
+# after each step. The flow's final report and GDS merge then give its
+# 6_final; a partition's via cells get its design's name and its views are
+# written into the variant's own views folder. The round writes the
+# [frozen] except list (frozen.toml) and its record of changes (eco.tsv)
+# into the variant's results folder. An ECO variant has no synthesis of its
+# own: its results folder takes the base's 1_2_yosys.v, which sign-off's
+# equivalence compares against, and its reports folder the base's chains.
+#
+# Only these targets build an ECO variant: the plain flow's targets would
+# build it again from synthesis. Threads are pinned (ECO_CORES) so that a
+# round repeats exactly.
+ECO_CORES ?= 7
 
-# $(call eco,SHORT,BLOCK)
-define eco
-.PHONY: eco-$(1)
-eco-$(1):
-	$$(call backend_check,$(2))
-	@test -f $$(call results,$(2))/6_final.spef || \
-	  { echo "no routed $(2) with a SPEF in variant $$(VARIANT)"; exit 1; }
-	rm -f $$(BUILD)/$(2)/results/asap7/$(2)/$$(ECO_VARIANT)/6_1_fill.odb
-	$$(call orfs,$(2),run RUN_SCRIPT=$$(CURDIR)/flow/$(2)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SOURCE=$$(call results,$(2)) FLOW_VARIANT=$$(ECO_VARIANT) NUM_CORES=$$(ECO_CORES))
-	@test -f $$(BUILD)/$(2)/results/asap7/$(2)/$$(ECO_VARIANT)/6_1_fill.odb || \
-	  { echo "ECO round of $(2) wrote no 6_1_fill.odb"; exit 1; }
-	$$(call orfs,$(2),do-6_final.sdc do-6_report do-gds elapsed \
-	  FLOW_VARIANT=$$(ECO_VARIANT) NUM_CORES=$$(ECO_CORES))
+eco_results = $(BUILD)/$(1)/results/asap7/$(1)/$(2)
+eco_reports = $(BUILD)/$(1)/reports/asap7/$(1)/$(2)
+
+# $(call eco_round,BLOCK,VARIANT,BASE,SETTINGS): the round's placement
+# step, then its route passes, each in a session of its own, while the
+# last one asks for another (ECO_AGAIN), at most ECO_ROUTE_PASSES
+ECO_ROUTE_PASSES := 4
+eco_files = ECO_SOURCE=$(call eco_results,$(1),$(3)) ECO_FROZEN=$(call eco_results,$(1),$(2))/frozen.toml \
+	ECO_CHANGES=$(call eco_results,$(1),$(2))/eco.tsv ECO_REROUTE=$(call eco_results,$(1),$(2))/reroute.txt \
+	ECO_AGAIN=$(call eco_results,$(1),$(2))/route_again
+define eco_round
+	rm -rf $(call eco_results,$(1),$(2)) $(call eco_reports,$(1),$(2)) \
+	  $(BUILD)/$(1)/logs/asap7/$(1)/$(2)
+	mkdir -p $(call eco_results,$(1),$(2)) $(call eco_reports,$(1),$(2))
+	cp $(call eco_results,$(1),$(3))/1_2_yosys.v $(call eco_results,$(1),$(2))/
+	cp $(call eco_reports,$(1),$(3))/scan_chains.tsv $(call eco_reports,$(1),$(2))/
+	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  $(call eco_files,$(1),$(2),$(3)) $(4) FLOW_VARIANT=$(2) NUM_CORES=$(ECO_CORES))
+	@for pass in $$(seq 1 $(ECO_ROUTE_PASSES)); do \
+	  rm -f $(call eco_results,$(1),$(2))/route_again; \
+	  $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=5_5_eco_route_$$pass ECO_PASS=$$pass $(call eco_files,$(1),$(2),$(3)) $(4) \
+	    FLOW_VARIANT=$(2) NUM_CORES=$(ECO_CORES)) || exit 1; \
+	  test -f $(call eco_results,$(1),$(2))/route_again || break; \
+	done
+	@test -f $(call eco_results,$(1),$(2))/6_1_fill.odb || \
+	  { echo "ECO round of $(1) $(2) wrote no 6_1_fill.odb"; exit 1; }
+	$(call orfs,$(1),do-6_final.sdc do-6_report do-gds elapsed $(4) \
+	  FLOW_VARIANT=$(2) NUM_CORES=$(ECO_CORES))
+	@grep -h '^eco:' $(BUILD)/$(1)/logs/asap7/$(1)/$(2)/5_4_eco.log \
+	  $(BUILD)/$(1)/logs/asap7/$(1)/$(2)/5_5_eco_route_*.log
 endef
 
-$(eval $(call eco,stage,lpm_stage))
-$(eval $(call eco,fe,lpm_fe))
+# The partitions: via cells renamed before sign-off, then the views
+define eco_partition
+eco-$(1): eco-$(1)-round
+	$$(PYTHON_EXE) scripts/gds_via_names.py $(2) $$(call eco_results,$(2),$$($(3)))/6_final.gds
+	rm -rf $$(call variant_views,$(2),$$($(3)))
+	$$(call backend_views,$(2),$$(call eco_results,$(2),$$($(3))),$$($(3)),$$(call variant_views,$(2),$$($(3))))
+endef
+
+# $(call check_start,BLOCK,VARIANT): the ECO variant's base against the
+# recorded hashes
+define check_start
+	@test -n "$(call eco_base,$(1),$(2))" || \
+	  { echo "$(1) $(2) is no ECO variant of flow/release.mk"; exit 1; }
+	python3 scripts/check_start.py --hashes $(START_HASHES) --build $(BUILD) \
+	  $(1) $(call eco_base,$(1),$(2))
+endef
+
+.PHONY: check-start-stage check-start-fe check-start-top eco-stage-round eco-fe-round \
+	eco-stage eco-fe eco-top
+check-start-stage:
+	$(call check_start,lpm_stage,$(STAGE_VARIANT))
+
+check-start-fe:
+	$(call check_start,lpm_fe,$(FE_VARIANT))
+
+check-start-top:
+	$(call check_start,lpm_top,$(TOP_VARIANT))
+
+eco-stage-round: check-start-stage
+	$(call backend_check,lpm_stage)
+	$(call eco_round,lpm_stage,$(STAGE_VARIANT),$(call eco_base,lpm_stage,$(STAGE_VARIANT)))
+
+eco-fe-round: check-start-fe
+	$(call backend_check,lpm_fe)
+	$(call eco_round,lpm_fe,$(FE_VARIANT),$(call eco_base,lpm_fe,$(FE_VARIANT)))
+
+$(eval $(call eco_partition,stage,lpm_stage,STAGE_VARIANT))
+$(eval $(call eco_partition,fe,lpm_fe,FE_VARIANT))
+
+# The top: its partitions' variants (STAGE_VARIANT, FE_VARIANT) give the
+# views that the round times with and the GDS that its merge takes.
+eco-top: check-start-top
+	@for block in lpm_stage:$(STAGE_VARIANT) lpm_fe:$(FE_VARIANT); do \
+	  test -f $(BUILD)/views/$${block%%:*}/$${block#*:}/$${block%%:*}_slow.lib || \
+	    { echo "no views of $$block in $(BUILD)/views"; exit 1; }; \
+	done
+	$(call eco_round,lpm_top,$(TOP_VARIANT),$(call eco_base,lpm_top,$(TOP_VARIANT)), \
+	  FE_VIEWS=$(call variant_views,lpm_fe,$(FE_VARIANT)) \
+	  STAGE_VIEWS=$(call variant_views,lpm_stage,$(STAGE_VARIANT)) \
+	  FE_PARTITION_VARIANT=$(FE_VARIANT) STAGE_PARTITION_VARIANT=$(STAGE_VARIANT))

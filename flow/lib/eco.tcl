@@ -1,27 +1,48 @@
-# ECO_SOURCE is the results folder of the routed variant. ECO_DESTROY_NETS
-# names nets whose wires go as well, such as one that an earlier round's
-# router named in DRT-1231.
+# ECO ROUND ON A ROUTED DATABASE
+# Run by the ECO targets (flow/lib/eco.rules.mk) in a level's flow
+# environment; flow/BLOCK/eco.tcl holds the level's change list and margins
+# and calls eco::round, then flow/lib/eco_route.tcl routes in sessions of
+# its own (eco::route). Environment:
+#
+#   ECO_SOURCE    results folder of the routed start (6_final.odb, .sdc, .spef)
+#   ECO_FROZEN    the [frozen] except list that the round writes (TOML)
+#   ECO_CHANGES   the round's record of what changed (TSV)
+#   ECO_REROUTE   nets that a route pass names for the next one, one a line
+#   ECO_AGAIN     written by a route pass that leaves work for another
+#
+# Steps, each with a database in the results folder: the start loaded with
+# its extracted parasitics at both corners; the change list; repair of
+# design rules, setup and hold at the level's margins (eco_1_repair.odb);
+# legalisation of new and resized cells only, the wires of each net whose
+# pins changed destroyed and an incremental global route (eco_2_place.odb);
+# detailed route of the nets without wires (eco_3_route.odb); fill
+# (6_1_fill.odb).
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join $::env(PROJECT_ROOT) flow lib clock.tcl]
 
 namespace eval eco {
-  # DRT-1231 rounds before the round gives up
-  variable access_retries 3
+  # repair margins: setup and hold in ps, slew and capacitance in percent
+  variable margins [dict create setup 0 hold 0 slew 0 cap 0]
+  variable reasons [dict create]
+  # the change list's own edits: kind, cell or pin, detail, reason
+  variable edits {}
+  # layer spacings of the non-default rules set aside for the route:
+  # {layer_rule spacing} pairs
+  variable set_aside {}
 }
 
 # LOADING
 proc eco::load_routed {} {
   set source $::env(ECO_SOURCE)
-  set stem [expr {[info exists ::env(ECO_DATABASE)] ? $::env(ECO_DATABASE) : "6_final"}]
   foreach extension {odb sdc spef} {
-    if {![file exists $source/$stem.$extension]} {
-      error "eco: $source/$stem.$extension not found"
+    if {![file exists $source/6_final.$extension]} {
+      error "eco: $source/6_final.$extension not found"
     }
   }
   source_env_var_if_exists PLATFORM_TCL
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
-  log_cmd read_db $source/$stem.odb
-  log_cmd read_sdc $source/$stem.sdc
+  log_cmd read_db $source/6_final.odb
+  log_cmd read_sdc $source/6_final.sdc
   if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
     source $::env(PLATFORM_DIR)/derate.tcl
   }
@@ -33,8 +54,161 @@ proc eco::load_routed {} {
   set_propagated_clock [all_clocks]
   # The flow's final report reads the SPEF once; here each corner gets it
   foreach name [sta::scenes] {
-    log_cmd read_spef -corner $name $source/$stem.spef
+    log_cmd read_spef -corner $name $source/6_final.spef
   }
+}
+
+proc eco::write_step {stem} {
+  log_cmd write_db $::env(RESULTS_DIR)/$stem.odb
+}
+
+# MARGINS
+# eco::margin KIND VALUE REASON, from the level's change list
+proc eco::margin {kind value reason} {
+  variable margins
+  variable reasons
+  if {![dict exists $margins $kind]} {
+    error "eco: no margin of kind $kind (setup, hold, slew, cap)"
+  }
+  dict set margins $kind $value
+  dict set reasons $kind $reason
+}
+
+# CHANGE LIST
+# Each edit checks its cells and nets, and stops the round on a name that
+# matches nothing.
+# Names as reports print them: the database escapes a bracket in a cell's
+# name (trunk_cmd\[34\]$_DFFE_PP_)
+proc eco::db_name {name} {
+  return [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
+}
+
+proc eco::inst {name} {
+  set inst [[ord::get_db_block] findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name"
+  }
+  return $inst
+}
+
+proc eco::iterm {name} {
+  set slash [string last / $name]
+  set iterm [[ord::get_db_block] findITerm \
+    [db_name [string range $name 0 [expr {$slash - 1}]]][string range $name $slash end]]
+  if {$iterm eq "NULL"} {
+    error "eco: no pin $name"
+  }
+  return $iterm
+}
+
+proc eco::master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "eco: no library cell $name"
+  }
+  return $master
+}
+
+proc eco::note {kind what detail reason} {
+  variable edits
+  lappend edits [list $kind $what $detail $reason]
+  puts "eco: change $kind $what: $detail ($reason)"
+}
+
+# A cell of another size or threshold with the same function and pins
+proc eco::resize {name master reason} {
+  set inst [inst $name]
+  set old [[$inst getMaster] getName]
+  set new [master $master]
+  set from [lindex [get_lib_cells */$old] 0]
+  set to [lindex [get_lib_cells */$master] 0]
+  if {$from eq "" || $to eq "" || ![sta::equiv_cells $from $to]} {
+    error "eco: $master is no equivalent of $old ($name)"
+  }
+  $inst swapMaster $new
+  note resize $name "$old -> $master" $reason
+}
+
+# The net a buffer chain starts from: from a pin's net back through
+# buffers to the net that a cell other than a buffer drives
+proc eco::buffered_source {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Load pins moved off a buffer tree onto a new buffer that the tree's
+# source net drives, placed at the loads' centre: the loads keep their
+# signal, through one buffer instead of the tree's levels
+proc eco::split_off {pins master name reason} {
+  set block [ord::get_db_block]
+  set iterms {}
+  set source ""
+  set sx 0
+  set sy 0
+  foreach pin $pins {
+    set iterm [iterm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "eco: $pin is not connected"
+    }
+    set from [buffered_source $net]
+    if {$source eq ""} {
+      set source $from
+    } elseif {$from ne $source} {
+      error "eco: $pin does not come from [$source getName]"
+    }
+    lassign [backend::centre [[$iterm getInst] getBBox]] x y
+    incr sx $x
+    incr sy $y
+    lappend iterms $iterm
+  }
+  if {[$block findInst $name] ne "NULL"} {
+    error "eco: a cell $name exists already"
+  }
+  set buffer [odb::dbInst_create $block [master $master] $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $branch
+  $buffer setLocation [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  note split_off $name "[join $pins { }] from [$source getName] through $master" $reason
+}
+
+# A delay cell in front of one load pin, beside it
+proc eco::delay_in_front {pin master name reason} {
+  set block [ord::get_db_block]
+  set iterm [iterm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "eco: $pin is not connected"
+  }
+  if {[$block findInst $name] ne "NULL"} {
+    error "eco: a cell $name exists already"
+  }
+  set cell [odb::dbInst_create $block [master $master] $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  $iterm disconnect
+  $iterm connect $branch
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $branch
+  lassign [backend::centre [[$iterm getInst] getBBox]] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  note delay_in_front $name "$pin behind $master" $reason
 }
 
 # FIGURES
@@ -118,6 +292,90 @@ proc eco::legalise {before} {
   check_placement -verbose
 }
 
+# WHAT CHANGED
+# Start cells resized, moved or removed, and new cells, against the start
+# state; written as the [frozen] except list and the round's record
+proc eco::changes {before} {
+  set block [ord::get_db_block]
+  set added {}
+  set resized {}
+  set moved {}
+  set removed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend added $name
+      continue
+    }
+    lassign [dict get $before $name] master x y
+    lassign [cell_key $inst] now_master now_x now_y
+    if {$master ne $now_master} {
+      lappend resized $name
+    }
+    if {$x != $now_x || $y != $now_y} {
+      lappend moved $name
+    }
+  }
+  dict for {name key} $before {
+    if {[$block findInst $name] eq "NULL"} {
+      lappend removed $name
+    }
+  }
+  return [dict create added $added resized $resized moved $moved removed $removed]
+}
+
+# The start cells that the round resized, moved or removed, each once, as
+# sign-off prints them; a name with a bracket or a dollar sign is quoted
+# as a TOML basic string
+# Sign-off's placement item flags a start cell that moved or went; a cell
+# resized in place is a size, which logic allows, and an except entry that
+# matches no change fails the check (front end r5, first form)
+proc eco::write_frozen {changes} {
+  set names [lsort -unique [concat [dict get $changes moved] [dict get $changes removed]]]
+  set stream [open $::env(ECO_FROZEN) w]
+  puts $stream "# Written by flow/lib/eco.tcl in the ECO round of [file tail $::env(RESULTS_DIR)]"
+  puts $stream "# from [file tail $::env(ECO_SOURCE)]: the start cells that its change list and"
+  puts $stream "# repairs moved or removed. Generated; do not edit."
+  puts $stream "\[frozen\]"
+  set quoted {}
+  foreach name $names {
+    # as sign-off prints it: brackets without the database's escapes
+    set name [string map {\\[ [ \\] ]} $name]
+    lappend quoted "\"[string map {\\ \\\\ \" \\\"} $name]\""
+  }
+  puts $stream "except = \[[join $quoted {, }]\]"
+  close $stream
+  puts "eco: [llength $names] start cells in the frozen except list $::env(ECO_FROZEN)"
+}
+
+proc eco::write_record {changes rerouted} {
+  variable edits
+  variable margins
+  variable reasons
+  set stream [open $::env(ECO_CHANGES) w]
+  puts $stream "kind\tname\tdetail\treason"
+  dict for {kind value} $margins {
+    set reason [expr {[dict exists $reasons $kind] ? [dict get $reasons $kind] : "not set: 0"}]
+    puts $stream "margin\t$kind\t$value\t$reason"
+  }
+  foreach edit $edits {
+    puts $stream [join $edit "\t"]
+  }
+  foreach kind {added resized moved removed} {
+    foreach name [dict get $changes $kind] {
+      puts $stream "cell_$kind\t$name\t\t"
+    }
+  }
+  foreach name $rerouted {
+    puts $stream "net_rerouted\t$name\t\t"
+  }
+  close $stream
+  puts [format "eco: cells added %d, resized %d, moved %d, removed %d; nets rerouted %d" \
+    [llength [dict get $changes added]] [llength [dict get $changes resized]] \
+    [llength [dict get $changes moved]] [llength [dict get $changes removed]] [llength $rerouted]]
+}
+
+# ROUTING
 # Wires of each net whose pins changed, or that reaches a new, resized or
 # moved cell
 proc eco::destroy_changed_wires {cells pins} {
@@ -131,21 +389,13 @@ proc eco::destroy_changed_wires {cells pins} {
     }
   }
   set now [net_state]
-  set count 0
-  set kept 0
+  set nets {}
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    if {[$net isSpecial]} {
       continue
     }
     set name [$net getName]
     set touched [expr {![dict exists $pins $name] || [dict get $pins $name] ne [dict get $now $name]}]
-    # A clock net keeps its wires unless its pins changed: the tree's
-    # double-spaced nets rerouted with the rest ended in spacing and short
-    # violations (stage-eco-1)
-    if {!$touched && [$net getSigType] eq "CLOCK"} {
-      incr kept
-      continue
-    }
     if {!$touched} {
       foreach iterm [$net getITerms] {
         if {[dict exists $changed [[$iterm getInst] getName]]} {
@@ -155,33 +405,101 @@ proc eco::destroy_changed_wires {cells pins} {
       }
     }
     if {$touched} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend nets $name
     }
   }
-  puts "eco: [dict size $changed] new, resized or moved cells, wires of $count nets destroyed, $kept clock nets kept"
+  puts "eco: [dict size $changed] new, resized or moved cells, wires of [llength $nets] nets destroyed"
+  return $nets
 }
 
-# Names as the database and the router's log write them, brackets escaped,
-# so they are split on spaces rather than read as a Tcl list
-proc eco::destroy_named_wires {} {
-  if {![env_var_exists_and_non_empty ECO_DESTROY_NETS]} {
-    return
-  }
-  set block [ord::get_db_block]
-  foreach name [regexp -all -inline {\S+} $::env(ECO_DESTROY_NETS)] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "eco: ECO_DESTROY_NETS names $name, which is no net"
+# GUIDES
+# The start keeps the global router's guides of every net from the flow's
+# own route. The detailed router routes each net that has guides, so with
+# them it routed the whole block again from the kept wires, and ended with
+# spacing violations on the clock nets (stage-eco-1, stage-eco-2, run eco-1).
+# Only the nets without wires keep their guides: those of the incremental
+# global route for a net whose pins changed, the flow's own for a net that
+# a route pass named. eco_2_place.odb holds every guide, and each route
+# pass starts from it in a session of its own: a second detailed route in
+# one session starts from the state that the first left (run eco-1).
+# A net of more than one pin
+proc eco::connects {net} {
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
+}
+
+# Guides only on the nets without wires, each from the saved ones
+proc eco::keep_routed_wires {} {
+  set cleared 0
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
     }
     if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+      if {[llength [$net getGuides]]} {
+        $net clearGuides
+        incr cleared
+      }
+      continue
     }
-    puts "eco: wires of $name destroyed (ECO_DESTROY_NETS)"
+    if {![connects $net]} {
+      continue
+    }
+    if {![llength [$net getGuides]]} {
+      error "eco: [$net getName] has neither wires nor guides"
+    }
+    incr routed
   }
+  puts "eco: guides cleared on $cleared routed nets, given to $routed nets to route"
+  return $routed
 }
 
-# ROUTING
+# The router checks a kept wire against its net's non-default rule as a
+# whole, where its own route left the segments at the pins on the default
+# rule: read back, the clock nets' double-spaced rules (CTS_NDR_*) flag
+# 18 nm gaps beside the M1 and M2 rails and pins that the default rule and
+# the sign-off deck allow (run eco-1, probes x4 and x5). For the route,
+# each rule's layers take the layer's own spacing, and the spacings are
+# restored after it; a net with a rule that is routed again is routed at the
+# default spacing. The router writes the kept wires of the nets with rules
+# back with the same shapes but every segment marked TAPER (271 nets in the
+# front end's r5, whether the rules' spacings are eased, as here, or the
+# rules are taken off the nets), so sign-off's frozen check counts those
+# nets as rerouted (run eco-1).
+proc eco::set_aside_rules {} {
+  variable set_aside
+  set set_aside {}
+  set tech [[ord::get_db] getTech]
+  set rules [[ord::get_db_block] getNonDefaultRules]
+  foreach rule $rules {
+    foreach layer [$tech getLayers] {
+      if {[$layer getType] ne "ROUTING"} {
+        continue
+      }
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule eq "NULL" || [$layer_rule getSpacing] == [$layer getSpacing]} {
+        continue
+      }
+      lappend set_aside [list $layer_rule [$layer_rule getSpacing]]
+      $layer_rule setSpacing [$layer getSpacing]
+    }
+  }
+  puts "eco: [llength $set_aside] layer spacings of [llength $rules] non-default rules set to the layers' own for the route"
+}
+
+proc eco::restore_rules {} {
+  variable set_aside
+  foreach entry $set_aside {
+    lassign $entry layer_rule spacing
+    $layer_rule setSpacing $spacing
+  }
+  puts "eco: [llength $set_aside] layer spacings of the non-default rules restored"
+  set set_aside {}
+}
+
 proc eco::route_arguments {} {
   set arguments {}
   append_env_var arguments dbProcessNode -db_process_node 1
@@ -191,7 +509,11 @@ proc eco::route_arguments {} {
   append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  # A pass ends after route_iterations: a small change converges in a
+  # few, and violations that the router may not clear would take it to the
+  # flow's 64
+  variable route_iterations
+  lappend arguments -droute_end_iter $route_iterations
   return [concat [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1] $arguments]
 }
@@ -223,32 +545,84 @@ proc eco::nets_in_message {message} {
   return [dict values $nets]
 }
 
-# An ECO's detailed route can stop with DRT-1231 (a pin without an access
-# point) on a net that was not touched; that net's wires go too, and the
-# router runs again
-proc eco::route_changed {} {
-  variable access_retries
-  set arguments [route_arguments]
-  for {set round 0} {1} {incr round} {
-    # The error itself reads only "DRT-1231": the pin is named in the
-    # router's output, which tee keeps. tee parses its command as a list.
-    if {![catch {tee -variable output [concat log_cmd detailed_route $arguments]} message]} {
-      return
+# Signal nets named in the router's report of remaining violations
+proc eco::nets_in_report {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set stream [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  while {[gets $stream line] >= 0} {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet [string map {\\ ""} $name]]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
     }
-    if {![string match *DRT-1231* $message] || $round >= $access_retries} {
+  }
+  close $stream
+  return [dict values $nets]
+}
+
+# The router's count of violations after each of its iterations, from its
+# output
+proc eco::iteration_counts {output} {
+  set counts {}
+  foreach line [split $output "\n"] {
+    if {[regexp {Number of violations = ([0-9]+)} $line -> count]} {
+      lappend counts $count
+    }
+  }
+  return $counts
+}
+
+# One pass of the detailed route of the nets without wires. A pass can
+# stop with DRT-1231 (a pin without an access point) where the router would
+# rip up a kept net near a changed one, or end with violations on kept
+# wires: the nets so named go into ECO_REROUTE, lose their wires in the
+# next pass and are routed there, at most reroute_passes passes in all.
+# Returns 1 when the pass routed clean.
+namespace eval eco {
+  variable reroute_passes 4
+  variable route_iterations 10
+}
+
+proc eco::route_pass {pass} {
+  variable reroute_passes
+  # The error itself reads only "DRT-1231": the pin is named in the
+  # router's output, which tee keeps. tee parses its command as a list.
+  set failed [catch {tee -variable output [concat log_cmd detailed_route [route_arguments]]} message]
+  set counts [iteration_counts $output]
+  for {set i 0} {$i < [llength $counts]} {incr i} {
+    puts "eco: detailed route pass $pass, iteration $i: [lindex $counts $i] violations"
+  }
+  if {$failed} {
+    if {![string match *DRT-1231* $message]} {
       error $message
     }
     set nets [nets_in_message $output]
-    if {![llength $nets]} {
-      error "eco: no net found in the router's DRT-1231 lines"
+    set why "DRT-1231"
+  } else {
+    set violations [drc_count]
+    puts "eco: detailed route pass $pass ends with $violations violations"
+    if {!$violations} {
+      return 1
     }
-    foreach net $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "eco: DRT-1231, wires of [$net getName] destroyed; naming it in ECO_DESTROY_NETS saves this route next time"
-    }
+    set nets [nets_in_report]
+    set why "violations"
   }
+  if {![llength $nets]} {
+    error "eco: no signal net named by the router's $why lines"
+  }
+  if {$pass >= $reroute_passes} {
+    error "eco: $why on [llength $nets] nets after $pass passes"
+  }
+  set stream [open $::env(ECO_REROUTE) a]
+  foreach net $nets {
+    puts $stream [$net getName]
+    puts "eco: $why on [$net getName], routed again in pass [expr {$pass + 1}]"
+  }
+  close $stream
+  close [open $::env(ECO_AGAIN) w]
+  return 0
 }
 
 # Routing violations in the router's report
@@ -269,9 +643,17 @@ proc eco::drc_count {} {
 }
 
 # ROUND
-proc eco::round {} {
+# CHANGES is the level's change list, a script of eco::margin, eco::resize,
+# eco::split_off and eco::delay_in_front calls
+proc eco::round {changes} {
+  variable margins
   set start [clock seconds]
   file mkdir $::env(RESULTS_DIR) $::env(REPORTS_DIR)
+  foreach name {ECO_SOURCE ECO_FROZEN ECO_CHANGES} {
+    if {![env_var_exists_and_non_empty $name]} {
+      error "eco: $name not set"
+    }
+  }
   load_routed
   report_figures "ECO, before"
 
@@ -280,16 +662,18 @@ proc eco::round {} {
   set pins [net_state]
   log_cmd global_route -start_incremental
 
-  # Repair of design rules, then setup, then hold, which may use the LVT
-  # delay cells as after the clock tree. The round reads the extracted
-  # layout, so it repairs to the constraints' own uncertainty with no margin
-  # beyond it (ECO_SETUP_MARGIN and ECO_HOLD_MARGIN, 0 ps unless given): the
-  # flow's 15 ps hold margin stands for the drift from estimated to
-  # extracted parasitics, which an extracted layout does not have, and gave
-  # 275 hold buffers in stage-eco-1.
-  set ::env(SETUP_SLACK_MARGIN) [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
-  set ::env(HOLD_SLACK_MARGIN) [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
-  puts "eco: setup margin $::env(SETUP_SLACK_MARGIN) ps, hold margin $::env(HOLD_SLACK_MARGIN) ps"
+  # The change list, then repair of design rules, setup and hold at the
+  # level's margins, hold with the LVT delay cells as after the clock tree.
+  # Buffers of the start are not removed, so that every start cell stays.
+  uplevel #0 $changes
+  set ::env(SETUP_SLACK_MARGIN) [dict get $margins setup]
+  set ::env(HOLD_SLACK_MARGIN) [dict get $margins hold]
+  set ::env(SLEW_MARGIN) [dict get $margins slew]
+  set ::env(CAP_MARGIN) [dict get $margins cap]
+  set ::env(SKIP_BUFFER_REMOVAL) 1
+  dict for {kind value} $margins {
+    puts "eco: $kind margin $value"
+  }
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
@@ -299,31 +683,81 @@ proc eco::round {} {
   repair_timing_helper -hold -max_buffer_percent $::env(BACKEND_MAX_BUFFER_PERCENT)
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   report_figures "ECO, after repair, changed nets unextracted"
+  write_step eco_1_repair
 
   legalise $cells
-  destroy_changed_wires $cells $pins
-  destroy_named_wires
+  set changes [changes $cells]
+  write_frozen $changes
+
+  set rerouted [destroy_changed_wires $cells $pins]
   log_cmd global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  route_changed
+  write_record $changes [lsort $rerouted]
+  log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+  write_step eco_2_place
+  puts "eco: placement step done in [expr {[clock seconds] - $start}] s"
+}
+
+# ROUTE
+# One route pass from eco_2_place.odb (flow/lib/eco_route.tcl): the nets
+# that earlier passes named lose their wires; on a clean route, fill and
+# 6_1_fill.odb.
+proc eco::route {} {
+  set start [clock seconds]
+  foreach name {ECO_CHANGES ECO_REROUTE ECO_AGAIN ECO_PASS} {
+    if {![env_var_exists_and_non_empty $name]} {
+      error "eco: $name not set"
+    }
+  }
+  set pass $::env(ECO_PASS)
+  log_cmd read_db $::env(RESULTS_DIR)/eco_2_place.odb
+  set block [ord::get_db_block]
+  set named {}
+  if {[file exists $::env(ECO_REROUTE)]} {
+    set stream [open $::env(ECO_REROUTE)]
+    set named [lsort -unique [split [string trim [read $stream]] "\n"]]
+    close $stream
+  }
+  foreach name $named {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: $::env(ECO_REROUTE) names $name, which is no net"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: route pass $pass, [llength $named] nets named by earlier passes"
+  if {[keep_routed_wires]} {
+    set_aside_rules
+    set clean [route_pass $pass]
+    restore_rules
+    if {!$clean} {
+      puts "eco: route pass $pass leaves work for pass [expr {$pass + 1}]"
+      return
+    }
+  } else {
+    puts "eco: no net to route"
+    close [open $::env(REPORTS_DIR)/5_route_drc.rpt w]
+  }
   if {![design_is_routed]} {
     error "eco: design has unrouted nets"
   }
-  set violations [drc_count]
-  puts "eco: $violations routing violations after detailed route"
+  set stream [open $::env(ECO_CHANGES) a]
+  foreach name $named {
+    puts $stream "net_rerouted\t$name\t\trouter, pass $pass"
+  }
+  close $stream
+  puts "eco: [llength $named] more nets rerouted on the router's word"
+  write_step eco_3_route
 
   log_cmd filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
   report_design_area
-  if {$violations} {
-    log_cmd write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
-    error "eco: $violations routing violations, see $::env(REPORTS_DIR)/5_route_drc.rpt"
-  }
   # Written whatever WRITE_ODB_AND_SDC_EACH_STAGE says: the final report
-  # reads them
+  # reads it
   log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-  log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
-  puts "eco: round done in [expr {[clock seconds] - $start}] s"
+  puts "eco: route pass $pass done in [expr {[clock seconds] - $start}] s"
 }
