@@ -8,9 +8,10 @@ corner a session, then the top), and the sign-off of each level as it was
 ready, ``make signoff-lpm_stage`` / ``signoff-lpm_fe`` / ``signoff-lpm_top``
 with ``SIGNOFF_ARGS=--record``, then ``make signoff-own``. These are the
 parts of ``make signoff``, run in an order that let the partitions' sign-off
-overlap the top's build. The clone has no ``../shared``, so sign-off reports
+overlap the top's build. The clone was not made beside the locked limits, so sign-off reports
 ``lock`` as not applicable there. Sign-off output in
-``closure-1/signoff_*.txt``; first setup and hold paths of each partition in
+``closure-1/signoff_*.txt`` (the sign-off's path to the locked limits'
+folder written ``<lock>``); first setup and hold paths of each partition in
 ``closure-1/*_worst_paths.txt``.
 
 Partitions

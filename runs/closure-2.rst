@@ -16,12 +16,13 @@ own checks (``signoff-own``: the chain flush of every level and flat timing
 at both corners in both modes). It took 155 min 55 s and ended with exit
 status 2, because flat timing found one port path of the top with negative
 hold slack (below); every sign-off run in it says SIGNOFF PASS. The clone
-has no ``../shared``, so its runs report ``lock`` as not applicable; the
+was not made beside the locked limits, so its runs report ``lock`` as not applicable; the
 lock is compared in the working tree. Summaries of the three sign-off runs
 (scripts/signoff_summary.py on each report.json), the top's worst setup and
 hold paths, the flat timing tables, the chain flush lines and the top's
 port-register arrivals are in ``closure-2/``; the figures are in
-runs/signoff.csv.
+runs/signoff.csv. In those excerpts the sign-off's path to the locked
+limits' folder is written ``<lock>``.
 
 Partitions
 ----------

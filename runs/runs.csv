@@ -37,3 +37,6 @@ closure-1,all,stage and front end SIGNOFF PASS; top SIGNOFF FAIL (port skew, one
 top-clock-1,lpm_top,clock step and global route on t10's placement (t11x); stage drc and lvs on renamed vias (rtest),+10.6 (global route),0.0,+12.9 (global route),0,-,-,-
 closure-2,all,one make signoff of a fresh clone; SIGNOFF PASS at every level and with --release,+26.1 / +2.7 / +46.5,0.0,+9.9 / +5.3 / +6.1,0,0,-,-
 stage-eco-2,lpm_stage,ECO round on the signed-off r4 stage stopped (157 routing violations),+24.7 (unextracted repair view),0.0,+10.6,-,157,-,-
+eco-1,lpm_fe / lpm_top,router probes x1 to x6 on 1.0's databases; ECO rounds fe r5 and top t12 routed,+16.7 (fe round's unextracted view),0.0,+5.3 / +6.1,0,0,-,-
+record-1.1,all,sign-off with --record of stage r4 / fe r5 / top t12 in the working tree; SIGNOFF PASS at every level; own checks pass,+26.1 / +16.9 / +46.4,0.0,+9.9 / +5.3 / +6.1,0,0,-,-
+e5,lpm_top / lpm_fe / lpm_stage,bench runs for two mutant kinds; design bench coverage mutants,-,-,-,-,-,-,-

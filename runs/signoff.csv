@@ -11,18 +11,18 @@ lpm_fe,bench_v4_latency_cycles,43
 lpm_fe,bench_v4_per_kcycle,2000
 lpm_fe,bench_v6_per_kcycle,1000
 lpm_fe,bench_worst_passes,10
-lpm_fe,cell_area_um2,4627.79
+lpm_fe,cell_area_um2,4628.17
 lpm_fe,core_area_um2,12476.3
 lpm_fe,die_area_um2,13180.3
 lpm_fe,excepted_endpoints,0
 lpm_fe,exceptions,1
-lpm_fe,hold_slack_ns,0.005347
+lpm_fe,hold_slack_ns,0.005338
 lpm_fe,period_ns,0.8889
-lpm_fe,power_mw,99.7906
-lpm_fe,setup_slack_ns,0.002737
+lpm_fe,power_mw,99.7908
+lpm_fe,setup_slack_ns,0.016867
 lpm_fe,synth_cells,20205
 lpm_fe,timed_endpoints,28084
-lpm_fe,wire_length_um,269460
+lpm_fe,wire_length_um,269484
 lpm_stage,bench_busy_from_ns,2981
 lpm_stage,bench_busy_to_ns,10755
 lpm_stage,bench_cycles,12396
@@ -59,18 +59,18 @@ lpm_top,bench_v4_latency_cycles,43
 lpm_top,bench_v4_per_kcycle,2000
 lpm_top,bench_v6_per_kcycle,1000
 lpm_top,bench_worst_passes,10
-lpm_top,cell_area_um2,928.163
+lpm_top,cell_area_um2,928.279
 lpm_top,core_area_um2,91256.2
 lpm_top,die_area_um2,92428.6
 lpm_top,excepted_endpoints,396
 lpm_top,exceptions,11
-lpm_top,hold_slack_ns,0.006117
+lpm_top,hold_slack_ns,0.006099
 lpm_top,max_delays_ns,13.3889
 lpm_top,period_ns,0.8889
-lpm_top,power_mw,307.814
-lpm_top,setup_slack_ns,0.046475
+lpm_top,power_mw,307.813
+lpm_top,setup_slack_ns,0.046388
 lpm_top,synth_cells,3410
 lpm_top,timed_endpoints,19068
 lpm_top,v4_per_lane_kcycle,500
 lpm_top,v6_per_lane_kcycle,250
-lpm_top,wire_length_um,126958
+lpm_top,wire_length_um,126965
