@@ -200,7 +200,8 @@ The first full pass (every level routed and signed off once) was read path
 by path against its sign-off reports. Each row names a cause in the
 implementation, not only its symptom. Rows C9 to C12 come from the top's
 runs t10 and t11 and their experiments (run records top-clock-1 and
-closure-2).
+closure-2). Rows E1 to E7 come from the review of release 1.0 and are
+worked in release 1.1 (run records eco-1 and record-1.1).
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +262,7 @@ closure-2).
        the 10 ps by which estimated hold overstated extracted hold in the
        first pass (flow/lib/backend.mk).
      - stage r2 without setup, hold, slew or skew miss before any ECO
-     - closed for the main flow: every level signed off with no ECO (closure-2). Open for the ECO stage: run on the signed-off stage (stage-eco-2) it repaired nothing beyond three slew buffers and kept every clock net, but its detailed route ended with 157 spacing violations, 92 of them on clock nets, cause not found
+     - closed for the main flow: every level signed off with no ECO (closure-2). For the ECO stage, the cause of stage-eco-2's 157 violations was found and mended in release 1.1 (E1, run eco-1)
    * - C5
      - The top drops 4.87% (VSS) at the front end's supply pins, the front
        end 1.70% on its own, against 3% for both together.
@@ -341,4 +342,87 @@ closure-2).
        flat check of the top's port paths against the top's own mean would
        be a new check, to be shown failing on a bad input first.
      - flat timing of closure-2 (diagnostic run of the flat session)
-     - open (own check, port path only; every hop closes)
+     - closed in release 1.1 by the path's own fix (E3): +10.0 ps in flat timing (record-1.1); the check unchanged
+   * - E1
+     - The ECO stage's router: three nets changed in stage-eco-2, yet the
+       first pass reported 185 violations, the route stopped on DRT-1231 at
+       pins of untouched nets, and 157 spacing violations (92 on clock
+       nets) remained after 64 iterations.
+     - high
+     - Causes found by probing the router on release 1.0's routed databases
+       (run eco-1): the start keeps every net's guides, so the router routed
+       the whole block again; read back, the clock nets' double-spaced rules
+       flag gaps that the default rule allows; a kept net that the router
+       rips up has no access point in that session; a second route in one
+       session starts from the first one's state. The round gives guides
+       only to the nets without wires, sets the rules' spacings to the
+       layers' own for the route, and routes in passes of their own
+       sessions, each pass taking the nets that the last one named.
+     - runs eco-1 (probes x1 to x6 on the stage and the front end; front
+       end r5 and top t12 routed with 0 violations)
+     - closed: front end r5 routes with 0 violations in two passes (the first stopped on DRT-1231 at a kept net) and top t12 in one (run eco-1); sign-offs routing, drc and lvs pass at both (record-1.1). Left: the router still counts violations in its first iteration, and it writes the kept wires of nets with rules back with TAPER marks (same shapes), which ``nets_rerouted`` counts
+   * - E2
+     - Nothing proved an ECO's extent.
+     - high
+     - ``signoff/lpm_fe_eco.toml`` and ``signoff/lpm_top_eco.toml``: the
+       level's configuration and ``[frozen]`` against the release
+       database (ports, pins, pin order, outline, clock tree, logic,
+       placement), with the except list that the round writes as it
+       applies the change list; ``make check-start-*`` compares the
+       rebuilt start's database hashes with closure-2's
+       (``flow/release-1.0.sha1``) before each round and stops on a
+       mismatch (its bad-input cases in CI).
+     - the ECO variants' sign-off runs (record-1.1)
+     - closed: ``frozen`` passes at front end r5 (cells added 2, removed 0, resized 3, moved 2, nets rerouted 249) and top t12 (1, 0, 4, 2, 58) with the rounds except lists; the start hashes matched before each round (record-1.1, eco-1)
+   * - E3
+     - The top's port path from ``scan_in[0]`` to ``trunk_cmd[34]``'s scan
+       input held by -3.3 ps at FF in flat timing (C12).
+     - medium
+     - A delay cell (HB1xp67) in front of the scan input, by the top's
+       change list; the flat check unchanged.
+     - top t12 sign-off and flat timing (record-1.1)
+     - closed: +10.0 ps of hold at FF in flat timing (record-1.1, ``flat_scan_in.txt``); the tops sign-off passes at +6.1 ps worst hold
+   * - E4
+     - The front end's worst setup was +2.7 ps (a clock gate's enable
+       behind a 65- and a 28-load buffer tree), the top's worst slew
+       311.6 ps against 320.
+     - medium
+     - Front end: the gate's enable split off the tree onto a buffer of its
+       own, its driver and two BUFx5 of the next path sized up, setup
+       repair at a 12 ps margin. Top: the drivers of the four pins over
+       304 ps sized up, slew repair at a 5% margin. The flow's 15% slew
+       and capacitance margins are not used by the rounds.
+     - front end r5 and top t12 sign-off (record-1.1)
+     - closed: front end setup +16.9 ps at SS; the tops worst slew 299.2 ps, 6.5% under the limit (record-1.1)
+   * - E5
+     - Two catchable mutant kinds had no test.
+     - medium
+     - Two phases of the ``contended`` run, written from the
+       specification; each fault as a patch that ``make
+       check-mutant-tests`` shows failing its run (in CI).
+     - bench run e5; the sign-off runs' mutants (record-1.1)
+     - closed: both kinds caught; mutants 28 of 30 at the top and 29 of
+       30 in the front end (run e5)
+   * - E6
+     - ``repeat_port_wires`` walked the output ports as
+       ``buffer_logic_outputs`` does.
+     - low
+     - One walk (``top_clock::signal_outputs`` and ``net_driver``); the
+       driver is read when a port's turn comes, since a buffer put on one
+       port's net drives every port of that net (a first form that read
+       all drivers first buffered five ports twice and changed the
+       database).
+     - rebuild of t11 from the merged file
+     - closed: 3_place, 4_cts, 5_2_route and 6_final of the rebuilt t11
+       equal closure-2's hashes
+   * - E7
+     - The release runs did not compare the lock: the fresh clone was made
+       where sign-off's ``lock`` check finds no locked limits, so the check
+       was not applicable.
+     - low
+     - The clean clone of release 1.1 is made in the folder beside the
+       locked limits, as ``signoff lock`` expects, with its build folder
+       linked to a cache folder (README, Release 1.1).
+     - the release run of 1.1
+     - open: that run is the next step (README)
+

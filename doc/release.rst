@@ -1,5 +1,42 @@
+Releases
+========
+
+Release 1.1 (recorded, not yet released)
+----------------------------------------
+
+Release 1.1 keeps release 1.0's stage (r4) and takes a front end r5 and a
+top t12 made by ECO rounds on 1.0's routed databases (Design review,
+Implementation review E1 to E7; run records eco-1 and record-1.1):
+
+* front end r5: the enable of clock gate ``_30848_`` split off its buffer
+  tree, its driver and two buffers of the next path sized up; worst setup
+  +16.9 ps at SS (1.0: +2.7 ps);
+* top t12: a delay cell on the ``scan_in[0]`` scan path (+10.0 ps of hold
+  at FF in flat timing, 1.0: -3.3 ps) and four drivers sized up (worst slew
+  299.2 ps, 1.0: 311.6 ps);
+* the bench: two phases of the ``contended`` run that kill the last two
+  catchable mutant kinds;
+* each ECO variant signed off with ``[frozen]`` against its release-1.0
+  database (``signoff/lpm_fe_eco.toml``, ``signoff/lpm_top_eco.toml``).
+
+Its figures were recorded with ``--record`` in the working tree at commit
+a14b2c2 (run record-1.1): SIGNOFF PASS at every level with the lock
+compared (stage 28 checks, front end 29, top 30), and the project's own
+checks pass. The release run is one command in a fresh clone made beside
+the locked limits, with an empty build folder (README, Release run):
+
+.. code-block:: sh
+
+   make signoff SIGNOFF_ARGS=--release
+
+It rebuilds 1.0's databases with the plain flow, compares their hashes with
+``flow/release-1.0.sha1``, builds r5 and t12 by their rounds, and signs off
+every level against runs/signoff.csv. It has not been made; until it passes,
+release 1.1 has no commit, and the hand-off views and notes stay those of
+release 1.0.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Aoudad-LPM is commit ff66d90: its RTL (frozen at 0c6298e),
 benches, constraints, flow, design files and sign-off configurations. It
@@ -28,12 +65,12 @@ scripts with their make targets and CI cases (IR maps, the budget table,
 the sign-off summary), and runs/signoff.csv as the ``--record`` runs wrote
 it, which the release runs compared; none of them changes the RTL,
 benches, constraints, designs, sign-off configurations, or a step of the
-build or of a sign-off run. The clone has no ``../shared``, so the runs
+build or of a sign-off run. The clone was not made beside the locked limits, so the runs
 there report ``lock`` as not applicable; ``signoff run --only lock`` in the
 working tree compares the locked limits and passes at every level.
 
 Sign-off verdicts
------------------
+~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -60,14 +97,14 @@ Sign-off verdicts
        applicable: lock, frozen, antenna, rebuilt, faults
 
 Reasons for the checks that were not applicable, as the runs give them:
-``lock``, no ``../shared`` in the clone; ``frozen``, the configuration
+``lock``, no locked limits beside the clone; ``frozen``, the configuration
 freezes nothing; ``antenna``, the kit has no antenna rules; ``rebuilt``, no
 committed view is listed; ``levels`` at a partition, no hardened block below
 it; ``faults``, none listed; ``record`` in a ``--record`` run, the figures
 were written, not compared.
 
 Figures
--------
+~~~~~~~
 
 Each from the sign-off runs of closure-2 unless named otherwise; the README
 gives them against the specification's targets.
@@ -134,7 +171,7 @@ table in Hand-off notes come from the same flat timing and databases; the
 clock insertion delays and power in Integration notes from the same runs.
 
 Open and unchecked
-------------------
+~~~~~~~~~~~~~~~~~~
 
 * Flat timing, own check: the top's port path from ``scan_in[0]`` to
   ``trunk_cmd[34]``'s scan input misses hold by 3.3 ps at FF in ``func``.

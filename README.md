@@ -20,67 +20,79 @@ an empty build folder built every level and signed it off: `lpm_stage`,
 `lpm_fe` and `lpm_top` each reach SIGNOFF PASS (run closure-2), and `signoff
 run --release` on the same databases passes at every level (stage and front
 end 28 checks, top 29). The command itself ended with exit status 2, from
-the project's own flat timing: one top port path misses hold by 3.3 ps
-against the flat session's clock reference, which is not the top's (Closed
-and open); every hop between the levels closes. The commits after ff66d90
-add run records, documents, pictures, report scripts (IR maps, the budget
-table, a sign-off summary) with their make targets and bad-input cases in
-CI, and runs/signoff.csv as the --record runs wrote it; none changes the
-RTL, benches, constraints, designs, sign-off configurations or a step of the
-build or of a sign-off run. RTL freeze: the RTL of commit 0c6298e. Release
-1.0 (doc/release.rst) gives the release; Hand-off notes and Integration
-notes (doc/handoff.rst, doc/integration.rst) what the NPU top takes.
+the project's own flat timing: one top port path missed hold by 3.3 ps
+against the flat session's clock reference, which is not the top's.
+Release 1.0 stays buildable: `git checkout ff66d90` and the same command;
+from the current files, `make signoff VARIANT=r4 TOP_VARIANT=t11` builds
+the same databases (a rebuild of t11 from them gave closure-2's database
+hashes after placement, the clock step, routing and the final report, run
+record eco-1). RTL freeze: the RTL of commit 0c6298e.
 
-The figures below come from closure-2 (commit ff66d90, variants r4 and t11)
-unless a row names another run. The clone has no `../shared`, so its
-sign-off runs report the `lock` check as not applicable; the lock was
-compared in the working tree.
+**Release 1.1 is recorded and not yet released.** It keeps 1.0's stage (r4)
+and takes a front end r5 and a top t12 made by ECO rounds on 1.0's routed
+databases (Implementation review E1 to E7): the front end's worst setup
++16.9 ps (1.0: +2.7 ps), the top's worst slew 299.2 ps (311.6), the flat
+timing's `scan_in[0]` path closed by a delay cell, two bench phases that
+kill the last two catchable mutant kinds, and a sign-off configuration for
+each ECO variant whose `[frozen]` section proves what the round changed.
+Its figures were recorded in the working tree (run record-1.1, with
+`--record`; runs/signoff.csv). The release run, one `make signoff
+SIGNOFF_ARGS=--release` of a fresh clone made beside the locked limits
+(below, Release run), has not been made: it is the next step, in a session
+of its own. Releases (doc/release.rst) gives both releases; Hand-off
+notes and Integration notes (doc/handoff.rst, doc/integration.rst) what the
+NPU top takes, still from 1.0's databases.
+
+The figures below come from run record-1.1 (the working tree's sign-off
+runs of stage r4, front end r5 and top t12, each SIGNOFF PASS, the lock
+compared) unless a row names another run.
 
 ## Targets and results
 
 | target (specification) | bound | measured | source |
 |---|---|---|---|
-| IPv4 port to port, uncontended | at most 60 cycles | 43 cycles | bench `workload` in the sign-off runs of closure-2 |
+| IPv4 port to port, uncontended | at most 60 cycles | 43 cycles | bench `workload` in the sign-off runs of record-1.1 |
 | walk pass with reissue turn-around | at most 28 cycles | 23 cycles | same runs |
 | lanes | 3 or 4 | 4 | same runs |
 | IPv4 throughput, 2 ports, no bank conflict | 1,996 per 1,000 cycles | 2,000 | same runs |
 | IPv6 throughput, 1 port, no bank conflict | 996 per 1,000 cycles | 1,000 | same runs |
 | both ports on one table (design review R2) | 2 IPv4 a cycle | 2,000 per 1,000 cycles | bench `sametable`, same runs |
-| die area at RTL freeze | stage 16,300, front end 13,300, top 96,000 um2 | 16,206, 13,180, 92,429 um2 | sign-off runs of closure-2 (goals) |
+| die area at RTL freeze | stage 16,300, front end 13,300, top 96,000 um2 | 16,206, 13,180, 92,429 um2 | sign-off runs of record-1.1 (goals; the ECO rounds keep every outline) |
 | SLVT share per level | at most 35% | stage 7.4%, front end 2.9%, top 5.6% of the logic cells | `scripts/vt_share.tcl` on the final databases of closure-2 |
 | channels between partitions | at most 12 um | 6.048 and 6.102 um | `scripts/channels.tcl`, top run t5 (same outline since) |
-| setup / hold at SS and FF, extracted | 0 | stage +26.1 / +9.9 ps; FE +2.7 / +5.3 ps; top +46.5 / +6.1 ps | sign-off runs of closure-2 (slack) |
+| setup / hold at SS and FF, extracted | 0 | stage +26.1 / +9.9 ps; FE +16.9 / +5.3 ps (1.0: +2.7 / +5.3); top +46.4 / +6.1 ps | sign-off runs of record-1.1 (slack) |
 | clock-pin slew at TT | 60 ps (ASAP7) | stage 20.2 ps; FE 28.3 ps; top 29.4 ps | same runs (clocks) |
-| port-register skew | 44.4 ps (`clk`), 125 ps (`hclk`) | stage 41.9 ps; FE 28.2 ps; top 31.9 ps (`clk`), 17.7 ps (`hclk`) | same runs (clocks) |
-| static IR drop per rail, levels added | 3% | stage 0.59%; FE 1.07%; top 1.74% (VDD) / 1.72% (VSS) at the front end's pins with every partition's current; a bound of 2.81% at the front end's cells with its own drop added (VDD; 2.70% VSS) | same runs (ir); maps: [stage](doc/images/lpm_stage_VSS_ir.png), [front end](doc/images/lpm_fe_VDD_ir.png), [top](doc/images/lpm_top_VDD_ir.png) |
-| power at TT, workload | (reported) | 307.8 mW: front end 99.79, each stage 51.66, top's own cells 1.37 mW | same runs (power) |
-| mutants caught (all / control) | 85% / 70% | top 90% / 85%; FE 90% / 80%; stage 100% / 100% | same runs (mutants) |
+| port-register skew | 44.4 ps (`clk`), 125 ps (`hclk`) | stage 41.9 ps; FE 28.2 ps; top 32.4 ps (`clk`), 17.7 ps (`hclk`) | same runs (clocks) |
+| worst slew at SS, signal pins | 320 ps; the top at least 5% under (Implementation review E4) | stage 298.1 ps; FE 306.2 ps; top 299.2 ps (1.0: 311.6 ps) | same runs (electrical) |
+| static IR drop per rail, levels added | 3% | stage 0.59%; FE 1.07%; top 1.74% (VDD) / 1.72% (VSS) at the front end's pins with every partition's current; a bound of 2.81% at the front end's cells with its own drop added (VDD; 2.70% VSS) | same runs (ir); maps from closure-2: [stage](doc/images/lpm_stage_VSS_ir.png), [front end](doc/images/lpm_fe_VDD_ir.png), [top](doc/images/lpm_top_VDD_ir.png) |
+| power at TT, workload | (reported) | 307.8 mW: front end 99.79, each stage 51.66 mW | same runs (power) |
+| mutants caught (all / control) | 85% / 70% | top 93% / 85%; FE 97% / 80%; stage 100% / 100% | same runs (mutants) |
 | RTL line and branch coverage | 90% | 100% / 100% at every level | same runs (coverage) |
 | DRC and LVS | no class beyond a stock block's | pass at every level | same runs (drc, lvs) |
-| flat timing across the levels, every hop, SS and FF, both modes | 0 | every hop closes; least hop setup +113.5 ps (fence `fe_top`, SS), least hop hold +10.8 ps (result `s3_top`, FF); one top port path (`scan_in[0]`) -3.3 ps of hold at FF against the flat mean (open, Design review C12) | `make signoff-own` of closure-2 |
+| flat timing across the levels, every hop, SS and FF, both modes | 0 | every hop closes; least hop setup +113.6 ps (fence `fe_top`, SS), least hop hold +10.8 ps (result `s3_top`, FF); the top's `scan_in[0]` path +10.0 ps of hold at FF (1.0: -3.3 ps) | `make signoff-own` of record-1.1 |
 
-Flat timing of the final databases by hop group (closure-2, `make
+Flat timing of the final databases by hop group (record-1.1, `make
 signoff-own`): the least slack of each group over SS and FF, with its hop
-and corner, from runs/closure-2/flat_timing_*.tsv. Every hop closes; the
+and corner, from runs/record-1.1/flat_timing_*.tsv. Every hop closes; the
 per-hop figures and the stations of each bus are in Hand-off notes, Bus
 table.
 
 | hop group | setup, `func` | hold, `func` | setup, `shift` | hold, `shift` |
 |---|---|---|---|---|
-| ring | +280.0 ps (`fe_s0`, SS) | +36.5 ps (`fe_s0`, FF) | +9391.1 ps (`fe_s0`, SS) | +72.8 ps (`s0_s1`, FF) |
+| ring | +280.1 ps (`fe_s0`, SS) | +36.6 ps (`fe_s0`, FF) | +9391.2 ps (`fe_s0`, SS) | +72.8 ps (`s0_s1`, FF) |
 | return | +291.0 ps (`s1_s0`, SS) | +37.0 ps (`s2_s1`, FF) | +9419.7 ps (`s1_s0`, SS) | +73.9 ps (`s2_s1`, FF) |
-| key | +121.7 ps (`port_fe`, SS) | +19.7 ps (`port_fe`, FF) | +4142.1 ps (`port_fe`, SS) | +27.5 ps (`port_fe`, FF) |
-| result | +187.3 ps (`top_port`, SS) | +10.8 ps (`s3_top`, FF) | +4234.0 ps (`top_port`, SS) | +75.9 ps (`s3_top`, FF) |
-| config | +183.0 ps (`top_s3`, SS) | +54.4 ps (`top_s1`, FF) | +9294.1 ps (`top_s3`, SS) | +66.0 ps (`top_s2`, FF) |
-| fence | +113.5 ps (`fe_top`, SS) | +122.5 ps (`fe_top`, FF) | +9224.6 ps (`fe_top`, SS) | +122.5 ps (`fe_top`, FF) |
-| reset | +116.4 ps (`top_s3`, SS) | +136.8 ps (`top_s1`, FF) | +9227.5 ps (`top_s3`, SS) | +136.8 ps (`top_s1`, FF) |
+| key | +121.7 ps (`port_fe`, SS) | +20.2 ps (`port_fe`, FF) | +4142.2 ps (`port_fe`, SS) | +27.6 ps (`port_fe`, FF) |
+| result | +187.3 ps (`top_port`, SS) | +10.8 ps (`s3_top`, FF) | +4234.0 ps (`top_port`, SS) | +76.0 ps (`s3_top`, FF) |
+| config | +183.0 ps (`top_s3`, SS) | +52.8 ps (`top_s1`, FF) | +9294.1 ps (`top_s3`, SS) | +66.0 ps (`top_s2`, FF) |
+| fence | +113.6 ps (`fe_top`, SS) | +122.4 ps (`fe_top`, FF) | +9224.7 ps (`fe_top`, SS) | +122.4 ps (`fe_top`, FF) |
+| reset | +116.3 ps (`top_s3`, SS) | +136.8 ps (`top_s1`, FF) | +9227.4 ps (`top_s3`, SS) | +136.8 ps (`top_s1`, FF) |
 | ahb | +936.2 ps (`port_top`, SS) | +20.8 ps (`port_top`, FF) | +4031.9 ps (`top_port`, SS) | +21.5 ps (`port_top`, FF) |
 
 Cell counts after synthesis: stage 13,351 (plan 21,000), front end 20,205
 (plan 19,000), top's own logic 3,410 (plan 13,000). As placed and routed
-(sign-off's `placed_cells`, no fill, decap or tap): stage 22,732 (four
-times), front end 33,181, top 5,772, together 129,881 against the plan's
-116,000 (the top's sign-off figure `all_levels_cells`, which counts
+(sign-off's `placed_cells`, no fill, decap or tap, record-1.1): stage
+22,732 (four times), front end 33,183, top 5,773, together 129,884 against
+the plan's 116,000 (the top's sign-off figure `all_levels_cells`, which counts
 differently, is 73,333). `LANES` is at its planned maximum of 4, and nothing
 was added to reach a size.
 
@@ -89,17 +101,21 @@ Outlines at freeze: stage 120.042 x 135 um, front end 97.632 x 135 um, die
 
 ## Sign-off runs
 
-| level | variant | commit | verdict (`--record`, closure-2) | `--release` on the same databases |
+| level | variant | commit | run | verdict |
 |---|---|---|---|---|
-| `lpm_stage` | r4 | ff66d90 (fresh clone) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
-| `lpm_fe` | r4 | ff66d90 (fresh clone) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
-| `lpm_top` | t11 | ff66d90 (fresh clone) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| `lpm_stage` | r4 | ff66d90 (fresh clone) | closure-2, `--record`; then `--release` | SIGNOFF PASS, 27 checks; `--release` 28 |
+| `lpm_fe` | r4 | ff66d90 (fresh clone) | closure-2, `--record`; then `--release` | SIGNOFF PASS, 27 checks; `--release` 28 |
+| `lpm_top` | t11 | ff66d90 (fresh clone) | closure-2, `--record`; then `--release` | SIGNOFF PASS, 28 checks; `--release` 29 |
+| `lpm_stage` | r4 | a14b2c2 (working tree) | record-1.1, `--record` | SIGNOFF PASS, 28 checks (lock compared) |
+| `lpm_fe` | r5 (ECO of r4) | a14b2c2 (working tree) | record-1.1, `--record` | SIGNOFF PASS, 29 checks (lock, frozen) |
+| `lpm_top` | t12 (ECO of t11) | a14b2c2 (working tree) | record-1.1, `--record` | SIGNOFF PASS, 30 checks (lock, frozen, levels) |
 
-`runs/signoff.csv` holds the figures recorded by the closure-2 runs. runs/
-has a record of each run that decided something: closure-2 (this build),
-top-clock-1 (the causes of t10's open items), stage-eco-2 (the ECO stage on
-the signed-off stage), closure-1 and the earlier ones; runs/runs.csv lists
-them.
+`runs/signoff.csv` holds the figures recorded by the record-1.1 runs,
+which the release run of 1.1 is to compare. runs/ has a record of each run
+that decided something: record-1.1 (the figures of 1.1), eco-1 (the ECO
+stage's router: causes and mend, and the rounds of 1.1), closure-2 (release
+1.0's build), top-clock-1, stage-eco-2, closure-1 and the earlier ones;
+runs/runs.csv lists them.
 
 ## Closed and open
 
@@ -107,53 +123,66 @@ Closed:
 
 - Specification, interface and review tables (Aoudad-LPM specification,
   Aoudad-LPM interface, Design review), with the implementation review
-  rows C1 to C12; reference model with 62 tests.
+  rows C1 to C12 and E1 to E7; reference model with 62 tests.
 - RTL of all three levels at full size, frozen; the top-level bench (12 runs)
   passes on the RTL from zero, all-ones and random starts (Verification),
-  and on the netlists of every level in sign-off's gate simulation from
-  all-ones and three random starts (closure-2).
+  and on the netlists of every level in sign-off's gate simulation
+  (record-1.1).
 - Constraints for `func` and `shift` at every level, with the partition hops'
   minimum budgets derived from the routed views (Timing constraints,
   Partition hops).
-- Every level at SIGNOFF PASS from one `make signoff` of a fresh clone
-  (closure-2), and `signoff run --release` on those databases.
-- Clock: each clock's registers balanced against their own mean (the
-  shared steps once mixed `clk` and `hclk` at the top, C10); port-register
-  arrivals reported at SS and FF after the tree, at global route and
-  extracted.
-- GDS: each partition's via cells carry its own name, so the top's merge
-  keeps each partition as drawn (C9).
-- Power grid sized from a current budget; the worst supply, the front
-  end's, at most 2.81% with the top's drop added (a bound).
-- Every chain of every level flushes on the routed netlists; every hop of
-  flat timing closes at SS and FF in both modes.
-- Hand-off: `make handoff` (views with a manifest), `make pin-plan`,
-  `make bus-table` and `make budget-table` (Hand-off notes), Integration
-  notes with the clock insertion delays and power of
-  closure-2, each generator with a bad-input check.
+- Release 1.0: every level at SIGNOFF PASS from one `make signoff` of a
+  fresh clone (closure-2), and `signoff run --release` on those databases.
+- Release 1.1, recorded: stage r4, front end r5 and top t12 at SIGNOFF PASS
+  in the working tree with `--record` and the lock compared (record-1.1);
+  `frozen` passes at both ECO variants (front end: cells added 2, removed 0,
+  resized 3, moved 2, nets rerouted 249; top: 1, 0, 4, 2, 58), and
+  `levels` at the top on r4's and r5's GDS.
+- The ECO stage (E1, E2): one round a level on the routed base of a named
+  variant, after the base's hashes match release 1.0's; the change list
+  and its margins in flow/BLOCK/eco.tcl; only the nets whose pins changed
+  are routed, in passes of their own sessions; both 1.1 rounds end with 0
+  routing violations (run eco-1, which finds the causes of stage-eco-2's
+  157 violations).
+- Margins (E4): the front end's worst setup +16.9 ps at SS (1.0: +2.7); the
+  top's worst slew 299.2 ps, 6.5% under 320 (1.0: 311.6).
+- Flat timing (E3, C12): the top's `scan_in[0]` path holds by +10.0 ps at
+  FF (1.0: -3.3 ps) with a delay cell, the flat check unchanged; every hop
+  closes at SS and FF in both modes, and every chain of every level
+  flushes on the routed netlists (record-1.1).
+- Mutants (E5): the last two catchable kinds are killed by two phases of
+  the `contended` run, each fault shown failing its run by `make
+  check-mutant-tests`; 28 of 30 at the top, 29 of 30 in the front end.
+- Release 1.0's top is reproduced from the current files, hashes equal
+  (E6, after one walk over the output ports replaced two).
+- Clock: each clock's registers balanced against their own mean (C10);
+  GDS: each partition's via cells carry its own name (C9); power grid
+  sized from a current budget, the worst supply at most 2.81% with the
+  top's drop added (a bound).
 
 Open:
 
-- Flat timing (own check): the top's port path from `scan_in[0]` to
-  `trunk_cmd[34]`'s scan input misses hold by 3.3 ps at FF in `func`. The
-  flat session takes the mean clock arrival over every register it sees
-  (260.2 ps at FF), the top's constraints and sign-off over the top's own
-  registers (287.6 ps); the top's sign-off passes the path. The check is
-  kept as it is (Design review C12, runs/closure-2.rst).
-- The ECO stage: run once on the signed-off stage (runs/stage-eco-2.rst),
-  it repaired nothing beyond three slew buffers and kept every clock net,
-  but its incremental detailed route ended with 157 spacing violations (92
-  on clock nets), cause not found; no level's sign-off uses it (Design
-  review C4).
-- Margins: the front end's setup +2.7 ps and the stage's port skew 2.5 ps
-  under its limit; the top's worst slew 311.6 ps against 320.
+- The release run of 1.1 (E7): one `make signoff SIGNOFF_ARGS=--release`
+  of a fresh clone made beside the locked limits, so that every run
+  compares the lock, with an empty build folder; it rebuilds 1.0's
+  databases, checks their hashes, builds r5 and t12 and signs off every
+  level against runs/signoff.csv. Not made in the session that recorded
+  the figures; README and Release 1.0 then name 1.1's commit.
+- Hand-off views, bus table, budgets and Integration notes are still from
+  release 1.0's databases (closure-2); they are to be regenerated from
+  1.1's after the release run.
+- The ECO router reports violations in its first iteration on wiring that
+  it then clears, and writes the kept wires of every net with a
+  non-default rule back with TAPER marks (same shapes): sign-off's
+  `nets_rerouted` counts those nets (run eco-1).
+- Small margins left: the stage's port skew 41.9 ps against 44.4 ps; the
+  front end's hold +5.3 ps.
 - The SRAM macros have only typical views: timing through them and their
   power rest on typical models with a 10% derate (Integration notes, What
   was not checked).
-- Mutant survivors at the top (six) and the front end (seven) stand with
-  the reasons of Verification, Mutants and coverage; two kinds can
-  be caught and have no test yet (a reissued walk waiting 16 to 31 cycles
-  among aged keys; a lane holding 64 walks). The rates pass the limits.
+- Mutant survivors (five at the top, five in the front end in record-1.1)
+  stand with the reasons of Verification, Mutants and coverage; none of
+  them is known to be catchable.
 
 ## Tools
 
@@ -166,29 +195,53 @@ and Python 3 with pytest.
 ## Use
 
 - `make ci`: the test command, run by `.ci/run` on every landing (model
-  tests, own checks on bad input, lock, design, bench, coverage and mutants
-  at every level, both partitions placed and measured, early sign-off). In a
-  fresh clone of commit 6cfddc5 with an empty HOME, `.ci/run` passed 17 of
-  17 steps in 19 min 45 s.
+  tests, own checks on bad input, the mutant patches, lock, design, bench,
+  coverage and mutants at every level, both partitions placed and
+  measured, early sign-off). CI_LINE
 - `make vectors`: regenerate the bench vectors from the model.
 - `make place-stage place-fe place-top`: the flow through placement;
   `make measure-stage measure-fe channels-top image-top` for the figures.
-- `make cts-fe route-fe finish-fe views-fe` (and `-stage`): the back end;
-  `make eco-stage` an ECO round on the routed stage; `make finish-top` the
-  top (see flow/lpm_top/rules.mk).
-- `make signoff VARIANT=r4 TOP_VARIANT=t11 SIGNOFF_ARGS=--record`: builds
-  both partitions (`make build-partitions`), then the top (`make build-top`)
-  beside the partitions' sign-off runs, then the top's sign-off, the chain
-  flush and flat timing on the routed netlists; `SIGNOFF_ARGS=--release` for
-  the release runs. `make images-route ir-maps VARIANT=r4 TOP_VARIANT=t11`
-  draws the routed pictures and the IR maps.
-- `make handoff VARIANT=r4 TOP_VARIANT=t11`: the hand-off views in
-  build/handoff with MANIFEST.json; `make pin-plan`, `make bus-table
-  VARIANT=r4 TOP_VARIANT=t11 FLAT_SOURCE=signoff` and `make budget-table`
-  write the tables of Hand-off notes.
+- `make cts-fe route-fe finish-fe views-fe` (and `-stage`): the back end of
+  the plain flow; `make finish-top` the top (see flow/lpm_top/rules.mk).
+- Variants: each level's is `STAGE_VARIANT`, `FE_VARIANT`, `TOP_VARIANT`
+  (each `VARIANT` unless given). With no variant on the command line they
+  are release 1.1's: r4, r5 and t12 (flow/release.mk, which also lists the
+  ECO variants with their bases).
+- `make eco-fe` and `make eco-top` (and `eco-stage`): the ECO round of an
+  ECO variant on its base (flow/lib/eco.rules.mk), after `make
+  check-start-fe` (or `-top`, `-stage`) finds the base's hashes equal to
+  flow/release-1.0.sha1; a partition's round also writes its views to
+  build/flow/views/BLOCK/VARIANT, which the top's round and sign-off read.
+- `make signoff`: release 1.1. Builds the plain bases (both partitions,
+  then the top beside the front end's ECO round), the ECO variants, signs
+  off each level (an ECO variant with signoff/LEVEL_eco.toml, whose
+  `[frozen]` takes the except list its round wrote), then the chain flush
+  and flat timing; `SIGNOFF_ARGS=--record` or `--release`. `make signoff
+  VARIANT=r4 TOP_VARIANT=t11` is release 1.0 from the plain flow. `make
+  images-route ir-maps` draws the routed pictures and the IR maps.
+- `make handoff`: the hand-off views in build/handoff with MANIFEST.json;
+  `make pin-plan`, `make bus-table FLAT_SOURCE=signoff` and `make
+  budget-table` write the tables of Hand-off notes.
 - `make flush-stage flush-fe xcheck flat-timing`: the project's own checks;
   `make check-measure check-scan check-handoff check-gds-via-names
-  check-ir-map check-budget-table` their bad-input cases.
+  check-ir-map check-budget-table check-start-hashes check-mutant-tests`
+  their bad-input cases.
+
+### Release run
+
+The release run of 1.1 is one command in a fresh clone made in the folder
+beside the locked limits (so that `signoff lock` finds them and every run
+compares the lock), with `build/` a link to an empty cache folder:
+
+```sh
+git clone REPOSITORY aoudad-1.1 && cd aoudad-1.1   # beside the locked limits
+mkdir -p /var/cache/aoudad-1.1/build && ln -s /var/cache/aoudad-1.1/build build
+make signoff SIGNOFF_ARGS=--release
+```
+
+It takes about three hours on 15 cores: the plain bases (about 75 min for
+the partitions, 35 for the top), the rounds (about 25 min each), four
+sign-off runs and the own checks.
 
 The build folder `build/` is best made a link to a cache folder, so that a
 clean checkout starts empty.
