@@ -10,9 +10,9 @@ the east edge. Software writes the tables over a 32-bit AHB-Lite slave on a
 west, then four copies of one stage partition (`lpm_stage`), under the top
 (`lpm_top`).
 
-![lpm_top routed: front end and four stages above the south strip (top run t11, closure-2)](doc/images/lpm_top_route.png)
+![lpm_top routed: front end and four stages above the south strip (top t12, release 1.1 as recorded in record-1.1)](doc/images/lpm_top_route.png)
 
-Routed partitions (variant r4: r3's databases, with the GDS via cells renamed): [stage](doc/images/lpm_stage_route.png), [front end](doc/images/lpm_fe_route.png).
+Routed partitions of release 1.1 (record-1.1): [stage r4](doc/images/lpm_stage_route.png), [front end r5](doc/images/lpm_fe_route.png); IR maps of the same runs: [stage](doc/images/lpm_stage_VSS_ir.png), [front end](doc/images/lpm_fe_VDD_ir.png), [top](doc/images/lpm_top_VDD_ir.png).
 
 **Release 1.0 is commit ff66d90.** One `make signoff VARIANT=r4
 TOP_VARIANT=t11 SIGNOFF_ARGS=--record` in a fresh clone of that commit with
@@ -64,7 +64,7 @@ compared) unless a row names another run.
 | clock-pin slew at TT | 60 ps (ASAP7) | stage 20.2 ps; FE 28.3 ps; top 29.4 ps | same runs (clocks) |
 | port-register skew | 44.4 ps (`clk`), 125 ps (`hclk`) | stage 41.9 ps; FE 28.2 ps; top 32.4 ps (`clk`), 17.7 ps (`hclk`) | same runs (clocks) |
 | worst slew at SS, signal pins | 320 ps; the top at least 5% under (Implementation review E4) | stage 298.1 ps; FE 306.2 ps; top 299.2 ps (1.0: 311.6 ps) | same runs (electrical) |
-| static IR drop per rail, levels added | 3% | stage 0.59%; FE 1.07%; top 1.74% (VDD) / 1.72% (VSS) at the front end's pins with every partition's current; a bound of 2.81% at the front end's cells with its own drop added (VDD; 2.70% VSS) | same runs (ir); maps from closure-2: [stage](doc/images/lpm_stage_VSS_ir.png), [front end](doc/images/lpm_fe_VDD_ir.png), [top](doc/images/lpm_top_VDD_ir.png) |
+| static IR drop per rail, levels added | 3% | stage 0.59%; FE 1.07%; top 1.74% (VDD) / 1.72% (VSS) at the front end's pins with every partition's current; a bound of 2.81% at the front end's cells with its own drop added (VDD; 2.70% VSS) | same runs (ir); maps above |
 | power at TT, workload | (reported) | 307.8 mW: front end 99.79, each stage 51.66 mW | same runs (power) |
 | mutants caught (all / control) | 85% / 70% | top 93% / 85%; FE 97% / 80%; stage 100% / 100% | same runs (mutants) |
 | RTL line and branch coverage | 90% | 100% / 100% at every level | same runs (coverage) |
