@@ -170,7 +170,10 @@ Open:
   the figures; README and Release 1.0 then name 1.1's commit.
 - Hand-off views, bus table, budgets and Integration notes are still from
   release 1.0's databases (closure-2); they are to be regenerated from
-  1.1's after the release run.
+  1.1's after the release run. `make handoff` with the per-level variants
+  was run once on record-1.1's databases: 30 views, its manifest check
+  passes, the mean clock-to-output of each level within 0.5 ps of 1.0's
+  (runs/record-1.1/handoff.txt).
 - The ECO router reports violations in its first iteration on wiring that
   it then clears, and writes the kept wires of every net with a
   non-default rule back with TAPER marks (same shapes): sign-off's
@@ -197,7 +200,9 @@ and Python 3 with pytest.
 - `make ci`: the test command, run by `.ci/run` on every landing (model
   tests, own checks on bad input, the mutant patches, lock, design, bench,
   coverage and mutants at every level, both partitions placed and
-  measured, early sign-off). CI_LINE
+  measured, early sign-off). In a fresh clone of commit a14b2c2 with an
+  empty HOME, `.ci/run` passed 18 of 18 steps in 18 min 59 s; the commits
+  after it change run records, documents and pictures only.
 - `make vectors`: regenerate the bench vectors from the model.
 - `make place-stage place-fe place-top`: the flow through placement;
   `make measure-stage measure-fe channels-top image-top` for the figures.
