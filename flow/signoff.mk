@@ -92,6 +92,7 @@ signoff-own:
 # into build/signoff_status, and the target fails at the end.
 SIGNOFF_STATUS := build/signoff_status
 signoff_mark = mkdir -p $(SIGNOFF_STATUS) && echo $(2) > $(SIGNOFF_STATUS)/$(1)
+# (each call sits alone in an if branch: "a && b || c && d" would run d always)
 
 .PHONY: signoff-build-top signoff-eco-stage signoff-eco-fe signoff-eco-top \
 	signoff-run-stage signoff-run-fe signoff-run-top signoff-levels
@@ -110,13 +111,13 @@ signoff-eco-top: signoff-build-top signoff-eco-stage signoff-eco-fe
 signoff-run-stage: signoff-eco-stage signoff-build-top
 signoff-run-fe: signoff-eco-fe
 signoff-run-stage signoff-run-fe: signoff-run-%:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
-	  signoff-$(if $(filter stage,$*),lpm_stage,lpm_fe) SIGNOFF_JOBS=4 && \
-	  $(call signoff_mark,$*,0) || $(call signoff_mark,$*,1)
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	    signoff-$(if $(filter stage,$*),lpm_stage,lpm_fe) SIGNOFF_JOBS=4; then \
+	  $(call signoff_mark,$*,0); else $(call signoff_mark,$*,1); fi
 
 signoff-run-top: signoff-eco-top signoff-run-stage signoff-run-fe
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-lpm_top && \
-	  $(call signoff_mark,top,0) || $(call signoff_mark,top,1)
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-lpm_top; then \
+	  $(call signoff_mark,top,0); else $(call signoff_mark,top,1); fi
 
 signoff-levels: signoff-run-top
 
