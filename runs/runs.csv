@@ -40,3 +40,4 @@ stage-eco-2,lpm_stage,ECO round on the signed-off r4 stage stopped (157 routing 
 eco-1,lpm_fe / lpm_top,router probes x1 to x6 on 1.0's databases; ECO rounds fe r5 and top t12 routed,+16.7 (fe round's unextracted view),0.0,+5.3 / +6.1,0,0,-,-
 record-1.1,all,sign-off with --record of stage r4 / fe r5 / top t12 in the working tree; SIGNOFF PASS at every level; own checks pass,+26.1 / +16.9 / +46.4,0.0,+9.9 / +5.3 / +6.1,0,0,-,-
 e5,lpm_top / lpm_fe / lpm_stage,bench runs for two mutant kinds; design bench coverage mutants,-,-,-,-,-,-,-
+rehearsal-1.1,all,make signoff's graph after the plain builds on record-1.1's databases; ECO rounds bit for bit; SIGNOFF PASS at every level with record compared; own checks pass,+26.1 / +16.9 / +46.4,0.0,+9.9 / +5.3 / +6.1,0,0,-,-

@@ -112,7 +112,8 @@ Outlines at freeze: stage 120.042 x 135 um, front end 97.632 x 135 um, die
 
 `runs/signoff.csv` holds the figures recorded by the record-1.1 runs,
 which the release run of 1.1 is to compare. runs/ has a record of each run
-that decided something: record-1.1 (the figures of 1.1), eco-1 (the ECO
+that decided something: record-1.1 (the figures of 1.1), rehearsal-1.1
+(the release graph after the plain builds), eco-1 (the ECO
 stage's router: causes and mend, and the rounds of 1.1), closure-2 (release
 1.0's build), top-clock-1, stage-eco-2, closure-1 and the earlier ones;
 runs/runs.csv lists them.
@@ -155,6 +156,12 @@ Closed:
   check-mutant-tests`; 28 of 30 at the top, 29 of 30 in the front end.
 - Release 1.0's top is reproduced from the current files, hashes equal
   (E6, after one walk over the output ports replaced two).
+- A rehearsal of `make signoff`'s graph after the plain builds, on
+  record-1.1's databases (run rehearsal-1.1): both ECO rounds came out bit
+  for bit as recorded, and each level's sign-off passed with `record`
+  compared (stage 29 checks, front end 30, top 31); the own checks pass. It
+  found one fault of the target, the status marks of the sign-off runs,
+  mended in commit d5b1d4c.
 - Clock: each clock's registers balanced against their own mean (C10);
   GDS: each partition's via cells carry its own name (C9); power grid
   sized from a current budget, the worst supply at most 2.81% with the
