@@ -46,7 +46,8 @@ define eco_round
 	@for pass in $$(seq 1 $(ECO_ROUTE_PASSES)); do \
 	  rm -f $(call eco_results,$(1),$(2))/route_again; \
 	  $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl \
-	    RUN_LOG_NAME_STEM=5_5_eco_route_$$pass ECO_PASS=$$pass $(call eco_files,$(1),$(2),$(3)) $(4) \
+	    RUN_LOG_NAME_STEM=5_5_eco_route_$$pass ECO_PASS=$$pass ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) \
+	    $(call eco_files,$(1),$(2),$(3)) $(4) \
 	    FLOW_VARIANT=$(2) NUM_CORES=$(ECO_CORES)) || exit 1; \
 	  test -f $(call eco_results,$(1),$(2))/route_again || break; \
 	done
@@ -58,8 +59,13 @@ define eco_round
 	  $(BUILD)/$(1)/logs/asap7/$(1)/$(2)/5_5_eco_route_*.log
 endef
 
-# The partitions: via cells renamed before sign-off, then the views
+# The partitions: the round, the via cells renamed before sign-off, then
+# the views
 define eco_partition
+eco-$(1)-round: check-start-$(1)
+	$$(call backend_check,$(2))
+	$$(call eco_round,$(2),$$($(3)),$$(call eco_base,$(2),$$($(3))))
+
 eco-$(1): eco-$(1)-round
 	$$(PYTHON_EXE) scripts/gds_via_names.py $(2) $$(call eco_results,$(2),$$($(3)))/6_final.gds
 	rm -rf $$(call variant_views,$(2),$$($(3)))
@@ -86,23 +92,15 @@ check-start-fe:
 check-start-top:
 	$(call check_start,lpm_top,$(TOP_VARIANT))
 
-eco-stage-round: check-start-stage
-	$(call backend_check,lpm_stage)
-	$(call eco_round,lpm_stage,$(STAGE_VARIANT),$(call eco_base,lpm_stage,$(STAGE_VARIANT)))
-
-eco-fe-round: check-start-fe
-	$(call backend_check,lpm_fe)
-	$(call eco_round,lpm_fe,$(FE_VARIANT),$(call eco_base,lpm_fe,$(FE_VARIANT)))
-
 $(eval $(call eco_partition,stage,lpm_stage,STAGE_VARIANT))
 $(eval $(call eco_partition,fe,lpm_fe,FE_VARIANT))
 
 # The top: its partitions' variants (STAGE_VARIANT, FE_VARIANT) give the
 # views that the round times with and the GDS that its merge takes.
 eco-top: check-start-top
-	@for block in lpm_stage:$(STAGE_VARIANT) lpm_fe:$(FE_VARIANT); do \
-	  test -f $(BUILD)/views/$${block%%:*}/$${block#*:}/$${block%%:*}_slow.lib || \
-	    { echo "no views of $$block in $(BUILD)/views"; exit 1; }; \
+	@for lib in $(call variant_views,lpm_stage,$(STAGE_VARIANT))/lpm_stage_slow.lib \
+	    $(call variant_views,lpm_fe,$(FE_VARIANT))/lpm_fe_slow.lib; do \
+	  test -f $$lib || { echo "no partition views: $$lib missing"; exit 1; }; \
 	done
 	$(call eco_round,lpm_top,$(TOP_VARIANT),$(call eco_base,lpm_top,$(TOP_VARIANT)), \
 	  FE_VIEWS=$(call variant_views,lpm_fe,$(FE_VARIANT)) \

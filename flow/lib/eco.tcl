@@ -129,6 +129,25 @@ proc eco::resize {name master reason} {
   note resize $name "$old -> $master" $reason
 }
 
+# A new cell NAME of MASTER (input A, output Y) at X Y: SOURCE drives it,
+# and it drives ITERMS on a net of its own, NAME_net
+proc eco::insert_cell {master name source iterms x y} {
+  set block [ord::get_db_block]
+  if {[$block findInst $name] ne "NULL"} {
+    error "eco: a cell $name exists already"
+  }
+  set cell [odb::dbInst_create $block [eco::master $master] $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$cell findITerm A] connect $source
+  [$cell findITerm Y] connect $branch
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+}
+
 # The net a buffer chain starts from: from a pin's net back through
 # buffers to the net that a cell other than a buffer drives
 proc eco::buffered_source {net} {
@@ -150,7 +169,6 @@ proc eco::buffered_source {net} {
 # source net drives, placed at the loads' centre: the loads keep their
 # signal, through one buffer instead of the tree's levels
 proc eco::split_off {pins master name reason} {
-  set block [ord::get_db_block]
   set iterms {}
   set source ""
   set sx 0
@@ -172,42 +190,20 @@ proc eco::split_off {pins master name reason} {
     incr sy $y
     lappend iterms $iterm
   }
-  if {[$block findInst $name] ne "NULL"} {
-    error "eco: a cell $name exists already"
-  }
-  set buffer [odb::dbInst_create $block [master $master] $name]
-  set branch [odb::dbNet_create $block ${name}_net]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $branch
-  }
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $branch
-  $buffer setLocation [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]
-  $buffer setPlacementStatus PLACED
+  insert_cell $master $name $source $iterms \
+    [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]
   note split_off $name "[join $pins { }] from [$source getName] through $master" $reason
 }
 
 # A delay cell in front of one load pin, beside it
 proc eco::delay_in_front {pin master name reason} {
-  set block [ord::get_db_block]
   set iterm [iterm $pin]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     error "eco: $pin is not connected"
   }
-  if {[$block findInst $name] ne "NULL"} {
-    error "eco: a cell $name exists already"
-  }
-  set cell [odb::dbInst_create $block [master $master] $name]
-  set branch [odb::dbNet_create $block ${name}_net]
-  $iterm disconnect
-  $iterm connect $branch
-  [$cell findITerm A] connect $net
-  [$cell findITerm Y] connect $branch
   lassign [backend::centre [[$iterm getInst] getBBox]] x y
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
+  insert_cell $master $name $net [list $iterm] $x $y
   note delay_in_front $name "$pin behind $master" $reason
 }
 
@@ -324,10 +320,8 @@ proc eco::changes {before} {
   return [dict create added $added resized $resized moved $moved removed $removed]
 }
 
-# The start cells that the round resized, moved or removed, each once, as
-# sign-off prints them; a name with a bracket or a dollar sign is quoted
-# as a TOML basic string
-# Sign-off's placement item flags a start cell that moved or went; a cell
+# The start cells that the round moved or removed, each once, as sign-off
+# prints them, each quoted as a TOML basic string. Sign-off's placement item flags a start cell that moved or went; a cell
 # resized in place is a size, which logic allows, and an except entry that
 # matches no change fails the check (front end r5, first form)
 proc eco::write_frozen {changes} {
@@ -430,7 +424,8 @@ proc eco::connects {net} {
   return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
 }
 
-# Guides only on the nets without wires, each from the saved ones
+# Guides only on the nets without wires, which must have them; returns the
+# number of nets to route
 proc eco::keep_routed_wires {} {
   set cleared 0
   set routed 0
@@ -578,15 +573,13 @@ proc eco::iteration_counts {output} {
 # stop with DRT-1231 (a pin without an access point) where the router would
 # rip up a kept net near a changed one, or end with violations on kept
 # wires: the nets so named go into ECO_REROUTE, lose their wires in the
-# next pass and are routed there, at most reroute_passes passes in all.
-# Returns 1 when the pass routed clean.
+# next pass and are routed there, at most ECO_ROUTE_PASSES passes in all
+# (flow/lib/eco.rules.mk runs them). Returns 1 when the pass routed clean.
 namespace eval eco {
-  variable reroute_passes 4
   variable route_iterations 10
 }
 
 proc eco::route_pass {pass} {
-  variable reroute_passes
   # The error itself reads only "DRT-1231": the pin is named in the
   # router's output, which tee keeps. tee parses its command as a list.
   set failed [catch {tee -variable output [concat log_cmd detailed_route [route_arguments]]} message]
@@ -612,7 +605,7 @@ proc eco::route_pass {pass} {
   if {![llength $nets]} {
     error "eco: no signal net named by the router's $why lines"
   }
-  if {$pass >= $reroute_passes} {
+  if {$pass >= $::env(ECO_ROUTE_PASSES)} {
     error "eco: $why on [llength $nets] nets after $pass passes"
   }
   set stream [open $::env(ECO_REROUTE) a]
@@ -705,7 +698,7 @@ proc eco::round {changes} {
 # 6_1_fill.odb.
 proc eco::route {} {
   set start [clock seconds]
-  foreach name {ECO_CHANGES ECO_REROUTE ECO_AGAIN ECO_PASS} {
+  foreach name {ECO_CHANGES ECO_REROUTE ECO_AGAIN ECO_PASS ECO_ROUTE_PASSES} {
     if {![env_var_exists_and_non_empty $name]} {
       error "eco: $name not set"
     }
