@@ -201,7 +201,7 @@ by path against its sign-off reports. Each row names a cause in the
 implementation, not only its symptom. Rows C9 to C12 come from the top's
 runs t10 and t11 and their experiments (run records top-clock-1 and
 closure-2). Rows E1 to E7 come from the review of release 1.0 and are
-worked in release 1.1 (run records eco-1 and record-1.1).
+worked in release 1.1 (run records eco-1, record-1.1 and release-1.1).
 
 .. list-table::
    :header-rows: 1
@@ -423,6 +423,8 @@ worked in release 1.1 (run records eco-1 and record-1.1).
      - The clean clone of release 1.1 is made in the folder beside the
        locked limits, as ``signoff lock`` expects, with its build folder
        linked to a cache folder (README, Release 1.1).
-     - the release run of 1.1
-     - open: that run is the next step (README)
+     - run release-1.1: one ``make signoff SIGNOFF_ARGS=--release`` in a
+       fresh clone of 13f09c0 made there; ``lock`` passes (2 of 2) in each
+       of the three sign-off runs
+     - closed
 

@@ -4,8 +4,10 @@ Integration notes
 These notes give the NPU top what it needs to place ``lpm_top`` in its chip.
 They gather what the other documents specify and what the runs measured, and
 each figure names the document or run that it comes from. Figures that only
-the final signed-off databases can give come from closure-2, the one
-``make signoff`` of a fresh clone that signed off every level (r4 / t11).
+the final signed-off databases can give come from release-1.1, the release
+run of release 1.1: one ``make signoff SIGNOFF_ARGS=--release`` of a fresh
+clone that built and signed off every level (stage r4, front end r5, top
+t12; Releases).
 Positions are in um in the block's own R0 frame, origin at its lower left.
 
 The block
@@ -44,30 +46,42 @@ partition's clock pin and a tree of the top's own registers; the clock step
 balances the two at the slow corner to within 10 ps (Top-level floorplan,
 Clock; t11: -1.6 to +9.7 ps when the spine is built), and the buffers and
 repairs after it left the partitions' registers within 22.3 ps of the mean.
+t12 is an ECO of t11 that keeps its clock tree (sign-off's ``frozen``
+check).
 ``hclk`` clocks only the top's own registers in the south strip: the AHB
 slave, the write side of the command queue and the fabric scan chain.
 
 Insertion delay from each clock port to its registers (least / mean / most,
 ps), as the NPU's tree sees it: the top's own registers on extracted
 parasitics, each register midway between its early and late arrival, from
-the final report of top run t11 (closure-2); the means equal sign-off's
+the final report of top run t12 (run release-1.1,
+runs/release-1.1/top_clock_arrival.txt); the means equal sign-off's
 ``clock_arrival`` figures of the same run. The partitions' registers are
 brought to the ``clk`` mean by the spine (within 22.3 ps at SS and 15.9 ps
-at FF at the clock step of t11).
+at FF at the clock step of t11, whose tree t12 keeps).
 
 =========  =========================  =========================
 clock      SS                         FF
 =========  =========================  =========================
-``clk``    422.5 / 462.3 / 509.5      253.7 / 287.6 / 326.8
+``clk``    422.6 / 460.4 / 507.1      253.8 / 286.3 / 325.2
 ``hclk``   162.6 / 177.0 / 207.2      89.5 / 99.1 / 117.4
 =========  =========================  =========================
+
+Release 1.0's t11 had 422.5 / 462.3 / 509.5 and 253.7 / 287.6 / 326.8 ps on
+``clk``. Its clock cells and wires are unchanged in t12; the ECO re-routed
+the net ``trunk_cmd[56]``, whose driver it sized up, away from the clock
+net ``clknet_1_0_0_clk`` near the root, which lost 4.4 fF of coupling and
+2.1 fF in all (11.5 to 9.4 fF), so the registers behind it arrive earlier:
+the mean by 1.9 ps and the latest by 2.4 ps at SS, while the earliest is
+unchanged (runs/release-1.1/top_clock_arrival.txt, from ``spef_net_diff.py``
+there on the flow's extraction of t11 and t12).
 
 **Target for the NPU's clock tree.** Every port budget counts from the mean
 clock arrival at the top's own registers, which sign-off measures on the
 built tree (Timing constraints, Port budgets); the partitions, macros at
 that level, do not count in the mean, but the spine brings their registers
 to it (within 22.3 ps at SS and 15.9 ps at FF at the clock step of run t11,
-closure-2).
+closure-2, whose tree t12 keeps).
 Sign-off holds every register on a port path within 5% of the period of the
 mean, 44.4 ps for ``clk`` in ``func`` (Top-level floorplan, Clock). The NPU
 should therefore balance the block's ``clk`` pin as a sink whose insertion
@@ -139,10 +153,12 @@ chain  clock     level         flops       output        run
 =====  ========  ============  ==========  ============  ===================
 
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. Final lengths:
-the same in closure-1 (r3 and t10) and closure-2 (r4 and t11): 623 and 713
-at the top, 6,148 in the front end and 3,811 in each stage, with the
-inversions above; every chain flushed on the routed netlists (runs
-closure-1 and closure-2).
+the same in closure-1 (r3 and t10), closure-2 (r4 and t11) and release-1.1
+(r4, r5 and t12): 623 and 713 at the top, 6,148 in the front end and 3,811
+in each stage, with the inversions above; every chain flushed on the routed
+netlists (runs closure-1, closure-2 and release-1.1). In t12 the first
+flop of chain 0 (``trunk_cmd[34]``) takes ``scan_in[0]`` through a delay
+cell (HB1xp67) for hold; the chain's length is unchanged.
 
 * Shift: ``scan_en`` 1, ``clk`` and ``hclk`` both at 10 ns (100 MHz). Each
   flop inverts (the ASAP7 scan flop has only QN), so a chain's output is
@@ -191,14 +207,16 @@ ideal sources, three points 6 um apart on each M9 strap of its rail under
 the pad, so the documents leave no share of the 3% to the NPU's package,
 bumps or supply network: whatever those drop comes on top.
 
-* Power at TT on the workload run, from the top's sign-off of closure-2:
+* Power at TT on the workload run, from the top's sign-off of release-1.1
+  (the same as release 1.0's to the figures given):
   307.8 mW, 440 mA at 0.7 V. Of it 306.4 mW are the partitions' (the front
   end 99.79 mW and each stage 51.66 mW, each from its own run) and 1.37 mW
   the top's own cells (internal 0.87, switching 0.50, leakage 0.01 mW; its
   clock network 1.16 mW). The SRAM macros have typical views only, so their
   part of the partitions' power rests on typical models at every corner.
 * Worst static drop at the top, VDD / VSS: 1.74% / 1.72%, at the front
-  end's supply pins (closure-2, every partition's current included). Adding
+  end's supply pins (release-1.1, every partition's current included; the
+  same in closure-2). Adding
   each partition's own worst drop on the same rail gives a bound on the
   drop at its cells: the front end 1.74 + 1.07 = 2.81% (VDD) and 1.72 +
   0.98 = 2.70% (VSS), a stage at most 1.74 + 0.56 = 2.30% (VDD) and 1.72 +
@@ -310,16 +328,21 @@ What was not checked
   falls inside a flop's setup window, and four changes to the handshake
   pass them (Top level, Verification). The block is timed only at the
   ``func`` and ``shift`` periods.
-* Flat timing of closure-2 takes the mean clock arrival over every register
-  of the flat netlist, 27.4 ps before the top's own mean at FF, and finds
-  the top's port path from ``scan_in[0]`` 3.3 ps short of hold there; the
-  top's sign-off, against its own mean, passes it (Design review,
-  Implementation review C12). Every hop between the levels closes.
-* The hand-off (``make handoff VARIANT=r4 TOP_VARIANT=t11`` on the databases
-  of closure-2: 30 views, each with its sha256 in MANIFEST.json) holds each
+* Flat timing takes the mean clock arrival over every register of the flat
+  netlist, earlier than the top's own mean at FF, against which the top's
+  constraints and sign-off time its ports. In release 1.0 it found the
+  top's port path from ``scan_in[0]`` 3.3 ps short of hold; release 1.1's
+  delay cell on that path gives +10.0 ps there (run record-1.1's diagnostic,
+  on the databases that run release-1.1 rebuilt bit for bit), and every hop
+  between the levels closes in run release-1.1 (Design review,
+  Implementation review C12 and E3).
+* The hand-off (``make handoff`` with release 1.1's variants, stage r4,
+  front end r5 and top t12, on the databases of run release-1.1: 30 views,
+  each with its sha256 in MANIFEST.json, its check passing) holds each
   level's GDS, netlist, SPEF at SS and FF, Liberty views at SS and FF, SDC
   of each mode and an abstract LEF, ``lpm_top``'s included. The Liberty
-  views are timing models: their mean clock-to-output is 614.6 ps at SS and
-  357.0 ps at FF for ``lpm_top`` (``closure-2/handoff.txt``); no view was
-  compared with the layout's own timing by a check of sign-off (its
-  ``rebuilt`` check lists none).
+  views are timing models: their mean clock-to-output is 614.1 ps at SS and
+  356.6 ps at FF for ``lpm_top`` (release 1.0: 614.6 and 357.0), 438.5 and
+  245.1 ps for ``lpm_fe`` and 430.2 and 239.4 ps for ``lpm_stage``
+  (``release-1.1/handoff.txt``); no view was compared with the layout's own
+  timing by a check of sign-off (its ``rebuilt`` check lists none).

@@ -1,12 +1,13 @@
 Releases
 ========
 
-Release 1.1 (recorded, not yet released)
-----------------------------------------
+Release 1.1
+-----------
 
-Release 1.1 keeps release 1.0's stage (r4) and takes a front end r5 and a
-top t12 made by ECO rounds on 1.0's routed databases (Design review,
-Implementation review E1 to E7; run records eco-1 and record-1.1):
+Release 1.1 of Aoudad-LPM is commit 13f09c0. It keeps release 1.0's stage
+(r4) and takes a front end r5 and a top t12 made by ECO rounds on 1.0's
+routed databases (Design review, Implementation review E1 to E7; run
+records eco-1, record-1.1 and release-1.1):
 
 * front end r5: the enable of clock gate ``_30848_`` split off its buffer
   tree, its driver and two buffers of the next path sized up; worst setup
@@ -20,20 +21,101 @@ Implementation review E1 to E7; run records eco-1 and record-1.1):
   database (``signoff/lpm_fe_eco.toml``, ``signoff/lpm_top_eco.toml``).
 
 Its figures were recorded with ``--record`` in the working tree at commit
-a14b2c2 (run record-1.1): SIGNOFF PASS at every level with the lock
-compared (stage 28 checks, front end 29, top 30), and the project's own
-checks pass. The release run is one command in a fresh clone made beside
-the locked limits, with an empty build folder (README, Release run):
+a14b2c2 (run record-1.1). The release run (run release-1.1) was one command
+in a fresh clone of commit 13f09c0, made beside the locked limits with an
+empty build folder (README, Release run):
 
 .. code-block:: sh
 
    make signoff SIGNOFF_ARGS=--release
 
-It rebuilds 1.0's databases with the plain flow, compares their hashes with
-``flow/release-1.0.sha1``, builds r5 and t12 by their rounds, and signs off
-every level against runs/signoff.csv. It has not been made; until it passes,
-release 1.1 has no commit, and the hand-off views and notes stay those of
-release 1.0.
+In 2 h 24 min on 15 cores it rebuilt 1.0's databases with the plain flow
+(every hash of ``flow/release-1.0.sha1`` equal: stage r4, front end r4, top
+t11 at ``3_place``, ``4_cts``, ``5_2_route`` and ``6_final``), built r5 and
+t12 by their rounds (``eco_2_place`` and ``6_final`` equal to record-1.1's),
+signed off every level against runs/signoff.csv and ran the project's own
+checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - variant
+     - ``--release`` (run release-1.1)
+   * - ``lpm_stage``
+     - r4
+     - SIGNOFF PASS, 29 checks (lock and record compared); not applicable:
+       frozen, antenna, rebuilt, levels, faults
+   * - ``lpm_fe``
+     - r5
+     - SIGNOFF PASS, 30 checks (lock, frozen, record); not applicable:
+       antenna, rebuilt, levels, faults
+   * - ``lpm_top``
+     - t12
+     - SIGNOFF PASS, 31 checks (lock, frozen, levels, record); not
+       applicable: antenna, rebuilt, faults
+
+Every figure equals record-1.1's. Own checks: every chain of every level
+flushes; flat timing closes every hop at SS and FF in both modes (least hop
+setup +113.6 ps, fence ``fe_top`` at SS; least hop hold +10.8 ps, result
+``s3_top`` at FF). The hand-off views, the budget and bus tables of
+Hand-off notes and the figures of Integration notes come from this run's
+databases (``make handoff``: 30 views, manifest check passes).
+
+Release 1.1's figures
+~~~~~~~~~~~~~~~~~~~~~
+
+From run release-1.1 (equal to record-1.1's); where a level did not change,
+as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``lpm_stage`` r4
+     - ``lpm_fe`` r5
+     - ``lpm_top`` t12
+   * - worst setup / hold, any corner
+     - +26.1 / +9.9 ps
+     - +16.9 / +5.3 ps
+     - +46.4 / +6.1 ps
+   * - port-register skew at SS (limit 44.4 ps; ``hclk`` 125 ps)
+     - 41.9 ps
+     - 28.2 ps
+     - 32.4 ps, ``hclk`` 17.7 ps
+   * - worst slew at SS (limit 320 ps)
+     - 298.1 ps
+     - 306.2 ps
+     - 299.2 ps
+   * - clock arrival, mean at SS / FF
+     - 291.3 / 164.3 ps
+     - 282.0 / 158.9 ps
+     - ``clk`` 460.4 / 286.3 ps, ``hclk`` 177.0 / 99.1 ps
+   * - static drop, VDD / VSS (limit 3%)
+     - 0.56% / 0.59%
+     - 1.07% / 0.98%
+     - 1.74% / 1.72%
+   * - power at TT, workload
+     - 51.66 mW
+     - 99.79 mW
+     - 307.8 mW with the partitions
+   * - mutants, all / control
+     - 30 of 30 / 20 of 20
+     - 29 of 30 / 16 of 20
+     - 28 of 30 / 17 of 20
+   * - ``frozen``: cells added, removed, resized, moved; nets rerouted
+     -
+     - 2, 0, 3, 2; 249
+     - 1, 0, 4, 2; 58
+
+``nets_rerouted`` overstates the change: the router writes the kept wires of
+nets with non-default rules back with TAPER marks; the shapes differ on 10
+nets of the front end and 8 of the top (run record-1.1, ``wire_diff_*.txt``).
+
+The commits after 13f09c0 add the run record, the regenerated hand-off
+tables and notes, and documents; none changes the RTL, benches,
+constraints, designs, sign-off configurations, or a step of the build or
+of a sign-off run.
 
 Release 1.0
 -----------

@@ -10,9 +10,9 @@ the east edge. Software writes the tables over a 32-bit AHB-Lite slave on a
 west, then four copies of one stage partition (`lpm_stage`), under the top
 (`lpm_top`).
 
-![lpm_top routed: front end and four stages above the south strip (top t12, release 1.1 as recorded in record-1.1)](doc/images/lpm_top_route.png)
+![lpm_top routed: front end and four stages above the south strip (top t12, release 1.1; picture from run record-1.1, whose databases run release-1.1 rebuilt bit for bit)](doc/images/lpm_top_route.png)
 
-Routed partitions of release 1.1 (record-1.1): [stage r4](doc/images/lpm_stage_route.png), [front end r5](doc/images/lpm_fe_route.png); IR maps of the same runs: [stage](doc/images/lpm_stage_VSS_ir.png), [front end](doc/images/lpm_fe_VDD_ir.png), [top](doc/images/lpm_top_VDD_ir.png).
+Routed partitions of release 1.1 (record-1.1, the same databases as release-1.1): [stage r4](doc/images/lpm_stage_route.png), [front end r5](doc/images/lpm_fe_route.png); IR maps of the same runs: [stage](doc/images/lpm_stage_VSS_ir.png), [front end](doc/images/lpm_fe_VDD_ir.png), [top](doc/images/lpm_top_VDD_ir.png).
 
 **Release 1.0 is commit ff66d90.** One `make signoff VARIANT=r4
 TOP_VARIANT=t11 SIGNOFF_ARGS=--record` in a fresh clone of that commit with
@@ -28,39 +28,45 @@ the same databases (a rebuild of t11 from them gave closure-2's database
 hashes after placement, the clock step, routing and the final report, run
 record eco-1). RTL freeze: the RTL of commit 0c6298e.
 
-**Release 1.1 is recorded and not yet released.** It keeps 1.0's stage (r4)
-and takes a front end r5 and a top t12 made by ECO rounds on 1.0's routed
-databases (Implementation review E1 to E7): the front end's worst setup
-+16.9 ps (1.0: +2.7 ps), the top's worst slew 299.2 ps (311.6), the flat
-timing's `scan_in[0]` path closed by a delay cell, two bench phases that
-kill the last two catchable mutant kinds, and a sign-off configuration for
-each ECO variant whose `[frozen]` section proves what the round changed.
-Its figures were recorded in the working tree (run record-1.1, with
-`--record`; runs/signoff.csv). The release run, one `make signoff
-SIGNOFF_ARGS=--release` of a fresh clone made beside the locked limits
-(below, Release run), has not been made: it is the next step, in a session
-of its own. Releases (doc/release.rst) gives both releases; Hand-off
-notes and Integration notes (doc/handoff.rst, doc/integration.rst) what the
-NPU top takes, still from 1.0's databases.
+**Release 1.1 is commit 13f09c0.** It keeps 1.0's stage (r4) and takes a
+front end r5 and a top t12 made by ECO rounds on 1.0's routed databases
+(Implementation review E1 to E7): the front end's worst setup +16.9 ps
+(1.0: +2.7 ps), the top's worst slew 299.2 ps (311.6), the flat timing's
+`scan_in[0]` path closed by a delay cell, two bench phases that kill the
+last two catchable mutant kinds, and a sign-off configuration for each ECO
+variant whose `[frozen]` section proves what the round changed. Its figures
+were recorded in the working tree (run record-1.1, `--record`;
+runs/signoff.csv). The release run (run release-1.1) was one `make signoff
+SIGNOFF_ARGS=--release` in a fresh clone of 13f09c0 made beside the locked
+limits with an empty build folder (below, Release run), 2 h 24 min: it
+rebuilt 1.0's databases (every hash of flow/release-1.0.sha1 equal), built
+r5 and t12 by their rounds (the same hashes as record-1.1's), and each
+level reached SIGNOFF PASS with the lock and the recorded figures compared
+(stage 29 checks, front end 30, top 31); the chain flush and flat timing
+passed. Releases (doc/release.rst) gives both releases; Hand-off notes and
+Integration notes (doc/handoff.rst, doc/integration.rst), what the NPU top
+takes, come from release-1.1's databases, as do the hand-off views (`make
+handoff`: 30 views, manifest check passes).
 
-The figures below come from run record-1.1 (the working tree's sign-off
-runs of stage r4, front end r5 and top t12, each SIGNOFF PASS, the lock
-compared) unless a row names another run.
+The figures below come from run release-1.1 (the release run's sign-off of
+stage r4, front end r5 and top t12, each SIGNOFF PASS with the lock and the
+record compared; every figure equals record-1.1's) unless a row names
+another run.
 
 ## Targets and results
 
 | target (specification) | bound | measured | source |
 |---|---|---|---|
-| IPv4 port to port, uncontended | at most 60 cycles | 43 cycles | bench `workload` in the sign-off runs of record-1.1 |
+| IPv4 port to port, uncontended | at most 60 cycles | 43 cycles | bench `workload` in the sign-off runs of release-1.1 |
 | walk pass with reissue turn-around | at most 28 cycles | 23 cycles | same runs |
 | lanes | 3 or 4 | 4 | same runs |
 | IPv4 throughput, 2 ports, no bank conflict | 1,996 per 1,000 cycles | 2,000 | same runs |
 | IPv6 throughput, 1 port, no bank conflict | 996 per 1,000 cycles | 1,000 | same runs |
 | both ports on one table (design review R2) | 2 IPv4 a cycle | 2,000 per 1,000 cycles | bench `sametable`, same runs |
-| die area at RTL freeze | stage 16,300, front end 13,300, top 96,000 um2 | 16,206, 13,180, 92,429 um2 | sign-off runs of record-1.1 (goals; the ECO rounds keep every outline) |
+| die area at RTL freeze | stage 16,300, front end 13,300, top 96,000 um2 | 16,206, 13,180, 92,429 um2 | sign-off runs of release-1.1 (goals; the ECO rounds keep every outline) |
 | SLVT share per level | at most 35% | stage 7.4%, front end 2.9%, top 5.6% of the logic cells | `scripts/vt_share.tcl` on the final databases of closure-2 |
 | channels between partitions | at most 12 um | 6.048 and 6.102 um | `scripts/channels.tcl`, top run t5 (same outline since) |
-| setup / hold at SS and FF, extracted | 0 | stage +26.1 / +9.9 ps; FE +16.9 / +5.3 ps (1.0: +2.7 / +5.3); top +46.4 / +6.1 ps | sign-off runs of record-1.1 (slack) |
+| setup / hold at SS and FF, extracted | 0 | stage +26.1 / +9.9 ps; FE +16.9 / +5.3 ps (1.0: +2.7 / +5.3); top +46.4 / +6.1 ps | sign-off runs of release-1.1 (slack) |
 | clock-pin slew at TT | 60 ps (ASAP7) | stage 20.2 ps; FE 28.3 ps; top 29.4 ps | same runs (clocks) |
 | port-register skew | 44.4 ps (`clk`), 125 ps (`hclk`) | stage 41.9 ps; FE 28.2 ps; top 32.4 ps (`clk`), 17.7 ps (`hclk`) | same runs (clocks) |
 | worst slew at SS, signal pins | 320 ps; the top at least 5% under (Implementation review E4) | stage 298.1 ps; FE 306.2 ps; top 299.2 ps (1.0: 311.6 ps) | same runs (electrical) |
@@ -69,11 +75,12 @@ compared) unless a row names another run.
 | mutants caught (all / control) | 85% / 70% | top 93% / 85%; FE 97% / 80%; stage 100% / 100% | same runs (mutants) |
 | RTL line and branch coverage | 90% | 100% / 100% at every level | same runs (coverage) |
 | DRC and LVS | no class beyond a stock block's | pass at every level | same runs (drc, lvs) |
-| flat timing across the levels, every hop, SS and FF, both modes | 0 | every hop closes; least hop setup +113.6 ps (fence `fe_top`, SS), least hop hold +10.8 ps (result `s3_top`, FF); the top's `scan_in[0]` path +10.0 ps of hold at FF (1.0: -3.3 ps) | `make signoff-own` of record-1.1 |
+| flat timing across the levels, every hop, SS and FF, both modes | 0 | every hop closes; least hop setup +113.6 ps (fence `fe_top`, SS), least hop hold +10.8 ps (result `s3_top`, FF); the top's `scan_in[0]` path +10.0 ps of hold at FF (1.0: -3.3 ps) | `make signoff-own` of release-1.1; the `scan_in[0]` path from record-1.1's diagnostic on the same databases |
 
-Flat timing of the final databases by hop group (record-1.1, `make
+Flat timing of the final databases by hop group (release-1.1, `make
 signoff-own`): the least slack of each group over SS and FF, with its hop
-and corner, from runs/record-1.1/flat_timing_*.tsv. Every hop closes; the
+and corner, from runs/release-1.1/flat_timing_*.tsv (byte for byte
+record-1.1's). Every hop closes; the
 per-hop figures and the stations of each bus are in Hand-off notes, Bus
 table.
 
@@ -90,7 +97,8 @@ table.
 
 Cell counts after synthesis: stage 13,351 (plan 21,000), front end 20,205
 (plan 19,000), top's own logic 3,410 (plan 13,000). As placed and routed
-(sign-off's `placed_cells`, no fill, decap or tap, record-1.1): stage
+(sign-off's `placed_cells`, no fill, decap or tap, record-1.1 and
+release-1.1): stage
 22,732 (four times), front end 33,183, top 5,773, together 129,884 against
 the plan's 116,000 (the top's sign-off figure `all_levels_cells`, which counts
 differently, is 73,333). `LANES` is at its planned maximum of 4, and nothing
@@ -109,10 +117,14 @@ Outlines at freeze: stage 120.042 x 135 um, front end 97.632 x 135 um, die
 | `lpm_stage` | r4 | a14b2c2 (working tree) | record-1.1, `--record` | SIGNOFF PASS, 28 checks (lock compared) |
 | `lpm_fe` | r5 (ECO of r4) | a14b2c2 (working tree) | record-1.1, `--record` | SIGNOFF PASS, 29 checks (lock, frozen) |
 | `lpm_top` | t12 (ECO of t11) | a14b2c2 (working tree) | record-1.1, `--record` | SIGNOFF PASS, 30 checks (lock, frozen, levels) |
+| `lpm_stage` | r4 | 13f09c0 (fresh clone beside the locked limits) | release-1.1, `make signoff SIGNOFF_ARGS=--release` | SIGNOFF PASS, 29 checks (lock, record) |
+| `lpm_fe` | r5 (ECO of r4) | 13f09c0 (same clone) | release-1.1 | SIGNOFF PASS, 30 checks (lock, frozen, record) |
+| `lpm_top` | t12 (ECO of t11) | 13f09c0 (same clone) | release-1.1 | SIGNOFF PASS, 31 checks (lock, frozen, levels, record) |
 
 `runs/signoff.csv` holds the figures recorded by the record-1.1 runs,
-which the release run of 1.1 is to compare. runs/ has a record of each run
-that decided something: record-1.1 (the figures of 1.1), rehearsal-1.1
+which the release run of 1.1 compared. runs/ has a record of each run
+that decided something: release-1.1 (the release run of 1.1), record-1.1
+(the figures of 1.1), rehearsal-1.1
 (the release graph after the plain builds), eco-1 (the ECO
 stage's router: causes and mend, and the rounds of 1.1), closure-2 (release
 1.0's build), top-clock-1, stage-eco-2, closure-1 and the earlier ones;
@@ -134,6 +146,12 @@ Closed:
   Partition hops).
 - Release 1.0: every level at SIGNOFF PASS from one `make signoff` of a
   fresh clone (closure-2), and `signoff run --release` on those databases.
+- Release 1.1 (commit 13f09c0): one `make signoff SIGNOFF_ARGS=--release`
+  of a fresh clone made beside the locked limits (run release-1.1) rebuilt
+  1.0's databases with equal hashes, built r5 and t12 as recorded, and
+  signed off every level with the lock and the record compared (E7
+  closed); the hand-off views, Hand-off notes' tables and Integration notes
+  come from its databases.
 - Release 1.1, recorded: stage r4, front end r5 and top t12 at SIGNOFF PASS
   in the working tree with `--record` and the lock compared (record-1.1);
   `frozen` passes at both ECO variants (front end: cells added 2, removed 0,
@@ -169,24 +187,23 @@ Closed:
 
 Open:
 
-- The release run of 1.1 (E7): one `make signoff SIGNOFF_ARGS=--release`
-  of a fresh clone made beside the locked limits, so that every run
-  compares the lock, with an empty build folder; it rebuilds 1.0's
-  databases, checks their hashes, builds r5 and t12 and signs off every
-  level against runs/signoff.csv. Not made in the session that recorded
-  the figures; README and Release 1.0 then name 1.1's commit.
-- Hand-off views, bus table, budgets and Integration notes are still from
-  release 1.0's databases (closure-2); they are to be regenerated from
-  1.1's after the release run. `make handoff` with the per-level variants
-  was run once on record-1.1's databases: 30 views, its manifest check
-  passes, the mean clock-to-output of each level within 0.5 ps of 1.0's
-  (runs/record-1.1/handoff.txt).
 - The ECO router reports violations in its first iteration on wiring that
   it then clears, and writes the kept wires of every net with a
   non-default rule back with TAPER marks (same shapes): sign-off's
   `nets_rerouted` counts those nets (run eco-1).
 - Small margins left: the stage's port skew 41.9 ps against 44.4 ps; the
   front end's hold +5.3 ps.
+- A round that re-routes a signal net changes its neighbours' coupling,
+  clock nets' too: in t12 the clock net `clknet_1_0_0_clk` lost 2.1 fF
+  next to the re-routed `trunk_cmd[56]`, and the top's mean `clk` arrival
+  moved from 462.3 to 460.4 ps at SS with every clock cell and wire kept
+  (run release-1.1, The top's clock arrival). No check bounds that change;
+  the sign-off of t12 times it.
+- Repeated code left as built: the bench's two per-port fork blocks in the
+  admission phase; two flat-session diagnostics in runs/ that load the
+  design alike; `backend::split_fanout` in flow/lib/clock.tcl inserts a
+  cell as the ECO stage's `eco::insert_cell` does, but belongs to release
+  1.0's build, whose hashes the release run checks.
 - The SRAM macros have only typical views: timing through them and their
   power rest on typical models with a 10% derate (Integration notes, What
   was not checked).
@@ -252,9 +269,12 @@ mkdir -p /var/cache/aoudad-1.1/build && ln -s /var/cache/aoudad-1.1/build build
 make signoff SIGNOFF_ARGS=--release
 ```
 
-It takes about three hours on 15 cores: the plain bases (about 75 min for
-the partitions, 35 for the top), the rounds (about 25 min each), four
-sign-off runs and the own checks.
+Run release-1.1 (commit 13f09c0) took 2 h 24 min on 15 cores: the plain
+partitions 42 min (stage) and 77 min (front end, beside the stage), the
+top 24 min beside the front end's round (18 min); then the partitions'
+sign-off runs beside the top's round (8 min), which ended 14 min after the
+top's build; the top's sign-off, 24 min after its round; and the own
+checks, 6 min (runs/release-1.1.rst).
 
 The build folder `build/` is best made a link to a cache folder, so that a
 clean checkout starts empty.
