@@ -58,7 +58,11 @@ checks:
 Every figure equals record-1.1's. Own checks: every chain of every level
 flushes; flat timing closes every hop at SS and FF in both modes (least hop
 setup +113.6 ps, fence ``fe_top`` at SS; least hop hold +10.8 ps, result
-``s3_top`` at FF). The hand-off views, the budget and bus tables of
+``s3_top`` at FF). The four-state check (``make xcheck``) and the final
+measurements (SLVT share 7.4%, 3.0% and 5.6%; channels 6.048 and
+6.102 um) were not part of the command in 13f09c0; they ran after it in
+the same clone on its databases and pass, and ``make signoff`` runs them
+since (run release-1.1). The hand-off views, the budget and bus tables of
 Hand-off notes and the figures of Integration notes come from this run's
 databases (``make handoff``: 30 views, manifest check passes).
 

@@ -73,6 +73,10 @@ signoff-lpm_top:
 	signoff run $(call signoff_config,lpm_top) -D stage=$(STAGE_VARIANT) -D fe=$(FE_VARIANT) \
 	  $(signoff_jobs) $(SIGNOFF_ARGS)
 
+# The project's own checks of the signed-off databases: chain flush of each
+# level, flat timing, the four-state check of the RTL top, and the final
+# measurements (measure-final). Each part runs even when one before it
+# failed; the target fails if any did.
 signoff-own:
 	@status=0; \
 	for block in stage fe top; do \
@@ -81,7 +85,24 @@ signoff-own:
 	done; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-all \
 	  FLAT_SOURCE=signoff || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) xcheck || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) measure-final || status=1; \
 	exit $$status
+
+# FINAL MEASUREMENTS
+# On each level's 6_final.odb of its variant: the SLVT share of the logic
+# cells against the specification's 35% (scripts/vt_share.tcl), and the
+# channels between the top's partitions against 12 um (scripts/channels.tcl);
+# each script stops with an error on a miss or on a database it cannot read.
+measure_final_vt = ODB=$(call level_results,$(1))/6_final.odb SLVT_LIMIT_PCT=35 \
+	openroad -no_init -no_splash -exit -threads 1 scripts/vt_share.tcl
+.PHONY: measure-final
+measure-final:
+	$(call measure_final_vt,lpm_stage)
+	$(call measure_final_vt,lpm_fe)
+	$(call measure_final_vt,lpm_top)
+	ODB=$(call level_results,lpm_top)/6_final.odb \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/channels.tcl
 
 # ORDER OF WORK
 # After the partitions' plain build (two runs of BACKEND_CORES threads),

@@ -119,6 +119,31 @@ table in Hand-off notes was written by ``scripts/budget_table.py`` from the
 copies of the flat tables here, so that it names committed files. The
 layout pictures in doc/images are record-1.1's, of the same databases.
 
+After the run: the four-state check and the measurements
+-------------------------------------------------------
+
+``make signoff``'s own part in commit 13f09c0 is the chain flush and flat
+timing; the project's four-state check and its final measurements were
+not in it, as in release 1.0's run. They were run after the command in the
+same clone on its databases:
+
+* ``make xcheck``: PASS, every control output known after 300 idle cycles
+  from an all-X start (``xcheck.txt``);
+* ``scripts/vt_share.tcl`` with the 35% limit on each level's
+  ``6_final.odb``: SLVT 7.4% (stage r4), 3.0% (front end r5; 2.9% in r4),
+  5.6% (top t12) of the logic cells (``vt_share.txt``); the same script
+  with a 2% limit fails on r5;
+* ``scripts/channels.tcl`` on t12: 6.048 and 6.102 um against 12 um
+  (``channels.txt``).
+
+``signoff-own`` (flow/signoff.mk) now runs both as well: ``make xcheck`` and
+a new ``make measure-final`` (the two scripts above on each level's final
+database). The extended target was run in the clone on this run's
+databases with the new flow/signoff.mk copied in (exit 0,
+``own_checks_extended.txt``), and ``make measure-final`` on a variant
+without databases stops with an error. The clone's file was put back
+afterwards.
+
 The top's clock arrival
 -----------------------
 

@@ -64,8 +64,8 @@ another run.
 | IPv6 throughput, 1 port, no bank conflict | 996 per 1,000 cycles | 1,000 | same runs |
 | both ports on one table (design review R2) | 2 IPv4 a cycle | 2,000 per 1,000 cycles | bench `sametable`, same runs |
 | die area at RTL freeze | stage 16,300, front end 13,300, top 96,000 um2 | 16,206, 13,180, 92,429 um2 | sign-off runs of release-1.1 (goals; the ECO rounds keep every outline) |
-| SLVT share per level | at most 35% | stage 7.4%, front end 2.9%, top 5.6% of the logic cells | `scripts/vt_share.tcl` on the final databases of closure-2 |
-| channels between partitions | at most 12 um | 6.048 and 6.102 um | `scripts/channels.tcl`, top run t5 (same outline since) |
+| SLVT share per level | at most 35% | stage 7.4%, front end 3.0%, top 5.6% of the logic cells | `scripts/vt_share.tcl` on the final databases of release-1.1 |
+| channels between partitions | at most 12 um | 6.048 and 6.102 um | `scripts/channels.tcl` on top t12's final database (release-1.1); the same since run t5 |
 | setup / hold at SS and FF, extracted | 0 | stage +26.1 / +9.9 ps; FE +16.9 / +5.3 ps (1.0: +2.7 / +5.3); top +46.4 / +6.1 ps | sign-off runs of release-1.1 (slack) |
 | clock-pin slew at TT | 60 ps (ASAP7) | stage 20.2 ps; FE 28.3 ps; top 29.4 ps | same runs (clocks) |
 | port-register skew | 44.4 ps (`clk`), 125 ps (`hclk`) | stage 41.9 ps; FE 28.2 ps; top 32.4 ps (`clk`), 17.7 ps (`hclk`) | same runs (clocks) |
@@ -252,6 +252,15 @@ and Python 3 with pytest.
 - `make handoff`: the hand-off views in build/handoff with MANIFEST.json;
   `make pin-plan`, `make bus-table FLAT_SOURCE=signoff` and `make
   budget-table` write the tables of Hand-off notes.
+- `make signoff-own`: the project's own checks of the signed-off
+  databases, the last part of `make signoff`: chain flush of each level,
+  flat timing and, added after release 1.1's release run, the four-state
+  check (`make xcheck`) and the final measurements (`make measure-final`:
+  SLVT share of each level against 35%, the top's channels against
+  12 um). In release 1.1's run the own part was the flush and flat
+  timing; the four-state check and the measurements ran after it in the
+  same clone on its databases, and the extended target was run there too
+  (run release-1.1).
 - `make flush-stage flush-fe xcheck flat-timing`: the project's own checks;
   `make check-measure check-scan check-handoff check-gds-via-names
   check-ir-map check-budget-table check-start-hashes check-mutant-tests`
