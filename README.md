@@ -187,6 +187,11 @@ Closed:
 
 Open:
 
+- Release 1.1's release run had, as its own part, the chain flush and flat
+  timing only: the four-state check and the final measurements ran after
+  the command in the same clone on its databases (both pass, run
+  release-1.1). `make signoff` runs them since commit 95b1a3b; no release
+  run has been made with them inside the command.
 - The ECO router reports violations in its first iteration on wiring that
   it then clears, and writes the kept wires of every net with a
   non-default rule back with TAPER marks (same shapes): sign-off's
