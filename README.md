@@ -229,10 +229,9 @@ and Python 3 with pytest.
 - `make ci`: the test command, run by `.ci/run` on every landing (model
   tests, own checks on bad input, the mutant patches, lock, design, bench,
   coverage and mutants at every level, both partitions placed and
-  measured, early sign-off). In a fresh clone of commit a14b2c2 with an
-  empty HOME, `.ci/run` passed 18 of 18 steps in 18 min 59 s; the commits
-  after it change run records, documents and pictures, and (d5b1d4c) the
-  status marks of `make signoff`, which CI does not call.
+  measured, early sign-off). In a fresh clone of commit 2ba1398 with an
+  empty HOME, `.ci/run` passed 18 of 18 steps in 16 min 33 s (and at
+  a14b2c2 before it).
 - `make vectors`: regenerate the bench vectors from the model.
 - `make place-stage place-fe place-top`: the flow through placement;
   `make measure-stage measure-fe channels-top image-top` for the figures.
