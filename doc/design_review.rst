@@ -423,8 +423,8 @@ worked in release 1.1 (run records eco-1, record-1.1 and release-1.1).
      - The clean clone of release 1.1 is made in the folder beside the
        locked limits, as ``signoff lock`` expects, with its build folder
        linked to a cache folder (README, Release 1.1).
-     - run release-1.1: one ``make signoff SIGNOFF_ARGS=--release`` in a
-       fresh clone of 13f09c0 made there; ``lock`` passes (2 of 2) in each
-       of the three sign-off runs
+     - runs release-1.1 and release-1.1b: one ``make signoff
+       SIGNOFF_ARGS=--release`` in a fresh clone made there, of 13f09c0 and
+       of 2ba1398; ``lock`` passes (2 of 2) in each of the six sign-off runs
      - closed
 

@@ -4,7 +4,9 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 of Aoudad-LPM is commit 13f09c0. It keeps release 1.0's stage
+Release 1.1 of Aoudad-LPM is commit 2ba1398: the build files of 13f09c0,
+whose release run is described first, with ``make signoff``'s own part
+completed by the four-state check and the final measurements. It keeps release 1.0's stage
 (r4) and takes a front end r5 and a top t12 made by ECO rounds on 1.0's
 routed databases (Design review, Implementation review E1 to E7; run
 records eco-1, record-1.1 and release-1.1):
@@ -62,7 +64,12 @@ setup +113.6 ps, fence ``fe_top`` at SS; least hop hold +10.8 ps, result
 measurements (SLVT share 7.4%, 3.0% and 5.6%; channels 6.048 and
 6.102 um) were not part of the command in 13f09c0; they ran after it in
 the same clone on its databases and pass, and ``make signoff`` runs them
-since (run release-1.1). The hand-off views, the budget and bus tables of
+since 95b1a3b. The release run was then made once more, of commit 2ba1398,
+in another fresh clone beside the locked limits (run release-1.1b, 2 h 19
+min, exit status 0): the same hashes at every step, SIGNOFF PASS at every
+level with lock, frozen and record compared (29, 30, 31 checks, summaries
+equal), and every own check inside the command passing (chain flush, flat
+timing, ``xcheck``, ``measure-final``). The hand-off views, the budget and bus tables of
 Hand-off notes and the figures of Integration notes come from this run's
 databases (``make handoff``: 30 views, manifest check passes).
 
@@ -116,10 +123,11 @@ as in release 1.0.
 nets with non-default rules back with TAPER marks; the shapes differ on 10
 nets of the front end and 8 of the top (run record-1.1, ``wire_diff_*.txt``).
 
-The commits after 13f09c0 add the run record, the regenerated hand-off
-tables and notes, and documents; none changes the RTL, benches,
-constraints, designs, sign-off configurations, or a step of the build or
-of a sign-off run.
+The commits from 13f09c0 to 2ba1398 add the run record, the regenerated
+hand-off tables and notes, documents, and the own checks' two parts in
+flow/signoff.mk; none changes the RTL, benches, constraints, designs,
+sign-off configurations, or a step of the build or of a sign-off run. The
+commits after 2ba1398 change documents and records only.
 
 Release 1.0
 -----------

@@ -159,3 +159,27 @@ coupling to it and 2.1 fF in all (11.5 to 9.4 fF). The registers behind it
 arrive up to 2.4 ps earlier at SS; the least arrival is unchanged, the
 spread falls from 87.0 to 84.5 ps, and ``hclk`` is unchanged. Integration
 notes give t12's insertion delays.
+
+Second release run, release-1.1b
+--------------------------------
+
+Since the command of 13f09c0 did not hold the four-state check and the
+measurements, the release run was made once more, of commit 2ba1398, whose
+``make signoff`` runs them (95b1a3b), in another fresh clone made beside
+the locked limits with an empty build folder, started at 19:19:27 and
+ended at 21:38:18 (2 h 19 min), exit status 0 (captured this time). The
+build files are those of 13f09c0.
+
+* Start hashes: all twelve equal to ``flow/release-1.0.sha1``
+  (``release-1.1b/check_start.txt``).
+* Rounds: ``eco_2_place`` and ``6_final`` of r5 (72daace7a2d4,
+  b4a80f4f55d5) and t12 (3481ad5b9f1b, d70c8b2ac70c), as in release-1.1
+  and record-1.1.
+* SIGNOFF PASS (release) at every level with lock, frozen and record
+  compared: stage 29 checks, front end 30, top 31; the summaries equal
+  release-1.1's but for the checks' times (``release-1.1b/signoff_*.txt``,
+  ``verdicts.txt``).
+* Own checks inside the command: every chain flushes, flat timing closed
+  at SS and FF in both modes (tables byte for byte release-1.1's), ``xcheck``
+  PASS, SLVT 7.4%, 3.0%, 5.6%, widest channel 6.102 um
+  (``release-1.1b/own_checks.txt``).

@@ -42,3 +42,4 @@ record-1.1,all,sign-off with --record of stage r4 / fe r5 / top t12 in the worki
 e5,lpm_top / lpm_fe / lpm_stage,bench runs for two mutant kinds; design bench coverage mutants,-,-,-,-,-,-,-
 rehearsal-1.1,all,make signoff's graph after the plain builds on record-1.1's databases; ECO rounds bit for bit; SIGNOFF PASS at every level with record compared; own checks pass,+26.1 / +16.9 / +46.4,0.0,+9.9 / +5.3 / +6.1,0,0,-,-
 release-1.1,all,make signoff SIGNOFF_ARGS=--release of a fresh clone of 13f09c0 beside the locked limits; 1.0 hashes equal; ECO rounds as recorded; SIGNOFF PASS at every level with lock and record compared; own checks pass,+26.1 / +16.9 / +46.4,0.0,+9.9 / +5.3 / +6.1,0,0,-,-
+release-1.1b,all,make signoff SIGNOFF_ARGS=--release of a fresh clone of 2ba1398 beside the locked limits; own part with xcheck and measure-final; same hashes and figures as release-1.1; exit 0,+26.1 / +16.9 / +46.4,0.0,+9.9 / +5.3 / +6.1,0,0,-,-

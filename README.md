@@ -28,7 +28,8 @@ the same databases (a rebuild of t11 from them gave closure-2's database
 hashes after placement, the clock step, routing and the final report, run
 record eco-1). RTL freeze: the RTL of commit 0c6298e.
 
-**Release 1.1 is commit 13f09c0.** It keeps 1.0's stage (r4) and takes a
+**Release 1.1 is commit 2ba1398** (the build files of 13f09c0, with
+`make signoff`'s own part complete). It keeps 1.0's stage (r4) and takes a
 front end r5 and a top t12 made by ECO rounds on 1.0's routed databases
 (Implementation review E1 to E7): the front end's worst setup +16.9 ps
 (1.0: +2.7 ps), the top's worst slew 299.2 ps (311.6), the flat timing's
@@ -43,7 +44,11 @@ rebuilt 1.0's databases (every hash of flow/release-1.0.sha1 equal), built
 r5 and t12 by their rounds (the same hashes as record-1.1's), and each
 level reached SIGNOFF PASS with the lock and the recorded figures compared
 (stage 29 checks, front end 30, top 31); the chain flush and flat timing
-passed. Releases (doc/release.rst) gives both releases; Hand-off notes and
+passed. The four-state check and the measurements were not in that
+command; they passed after it in the same clone, and a second release run
+of commit 2ba1398, whose `make signoff` holds them (run release-1.1b, 2 h
+19 min, exit status 0), gave the same hashes, the same verdicts and
+figures, and every own check inside the command. Releases (doc/release.rst) gives both releases; Hand-off notes and
 Integration notes (doc/handoff.rst, doc/integration.rst), what the NPU top
 takes, come from release-1.1's databases, as do the hand-off views (`make
 handoff`: 30 views, manifest check passes).
@@ -120,10 +125,12 @@ Outlines at freeze: stage 120.042 x 135 um, front end 97.632 x 135 um, die
 | `lpm_stage` | r4 | 13f09c0 (fresh clone beside the locked limits) | release-1.1, `make signoff SIGNOFF_ARGS=--release` | SIGNOFF PASS, 29 checks (lock, record) |
 | `lpm_fe` | r5 (ECO of r4) | 13f09c0 (same clone) | release-1.1 | SIGNOFF PASS, 30 checks (lock, frozen, record) |
 | `lpm_top` | t12 (ECO of t11) | 13f09c0 (same clone) | release-1.1 | SIGNOFF PASS, 31 checks (lock, frozen, levels, record) |
+| all three | r4, r5, t12 | 2ba1398 (fresh clone beside the locked limits) | release-1.1b, `make signoff SIGNOFF_ARGS=--release` | SIGNOFF PASS, 29, 30 and 31 checks; own checks with `xcheck` and `measure-final` pass; exit 0 |
 
 `runs/signoff.csv` holds the figures recorded by the record-1.1 runs,
 which the release run of 1.1 compared. runs/ has a record of each run
-that decided something: release-1.1 (the release run of 1.1), record-1.1
+that decided something: release-1.1 (the release runs of 1.1, release-1.1b
+in the same record), record-1.1
 (the figures of 1.1), rehearsal-1.1
 (the release graph after the plain builds), eco-1 (the ECO
 stage's router: causes and mend, and the rounds of 1.1), closure-2 (release
@@ -146,8 +153,10 @@ Closed:
   Partition hops).
 - Release 1.0: every level at SIGNOFF PASS from one `make signoff` of a
   fresh clone (closure-2), and `signoff run --release` on those databases.
-- Release 1.1 (commit 13f09c0): one `make signoff SIGNOFF_ARGS=--release`
-  of a fresh clone made beside the locked limits (run release-1.1) rebuilt
+- Release 1.1 (commit 2ba1398; run release-1.1b, all own checks inside the
+  command and exit 0; run release-1.1 of 13f09c0 before it): one `make
+  signoff SIGNOFF_ARGS=--release` of a fresh clone made beside the locked
+  limits rebuilt
   1.0's databases with equal hashes, built r5 and t12 as recorded, and
   signed off every level with the lock and the record compared (E7
   closed); the hand-off views, Hand-off notes' tables and Integration notes
@@ -187,11 +196,6 @@ Closed:
 
 Open:
 
-- Release 1.1's release run had, as its own part, the chain flush and flat
-  timing only: the four-state check and the final measurements ran after
-  the command in the same clone on its databases (both pass, run
-  release-1.1). `make signoff` runs them since commit 95b1a3b; no release
-  run has been made with them inside the command.
 - The ECO router reports violations in its first iteration on wiring that
   it then clears, and writes the kept wires of every net with a
   non-default rule back with TAPER marks (same shapes): sign-off's
@@ -263,8 +267,8 @@ and Python 3 with pytest.
   SLVT share of each level against 35%, the top's channels against
   12 um). In release 1.1's run the own part was the flush and flat
   timing; the four-state check and the measurements ran after it in the
-  same clone on its databases, and the extended target was run there too
-  (run release-1.1).
+  same clone on its databases, and the release run of 2ba1398 ran them
+  inside the command (runs release-1.1 and release-1.1b).
 - `make flush-stage flush-fe xcheck flat-timing`: the project's own checks;
   `make check-measure check-scan check-handoff check-gds-via-names
   check-ir-map check-budget-table check-start-hashes check-mutant-tests`
