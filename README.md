@@ -50,7 +50,7 @@ of commit 2ba1398, whose `make signoff` holds them (run release-1.1b, 2 h
 19 min, exit status 0), gave the same hashes, the same verdicts and
 figures, and every own check inside the command. Releases (doc/release.rst) gives both releases; Hand-off notes and
 Integration notes (doc/handoff.rst, doc/integration.rst), what the NPU top
-takes, come from release-1.1's databases, as do the hand-off views (`make
+takes, come from release-1.1's databases (release-1.1b's are the same, hash for hash), as do the hand-off views (`make
 handoff`: 30 views, manifest check passes).
 
 The figures below come from run release-1.1 (the release run's sign-off of
