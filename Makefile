@@ -28,6 +28,9 @@ level_reports = $(BUILD)/$(1)/reports/asap7/$(1)/$(call level_variant,$(1))
 # views, one corner a session, which a top built on that variant reads
 variant_views = $(BUILD)/views/$(1)/$(2)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The specification's bound on the SLVT share of each level's logic cells, in
+# percent, for scripts/vt_share.tcl at placement and on the final databases
+SLVT_LIMIT_PCT := 35
 
 # $(call orfs,BLOCK,TARGETS): one job inside, since goals such as
 # clean_floorplan and floorplan must run in order; runs of different blocks
@@ -78,7 +81,7 @@ place-$(1): floorplan-$(1)
 measure-$(1):
 	$$(call write_vars,$(2))
 	$$(call openroad,$(2),3_place.odb,utilization.tcl)
-	$$(call openroad,$(2),3_place.odb,vt_share.tcl,SLVT_LIMIT_PCT=35)
+	$$(call openroad,$(2),3_place.odb,vt_share.tcl,SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT))
 	$$(call openroad,$(2),3_place.odb,placed_timing.tcl,ROUTE_ESTIMATE=1)
 	$$(call openroad,$(2),3_place.odb,edge_registers.tcl)
 

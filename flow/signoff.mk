@@ -91,18 +91,17 @@ signoff-own:
 
 # FINAL MEASUREMENTS
 # On each level's 6_final.odb of its variant: the SLVT share of the logic
-# cells against the specification's 35% (scripts/vt_share.tcl), and the
-# channels between the top's partitions against 12 um (scripts/channels.tcl);
-# each script stops with an error on a miss or on a database it cannot read.
-measure_final_vt = ODB=$(call level_results,$(1))/6_final.odb SLVT_LIMIT_PCT=35 \
+# cells against SLVT_LIMIT_PCT (scripts/vt_share.tcl), and the channels
+# between the top's partitions against 12 um (channels-top's command); each
+# script stops with an error on a miss or on a database it cannot read.
+measure_final_vt = ODB=$(call level_results,$(1))/6_final.odb SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
 	openroad -no_init -no_splash -exit -threads 1 scripts/vt_share.tcl
 .PHONY: measure-final
 measure-final:
 	$(call measure_final_vt,lpm_stage)
 	$(call measure_final_vt,lpm_fe)
 	$(call measure_final_vt,lpm_top)
-	ODB=$(call level_results,lpm_top)/6_final.odb \
-	  openroad -no_init -no_splash -exit -threads 1 scripts/channels.tcl
+	$(call channels,$(call level_results,lpm_top)/6_final.odb)
 
 # ORDER OF WORK
 # After the partitions' plain build (two runs of BACKEND_CORES threads),

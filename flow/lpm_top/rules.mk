@@ -91,8 +91,11 @@ clean-top:
 	$(call orfs,lpm_top,clean_all)
 
 # MEASUREMENTS AT PLACEMENT
+# $(call channels,DATABASE): the channels between the partitions of a top
+# database against 12 um; also run on the final database by measure-final
+channels = ODB=$(1) openroad -no_init -no_splash -exit scripts/channels.tcl
 channels-top:
-	ODB=$(call results,lpm_top)/3_place.odb openroad -no_init -no_splash -exit scripts/channels.tcl
+	$(call channels,$(call results,lpm_top)/3_place.odb)
 
 image-top:
 	mkdir -p doc/images
