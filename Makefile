@@ -9,8 +9,15 @@ PYTHON_EXE ?= python3
 # here: DFFHQx4 has no scan twin.
 NUM_CORES := 4
 BACKEND_CORES := 7
-VARIANT ?= base
 BUILD := $(CURDIR)/build/flow
+
+# SPEED GRADE
+# SPEED_GRADE=g125 builds and signs off the 1.25 GHz grade, in variants of
+# its own whose names begin with g125; the default is release 1.1's grade.
+include flow/lib/grade.mk
+VARIANT ?= $(if $(filter g1125,$(SPEED_GRADE)),base,$(SPEED_GRADE))
+# The plain top reads its partitions' views from a folder of its grade's
+export TOP_VIEWS := $(BUILD)/lpm_top/views$(if $(filter-out g1125,$(SPEED_GRADE)),-$(SPEED_GRADE))
 
 # VARIANTS OF EACH LEVEL
 # The steps that read several levels (sign-off, flat timing, scan flush,
@@ -22,6 +29,11 @@ STAGE_VARIANT ?= $(VARIANT)
 FE_VARIANT ?= $(VARIANT)
 TOP_VARIANT ?= $(VARIANT)
 level_variant = $(if $(filter lpm_stage,$(1)),$(STAGE_VARIANT),$(if $(filter lpm_fe,$(1)),$(FE_VARIANT),$(TOP_VARIANT)))
+# A variant belongs to the grade that its name begins with, g1125 otherwise
+variant_grade = $(if $(filter g125%,$(1)),g125,g1125)
+$(foreach variant,$(sort $(VARIANT) $(STAGE_VARIANT) $(FE_VARIANT) $(TOP_VARIANT)), \
+  $(if $(filter-out $(SPEED_GRADE),$(call variant_grade,$(variant))), \
+    $(error variant $(variant) is of grade $(call variant_grade,$(variant)), not SPEED_GRADE $(SPEED_GRADE))))
 level_results = $(BUILD)/$(1)/results/asap7/$(1)/$(call level_variant,$(1))
 level_reports = $(BUILD)/$(1)/reports/asap7/$(1)/$(call level_variant,$(1))
 # $(call variant_views,BLOCK,VARIANT): a partition variant's LEF and Liberty

@@ -6,10 +6,19 @@
 # TOP_VARIANT=t11). Release 1.1: the stage's r4, the front end's r5 and the
 # top's t12, the last two from ECO rounds on 1.0's routed databases
 # (flow/lib/eco.rules.mk, the change lists in flow/BLOCK/eco.tcl).
-RELEASE := 1.1
+#
+# Release 1.2 adds the 1.25 GHz grade (SPEED_GRADE=g125) in variants of its
+# own at every level, and keeps 1.1's variants for the default grade.
+RELEASE := 1.2
+ifeq ($(SPEED_GRADE),g125)
+RELEASE_STAGE := g125
+RELEASE_FE := g125
+RELEASE_TOP := g125
+else
 RELEASE_STAGE := r4
 RELEASE_FE := r5
 RELEASE_TOP := t12
+endif
 
 # ECO VARIANTS
 # LEVEL:VARIANT:BASE, the base being the routed variant that the round
@@ -27,7 +36,8 @@ plain_variant = $(or $(call eco_base,$(1),$(2)),$(2))
 # rebuilt start is compared with them (make check-start).
 START_HASHES := flow/release-1.0.sha1
 
-# With no variant on the command line, every step takes release 1.1's
+# With no variant on the command line, every step takes the grade's release
+# variants
 ifeq ($(filter command line,$(origin VARIANT) $(origin STAGE_VARIANT) $(origin FE_VARIANT) $(origin TOP_VARIANT)),)
 STAGE_VARIANT := $(RELEASE_STAGE)
 FE_VARIANT := $(RELEASE_FE)

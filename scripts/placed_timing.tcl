@@ -24,12 +24,59 @@ puts [format "hold_wns_ps %.1f" [sta::time_sta_ui $hold]]
 set failing [sta::endpoint_violation_count max]
 puts "setup_violating_endpoints $failing"
 
+# PATH CLASSES
+# Worst setup slack and failing endpoints of each class of path
+proc class_row {name args} {
+  set paths [find_timing_paths -path_delay max {*}$args -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 1e30]
+  if {![llength $paths]} {
+    puts [format "class %-22s no paths" $name]
+    return
+  }
+  set worst 1e30
+  set failing 0
+  foreach path $paths {
+    set slack [$path slack]
+    if {$slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      incr failing
+    }
+  }
+  puts [format "class %-22s worst %8.1f ps  failing %5d of %5d endpoints" $name \
+    [sta::time_sta_ui $worst] $failing [llength $paths]]
+}
+set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+set banks [get_cells -quiet -filter "ref_name =~ fake*" *]
+set flop_data [all_registers -edge_triggered -data_pins]
+puts "\n--- path classes, setup at the slow corner"
+class_row register_to_register -from [all_registers -clock_pins] -to $flop_data
+set scan_enable [get_ports -quiet scan_en]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ne "scan_en"} {
+    lappend inputs $port
+  }
+}
+class_row input_to_register -from $inputs -to $flop_data
+if {[llength $scan_enable]} {
+  class_row scan_enable -from $scan_enable
+}
+class_row register_to_output -to [all_outputs]
+if {[llength $gates]} {
+  class_row clock_gate_enable -to [get_pins -of_objects $gates -filter "lib_pin_name == ENA"]
+}
+if {[llength $banks]} {
+  class_row macro_input -to [get_pins -of_objects $banks -filter "direction == input"]
+  class_row macro_output -through [get_pins -of_objects $banks -filter "direction == output"]
+}
+
 # WORST PATHS BY KIND
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
   -format end
 puts "\n--- worst path"
 report_checks -path_delay max -fields {fanout cap slew} -digits 1
-set banks [get_cells -quiet -filter "ref_name =~ fake*" *]
 if {[llength $banks]} {
   puts "\n--- worst path into each kind of macro input"
   set kinds {}

@@ -1,4 +1,4 @@
-include = "signoff/lpm_top.limits.toml"
+include = ["signoff/lpm_top.limits.toml", "signoff/parts/lpm_top.toml"]
 design = "designs/lpm_top.json"
 
 [vars]
@@ -6,74 +6,17 @@ variant = "base"
 stage = "base"
 fe = "base"
 
-[files]
-synth = "build/flow/lpm_top/results/asap7/lpm_top/$variant/1_2_yosys.v"
-odb = "build/flow/lpm_top/results/asap7/lpm_top/$variant/6_final.odb"
-gds = "build/flow/lpm_top/results/asap7/lpm_top/$variant/6_final.gds"
-
 # MODES
+# Speed grade g1125, the specification's core clock of 1.125 GHz
 [[mode]]
 name = "func"
 sdc = ["constraints/lpm_top.sdc"]
+vars = { SPEED_GRADE = "g1125" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/lpm_top.sdc"]
-
-# PORTS THAT THE LIMITS LEAVE OUT
-# Scan ports have 55% of their chain's clock period outside, in both modes.
-[[timing.port]]
-name = "scan_*"
-input_pct = [0, 55]
-output_pct = [0, 55]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-# In shift mode every other clocked port has 55% of its clock's period outside.
-[[timing.port]]
-name = "key*"
-modes = ["shift"]
-input_pct = [0, 55]
-output_pct = [0, 55]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = "res*"
-modes = ["shift"]
-output_pct = [0, 55]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = "ahb_*"
-modes = ["shift"]
-input_pct = [0, 55]
-output_pct = [0, 55]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-# Clocks and the asynchronous resets: drivers only.
-[[timing.port]]
-name = "*clk"
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "rst_n"
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "hresetn"
-driver = "BUFx2_ASAP7_75t_R"
-
-# MACROS
-[[macro]]
-name = "fakeram_256x64"
-model = ["rtl/macro/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["rtl/macro/fakeregfile_64x64.sv"]
+vars = { SPEED_GRADE = "g1125" }
 
 # The partitions as hardened blocks: their abstracts and one Liberty view a
 # corner, written by the flow into each partition variant's views folder,
@@ -89,39 +32,6 @@ name = "lpm_stage"
 lef = "build/flow/views/lpm_stage/$stage/lpm_stage.lef"
 gds = "build/flow/lpm_stage/results/asap7/lpm_stage/$stage/6_final.gds"
 lib = { slow = "build/flow/views/lpm_stage/$stage/lpm_stage_slow.lib", typical = "build/flow/views/lpm_stage/$stage/lpm_stage_typical.lib", fast = "build/flow/views/lpm_stage/$stage/lpm_stage_fast.lib" }
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "hresetn"]
-reason = "both resets are asserted asynchronously and released through a two-flop reset synchroniser in their own domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_queue.write_gray", "u_queue.read_gray"]
-reason = "command queue pointers in Gray code, each into a two-flop synchroniser in the other domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_queue.write_phase", "u_queue.write_ack", "u_queue.read_phase", "u_queue.read_ack"]
-reason = "flush request and acknowledge of the queue's reset handshake, levels held until the other side answers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["fence_kept_gray", "fence_forgotten_gray"]
-reason = "completed-fence counts in Gray code, into two-flop synchronisers in the AHB slave"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_queue.memory"]
-reason = "queue words, read on clk only behind the synchronised write pointer"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flow stitches the chains after placement; the RTL ties the scan outputs low"
 
 # POWER
 # The bump array of the top's floorplan: 23 x 4 bumps of 16 um, 27.0 um by 37.8 um
@@ -825,23 +735,3 @@ sources.VSS = [
   ["M9", 601.290, 131.772],
   ["M9", 601.290, 137.772]
 ]
-
-# CONSTANT AND UNREAD PORTS
-# Reads return the ID, version and status words; these read-data bits are
-# zero in all three.
-[[allow]]
-what = "constant_output"
-names = [
-  "ahb_hrdata[2]", "ahb_hrdata[3]", "ahb_hrdata[4]", "ahb_hrdata[5]", "ahb_hrdata[6]", "ahb_hrdata[7]",
-  "ahb_hrdata[8]", "ahb_hrdata[9]", "ahb_hrdata[11]", "ahb_hrdata[12]", "ahb_hrdata[13]", "ahb_hrdata[14]",
-  "ahb_hrdata[15]", "ahb_hrdata[17]", "ahb_hrdata[18]", "ahb_hrdata[19]", "ahb_hrdata[21]", "ahb_hrdata[23]",
-  "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]",
-]
-reason = "read-data bits that are zero in every readable word"
-
-# An AHB-Lite slave decodes only HTRANS[1]: NONSEQ and SEQ start a transfer,
-# IDLE and BUSY do not.
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]"]
-reason = "HTRANS[0] tells SEQ from NONSEQ and BUSY from IDLE, which a slave without bursts need not"

@@ -20,7 +20,7 @@
 # copy of each partition variant's views stays in build/flow/views/BLOCK/
 # VARIANT (variant_views), which sign-off and the ECO rounds of the top
 # read, so that a top of mixed variants reads each partition's own.
-BACKEND_VIEWS := $(BUILD)/lpm_top/views
+BACKEND_VIEWS := $(TOP_VIEWS)
 view_input = $(BUILD)/$(1)/view_input/$(or $(2),$(VARIANT))
 
 define backend_check

@@ -7,6 +7,14 @@ array set ::partition_straps {
   M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 }
 
+# The front end's own drop adds to the top's at its supply pins, and at the
+# 1.25 GHz grade their sum came to about 3.1% with this grid. Its M5 pairs
+# there stand at half the pitch, so that no row rail runs more than 1.35 um
+# to an M5 via.
+if {$::env(DESIGN_NAME) eq "lpm_fe" && [info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) eq "g125"} {
+  dict set ::partition_straps(M5) pitch 2.7
+}
+
 # Strap arguments of add_pdn_stripe for one layer
 proc strap_args {layer} {
   set strap $::partition_straps($layer)

@@ -20,7 +20,8 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/lib/synth.tcl
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
-export ABC_CLOCK_PERIOD_IN_PS = 888.9
+include $(PROJECT_ROOT)/flow/lib/grade.mk
+export ABC_CLOCK_PERIOD_IN_PS = $(GRADE_PERIOD_PS)
 export SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_R ENA:CLK:GCLK
 export SYNTH_CLOCK_GATE_MIN_FLOPS = 4
 

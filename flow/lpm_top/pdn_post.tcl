@@ -104,10 +104,12 @@ puts "pdn: [llength $removed] M6 straps and $vias vias taken out beside partitio
 # BUMP ARRAY
 # 16 um pads at 27 um by 37.8 um, centred on the die, VDD and VSS in a
 # checkerboard with VDD at the south-west corner. A rail's nearest bumps are
-# then 46 um apart and each bump feeds about 2,000 um2.
+# then 46 um apart and each bump feeds about 2,000 um2. The 1.25 GHz grade
+# draws about 11% more current and takes rows 18.9 um apart (nearest bumps
+# of a rail 33 um apart, about 1,150 um2 a bump).
 set pad 16.0
 set pitch_x 27.0
-set pitch_y 37.8
+set pitch_y [dict get {g1125 37.8 g125 18.9} $::env(SPEED_GRADE)]
 lassign [die_box] die_lx die_ly die_ux die_uy
 set columns [expr {int(floor(($die_ux - $die_lx - $pad) / $pitch_x)) + 1}]
 set rows [expr {int(floor(($die_uy - $die_ly - $pad) / $pitch_y)) + 1}]
@@ -129,6 +131,15 @@ foreach net {VDD VSS} {
   if {![llength $straps($net)]} {
     error "bumps: $net has no M9 strap"
   }
+}
+
+# Every pad must lie on the straps, which end short of the die's edges: a
+# row that leaves them goes, and the array is centred again.
+set low [tcl::mathfunc::min {*}[lmap strap [concat $straps(VDD) $straps(VSS)] {lindex $strap 1}]]
+set high [tcl::mathfunc::max {*}[lmap strap [concat $straps(VDD) $straps(VSS)] {lindex $strap 2}]]
+while {$rows > 1 && ($first_y - $pad / 2 < $low || $first_y + ($rows - 1) * $pitch_y + $pad / 2 > $high)} {
+  incr rows -1
+  set first_y [expr {($die_ly + $die_uy - ($rows - 1) * $pitch_y) / 2}]
 }
 
 # SOURCES

@@ -1,0 +1,13 @@
+# SPEED GRADES
+# SPEED_GRADE selects the core clock in func: g1125 is the specification's
+# 1.125 GHz (releases 1.0 and 1.1), g125 is 1.25 GHz (release 1.2). The
+# constraints take their period from the same name, so the flow, the
+# synthesis clock and the SDC move together. Read by the Makefile and by
+# each level's config.mk, from the environment that the Makefile exports.
+SPEED_GRADE ?= g1125
+GRADES := g1125:888.9 g125:800.0
+GRADE_PERIOD_PS := $(word 2,$(subst :, ,$(filter $(SPEED_GRADE):%,$(GRADES))))
+ifeq ($(GRADE_PERIOD_PS),)
+$(error SPEED_GRADE $(SPEED_GRADE) is none of $(GRADES))
+endif
+export SPEED_GRADE
