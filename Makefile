@@ -99,9 +99,9 @@ measure-$(1):
 
 image-$(1):
 	$$(call write_vars,$(2))
-	mkdir -p $(CURDIR)/doc/images
+	mkdir -p $(CURDIR)/$(IMAGES)
 	$$(call openroad,$(2),3_place.odb,layout_image.tcl,QT_QPA_PLATFORM=offscreen \
-		IMAGE=$(CURDIR)/doc/images/$(2)_place.png)
+		IMAGE=$(CURDIR)/$(IMAGES)/$(2)_place.png)
 
 clean-$(1):
 	$$(call orfs,$(2),clean_all)

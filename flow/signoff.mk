@@ -157,12 +157,12 @@ signoff:
 # ROUTED LAYOUT PICTURES
 # doc/images/BLOCK_route.png from each level's 6_final.odb
 route_image = ODB=$(BUILD)/$(1)/results/asap7/$(1)/$(2)/6_final.odb \
-	IMAGE=$(CURDIR)/doc/images/$(1)_route.png QT_QPA_PLATFORM=offscreen \
+	IMAGE=$(CURDIR)/$(IMAGES)/$(1)_route.png QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -exit scripts/layout_image.tcl
 
 .PHONY: images-route
 images-route:
-	mkdir -p doc/images
+	mkdir -p $(IMAGES)
 	$(call route_image,lpm_stage,$(STAGE_VARIANT))
 	$(call route_image,lpm_fe,$(FE_VARIANT))
 	$(call route_image,lpm_top,$(TOP_VARIANT))

@@ -55,7 +55,7 @@ if {[info exists ::env(IR_SOURCES)] && $::env(IR_SOURCES) ne ""} {
   set file [open $::env(IR_SOURCES)]
   set text [read $file]
   close $file
-  if {![regexp "sources\\.$::env(IR_NET) = \\\[(\[^\\\]\]*)\\\]" $text -> body]} {
+  if {![regexp "sources\\.$::env(IR_NET) = \\\[\n(.*?)\n\\\]" $text -> body]} {
     error "ir_place: no sources.$::env(IR_NET) in $::env(IR_SOURCES)"
   }
   set points [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $body]

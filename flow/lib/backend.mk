@@ -45,9 +45,9 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/$(DESIGN_NAME)/clock.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/$(DESIGN_NAME)/clock.tcl
 export BACKEND_SDC = $(SDC_FILE)
 # At the 1.25 GHz grade sign-off holds port registers within 40 ps of the
-# mean, and a port register further than 25 ps from it after the tree goes
-# onto a nearer leaf (backend::move_port_registers). Release 1.1's grade
-# keeps the tree it was built with.
+# mean, and a port register more than 25 ps late after the tree has its
+# clock buffer raised up the tree (backend::raise_late_port_registers).
+# Release 1.1's grade keeps the tree it was built with.
 export PORT_REGISTER_TARGET = $(if $(filter g125,$(SPEED_GRADE)),25)
 # Hold repair after the tree may add buffers up to this share of the
 # instances (the stock limit is 20). A data input that reaches cells

@@ -91,7 +91,7 @@ proc backend::after_tree {} {
   balance_gate_branches
   attach_macro_clock_pins
   if {[info exists ::env(PORT_REGISTER_TARGET)] && $::env(PORT_REGISTER_TARGET) ne ""} {
-    move_port_registers $::env(PORT_REGISTER_TARGET)
+    raise_late_port_registers $::env(PORT_REGISTER_TARGET)
   }
   report_port_registers "clock tree"
   buffer_bare_ports
@@ -434,21 +434,17 @@ proc backend::balance_gate_branches {} {
     $raised $delayed $added $step]
 }
 
-# A port register that still lies further than target ps from its clock's
-# mean at SS moves within the ungated register tree of its clock: onto the
-# nearby net whose loads arrive closest to the mean, or else behind a new
-# buffer on the net about one buffer's delay earlier than that. At 1.25 GHz
-# (stage g125) sixteen of 2,099 port registers came 33 to 50 ps late after
-# the steps above, against sign-off's 40 ps: ungated registers at the west
-# edge, where the ungated tree is sparse and the tree builder hung them on
-# late nets. Only registers on the ungated tree move, onto no net that
-# clocks a macro, and a net's driver must lie within clock_reach of the
-# register (four times that for a new buffer's source).
-proc backend::move_port_registers {target} {
-  variable clock_reach
+# A port register that still arrives later than target ps after its
+# clock's mean at SS has its clock buffer's input raised up the ungated
+# tree, by as many buffer levels as the buffer's registers are late on
+# average. At 1.25 GHz (stage g125) sixteen of 2,099 port registers came 33
+# to 50 ps late after the steps above, against sign-off's 40 ps: ungated
+# registers at the west edge, where the tree builder hung them on late
+# nets behind the buffers of buffer_far_clock_sinks. Moving the registers
+# onto other nets instead loaded those nets and made their other registers
+# later (stage g125, first clock step of run g125-route-1).
+proc backend::raise_late_port_registers {target} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
-  set reach [expr {round($clock_reach * [[ord::get_db_tech] getDbUnitsPerMicron])}]
   estimate_parasitics -placement
   lassign [flop_arrivals] means pins clocks
   # one buffer's delay on the tree, from the first tree buffer met
@@ -459,37 +455,17 @@ proc backend::move_port_registers {target} {
       break
     }
   }
-  # nets of the ungated register trees, with the arrival at their loads and
-  # their driver's place
+  if {$step <= 0.0} {
+    puts "backend: no tree buffer to measure, port registers left as they are"
+    return
+  }
   set tree [dict create]
-  set nets {}
   foreach root [clock_root_nets] {
     foreach net [register_tree_nets $root] {
-      set arrival [net_arrival $net]
-      if {$arrival eq ""} {
-        continue
-      }
-      set driver ""
-      set flops 0
-      set macro 0
-      foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        } elseif {[$master isBlock]} {
-          set macro 1
-        } elseif {[$master isSequential]} {
-          incr flops
-        }
-      }
       dict set tree [$net getName] 1
-      if {!$macro} {
-        lappend nets [list $net $arrival $flops {*}[centre [$driver getBBox]]]
-      }
     }
   }
-  set moved 0
-  set added 0
+  set raised [dict create]
   foreach inst [port_register_insts] {
     set iterm [clock_iterm $inst]
     if {$iterm eq "" || ![dict exists $tree [[$iterm getNet] getName]]} {
@@ -499,92 +475,63 @@ proc backend::move_port_registers {target} {
     if {![dict exists $pins $pin]} {
       continue
     }
-    set mean [dict get [flop_means $means $clocks $pin] slow]
-    set off [expr {[dict get $pins $pin slow] - $mean}]
-    if {abs($off) <= $target} {
+    set off [expr {[dict get $pins $pin slow] - [dict get [flop_means $means $clocks $pin] slow]}]
+    if {$off <= $target} {
       continue
     }
-    lassign [centre [$inst getBBox]] x y
-    set best ""
-    set best_off $off
-    set source ""
-    set source_off $off
-    foreach entry $nets {
-      lassign $entry net arrival flops dx dy
-      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-      if {$net eq [$iterm getNet]} {
-        continue
-      }
-      if {$flops && $distance <= $reach && abs($arrival - $mean) < abs($best_off)} {
-        set best $net
-        set best_off [expr {$arrival - $mean}]
-      }
-      # a new buffer's wire from the source counts about 0.15 ps an um
-      set arrival [expr {$arrival + $step + 0.15 * [to_um $distance]}]
-      if {$distance <= 4 * $reach && abs($arrival - $mean) < abs($source_off)} {
-        set source $net
-        set source_off [expr {$arrival - $mean}]
+    set net [$iterm getNet]
+    set buffer ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set buffer [$other getInst]
       }
     }
-    if {$best ne "" && abs($best_off) <= $target} {
-      puts [format "backend: port register %s %+.1f ps from the mean, onto %s (%+.1f ps)" \
-        $pin $off [$best getName] $best_off]
-      $iterm disconnect
-      $iterm connect $best
-      incr moved
-    } elseif {$source ne "" && abs($source_off) <= $target} {
-      while {[$block findInst port_clock_$added] ne "NULL"} {
-        incr added
-      }
-      set name port_clock_$added
-      incr added
-      set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block ${name}_net]
-      $branch setSigType CLOCK
-      [$buffer findITerm A] connect $source
-      [$buffer findITerm Y] connect $branch
-      $iterm disconnect
-      $iterm connect $branch
-      $buffer setLocation {*}[$inst getLocation]
-      $buffer setPlacementStatus PLACED
-      puts [format "backend: port register %s %+.1f ps from the mean, behind %s on %s (%+.1f ps)" \
-        $pin $off $name [$source getName] $source_off]
-      incr moved
-    } else {
-      puts [format "backend: port register %s %+.1f ps from the mean, no net nearby nearer to it" $pin $off]
+    if {$buffer eq "" || [dict exists $raised [$buffer getName]] || \
+        ![regexp {^BUF} [[$buffer getMaster] getName]]} {
+      continue
     }
-  }
-  # a buffer left without loads goes, with its net
-  set removed 0
-  foreach entry $nets {
-    set net [lindex $entry 0]
-    set driver ""
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        incr loads
+    # the buffer's registers, late on average by
+    set offsets {}
+    foreach other [$net getITerms] {
+      set name [string map {\\ {}} [[$other getInst] getName]]/[[$other getMTerm] getName]
+      if {[$other isInputSignal] && [dict exists $pins $name]} {
+        lappend offsets [expr {[dict get $pins $name slow] - [dict get [flop_means $means $clocks $name] slow]}]
       }
     }
-    if {!$loads && $driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $net
-      incr removed
+    set average [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    set levels [expr {int(floor($average / $step + 0.5))}]
+    set input [$buffer findITerm A]
+    set source [$input getNet]
+    set up 0
+    while {$up < $levels} {
+      set driver ""
+      foreach other [$source getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || \
+          ![dict exists $tree [[[$driver findITerm A] getNet] getName]]} {
+        break
+      }
+      set source [[$driver findITerm A] getNet]
+      incr up
     }
+    dict set raised [$buffer getName] 1
+    if {!$up} {
+      puts [format "backend: port register %s %+.1f ps from the mean, its buffer %s not raised" $pin $off [$buffer getName]]
+      continue
+    }
+    puts [format "backend: port register %s %+.1f ps from the mean, buffer %s (%d registers, %+.1f ps on average) raised %d levels onto %s" \
+      $pin $off [$buffer getName] [llength $offsets] $average $up [$source getName]]
+    $input disconnect
+    $input connect $source
   }
-  if {$removed} {
-    puts "backend: $removed clock buffers left without loads taken out"
-  }
-  if {$added} {
-    global_connect
-    detailed_placement
-  }
-  if {$moved || $removed} {
+  if {[dict size $raised]} {
     estimate_parasitics -placement
   }
-  puts [format "backend: %d port registers moved nearer the mean, %d behind new buffers (target %.1f ps, %.1f ps a buffer)" \
-    $moved $added $target $step]
+  puts [format "backend: %d clock buffers of late port registers raised (target %.1f ps, %.1f ps a buffer)" \
+    [dict size $raised] $target $step]
 }
 
 # The nets below a root net, reached through buffers only, that feed

@@ -32,9 +32,13 @@ eco_reports = $(BUILD)/$(1)/reports/asap7/$(1)/$(2)
 # step, then its route passes, each in a session of its own, while the
 # last one asks for another (ECO_AGAIN), at most ECO_ROUTE_PASSES
 ECO_ROUTE_PASSES := 4
+# Rounds of the 1.25 GHz grade put back the kept wires that the router
+# rewrites with other RULE marks only (flow/lib/eco.tcl); release 1.1's
+# rounds r5 and t12 were built without that and keep their databases.
 eco_files = ECO_SOURCE=$(call eco_results,$(1),$(3)) ECO_FROZEN=$(call eco_results,$(1),$(2))/frozen.toml \
 	ECO_CHANGES=$(call eco_results,$(1),$(2))/eco.tsv ECO_REROUTE=$(call eco_results,$(1),$(2))/reroute.txt \
-	ECO_AGAIN=$(call eco_results,$(1),$(2))/route_again
+	ECO_AGAIN=$(call eco_results,$(1),$(2))/route_again \
+	ECO_KEEP_ENCODING=$(if $(filter g1125,$(SPEED_GRADE)),0,1)
 define eco_round
 	rm -rf $(call eco_results,$(1),$(2)) $(call eco_reports,$(1),$(2)) \
 	  $(BUILD)/$(1)/logs/asap7/$(1)/$(2)

@@ -485,6 +485,96 @@ proc eco::set_aside_rules {} {
   puts "eco: [llength $set_aside] layer spacings of [llength $rules] non-default rules set to the layers' own for the route"
 }
 
+# The router writes a kept wire of a net with a rule back with its RULE
+# marks changed and its shapes the same, which sign-off's frozen check then
+# counts as a rerouted net (249 nets against 12 changed in the front end's
+# r5, run eco-1). With ECO_KEEP_ENCODING set, a copy of each such wire is
+# held, detached from its net, through the route, and put back where the
+# router's wire has the same paths, points and vias. Only rules of the
+# layers' own widths are so compared, where a RULE mark moves no shape.
+# Rounds of release 1.1 (r5, t12) were built without this.
+namespace eval eco {
+  variable held {}
+}
+
+# The wire's paths, points, vias and pins, without its RULE marks
+proc eco::wire_shapes {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set shapes {}
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    switch -- $opcode \
+      $odb::dbWireDecoder_PATH {lappend shapes "path [[$decoder getLayer] getName] [$decoder getWireType]"} \
+      $odb::dbWireDecoder_JUNCTION {lappend shapes "junction [$decoder getJunctionValue] [$decoder getWireType]"} \
+      $odb::dbWireDecoder_POINT {lappend shapes "point [$decoder getPoint]"} \
+      $odb::dbWireDecoder_POINT_EXT {lappend shapes "point [$decoder getPoint_ext]"} \
+      $odb::dbWireDecoder_VIA {lappend shapes "via [[$decoder getVia] getName]"} \
+      $odb::dbWireDecoder_TECH_VIA {lappend shapes "via [[$decoder getTechVia] getName]"} \
+      $odb::dbWireDecoder_ITERM {lappend shapes "iterm [[$decoder getITerm] getId]"} \
+      $odb::dbWireDecoder_BTERM {lappend shapes "bterm [[$decoder getBTerm] getId]"} \
+      $odb::dbWireDecoder_RULE {} \
+      default {lappend shapes "opcode $opcode"}
+  }
+  return $shapes
+}
+
+proc eco::hold_rule_wires {} {
+  variable held
+  set held {}
+  if {![env_var_equals ECO_KEEP_ENCODING 1]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  foreach rule [$block getNonDefaultRules] {
+    foreach layer [$tech getLayers] {
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule ne "NULL" && [$layer_rule getWidth] != [$layer getWidth]} {
+        puts "eco: rule [$rule getName] widens [$layer getName], its wires are not held"
+        return
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set holder [odb::dbNet_create $block eco_held_[$net getId]]
+    set copy [odb::dbWire_create $holder]
+    $copy append [$net getWire]
+    $copy detach
+    odb::dbNet_destroy $holder
+    lappend held [list $net $copy]
+  }
+  puts "eco: [llength $held] kept wires of nets with rules held through the route"
+}
+
+proc eco::restore_rule_wires {} {
+  variable held
+  set restored 0
+  set changed 0
+  foreach entry $held {
+    lassign $entry net copy
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [wire_shapes $wire] eq [wire_shapes $copy]} {
+      odb::dbWire_destroy $wire
+      $copy attach $net
+      incr restored
+    } else {
+      odb::dbWire_destroy $copy
+      incr changed
+    }
+  }
+  if {[llength $held]} {
+    puts "eco: $restored held wires put back, $changed changed by the router"
+  }
+  set held {}
+}
+
 proc eco::restore_rules {} {
   variable set_aside
   foreach entry $set_aside {
@@ -724,8 +814,10 @@ proc eco::route {} {
   puts "eco: route pass $pass, [llength $named] nets named by earlier passes"
   if {[keep_routed_wires]} {
     set_aside_rules
+    hold_rule_wires
     set clean [route_pass $pass]
     restore_rules
+    restore_rule_wires
     if {!$clean} {
       puts "eco: route pass $pass leaves work for pass [expr {$pass + 1}]"
       return

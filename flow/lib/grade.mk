@@ -11,3 +11,5 @@ ifeq ($(GRADE_PERIOD_PS),)
 $(error SPEED_GRADE $(SPEED_GRADE) is none of $(GRADES))
 endif
 export SPEED_GRADE
+# Pictures of a grade other than release 1.1's go into a folder of its own
+IMAGES := doc/images$(if $(filter-out g1125,$(SPEED_GRADE)),/$(SPEED_GRADE))

@@ -97,9 +97,19 @@ channels = ODB=$(1) openroad -no_init -no_splash -exit scripts/channels.tcl
 channels-top:
 	$(call channels,$(call results,lpm_top)/3_place.odb)
 
+# The partitions' measurements at placement, on the top (its partitions'
+# views as the floorplan read them)
+.PHONY: measure-top
+measure-top:
+	$(call write_vars,lpm_top)
+	$(call openroad,lpm_top,3_place.odb,utilization.tcl)
+	$(call openroad,lpm_top,3_place.odb,vt_share.tcl,SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT))
+	$(call openroad,lpm_top,3_place.odb,placed_timing.tcl,ROUTE_ESTIMATE=1)
+	$(call channels,$(call results,lpm_top)/3_place.odb)
+
 image-top:
-	mkdir -p doc/images
-	ODB=$(call results,lpm_top)/3_place.odb IMAGE=$(CURDIR)/doc/images/lpm_top_place.png \
+	mkdir -p $(IMAGES)
+	ODB=$(call results,lpm_top)/3_place.odb IMAGE=$(CURDIR)/$(IMAGES)/lpm_top_place.png \
 	  GRID_IMAGE=$(BUILD)/lpm_top/lpm_top_grid.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/lpm_top/image.tcl
 
