@@ -159,21 +159,27 @@ budget_good = $(foreach table,slow_func fast_func slow_shift fast_shift,$(BUDGET
 check-budget-table:
 	@mkdir -p $(BUILD)/budget_cases
 	@cp $(BUDGET_CASES)/notes.rst $(BUILD)/budget_cases/notes.rst
-	@python3 scripts/budget_table.py --timing $(budget_good) --source cases \
+	@python3 scripts/budget_table.py --period 888.9 --timing $(budget_good) --source cases \
 	  --out $(BUILD)/budget_cases/notes.rst > /dev/null || { echo "FAIL budget_table refused good tables"; exit 1; }
 	@grep -q '+10.0 / +10.0' $(BUILD)/budget_cases/notes.rst || { echo "FAIL budget_table wrote no slack"; exit 1; }
 	@echo "ok   budget_table writes the good tables"
 	@for case in bad_header bad_slack missing_hop wrong_corner missing; do \
 	  cp $(BUDGET_CASES)/notes.rst $(BUILD)/budget_cases/notes.rst; \
-	  if python3 scripts/budget_table.py --timing $(BUDGET_CASES)/$${case}_slow_func.tsv \
+	  if python3 scripts/budget_table.py --period 888.9 --timing $(BUDGET_CASES)/$${case}_slow_func.tsv \
 	      $(filter-out %slow_func.tsv,$(budget_good)) --source cases \
 	      --out $(BUILD)/budget_cases/notes.rst > /dev/null 2>&1; then \
 	    echo "FAIL budget_table accepted $$case"; exit 1; \
 	  fi; \
 	  echo "ok   budget_table fails on $$case"; \
 	done
+	@cp $(BUDGET_CASES)/notes.rst $(BUILD)/budget_cases/notes.rst
+	@if python3 scripts/budget_table.py --period 0.8889 --timing $(budget_good) --source cases \
+	    --out $(BUILD)/budget_cases/notes.rst > /dev/null 2>&1; then \
+	  echo "FAIL budget_table accepted a period in ns"; exit 1; \
+	fi
+	@echo "ok   budget_table fails on a period in ns"
 	@cp $(BUDGET_CASES)/notes_no_markers.rst $(BUILD)/budget_cases/notes.rst
-	@if python3 scripts/budget_table.py --timing $(budget_good) --source cases \
+	@if python3 scripts/budget_table.py --period 888.9 --timing $(budget_good) --source cases \
 	    --out $(BUILD)/budget_cases/notes.rst > /dev/null 2>&1; then \
 	  echo "FAIL budget_table accepted notes without markers"; exit 1; \
 	fi

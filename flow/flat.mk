@@ -7,7 +7,7 @@
 CORNER ?= slow
 MODE ?= func
 FLAT_SOURCE ?= signoff
-FLAT := $(CURDIR)/build/flat
+FLAT := $(CURDIR)/build/flat$(call signoff_name,)
 flat_levels := lpm_top lpm_fe lpm_stage
 
 ifeq ($(FLAT_SOURCE),place)
@@ -16,8 +16,8 @@ flat_spef = $(FLAT)/place/$(1).spef
 flat_parasitics := estimated
 flat_inputs := flat-place
 else
-flat_netlist = $(CURDIR)/build/signoff/$(1)/layout/final.v
-flat_spef = $(CURDIR)/build/signoff/$(1)/parasitics/$(if $(filter fast,$(CORNER)),FF,SS).spef
+flat_netlist = $(CURDIR)/build/signoff/$(call signoff_name,$(1))/layout/final.v
+flat_spef = $(CURDIR)/build/signoff/$(call signoff_name,$(1))/parasitics/$(if $(filter fast,$(CORNER)),FF,SS).spef
 flat_parasitics := extracted
 flat_inputs :=
 endif
@@ -146,6 +146,6 @@ check-bus-table:
 BUDGET_RUN ?= the flat timing of FLAT_SOURCE=$(FLAT_SOURCE)
 .PHONY: budget-table
 budget-table:
-	python3 scripts/budget_table.py --timing $(bus_timing) \
+	python3 scripts/budget_table.py --timing $(bus_timing) --period $(GRADE_PERIOD_PS) \
 	  --source "$(BUDGET_RUN), tables build/flat/$(FLAT_SOURCE)/flat_timing_CORNER_MODE.tsv" \
 	  --out doc/handoff.rst

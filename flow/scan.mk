@@ -11,7 +11,7 @@
 #   make flush-stage VARIANT=base         the base variant, as in CI
 #   make flush-top FLUSH_ODB=6_final.odb  the release's variants
 #   make flush-top FLUSH_ODB=6_final.odb VARIANT=r4 TOP_VARIANT=t11
-SCAN := $(CURDIR)/build/scan
+SCAN := $(CURDIR)/build/scan$(call signoff_name,)
 FLUSH_ODB ?= 3_place.odb
 # The partitions' variants on the flow's command line of the top (also for
 # flow/handoff.mk): each partition's own, and PARTITION_VARIANT the one that

@@ -56,7 +56,7 @@ build-all: build-partitions
 SIGNOFF_JOBS ?=
 signoff_jobs = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 # $(call signoff_config,LEVEL): the configuration and its variables
-signoff_config = $(if $(call is_eco,$(1)),signoff/$(1)_eco.toml -D start=$(call is_eco,$(1)),signoff/$(1).toml) \
+signoff_config = $(if $(call is_eco,$(1)),$(SIGNOFF_CONFIGS)/$(1)_eco.toml -D start=$(call is_eco,$(1)),$(SIGNOFF_CONFIGS)/$(1).toml) \
 	-D variant=$(call level_variant,$(1))
 define signoff_frozen
 	$(if $(call is_eco,$(1)),mkdir -p build/eco && \
@@ -110,7 +110,7 @@ measure-final:
 # round, then the top's sign-off, so that about 15 cores are busy. A
 # sign-off run that fails does not stop the others: each writes its status
 # into build/signoff_status, and the target fails at the end.
-SIGNOFF_STATUS := build/signoff_status
+SIGNOFF_STATUS := build/signoff_status$(if $(filter-out g1125,$(SPEED_GRADE)),-$(SPEED_GRADE))
 signoff_mark = mkdir -p $(SIGNOFF_STATUS) && echo $(2) > $(SIGNOFF_STATUS)/$(1)
 # (each call sits alone in an if branch: "a && b || c && d" would run d always)
 
@@ -174,13 +174,13 @@ images-route:
 # its summary lines go to build/signoff/ir_maps.txt
 .PHONY: ir-maps
 ir-maps:
-	mkdir -p doc/images
-	@rm -f build/signoff/ir_maps.txt
+	mkdir -p $(IMAGES)
+	@rm -f build/signoff/ir_maps$(call signoff_name,).txt
 	@for level in lpm_stage lpm_fe lpm_top; do \
 	  zoom=$$([ $$level = lpm_top ] && echo 2 || echo 3); \
 	  for net in VDD VSS; do \
-	    line=$$(python3 scripts/ir_map.py build/signoff/$$level/ir/$$net.voltage.csv $$net 0.7 \
-	      doc/images/$${level}_$${net}_ir.png --zoom $$zoom --block 'u_(fe|stage[0-3])') || exit 1; \
-	    echo "$$line" | tee -a build/signoff/ir_maps.txt; \
+	    line=$$(python3 scripts/ir_map.py build/signoff/$$level$(call signoff_name,)/ir/$$net.voltage.csv $$net 0.7 \
+	      $(IMAGES)/$${level}_$${net}_ir.png --zoom $$zoom --block 'u_(fe|stage[0-3])') || exit 1; \
+	    echo "$$line" | tee -a build/signoff/ir_maps$(call signoff_name,).txt; \
 	  done; \
 	done

@@ -57,9 +57,9 @@ model_tests() {
   python3 -m pytest -q tests
 }
 
-# signoff_sources LEVEL: lock, design and bench at one level
+# signoff_sources CONFIG: lock, design and bench of signoff/CONFIG.toml
 signoff_sources() {
-  signoff run "signoff/$1.toml" --only lock,design,bench --out "build/ci/$1" -j 4
+  signoff run "signoff/$1.toml" --only lock,design,bench --out "build/ci/${1//\//-}" -j 4
 }
 
 # signoff_mutants LEVEL...: coverage and mutants of each level's RTL against the top's bench
@@ -88,6 +88,8 @@ step xcheck make xcheck
 for level in lpm_stage lpm_fe lpm_top; do
   step "sources-$level" signoff_sources "$level"
 done
+# The 1.25 GHz grade: the same bench at the grade's period
+step sources-lpm_top-g125 signoff_sources g125/lpm_top
 step_start mutants-lpm_top signoff_mutants lpm_top
 step_start mutants-partitions signoff_mutants lpm_stage lpm_fe
 # Each deliberate fault of tests/mutants must fail the bench run it names

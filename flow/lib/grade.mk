@@ -13,3 +13,9 @@ endif
 export SPEED_GRADE
 # Pictures of a grade other than release 1.1's go into a folder of its own
 IMAGES := doc/images$(if $(filter-out g1125,$(SPEED_GRADE)),/$(SPEED_GRADE))
+# A grade's sign-off configurations and the folders of its runs: release
+# 1.1's in signoff/ and build/signoff/LEVEL, another grade's in
+# signoff/GRADE and build/signoff/LEVEL-GRADE, so that neither run empties
+# the folders that the other's own checks read
+SIGNOFF_CONFIGS := signoff$(if $(filter-out g1125,$(SPEED_GRADE)),/$(SPEED_GRADE))
+signoff_name = $(1)$(if $(filter-out g1125,$(SPEED_GRADE)),-$(SPEED_GRADE))
