@@ -31,10 +31,11 @@ eco_base = $(word 3,$(subst :, ,$(filter $(1):$(2):%,$(ECO_VARIANTS))))
 plain_variant = $(or $(call eco_base,$(1),$(2)),$(2))
 
 # START DATABASES
-# SHA-1 of the databases that sign-off judged in release 1.0 (run
-# closure-2), which an ECO round may start from: before each round the
-# rebuilt start is compared with them (make check-start).
-START_HASHES := flow/release-1.0.sha1
+# SHA-1 of the databases that an ECO round may start from: before each
+# round the rebuilt start is compared with them (make check-start). Release
+# 1.1's rounds start from the databases that sign-off judged in release 1.0
+# (run closure-2); a grade's from the plain databases of its recorded run.
+START_HASHES := $(if $(filter g1125,$(SPEED_GRADE)),flow/release-1.0.sha1,flow/$(SPEED_GRADE)-start.sha1)
 
 # With no variant on the command line, every step takes the grade's release
 # variants

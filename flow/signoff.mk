@@ -60,7 +60,7 @@ signoff_config = $(if $(call is_eco,$(1)),$(SIGNOFF_CONFIGS)/$(1)_eco.toml -D st
 	-D variant=$(call level_variant,$(1))
 define signoff_frozen
 	$(if $(call is_eco,$(1)),mkdir -p build/eco && \
-	  cp $(call level_results,$(1))/frozen.toml build/eco/$(1).frozen.toml)
+	  cp $(call level_results,$(1))/frozen.toml build/eco/$(call signoff_name,$(1)).frozen.toml)
 endef
 
 .PHONY: signoff signoff-lpm_stage signoff-lpm_fe signoff-lpm_top signoff-own

@@ -59,8 +59,11 @@ define eco_round
 	  { echo "ECO round of $(1) $(2) wrote no 6_1_fill.odb"; exit 1; }
 	$(call orfs,$(1),do-6_final.sdc do-6_report do-gds elapsed $(4) \
 	  FLOW_VARIANT=$(2) NUM_CORES=$(ECO_CORES))
+	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_clocks.tcl RUN_LOG_NAME_STEM=6_eco_clocks \
+	  $(call eco_files,$(1),$(2),$(3)) $(4) FLOW_VARIANT=$(2) NUM_CORES=$(ECO_CORES))
 	@grep -h '^eco:' $(BUILD)/$(1)/logs/asap7/$(1)/$(2)/5_4_eco.log \
-	  $(BUILD)/$(1)/logs/asap7/$(1)/$(2)/5_5_eco_route_*.log
+	  $(BUILD)/$(1)/logs/asap7/$(1)/$(2)/5_5_eco_route_*.log \
+	  $(BUILD)/$(1)/logs/asap7/$(1)/$(2)/6_eco_clocks.log
 endef
 
 # The partitions: the round, the via cells renamed before sign-off, then

@@ -355,10 +355,22 @@ proc eco::write_record {changes rerouted} {
   foreach edit $edits {
     puts $stream [join $edit "\t"]
   }
+  variable causes
+  variable clocks_before
   foreach kind {added resized moved removed} {
     foreach name [dict get $changes $kind] {
-      puts $stream "cell_$kind\t$name\t\t"
+      if {$kind eq "moved"} {
+        set cause "legalised beside new or resized cells"
+      } elseif {[dict exists $causes $name]} {
+        set cause [dict get $causes $name]
+      } else {
+        set cause "not found in the change list or a repair step"
+      }
+      puts $stream "cell_$kind\t$name\t\t$cause"
     }
+  }
+  foreach line [clock_lines $clocks_before "start, extracted"] {
+    puts $stream $line
   }
   foreach name $rerouted {
     puts $stream "net_rerouted\t$name\t\t"
@@ -367,6 +379,156 @@ proc eco::write_record {changes rerouted} {
   puts [format "eco: cells added %d, resized %d, moved %d, removed %d; nets rerouted %d" \
     [llength [dict get $changes added]] [llength [dict get $changes resized]] \
     [llength [dict get $changes moved]] [llength [dict get $changes removed]] [llength $rerouted]]
+}
+
+# CAUSES
+# Each cell that the round adds, resizes or removes, with its cause: the
+# change list's edit and reason, or the repair step that made the change
+# and the worst path through the cell after repair, setup or hold as the
+# step repaired, or the net it drives for design rules (front end r5 listed
+# a cell of the setup repair with no cause, Implementation review F2).
+namespace eval eco {
+  variable causes [dict create]
+}
+
+# The endpoint and slack of the worst path through a cell's output
+proc eco::worst_through {name delay} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      set paths [find_timing_paths -path_delay $delay -through $pin -group_path_count 1]
+      if {[llength $paths]} {
+        set path [lindex $paths 0]
+        return [format "%s %s slack %+.1f ps" [expr {$delay eq "max" ? "setup" : "hold"}] \
+          [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+      }
+    }
+  }
+  return ""
+}
+
+proc eco::cell_causes {before steps} {
+  variable causes
+  variable edits
+  set causes [dict create]
+  foreach edit $edits {
+    lassign $edit kind what detail reason
+    if {$kind in {split_off delay_in_front resize}} {
+      dict set causes $what "change list, $kind: $reason"
+    }
+  }
+  foreach {step after} $steps {
+    set delay [dict get {"design rule repair" "" "setup repair" max "hold repair" min} $step]
+    dict for {name key} $after {
+      if {[dict exists $causes $name]} {
+        continue
+      }
+      if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [lindex $key 0]} {
+        continue
+      }
+      set what [expr {[dict exists $before $name] ? "resized" : "added"}]
+      set path [expr {$delay eq "" ? "" : [worst_through $name $delay]}]
+      if {$path eq "" && $delay eq ""} {
+        set inst [[ord::get_db_block] findInst $name]
+        set net ""
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set net [[$iterm getNet] getName]
+          }
+        }
+        set path "drives $net"
+      }
+      dict set causes $name "$step, $what; [expr {$path eq "" ? "no path through it" : $path}]"
+    }
+    dict for {name key} $before {
+      if {![dict exists $after $name] && ![dict exists $causes $name]} {
+        dict set causes $name "$step, removed"
+      }
+    }
+    set before $after
+  }
+}
+
+# CLOCKS
+# Each clock's mean flop arrival at each corner and the port registers'
+# worst distance from it, for the round's record at its start and after
+# its final report (a re-route moved the top's mean clk arrival by 1.9 ps
+# in t12 with every clock cell kept, Implementation review F3).
+proc eco::clock_figures {label} {
+  lassign [backend::flop_arrivals] means pins clocks
+  set windows [dict create]
+  foreach inst [backend::port_register_insts] {
+    set iterm [backend::clock_iterm $inst]
+    if {$iterm eq ""} {
+      continue
+    }
+    set pin [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+    if {![dict exists $pins $pin]} {
+      continue
+    }
+    set clock [dict get $clocks $pin]
+    set off [backend::off_mean [dict get $pins $pin] [dict get $means $clock]]
+    if {![dict exists $windows $clock] || $off > [lindex [dict get $windows $clock] 0]} {
+      dict set windows $clock [list $off $pin]
+    }
+  }
+  dict for {clock corners} $means {
+    dict for {corner mean} $corners {
+      puts [format "eco: %s: %s mean arrival %s %.1f ps" $label $clock $corner $mean]
+    }
+  }
+  dict for {clock window} $windows {
+    puts [format "eco: %s: %s port registers within %.1f ps of the mean (%s)" $label $clock {*}$window]
+  }
+  return [list $means $windows]
+}
+
+# Lines of the record for one set of clock figures
+proc eco::clock_lines {figures label} {
+  lassign $figures means windows
+  set lines {}
+  dict for {clock corners} $means {
+    dict for {corner mean} $corners {
+      lappend lines [format "clock_mean\t%s\t%s %.1f ps\t%s" $clock $corner $mean $label]
+    }
+  }
+  dict for {clock window} $windows {
+    lassign $window off pin
+    lappend lines [format "port_window\t%s\t%.1f ps (%s)\t%s" $clock $off $pin $label]
+  }
+  return $lines
+}
+
+# After the final report: the figures on the round's own extracted layout,
+# appended to the record
+proc eco::record_clocks {} {
+  set source_dir $::env(RESULTS_DIR)
+  foreach extension {odb sdc spef} {
+    if {![file exists $source_dir/6_final.$extension]} {
+      error "eco: $source_dir/6_final.$extension not found"
+    }
+  }
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  log_cmd read_db $source_dir/6_final.odb
+  log_cmd read_sdc $source_dir/6_final.sdc
+  if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+    source $::env(PLATFORM_DIR)/derate.tcl
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_propagated_clock [all_clocks]
+  foreach name [sta::scenes] {
+    log_cmd read_spef -corner $name $source_dir/6_final.spef
+  }
+  set stream [open $::env(ECO_CHANGES) a]
+  foreach line [clock_lines [clock_figures "ECO, final"] "after the round, extracted"] {
+    puts $stream $line
+  }
+  close $stream
 }
 
 # ROUTING
@@ -739,6 +901,7 @@ proc eco::round {changes} {
   }
   load_routed
   report_figures "ECO, before"
+  variable clocks_before [clock_figures "ECO, start"]
 
   remove_fillers
   set cells [cell_state]
@@ -760,12 +923,17 @@ proc eco::round {changes} {
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
+  set listed [cell_state]
   repair_design_helper
+  set designed [cell_state]
   repair_timing_helper -setup -max_buffer_percent $::env(BACKEND_MAX_BUFFER_PERCENT)
+  set set_up [cell_state]
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   repair_timing_helper -hold -max_buffer_percent $::env(BACKEND_MAX_BUFFER_PERCENT)
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   report_figures "ECO, after repair, changed nets unextracted"
+  cell_causes $listed [list "design rule repair" $designed "setup repair" $set_up \
+    "hold repair" [cell_state]]
   write_step eco_1_repair
 
   legalise $cells
