@@ -445,7 +445,6 @@ proc backend::balance_gate_branches {} {
 # later (stage g125, first clock step of run g125-route-1).
 proc backend::raise_late_port_registers {target} {
   set block [ord::get_db_block]
-  estimate_parasitics -placement
   lassign [flop_arrivals] means pins clocks
   # one buffer's delay on the tree, from the first tree buffer met
   set step 0.0

@@ -459,6 +459,9 @@ proc eco::cell_causes {before steps} {
 # its final report (a re-route moved the top's mean clk arrival by 1.9 ps
 # in t12 with every clock cell kept, Implementation review F3).
 proc eco::clock_figures {label} {
+  if {[info commands ::clock_arrival::latencies] eq ""} {
+    source /opt/signoff/sdc.tcl
+  }
   lassign [backend::flop_arrivals] means pins clocks
   set windows [dict create]
   foreach inst [backend::port_register_insts] {
