@@ -202,6 +202,9 @@ implementation, not only its symptom. Rows C9 to C12 come from the top's
 runs t10 and t11 and their experiments (run records top-clock-1 and
 closure-2). Rows E1 to E7 come from the review of release 1.0 and are
 worked in release 1.1 (run records eco-1, record-1.1 and release-1.1).
+Rows G1 to G3 come from the review of the plan for speed grade g125 and
+rows F1 to F3 from the review of release 1.1; both are worked in the
+grade (Speed grade g125; run records g125-place-1 and g125-route-1).
 
 .. list-table::
    :header-rows: 1
@@ -427,4 +430,76 @@ worked in release 1.1 (run records eco-1, record-1.1 and release-1.1).
        SIGNOFF_ARGS=--release`` in a fresh clone made there, of 13f09c0 and
        of 2ba1398; ``lock`` passes (2 of 2) in each of the six sign-off runs
      - closed
-
+   * - G1
+     - The grade shared its sign-off names with release 1.1: recording one
+       grade's rows replaces the other's, and a run of one grade empties
+       the folders that the other's own checks read.
+     - high
+     - Configurations of their own (``signoff/g125``, names
+       ``LEVEL-g125``, design files at 0.8 ns in ``designs/g125``), each
+       including its level's locked limits and the shared part
+       (``signoff/parts``); run folders, flat timing, scan flush, IR maps
+       and status marks per grade; ``SPEED_GRADE`` gives the period to the
+       SDC, synthesis and the budget table.
+     - ``lock`` passes with the grade's names (g125-place-1); the grade's
+       sign-off runs of g125-route-1
+     - open until the grade's rows are recorded and 1.1's release run
+       passes after them
+   * - G2
+     - Changing the cycle counts fails the locked bench's held-reissue
+       round.
+     - high
+     - No cycle lever: the grade keeps ``STAGE_CYCLES`` 3 and the
+       turn-around of 2; no RTL differs between the grades.
+     - the locked bench at ``+period_ns=0.8``: IPv4 latency 43 cycles,
+       pass 23 cycles, as in release 1.1 (g125-place-1, and in CI)
+     - closed
+   * - G3
+     - The summed drop at the front end's cells reaches about 3.06% on
+       VDD from the clock's rise alone.
+     - high
+     - Bump rows 18.9 um apart at the top (23 x 7 bumps) and M5 pairs at
+       2.7 um in the front end, at g125 only; the drop estimated before
+       routing against release 1.1's placements, then measured by
+       sign-off.
+     - estimate at placement 2.76% VDD, 2.78% VSS (g125-place-1); final
+       figures from the grade's sign-off runs (g125-route-1)
+     - open until the final figures are in
+   * - F1
+     - Sign-off's ``nets_rerouted`` counts 249 and 58 nets where the ECO
+       rounds changed about 12 and 10: the router writes the kept wires of
+       nets with non-default rules back with other RULE marks.
+     - medium
+     - At g125 each ECO route pass holds a copy of every kept wire with a
+       rule, detached from its net, and puts it back where the router's
+       wire has the same paths, points and vias (``eco::hold_rule_wires``,
+       ``eco::restore_rule_wires``). Release 1.1's rounds keep the stage
+       as released, so r5 and t12 keep their hashes.
+     - the wires of r5 and r4 compared without RULE marks: all 271 alike;
+       the grade's front-end round: 271 held wires put back, 0 changed
+       (g125-route-1)
+     - closed for the grade's rounds
+   * - F2
+     - A cell that a round's repair added (``split`` in r5) stood in the
+       record with no reason.
+     - low
+     - The round records each cell that it adds, resizes or removes with
+       its cause: the change list's edit and reason, or the repair step
+       with the worst path through the cell after repair
+       (``eco::cell_causes``).
+     - r5 rebuilt with the record (same ``eco_2_place`` and ``6_final``
+       hashes): ``split`` is a setup repair, worst path +73.9 ps
+       (runs/g125-route-1/r5_rebuilt_eco.tsv)
+     - closed
+   * - F3
+     - A round moved the top's mean clk arrival by 1.9 ps through coupling
+       with every clock cell kept, and its record did not say so.
+     - low
+     - The record gives each clock's mean arrival at SS and FF and the
+       port registers' window at the start and, after the final report,
+       on the round's own extracted layout (``eco::clock_figures``,
+       ``flow/lib/eco_clocks.tcl``).
+     - r5 rebuilt: clk 281.9 / 158.8 ps before, 282.0 / 158.9 ps after,
+       window 28.2 ps (runs/g125-route-1/r5_rebuilt_eco.tsv); the grade's
+       rounds (g125-route-1)
+     - closed

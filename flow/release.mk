@@ -13,7 +13,7 @@ RELEASE := 1.2
 ifeq ($(SPEED_GRADE),g125)
 RELEASE_STAGE := g125
 RELEASE_FE := g125e
-RELEASE_TOP := g125
+RELEASE_TOP := g125e
 else
 RELEASE_STAGE := r4
 RELEASE_FE := r5
@@ -25,7 +25,7 @@ endif
 # starts from. A variant listed here is built only by its ECO target. The
 # change list of a round is flow/LEVEL/eco.tcl for release 1.1 and
 # flow/LEVEL/eco_GRADE.tcl for another grade.
-ECO_VARIANTS := lpm_fe:r5:r4 lpm_top:t12:t11 lpm_fe:g125e:g125
+ECO_VARIANTS := lpm_fe:r5:r4 lpm_top:t12:t11 lpm_fe:g125e:g125 lpm_top:g125e:g125
 # $(call eco_base,LEVEL,VARIANT): the base of an ECO variant, empty for a
 # variant of the plain flow
 eco_base = $(word 3,$(subst :, ,$(filter $(1):$(2):%,$(ECO_VARIANTS))))

@@ -207,6 +207,30 @@ proc eco::delay_in_front {pin master name reason} {
   note delay_in_front $name "$pin behind $master" $reason
 }
 
+# A register's clock input onto another net of the tree, for useful skew.
+# The register is named in the frozen except list, since sign-off's
+# clock_tree item compares each sink's net.
+namespace eval eco {
+  variable reclocked {}
+}
+
+proc eco::move_clock_pin {pin net_name reason} {
+  variable reclocked
+  set iterm [iterm $pin]
+  set old [$iterm getNet]
+  if {$old eq "NULL" || [$old getSigType] ne "CLOCK"} {
+    error "eco: $pin is not on a clock net"
+  }
+  set net [[ord::get_db_block] findNet $net_name]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    error "eco: $net_name is no clock net"
+  }
+  $iterm disconnect
+  $iterm connect $net
+  lappend reclocked [[$iterm getInst] getName]
+  note move_clock_pin [[$iterm getInst] getName] "$pin from [$old getName] onto $net_name" $reason
+}
+
 # FIGURES
 # Pins over their slew limit at one corner
 proc eco::slew_misses {name file} {
@@ -325,7 +349,8 @@ proc eco::changes {before} {
 # resized in place is a size, which logic allows, and an except entry that
 # matches no change fails the check (front end r5, first form)
 proc eco::write_frozen {changes} {
-  set names [lsort -unique [concat [dict get $changes moved] [dict get $changes removed]]]
+  variable reclocked
+  set names [lsort -unique [concat [dict get $changes moved] [dict get $changes removed] $reclocked]]
   set stream [open $::env(ECO_FROZEN) w]
   puts $stream "# Written by flow/lib/eco.tcl in the ECO round of [file tail $::env(RESULTS_DIR)]"
   puts $stream "# from [file tail $::env(ECO_SOURCE)]: the start cells that its change list and"
@@ -417,7 +442,7 @@ proc eco::cell_causes {before steps} {
   set causes [dict create]
   foreach edit $edits {
     lassign $edit kind what detail reason
-    if {$kind in {split_off delay_in_front resize}} {
+    if {$kind in {split_off delay_in_front resize move_clock_pin}} {
       dict set causes $what "change list, $kind: $reason"
     }
   }
@@ -892,7 +917,7 @@ proc eco::drc_count {} {
 
 # ROUND
 # CHANGES is the level's change list, a script of eco::margin, eco::resize,
-# eco::split_off and eco::delay_in_front calls
+# eco::split_off, eco::delay_in_front and eco::move_clock_pin calls
 proc eco::round {changes} {
   variable margins
   set start [clock seconds]
