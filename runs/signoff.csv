@@ -23,6 +23,30 @@ lpm_fe,setup_slack_ns,0.016867
 lpm_fe,synth_cells,20205
 lpm_fe,timed_endpoints,28084
 lpm_fe,wire_length_um,269484
+lpm_fe-g125,bench_busy_from_ns,2715
+lpm_fe-g125,bench_busy_to_ns,9735
+lpm_fe-g125,bench_cycles,12444
+lpm_fe-g125,bench_hostroutes_v4_latency_cycles,43
+lpm_fe-g125,bench_lanes,4
+lpm_fe-g125,bench_pass_cycles,23
+lpm_fe-g125,bench_sametable_v4_per_kcycle,2000
+lpm_fe-g125,bench_solo_worst_passes,26
+lpm_fe-g125,bench_v4_latency_cycles,43
+lpm_fe-g125,bench_v4_per_kcycle,2000
+lpm_fe-g125,bench_v6_per_kcycle,1000
+lpm_fe-g125,bench_worst_passes,10
+lpm_fe-g125,cell_area_um2,4661.5
+lpm_fe-g125,core_area_um2,12476.3
+lpm_fe-g125,die_area_um2,13180.3
+lpm_fe-g125,excepted_endpoints,0
+lpm_fe-g125,exceptions,1
+lpm_fe-g125,hold_slack_ns,0.00366
+lpm_fe-g125,period_ns,0.8
+lpm_fe-g125,power_mw,108.91
+lpm_fe-g125,setup_slack_ns,0.010149
+lpm_fe-g125,synth_cells,20205
+lpm_fe-g125,timed_endpoints,28084
+lpm_fe-g125,wire_length_um,298087
 lpm_stage,bench_busy_from_ns,2981
 lpm_stage,bench_busy_to_ns,10755
 lpm_stage,bench_cycles,12396
@@ -47,6 +71,30 @@ lpm_stage,setup_slack_ns,0.026123
 lpm_stage,synth_cells,13351
 lpm_stage,timed_endpoints,19160
 lpm_stage,wire_length_um,306211
+lpm_stage-g125,bench_busy_from_ns,2715
+lpm_stage-g125,bench_busy_to_ns,9735
+lpm_stage-g125,bench_cycles,12444
+lpm_stage-g125,bench_hostroutes_v4_latency_cycles,43
+lpm_stage-g125,bench_lanes,4
+lpm_stage-g125,bench_pass_cycles,23
+lpm_stage-g125,bench_sametable_v4_per_kcycle,2000
+lpm_stage-g125,bench_solo_worst_passes,26
+lpm_stage-g125,bench_v4_latency_cycles,43
+lpm_stage-g125,bench_v4_per_kcycle,2000
+lpm_stage-g125,bench_v6_per_kcycle,1000
+lpm_stage-g125,bench_worst_passes,10
+lpm_stage-g125,cell_area_um2,3194.14
+lpm_stage-g125,core_area_um2,15404.8
+lpm_stage-g125,die_area_um2,16205.7
+lpm_stage-g125,excepted_endpoints,0
+lpm_stage-g125,exceptions,1
+lpm_stage-g125,hold_slack_ns,0.003231
+lpm_stage-g125,period_ns,0.8
+lpm_stage-g125,power_mw,55.9334
+lpm_stage-g125,setup_slack_ns,0.002463
+lpm_stage-g125,synth_cells,13351
+lpm_stage-g125,timed_endpoints,19160
+lpm_stage-g125,wire_length_um,327492
 lpm_top,bench_busy_from_ns,2981
 lpm_top,bench_busy_to_ns,10755
 lpm_top,bench_cycles,12396

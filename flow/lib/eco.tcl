@@ -202,7 +202,13 @@ proc eco::delay_in_front {pin master name reason} {
   if {$net eq "NULL"} {
     error "eco: $pin is not connected"
   }
-  lassign [backend::centre [[$iterm getInst] getBBox]] x y
+  # beside the pin: at a partition's pin, since its centre lies in no row
+  # (the top's first g125 round put two clock buffers 75 um from u_fe/clk)
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lassign [backend::centre [$iterm getBBox]] x y
+  } else {
+    lassign [backend::centre [[$iterm getInst] getBBox]] x y
+  }
   insert_cell $master $name $net [list $iterm] $x $y
   note delay_in_front $name "$pin behind $master" $reason
 }

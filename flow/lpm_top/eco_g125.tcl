@@ -17,14 +17,19 @@ eco::round {
   # the mean of the top's own clk registers (467.3 ps at SS), while the
   # front end's registers arrive 22 ps before it (clock pin 199.3 ps and 246
   # ps of insertion after the tree's repair), so the front end's inputs lose
-  # that much against its own budget. Two tree buffers in front of u_fe/clk
-  # bring its registers to the top's mean. The hops into the front end
+  # that much against its own budget, and the key ports' buffers take 18 ps
+  # more. Three tree buffers at u_fe/clk, about 15 ps each at SS, bring its
+  # registers just past the top's mean. The hops into the front end
   # (ret_in, cfg, scan) gain setup and lose as much hold, which flat timing
-  # checks hop by hop.
+  # checks hop by hop. (A first form with two buffers put them at the
+  # partition's centre, which legalisation moved 75 um away: +113 ps at FF
+  # and key0_vld's hold at -35.3 ps.)
   eco::delay_in_front {u_fe/clk} BUFx12f_ASAP7_75t_L eco_top_fe_clock_1 \
     "setup -29.9 ps at SS from key0_vld into u_fe, whose registers arrive 22 ps before the top's mean"
   eco::delay_in_front {u_fe/clk} BUFx12f_ASAP7_75t_L eco_top_fe_clock_2 \
-    "setup -29.9 ps at SS from key0_vld into u_fe, the second buffer of two"
+    "setup -29.9 ps at SS from key0_vld into u_fe, the second buffer of three"
+  eco::delay_in_front {u_fe/clk} BUFx12f_ASAP7_75t_L eco_top_fe_clock_3 \
+    "setup -29.9 ps at SS from key0_vld into u_fe, the third buffer of three"
 
   # Port registers: lane 0's result registers arrive 30 to 41.1 ps before
   # the clk mean at SS (sign-off's bound is 40 ps), all 28 behind clock gate
