@@ -138,6 +138,10 @@ proc eco::insert_cell {master name source iterms x y} {
   }
   set cell [odb::dbInst_create $block [eco::master $master] $name]
   set branch [odb::dbNet_create $block ${name}_net]
+  # a branch of a clock net is a clock net
+  if {[$source getSigType] eq "CLOCK"} {
+    $branch setSigType CLOCK
+  }
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $branch
@@ -197,10 +201,16 @@ proc eco::split_off {pins master name reason} {
 
 # A delay cell in front of one load pin, beside it
 proc eco::delay_in_front {pin master name reason} {
+  variable reclocked
   set iterm [iterm $pin]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     error "eco: $pin is not connected"
+  }
+  # in front of a clock pin, the new buffer and the pin's cell are changes
+  # of the clock tree, which the frozen except list names
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend reclocked [[$iterm getInst] getName] $name
   }
   # beside the pin: at a partition's pin, since its centre lies in no row
   # (the top's first g125 round put two clock buffers 75 um from u_fe/clk)
@@ -215,7 +225,8 @@ proc eco::delay_in_front {pin master name reason} {
 
 # A register's clock input onto another net of the tree, for useful skew.
 # The register is named in the frozen except list, since sign-off's
-# clock_tree item compares each sink's net.
+# clock_tree item compares each sink's net, as are the cells and sinks of
+# a delay_in_front on a clock pin.
 namespace eval eco {
   variable reclocked {}
 }
@@ -360,7 +371,8 @@ proc eco::write_frozen {changes} {
   set stream [open $::env(ECO_FROZEN) w]
   puts $stream "# Written by flow/lib/eco.tcl in the ECO round of [file tail $::env(RESULTS_DIR)]"
   puts $stream "# from [file tail $::env(ECO_SOURCE)]: the start cells that its change list and"
-  puts $stream "# repairs moved or removed. Generated; do not edit."
+  puts $stream "# repairs moved or removed, and the clock tree's cells and sinks that it"
+  puts $stream "# changed. Generated; do not edit."
   puts $stream "\[frozen\]"
   set quoted {}
   foreach name $names {
