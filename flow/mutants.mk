@@ -4,7 +4,7 @@
 # check-mutant-tests copies the RTL, the bench and its data to
 # build/mutant_tests, builds the top's bench there as the sign-off's bench
 # step builds it (the same Verilator options, the design's file list and the
-# macro models of signoff/lpm_top.toml), and runs it from the copy with the
+# macro models of signoff/lpm_top.toml and its parts), and runs it from the copy with the
 # seed and clock period that the sign-off adds. It fails unless each named
 # run passes on the clean copy and fails on the patched copy. Patched copies
 # run with the RTL's assertions off, as the sign-off's mutants do, so that
@@ -20,10 +20,13 @@ MUTANT_VERILATOR := verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint 
 	--cc --main --exe --prefix Vbench -o bench --x-initial unique --x-assign unique \
 	--output-groups 4 --output-split-cfuncs 1000
 
-# Macro models, then the design's files and the bench's, in the design's order
-mutant_sources = $(shell python3 -c "import json, tomllib; \
-	c = tomllib.load(open('$(MUTANT_CONFIG)', 'rb')); d = json.load(open('$(MUTANT_DESIGN)')); \
-	print(' '.join([f for m in c.get('macro', []) for f in m.get('model', [])] + d['files'] + d['bench']['files']))")
+# Macro models of the configuration and the files it includes, then the
+# design's files and the bench's, in the design's order
+mutant_sources = $(shell python3 -c "import json, os, tomllib; \
+	load = lambda p: tomllib.load(open(p, 'rb')) if os.path.exists(p) else {}; \
+	c = load('$(MUTANT_CONFIG)'); i = c.get('include', []); i = [i] if isinstance(i, str) else i; \
+	parts = [c] + [load(p) for p in i]; d = json.load(open('$(MUTANT_DESIGN)')); \
+	print(' '.join([f for p in parts for m in p.get('macro', []) for f in m.get('model', [])] + d['files'] + d['bench']['files']))")
 mutant_top = $(shell python3 -c "import json; print(json.load(open('$(MUTANT_DESIGN)'))['bench']['top'])")
 mutant_period = $(shell python3 -c "import json; print(json.load(open('$(MUTANT_DESIGN)'))['clocks'][0]['period_ns'])")
 
