@@ -442,9 +442,10 @@ grade (Speed grade g125; run records g125-place-1 and g125-route-1).
        and status marks per grade; ``SPEED_GRADE`` gives the period to the
        SDC, synthesis and the budget table.
      - ``lock`` passes with the grade's names (g125-place-1); the grade's
-       sign-off runs of g125-route-1
-     - open until the grade's rows are recorded and 1.1's release run
-       passes after them
+       rows recorded with ``--record``, every level SIGNOFF PASS
+       (g125-route-1)
+     - open: the grade's release run with ``record`` compared, and 1.1's
+       release run after it, are not made yet
    * - G2
      - Changing the cycle counts fails the locked bench's held-reissue
        round.
@@ -462,9 +463,10 @@ grade (Speed grade g125; run records g125-place-1 and g125-route-1).
        2.7 um in the front end, at g125 only; the drop estimated before
        routing against release 1.1's placements, then measured by
        sign-off.
-     - estimate at placement 2.76% VDD, 2.78% VSS (g125-place-1); final
-       figures from the grade's sign-off runs (g125-route-1)
-     - open until the final figures are in
+     - estimate at placement 2.76% VDD, 2.78% VSS (g125-place-1); the
+       grade's sign-off: 1.57% + 0.52% = 2.10% VDD, 1.69% + 0.89% = 2.58%
+       VSS at the front end's cells (g125-route-1)
+     - closed
    * - F1
      - Sign-off's ``nets_rerouted`` counts 249 and 58 nets where the ECO
        rounds changed about 12 and 10: the router writes the kept wires of
@@ -502,4 +504,20 @@ grade (Speed grade g125; run records g125-place-1 and g125-route-1).
      - r5 rebuilt: clk 281.9 / 158.8 ps before, 282.0 / 158.9 ps after,
        window 28.2 ps (runs/g125-route-1/r5_rebuilt_eco.tsv); the grade's
        rounds (g125-route-1)
+     - closed
+   * - G4
+     - Also from the review of the grade's plan: the stage's worst path of
+       1.1 (``ret_in`` into a clock gate's enable) would miss at 800 ps
+       under the 55/45 split; the hop hold budget of 17.8 ps exceeds 2% of
+       800 ps; the synthesis period, the budget table and the ECO start
+       hashes held 1.1's figures as literals.
+     - medium
+     - Budgets kept at 55% after the grade's flat timing (every ring and
+       return hop at least +181 ps of setup at SS); the stage's clock-gate
+       enable paths close inside (+2.5 ps at sign-off). Hop minimum at 2%
+       of the core period to 0.1 ps (17.8 and 16.0 ps). Period, budget
+       table (``--period``) and start hashes from ``SPEED_GRADE``; at
+       g1125 the SDCs and the budget table write what they wrote before.
+     - g125-route-1 (flat timing, sign-off); g125-place-1
+       (sdc_g1125_compare.txt); ``make check-budget-table``
      - closed

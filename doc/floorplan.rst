@@ -251,7 +251,9 @@ the pin planner both read.
 
 Vias join M1 to M2, M2 to M5 and M5 to M6. The macros' supply bars are on M4
 across the macro, and a macro grid joins them to the M5 straps above. Nothing
-is routed above M6.
+is routed above M6. At speed grade g125 the front end's M5 pairs stand at a
+pitch of 2.7 um (Speed grade g125); its own drop there is 0.52% on VDD and
+0.89% on VSS (run g125-route-1).
 
 Measured at placement
 ---------------------

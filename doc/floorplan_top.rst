@@ -308,7 +308,10 @@ points for VDD and 276 for VSS at the floorplan of run pdntest).
 as ``power_sources.toml`` in the flow's results; they are the
 ``power.sources`` of the top's sign-off configuration. A bump array twice as
 dense in y took 0.3% off the front end's drop in run top-grid-1, less than
-the grid changes, and was not adopted.
+the grid changes, and was not adopted for release 1.1. Speed grade g125
+takes it: rows 18.9 um apart, 23 x 7 bumps from 10.800, 18.372, since the
+grade draws more current (Speed grade g125). A row whose pads would leave
+the M9 straps is dropped and the array centred again.
 
 Drop at the top
 ~~~~~~~~~~~~~~~

@@ -1,6 +1,26 @@
 Releases
 ========
 
+Release 1.2 (in progress)
+-------------------------
+
+Release 1.2 adds speed grade g125, the core clock at 1.25 GHz, beside
+release 1.1's grade, which it keeps as it is (Speed grade g125). The
+grade's levels are stage g125, front end g125e and top g125e; each was
+signed off with ``--record`` in the working tree at commit 107f149 (run
+g125-route-1), every level SIGNOFF PASS, and the own checks pass. Release
+1.2 is made by two release runs of one commit, each in a fresh clone
+beside the locked limits with an empty build folder and in a session of
+its own: the grade's,
+
+.. code-block:: sh
+
+   make signoff SPEED_GRADE=g125 SIGNOFF_ARGS=--release
+
+and release 1.1's, ``make signoff SIGNOFF_ARGS=--release``, which must
+give 1.1's hashes and recorded figures. Neither has been made yet, so
+release 1.2 has no commit.
+
 Release 1.1
 -----------
 

@@ -74,9 +74,9 @@ partition hops' minimum input delay is 2% of the core period to 0.1 ps
 (17.8 ps at g1125, 16.0 ps at g125), which sign-off's port entries of 2%
 allow; the minimum output delay stays at -35.6 ps, so an output must leave
 at least 35.6 ps after its partition's mean. The port budgets stay at 55%
-of the period outside every partition port: at placement every partition
-path class had at least +33.5 ps (Measured at placement, below), and flat
-timing checks each hop whole.
+of the period outside every partition port: the grade's flat timing leaves
+every ring and return hop 181 ps or more of setup at SS, and each
+partition's inside paths close within their 45% (Results, below).
 
 The flow leaves ``scan_en`` free so that hold repair sees the shift paths,
 and therefore times it against the func period, which sign-off never
@@ -107,3 +107,93 @@ raises the clock buffer of each port register more than 25 ps late up the
 ungated tree by as many buffer levels as its registers are late
 (``backend::raise_late_port_registers``): the stage's worst port register
 went from 49.7 to 32.2 ps after the tree.
+
+ECO rounds
+----------
+
+The grade's last violations were closed by one ECO round at the front end
+and one at the top (flow/lpm_fe/eco_g125.tcl, flow/lpm_top/eco_g125.tcl;
+variants g125e on the plain g125, whose databases' hashes stand in
+``flow/g125-start.sha1``):
+
+* front end: both ports' candidate select flops, clocked 41 and 45 ps
+  after the registers that their trees of about 200 loads feed, move onto
+  an early leaf of the ungated tree (``eco::move_clock_pin``; useful skew,
+  their own inputs have 171 and 195 ps of setup to spare). Setup went from
+  -38.4 to +10.1 ps. Sizing the trees up instead read +12.6 ps before
+  routing and -25.6 ps after it.
+* top: three tree buffers at ``u_fe/clk`` bring the front end's registers,
+  22 ps before the mean of the top's own registers, to that mean, so that
+  the key ports' 400 ps count from the same edge on both sides of the
+  boundary (setup -29.9 to +10.3 ps); one buffer in front of result lane
+  0's clock gate takes its 28 port registers from 41.1 to 26.0 ps from
+  the mean.
+
+The grade's rounds hold the kept wires of nets with non-default rules
+through each route pass and put them back where the router changed only
+their RULE marks, so that sign-off's ``nets_rerouted`` counts the nets
+whose wires changed (50 at the front end, 6 at the top). Every round's
+record names the cause of each cell it adds, resizes or removes, and the
+clocks' mean arrivals and port-register window before and after. A buffer
+in front of a clock pin and the pin's cell are named in the frozen except
+list, as is a register moved to another clock net. Release 1.1's rounds
+r5 and t12 put no wire back and keep their databases (r5 rebuilt with the
+present files: the same ``eco_2_place`` and ``6_final`` hashes).
+
+Results
+-------
+
+Sign-off with ``--record`` in the working tree (run g125-route-1, commit
+107f149), every level SIGNOFF PASS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stage g125
+     - front end g125e
+     - top g125e
+   * - checks
+     - 28
+     - 29 (``frozen``)
+     - 30 (``frozen``, ``levels``)
+   * - setup, SS
+     - +2.5 ps
+     - +10.1 ps
+     - +10.3 ps
+   * - hold
+     - +3.2 ps
+     - +3.7 ps
+     - +0.9 ps
+   * - port registers (bound 40 ps)
+     - 31.3 ps
+     - 27.5 ps
+     - 26.0 ps (``hclk`` 20.5 ps)
+   * - worst slew, SS (320 ps)
+     - 297.3 ps
+     - 317.3 ps
+     - 311.9 ps
+   * - drop, VDD / VSS
+     - 0.71% / 0.72%
+     - 0.52% / 0.89%
+     - 1.57% / 1.69% at the front end's pins
+   * - power, TT, workload
+     - 55.9 mW
+     - 108.9 mW
+     - 334.1 mW in all
+   * - SLVT share of logic cells (35%)
+     - 7.6%
+     - 3.0%
+     - 5.9%
+
+The summed drop at the front end's cells is 2.10% on VDD and 2.58% on VSS
+(release 1.1: 2.81% and 2.70%). Flat timing at 800 ps closes at SS and FF
+in both modes; its least slacks are +30.5 ps of setup at SS and +0.1 ps of
+hold at FF, both on the key inputs into the front end. Every chain
+flushes, the four-state check passes, and the channels are 6.102 um. The
+bench's figures are release 1.1's: IPv4 latency 43 cycles, pass 23 cycles,
+2,000 IPv4 and 1,000 IPv6 lookups per 1,000 cycles.
+
+Small margins: the stage's setup (+2.5 ps) and hold (+3.2 ps), the top's
+hold (+0.9 ps), the key inputs' hold in flat timing (+0.1 ps), and the
+front end's and the top's worst slew (0.8% and 2.5% under 320 ps).

@@ -128,6 +128,83 @@ registers sit behind one clock gate, ``_4681_``.
   branch of a clock net is a clock net, so that the buffers in series are
   all named.
 
+Sign-off of the top
+-------------------
+
+``make signoff-lpm_top SPEED_GRADE=g125 SIGNOFF_ARGS=--record`` on top
+g125e with stage g125 and front end g125e: SIGNOFF PASS, 30 checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top g125e
+   * - setup, SS
+     - +10.3 ps (``key0_vld`` to ``u_fe/key0_vld``)
+   * - hold
+     - +0.9 ps at FF (``trunk_cmd[58]`` to ``station_wdata[250]``)
+   * - port registers, SS
+     - 26.0 ps on ``clk`` (bound 40), 20.5 ps on ``hclk`` (bound 125)
+   * - worst slew, SS
+     - 311.9 ps (``_3936_/Y``), 2.5% under 320
+   * - drop at the front end's pins, with every partition's current
+     - 1.57% VDD, 1.69% VSS
+   * - power, TT, workload
+     - 334.1 mW
+   * - frozen
+     - cells added 4, removed 0, resized 0, moved 0, nets rerouted 6;
+       the six clock-tree changes excepted by name
+   * - levels
+     - pass on stage g125's and front end g125e's GDS and sign-off runs
+
+Summed drop at the front end's cells, as the project bounds it (the top's
+worst at the front end's pins plus the front end's own worst): 1.57% +
+0.52% = 2.10% on VDD and 1.69% + 0.89% = 2.58% on VSS, against 3% (release
+1.1: 2.81% and 2.70%). The estimate before routing (g125-place-1) was
+2.76% and 2.78%.
+
+Flat timing
+-----------
+
+``make flat-timing-all SPEED_GRADE=g125 FLAT_SOURCE=signoff``: closed at
+SS and FF in both modes (tables in runs/g125-route-1/). Least slack of
+each hop group in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup, SS
+     - hold, FF
+   * - ring
+     - +181.2 ps (``fe_s0``)
+     - +58.7 ps (``fe_s0``)
+   * - return
+     - +224.7 ps (``s1_s0``)
+     - +35.0 ps (``s0_fe``)
+   * - key
+     - +30.5 ps (``port_fe``)
+     - +0.1 ps (``port_fe``)
+   * - result
+     - +91.7 ps (``top_port``)
+     - +12.0 ps (``s3_top``)
+   * - fence, reset
+     - +56.7 ps (reset ``top_s3``)
+     - +93.4 ps (``fe_top``)
+
+The key inputs' window is the narrowest: the three buffers at ``u_fe/clk``
+moved the front end's registers to the top's mean, which gave setup and
+took hold, and +0.1 ps of hold at FF is left.
+
+Partition budgets. Each hop's flat setup slack at SS exceeds the share
+that its budget leaves unused: the ring and return hops have 181 to 345
+ps, so the 55% outside each partition port holds at 800 ps with room, and
+the stage's tightest inside path (``cfg_vld`` into the enable of
+``_19247_``, +2.5 ps at sign-off) closes within its 45%. The budgets stay
+at 55%; the minimum input delay is 16.0 ps (2% of 800 ps), and the return
+hop into the front end keeps +35.0 ps of hold at FF with the front end's
+clock delayed at the top.
+
 Own checks
 ----------
 
@@ -135,5 +212,6 @@ Own checks
 of every level flushes. ``make xcheck``: PASS. ``make measure-final``:
 SLVT 7.6% (stage), 3.0% (front end), 5.9% (top); channels 6.102 um.
 
-Not done in this run: flat timing and the top's sign-off are in the
-sections below once run; the hand-off views of the grade.
+Not done in this run: the hand-off views, bus and budget tables of the
+grade; the release run of the grade and release 1.1's from the same
+commit, each in a session of its own.

@@ -53,6 +53,34 @@ Integration notes (doc/handoff.rst, doc/integration.rst), what the NPU top
 takes, come from release-1.1's databases (release-1.1b's are the same, hash for hash), as do the hand-off views (`make
 handoff`: 30 views, manifest check passes).
 
+**Release 1.2 adds speed grade g125 (1.25 GHz) and is not released
+yet.** The grade runs `clk` at 800 ps in `func` at every level with
+everything else as specified and the same cycle counts (Speed grade g125,
+doc/speed_grade.rst); `SPEED_GRADE=g125` selects it, and release 1.1's
+grade (g1125) builds as before from the same files. Its variants are stage
+g125, front end g125e and top g125e (ECO rounds on the plain g125), each
+signed off with `--record` in the working tree at commit 107f149 (run
+g125-route-1): SIGNOFF PASS at every level (28, 29 and 30 checks), flat
+timing at 800 ps closed in both modes at SS and FF, every chain flushes,
+the four-state check and the measurements pass. Not yet made: the grade's
+release run (`make signoff SPEED_GRADE=g125 SIGNOFF_ARGS=--release`) and
+release 1.1's release run from the same commit, each in a fresh clone
+beside the locked limits; the grade's hand-off views and tables.
+
+![lpm_top-g125 routed (top g125e)](doc/images/g125/lpm_top_route.png)
+
+| target at g125 (specification) | bound | measured (run g125-route-1) |
+|---|---|---|
+| clock | 800 ps | 800 ps at every level (design files in designs/g125) |
+| latency, pass, throughput | 60, 28 cycles; 1,996 / 996 | 43, 23 cycles; 2,000 / 1,000 per 1,000 cycles |
+| setup / hold, extracted | 0 | stage +2.5 / +3.2 ps; FE +10.1 / +3.7 ps; top +10.3 / +0.9 ps |
+| port registers | 40 ps (`clk`) | stage 31.3, FE 27.5, top 26.0 ps |
+| static IR drop, levels added | 3% | 2.10% VDD, 2.58% VSS at the front end's cells (top 1.57% / 1.69% at its pins, FE 0.52% / 0.89%) |
+| SLVT share | 35% | 7.6%, 3.0%, 5.9% |
+| channels | 12 um | 6.102 um |
+| flat timing, every hop | 0 | closed; least setup +30.5 ps, least hold +0.1 ps (both key inputs into the front end) |
+| outlines | release 1.1's | equal (16,206 / 13,180 / 92,429 um2) |
+
 The figures below come from run release-1.1 (the release run's sign-off of
 stage r4, front end r5 and top t12, each SIGNOFF PASS with the lock and the
 record compared; every figure equals record-1.1's) unless a row names
@@ -126,9 +154,13 @@ Outlines at freeze: stage 120.042 x 135 um, front end 97.632 x 135 um, die
 | `lpm_fe` | r5 (ECO of r4) | 13f09c0 (same clone) | release-1.1 | SIGNOFF PASS, 30 checks (lock, frozen, record) |
 | `lpm_top` | t12 (ECO of t11) | 13f09c0 (same clone) | release-1.1 | SIGNOFF PASS, 31 checks (lock, frozen, levels, record) |
 | all three | r4, r5, t12 | 2ba1398 (fresh clone beside the locked limits) | release-1.1b, `make signoff SIGNOFF_ARGS=--release` | SIGNOFF PASS, 29, 30 and 31 checks; own checks with `xcheck` and `measure-final` pass; exit 0 |
+| `lpm_stage-g125` | g125 | 107f149 (working tree) | g125-route-1, `--record` | SIGNOFF PASS, 28 checks (lock compared) |
+| `lpm_fe-g125` | g125e (ECO of g125) | 107f149 (working tree) | g125-route-1, `--record` | SIGNOFF PASS, 29 checks (lock, frozen) |
+| `lpm_top-g125` | g125e (ECO of g125) | 107f149 (working tree) | g125-route-1, `--record` | SIGNOFF PASS, 30 checks (lock, frozen, levels) |
 
 `runs/signoff.csv` holds the figures recorded by the record-1.1 runs,
-which the release run of 1.1 compared. runs/ has a record of each run
+which the release run of 1.1 compared, and the grade's rows (names
+`LEVEL-g125`) recorded by g125-route-1. runs/ has a record of each run
 that decided something: release-1.1 (the release runs of 1.1, release-1.1b
 in the same record), record-1.1
 (the figures of 1.1), rehearsal-1.1
@@ -194,12 +226,36 @@ Closed:
   sized from a current budget, the worst supply at most 2.81% with the
   top's drop added (a bound).
 
+- Speed grade g125 built and recorded (runs g125-place-1 and
+  g125-route-1; Design review rows G1 to G4 and F1 to F3): placement
+  trial with path classes at every level, the grid strengthened at the
+  grade (bump rows 18.9 um apart, front-end M5 pairs at 2.7 um; summed
+  drop 2.10% / 2.58%), port registers raised up the tree at the stage,
+  ECO rounds at the front end (useful skew on both candidate selects) and
+  the top (the front end's clock pin and result lane 0's gate), every level
+  SIGNOFF PASS with `--record`, flat timing closed, own checks pass.
+- ECO records (F2, F3): every cell a round adds, resizes or removes names
+  its cause, and the record gives each clock's mean arrival and the
+  port-register window before and after the round (release 1.1's r5,
+  rebuilt with them, keeps its hashes). The grade's rounds put back the
+  kept wires that the router rewrote with other RULE marks only (F1), so
+  `nets_rerouted` counts changed wires (50 and 6).
+
 Open:
 
+- Release 1.2: the grade's release run and release 1.1's release run from
+  the same commit, each in a session of its own (Design review G1); the
+  grade's hand-off views, bus and budget tables and Integration notes.
+- Small margins at the grade: stage setup +2.5 ps and hold +3.2 ps, top
+  hold +0.9 ps, the key inputs' hold in flat timing +0.1 ps (the three
+  buffers at the front end's clock pin traded it for setup), worst slew
+  317.3 ps in the front end and 311.9 ps at the top (release 1.1's review
+  asked 5% under 320 at the top; 2.5% here).
+- F1 is mended for the grade's rounds only: release 1.1's r5 and t12 keep
+  the stage as released, and their `nets_rerouted` (249, 58) still counts
+  the rewritten wires.
 - The ECO router reports violations in its first iteration on wiring that
-  it then clears, and writes the kept wires of every net with a
-  non-default rule back with TAPER marks (same shapes): sign-off's
-  `nets_rerouted` counts those nets (run eco-1).
+  it then clears (run eco-1).
 - Small margins left: the stage's port skew 41.9 ps against 44.4 ps; the
   front end's hold +5.3 ps.
 - A round that re-routes a signal net changes its neighbours' coupling,
@@ -241,6 +297,11 @@ and Python 3 with pytest.
   `make measure-stage measure-fe channels-top image-top` for the figures.
 - `make cts-fe route-fe finish-fe views-fe` (and `-stage`): the back end of
   the plain flow; `make finish-top` the top (see flow/lpm_top/rules.mk).
+- Speed grade: `SPEED_GRADE=g125` on any command builds and signs off the
+  1.25 GHz grade in its own variants, configurations and folders (Speed
+  grade g125); `make signoff SPEED_GRADE=g125` is the grade's whole run,
+  and `make grade-sources SPEED_GRADE=g125` writes the top's bump points
+  into signoff/g125/lpm_top_sources.toml after a change of the die or grid.
 - Variants: each level's is `STAGE_VARIANT`, `FE_VARIANT`, `TOP_VARIANT`
   (each `VARIANT` unless given). With no variant on the command line they
   are release 1.1's: r4, r5 and t12 (flow/release.mk, which also lists the
