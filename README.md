@@ -289,9 +289,11 @@ and Python 3 with pytest.
 - `make ci`: the test command, run by `.ci/run` on every landing (model
   tests, own checks on bad input, the mutant patches, lock, design, bench,
   coverage and mutants at every level, both partitions placed and
-  measured, early sign-off). In a fresh clone of commit 2ba1398 with an
-  empty HOME, `.ci/run` passed 18 of 18 steps in 16 min 33 s (and at
-  a14b2c2 before it).
+  measured, early sign-off, and the 1.25 GHz grade's bench at 0.8 ns). In
+  a fresh clone of commit 107f149 with an empty HOME, `.ci/run` passed 19
+  of 19 steps in 22 min 55 s, beside sign-off runs on the same machine; at
+  2ba1398, 18 of 18 in 16 min 33 s. The commits after 107f149 change
+  documents and run records only.
 - `make vectors`: regenerate the bench vectors from the model.
 - `make place-stage place-fe place-top`: the flow through placement;
   `make measure-stage measure-fe channels-top image-top` for the figures.
