@@ -9,6 +9,8 @@
 #
 #   make signoff                            release 1.1: stage r4, front end r5, top t12
 #   make signoff VARIANT=r4 TOP_VARIANT=t11 release 1.0, from the plain flow
+#   make signoff SPEED_GRADE=g125           the 1.25 GHz grade: stage g125,
+#                                           front end g125e, top g125e
 #
 # A variant that flow/release.mk lists as an ECO variant is built by its
 # ECO round on its base, which the plain flow builds first and which must

@@ -212,6 +212,20 @@ Own checks
 of every level flushes. ``make xcheck``: PASS. ``make measure-final``:
 SLVT 7.6% (stage), 3.0% (front end), 5.9% (top); channels 6.102 um.
 
+Release 1.1 with the grade's files
+-----------------------------------
+
+Release 1.1's three levels (stage r4, front end r5, top t12, on their
+databases of record-1.1; r5 rebuilt by its round with the present files,
+with release 1.1's hashes) were signed off again with the split
+configurations and the grade-aware SDCs, ``record`` compared: SIGNOFF PASS
+at every level (29, 30 and 31 checks). Each summary equals release-1.1's
+but for the verdict's release mark and the lock's third item, the locked
+bench now in the lock (release11_check_*.txt). The stage's clock step,
+rebuilt from its placement with the final code (variant g125x), gave
+g125's ``4_cts`` hash (stage_rebuild_check.txt). Not rebuilt here: t12's
+round with the present files (r5's was).
+
 Not done in this run: the hand-off views, bus and budget tables of the
 grade; the release run of the grade and release 1.1's from the same
 commit, each in a session of its own.
