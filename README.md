@@ -234,6 +234,11 @@ Closed:
   ECO rounds at the front end (useful skew on both candidate selects) and
   the top (the front end's clock pin and result lane 0's gate), every level
   SIGNOFF PASS with `--record`, flat timing closed, own checks pass.
+- Release 1.1 with the grade's files: stage r4, front end r5 and top t12
+  signed off again with the split configurations and the grade-aware
+  SDCs, SIGNOFF PASS at every level with `record` compared (29, 30 and 31
+  checks), summaries as release-1.1's (run g125-route-1); every SDC writes
+  release 1.1's constraints at g1125 (run g125-place-1).
 - ECO records (F2, F3): every cell a round adds, resizes or removes names
   its cause, and the record gives each clock's mean arrival and the
   port-register window before and after the round (release 1.1's r5,
