@@ -320,6 +320,17 @@ proc backend::trim_delay_chains {} {
   puts "backend: $removed delay buffers taken out of the tree's chains"
 }
 
+# One buffer's delay on the tree in ps, from the first tree buffer met; 0
+# without one
+proc backend::tree_step {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+      return [expr {[pin_arrival [$inst getName]/Y] - [pin_arrival [$inst getName]/A]}]
+    }
+  }
+  return 0.0
+}
+
 # A clock gate's registers sit one or two buffer levels below it, and the
 # tree builder balances its branch against the free registers coarsely: in
 # stage run r2, 132 ring-out registers behind their gates came 30 to 40 ps
@@ -343,14 +354,7 @@ proc backend::balance_gate_branches {} {
   foreach inst [port_register_insts] {
     dict set ports [string map {\\ {}} [$inst getName]] 1
   }
-  # one buffer's delay on the tree, from the first tree buffer met
-  set step 0.0
-  foreach inst [$block getInsts] {
-    if {[string match clkbuf_* [$inst getName]]} {
-      set step [expr {[pin_arrival [$inst getName]/Y] - [pin_arrival [$inst getName]/A]}]
-      break
-    }
-  }
+  set step [tree_step]
   if {$step <= 0.0} {
     puts "backend: no tree buffer to measure, clock gates left as they are"
     return
@@ -444,16 +448,8 @@ proc backend::balance_gate_branches {} {
 # onto other nets instead loaded those nets and made their other registers
 # later (stage g125, first clock step of run g125-route-1).
 proc backend::raise_late_port_registers {target} {
-  set block [ord::get_db_block]
   lassign [flop_arrivals] means pins clocks
-  # one buffer's delay on the tree, from the first tree buffer met
-  set step 0.0
-  foreach inst [$block getInsts] {
-    if {[string match clkbuf_* [$inst getName]]} {
-      set step [expr {[pin_arrival [$inst getName]/Y] - [pin_arrival [$inst getName]/A]}]
-      break
-    }
-  }
+  set step [tree_step]
   if {$step <= 0.0} {
     puts "backend: no tree buffer to measure, port registers left as they are"
     return

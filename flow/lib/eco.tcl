@@ -32,8 +32,10 @@ namespace eval eco {
 }
 
 # LOADING
-proc eco::load_routed {} {
-  set source $::env(ECO_SOURCE)
+# A routed 6_final (odb, sdc, spef) from a results folder, with the SPEF
+# read at each corner: the round's start and, after its final report, its
+# own layout
+proc eco::load_routed {source} {
   foreach extension {odb sdc spef} {
     if {![file exists $source/6_final.$extension]} {
       error "eco: $source/6_final.$extension not found"
@@ -474,18 +476,21 @@ proc eco::cell_causes {before steps} {
         continue
       }
       set what [expr {[dict exists $before $name] ? "resized" : "added"}]
-      set path [expr {$delay eq "" ? "" : [worst_through $name $delay]}]
-      if {$path eq "" && $delay eq ""} {
-        set inst [[ord::get_db_block] findInst $name]
+      if {$delay eq ""} {
         set net ""
-        foreach iterm [$inst getITerms] {
+        foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
           if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
             set net [[$iterm getNet] getName]
           }
         }
         set path "drives $net"
+      } else {
+        set path [worst_through $name $delay]
+        if {$path eq ""} {
+          set path "no path through it"
+        }
       }
-      dict set causes $name "$step, $what; [expr {$path eq "" ? "no path through it" : $path}]"
+      dict set causes $name "$step, $what; $path"
     }
     dict for {name key} $before {
       if {![dict exists $after $name] && ![dict exists $causes $name]} {
@@ -552,24 +557,7 @@ proc eco::clock_lines {figures label} {
 # After the final report: the figures on the round's own extracted layout,
 # appended to the record
 proc eco::record_clocks {} {
-  set source_dir $::env(RESULTS_DIR)
-  foreach extension {odb sdc spef} {
-    if {![file exists $source_dir/6_final.$extension]} {
-      error "eco: $source_dir/6_final.$extension not found"
-    }
-  }
-  source_env_var_if_exists PLATFORM_TCL
-  source $::env(SCRIPTS_DIR)/read_liberty.tcl
-  log_cmd read_db $source_dir/6_final.odb
-  log_cmd read_sdc $source_dir/6_final.sdc
-  if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
-    source $::env(PLATFORM_DIR)/derate.tcl
-  }
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_propagated_clock [all_clocks]
-  foreach name [sta::scenes] {
-    log_cmd read_spef -corner $name $source_dir/6_final.spef
-  }
+  load_routed $::env(RESULTS_DIR)
   set stream [open $::env(ECO_CHANGES) a]
   foreach line [clock_lines [clock_figures "ECO, final"] "after the round, extracted"] {
     puts $stream $line
@@ -945,7 +933,7 @@ proc eco::round {changes} {
       error "eco: $name not set"
     }
   }
-  load_routed
+  load_routed $::env(ECO_SOURCE)
   report_figures "ECO, before"
   variable clocks_before [clock_figures "ECO, start"]
 
