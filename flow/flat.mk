@@ -95,7 +95,7 @@ bus_measure = mkdir -p $(FLAT)/bus && $(foreach level,$(flat_levels),ODB=$(call 
 bus_python = python3 scripts/bus_table.py --timing $(bus_timing) --flat-source $(FLAT_SOURCE) \
 	--flat-netlist $(foreach level,$(flat_levels),$(level)=$(call flat_netlist,$(level))) \
 	--layout $(foreach level,$(flat_levels),$(level)=$(call bus_layout,$(level))) \
-	--stage-variant $(STAGE_VARIANT) --fe-variant $(FE_VARIANT) --top-variant $(TOP_VARIANT) --spec doc/spec.rst --out doc/handoff.rst $(1)
+	--stage-variant $(STAGE_VARIANT) --fe-variant $(FE_VARIANT) --top-variant $(TOP_VARIANT) --spec doc/spec.rst --out $(HANDOFF_NOTES) $(1)
 BUS_CASES := $(CURDIR)/tests/cases/bus_table
 
 .PHONY: bus-table check-bus-table
@@ -106,7 +106,7 @@ bus-table:
 check-bus-table:
 	@{ $(bus_measure); } > /dev/null
 	@mkdir -p $(FLAT)/bus/check
-	@cp doc/handoff.rst $(FLAT)/bus/check/handoff.rst
+	@cp $(HANDOFF_NOTES) $(FLAT)/bus/check/handoff.rst
 	@$(call bus_python,--out $(FLAT)/bus/check/handoff.rst) > /dev/null || \
 	  { echo "FAIL bus_table stops on good input"; exit 1; }
 	@echo "ok   bus_table runs on good input"
@@ -147,5 +147,5 @@ BUDGET_RUN ?= the flat timing of FLAT_SOURCE=$(FLAT_SOURCE)
 .PHONY: budget-table
 budget-table:
 	python3 scripts/budget_table.py --timing $(bus_timing) --period $(GRADE_PERIOD_PS) \
-	  --source "$(BUDGET_RUN), tables build/flat/$(FLAT_SOURCE)/flat_timing_CORNER_MODE.tsv" \
-	  --out doc/handoff.rst
+	  --source "$(BUDGET_RUN), tables $(patsubst $(CURDIR)/%,%,$(FLAT))/$(FLAT_SOURCE)/flat_timing_CORNER_MODE.tsv" \
+	  --out $(HANDOFF_NOTES)

@@ -13,6 +13,8 @@
 #   make handoff                          release's variants (flow/release.mk)
 #   make handoff STAGE_VARIANT=r4 FE_VARIANT=r5 TOP_VARIANT=t12
 #   make handoff VARIANT=r4 TOP_VARIANT=t11   both partitions r4
+#   make handoff SPEED_GRADE=g125         the grade's release variants, into
+#                                         build/handoff-g125
 #
 # Each level's run is its own variant; the manifest records each. Each Liberty
 # view is written by scripts/handoff_view.tcl in an openroad session of its
@@ -21,8 +23,10 @@
 # variables). The top's views take the partitions' hand-off views of the
 # same corner, so the partitions' sessions run first. build/handoff and
 # build/handoff_work are written anew each time and are never committed.
-HANDOFF := $(CURDIR)/build/handoff
-HANDOFF_WORK := $(CURDIR)/build/handoff_work
+# A grade other than release 1.1's (flow/lib/grade.mk) has folders of its
+# own, reads its sign-off folders and writes its name into every SDC.
+HANDOFF := $(CURDIR)/build/handoff$(call signoff_name,)
+HANDOFF_WORK := $(CURDIR)/build/handoff_work$(call signoff_name,)
 HANDOFF_CASES := $(CURDIR)/tests/cases/handoff
 HANDOFF_THREADS := 2
 
@@ -56,7 +60,8 @@ handoff:
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)/logs
 	@date +%s > $(HANDOFF_WORK)/start
 	python3 scripts/handoff.py inputs --root $(CURDIR) --stage-variant $(STAGE_VARIANT) \
-	  --fe-variant $(FE_VARIANT) --top-variant $(TOP_VARIANT) --out $(HANDOFF_WORK)/inputs.json
+	  --fe-variant $(FE_VARIANT) --top-variant $(TOP_VARIANT) --grade $(SPEED_GRADE) \
+	  --out $(HANDOFF_WORK)/inputs.json
 	python3 scripts/handoff.py stage --inputs $(HANDOFF_WORK)/inputs.json \
 	  --out $(HANDOFF) --work $(HANDOFF_WORK)
 	$(call handoff_vars,lpm_fe,$(FE_VARIANT))
@@ -70,18 +75,19 @@ handoff:
 	$(call handoff_view,lpm_top,FF,$$BC_NLDM_LIB_FILES $(call handoff_partition_libs,FF))
 	python3 scripts/handoff.py manifest --inputs $(HANDOFF_WORK)/inputs.json --out $(HANDOFF)
 	python3 scripts/handoff.py check --sources $(HANDOFF)/MANIFEST.json
-	@echo "handoff: stage $(STAGE_VARIANT), front end $(FE_VARIANT) and top $(TOP_VARIANT) in $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s"
+	@echo "handoff: grade $(SPEED_GRADE), stage $(STAGE_VARIANT), front end $(FE_VARIANT) and top $(TOP_VARIANT) in $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s"
 	@cd $(HANDOFF) && find . -type f | sort | xargs ls -l | awk '{printf "%12d  %s\n", $$5, $$9}'
 
 # The checker must pass the good cases (both partitions of one variant,
-# each partition its own, and the form of release 1.0's manifests with one
-# variant for both partitions) and fail each broken one (a listed file
-# missing, a file changed after the manifest, a view left out, a view of
-# another variant, a fast Liberty view with the slow clock-to-output, no
-# variant of each level); the input search must fail on a variant that has
+# each partition its own, the form of release 1.0's manifests with one
+# variant for both partitions, and a manifest of grade g125 whose mode SDCs
+# set it) and fail each broken one (a listed file missing, a file changed
+# after the manifest, a view left out, a view of another variant, a fast
+# Liberty view with the slow clock-to-output, no variant of each level, mode
+# SDCs of another grade than the manifest's); the input search must fail on a variant that has
 # no results. Needs no database.
-HANDOFF_GOOD := good good_mixed good_one_partition_variant
-HANDOFF_BROKEN := missing_file changed_file missing_view other_variant slow_fast_view no_variants
+HANDOFF_GOOD := good good_mixed good_one_partition_variant good_g125
+HANDOFF_BROKEN := missing_file changed_file missing_view other_variant slow_fast_view no_variants other_grade
 check-handoff:
 	@for case in $(HANDOFF_GOOD); do \
 	  python3 scripts/handoff.py check $(HANDOFF_CASES)/$$case.json > /dev/null || \
@@ -95,7 +101,7 @@ check-handoff:
 	  echo "ok   handoff check fails on $$case.json"; \
 	done
 	@if python3 scripts/handoff.py inputs --root $(CURDIR) --stage-variant handoff-no-such-run \
-	    --fe-variant handoff-no-such-run --top-variant handoff-no-such-run --out $(BUILD)/handoff_cases/inputs.json > /dev/null 2>&1; then \
+	    --fe-variant handoff-no-such-run --top-variant handoff-no-such-run --grade $(SPEED_GRADE) --out $(BUILD)/handoff_cases/inputs.json > /dev/null 2>&1; then \
 	  echo "FAIL handoff inputs accepted a variant without results"; exit 1; \
 	fi
 	@echo "ok   handoff inputs fails on a variant without results"

@@ -7,6 +7,8 @@
 #
 #   make pin-plan PIN_PLAN_RUN=r1
 #   make pin-plan PIN_PLAN_FE=other/lpm_fe.lef PIN_PLAN_STAGE=other/lpm_stage.lef
+#   make pin-plan SPEED_GRADE=g125 PIN_PLAN_RUN=g125   the grade's views, into
+#                                                     build/pin_plan-g125
 #
 # check-pin-plan derives its cases from the same LEF files
 # (tests/cases/pin_plan/derive.py): an unchanged copy must pass, and a pin a
@@ -15,10 +17,13 @@
 # with the status and message that the case expects (1 for a violated plan,
 # 2 for a check that cannot run).
 FLOW_HOME ?= /opt/orfs/flow
-PIN_PLAN_FE ?= build/flow/lpm_top/views/lpm_fe.lef
-PIN_PLAN_STAGE ?= build/flow/lpm_top/views/lpm_stage.lef
+# The partitions' views under the top of the grade (TOP_VIEWS, Makefile)
+PIN_PLAN_FE ?= $(patsubst $(CURDIR)/%,%,$(TOP_VIEWS))/lpm_fe.lef
+PIN_PLAN_STAGE ?= $(patsubst $(CURDIR)/%,%,$(TOP_VIEWS))/lpm_stage.lef
 PIN_PLAN_RUN ?=
-PIN_PLAN_DIR := build/pin_plan
+PIN_PLAN_DIR := build/pin_plan$(call signoff_name,)
+pin_plan_comma := ,
+PIN_PLAN_TITLE := Pin plan tables$(if $(filter-out g1125,$(SPEED_GRADE)),$(pin_plan_comma) speed grade $(SPEED_GRADE))
 PIN_PLAN_ARGS = --tracks $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl --package rtl/lpm_pkg.sv
 PIN_PLAN_CASES := control shift_lane_out shift_ret_in half_track missing_ring_out missing_ret_in \
 	wrong_layer off_edge truncated unknown_statement empty
@@ -27,7 +32,8 @@ PIN_PLAN_CASES := control shift_lane_out shift_ret_in half_track missing_ring_ou
 pin-plan:
 	@mkdir -p $(PIN_PLAN_DIR)
 	python3 scripts/pin_plan.py --fe $(PIN_PLAN_FE) --stage $(PIN_PLAN_STAGE) $(PIN_PLAN_ARGS) \
-	  --table $(PIN_PLAN_DIR)/pin_plan.rst $(if $(PIN_PLAN_RUN),--run $(PIN_PLAN_RUN))
+	  --table $(PIN_PLAN_DIR)/pin_plan.rst $(if $(PIN_PLAN_RUN),--run '$(PIN_PLAN_RUN)') \
+	  --title '$(PIN_PLAN_TITLE)'
 
 check-pin-plan:
 	@for case in $(PIN_PLAN_CASES); do \

@@ -11,6 +11,12 @@
 
 The Liberty views and the LEF abstracts are written between stage and
 manifest by scripts/handoff_view.tcl.
+
+--grade names the speed grade (flow/lib/grade.mk): its sign-off folders are
+build/signoff/LEVEL for g1125 and build/signoff/LEVEL-GRADE for another
+grade, and every SDC that the hand-off writes sets ::SPEED_GRADE, so that the
+constraints give the grade's period whatever the environment says. A
+manifest without speed_grade (releases 1.0 and 1.1) is of grade g1125.
 """
 import argparse
 import functools
@@ -52,6 +58,21 @@ def expected_views():
         views += [(level, "sdc", None, mode) for mode in MODES]
         views.append((level, "constraints", None, None))
     return views
+
+
+def signoff_name(level, grade):
+    """The sign-off configuration's name of a level at a grade (flow/lib/grade.mk)."""
+    return level if grade == "g1125" else f"{level}-{grade}"
+
+
+GRADE_LINE = re.compile(r"^set ::SPEED_GRADE (\S+)$", re.MULTILINE)
+
+
+def sdc_grade(path):
+    """The grade that a hand-off mode SDC sets, None if it sets none."""
+    with open(path) as file:
+        found = GRADE_LINE.findall(file.read())
+    return found[0] if len(found) == 1 else ("several" if found else None)
 
 
 def name_of(level, view, corner=None, mode=None):
@@ -112,7 +133,7 @@ def inputs(args):
                 problems.append(f"{level} {variant}: no {name} {path}")
         # SPEF: the sign-off's extraction per corner when its report names
         # this very database, else the flow's single 6_final.spef
-        signoff = os.path.join(root, "build", "signoff", level)
+        signoff = os.path.join(root, "build", "signoff", signoff_name(level, args.grade))
         spef = {corner: os.path.join(signoff, "parasitics", f"{corner}.spef") for corner in CORNERS}
         report = os.path.join(signoff, "report.json")
         reason = None
@@ -163,7 +184,8 @@ def inputs(args):
         fail("inputs", problems)
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as file:
-        json.dump({"root": root, "variants": variants, "levels": levels}, file, indent=1)
+        json.dump({"root": root, "grade": args.grade, "variants": variants, "levels": levels},
+                  file, indent=1)
     for level, entry in levels.items():
         print(f"handoff inputs: {level} {entry['variant']}: SPEF from the {entry['spef_from']}")
 
@@ -176,6 +198,8 @@ MODE_SDC = """\
 # constraints/{level}.sdc, which is switched by mode; scan_en is held by
 # case analysis (0 in func, 1 in shift), whatever SCAN_EN_FREE and VIEW_SDC
 # say in the environment, and the clock ports keep their driving cell.
+# Speed grade {grade}: the constraints take the core clock's period from it.
+set ::SPEED_GRADE {grade}
 set ::SIGNOFF_MODE {mode}
 set ::clock_tree_built 1
 set handoff_saved {{}}
@@ -200,6 +224,7 @@ VIEW_SDC = """\
 # add to every arc: the SDCs of the partitions leave it out under VIEW_SDC,
 # and set_driving_cell is narrowed to the inputs that are no clock source
 # while the constraints are read (lpm_top's SDC has no VIEW_SDC switch).
+set ::SPEED_GRADE {grade}
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 rename ::set_driving_cell ::handoff_set_driving_cell
@@ -247,7 +272,8 @@ def stage(args):
         copy(source["constraints"], constraints)
         for mode in MODES:
             with open(os.path.join(out, name_of(level, "sdc", mode=mode)), "w") as file:
-                file.write(MODE_SDC.format(generator=GENERATOR, level=level, mode=mode))
+                file.write(MODE_SDC.format(generator=GENERATOR, level=level, mode=mode,
+                                           grade=found["grade"]))
         # the Liberty sessions' folder: the database and the view SDC
         folder = os.path.join(work, level)
         os.makedirs(folder, exist_ok=True)
@@ -256,7 +282,8 @@ def stage(args):
             os.remove(link)
         os.symlink(source["database"], link)
         with open(os.path.join(folder, "view.sdc"), "w") as file:
-            file.write(VIEW_SDC.format(generator=GENERATOR, level=level, constraints=constraints))
+            file.write(VIEW_SDC.format(generator=GENERATOR, level=level, constraints=constraints,
+                                       grade=found["grade"]))
         print(f"handoff stage: {level} copied and SDCs written")
 
 
@@ -345,7 +372,8 @@ def manifest(args):
                 record["made_by"] += "; the SS and FF files are identical (one extraction)"
         elif view == "sdc":
             record["source"] = source["constraints"]
-            record["made_by"] = (f"wrapper: sets ::SIGNOFF_MODE {mode} and ::clock_tree_built 1, "
+            record["made_by"] = (f"wrapper: sets ::SPEED_GRADE {found['grade']}, ::SIGNOFF_MODE "
+                                 f"{mode} and ::clock_tree_built 1, "
                                  f"then sources {name_of(level, 'constraints')}")
         elif view == "lef":
             record["source"] = source["database"]
@@ -362,7 +390,8 @@ def manifest(args):
                                     for block in PARTITIONS]
             record["made_by"] = (f"write_timing_model in an openroad session with one corner "
                                  f"({libraries} {also}); database with {name_of(level, 'spef', corner)} "
-                                 f"read, clocks propagated, view SDC (func mode, tree built, "
+                                 f"read, clocks propagated, view SDC (grade {found['grade']}, "
+                                 f"func mode, tree built, "
                                  f"VIEW_SDC=1, SCAN_EN_FREE as in the flow, no driving cell on "
                                  f"clock ports), set_clock_latency -source 0")
         full = os.path.join(out, path)
@@ -384,6 +413,7 @@ def manifest(args):
         "generated_at": time.strftime("%Y-%m-%dT%H:%M:%SZ", time.gmtime()),
         "git": {"commit": git(root, "rev-parse", "HEAD").strip(), "dirty": bool(status),
                 "changes": status},
+        "speed_grade": found["grade"],
         "variants": {level: found["levels"][level]["variant"] for level in LEVELS},
         "tools": {"openroad": tool_version(["openroad", "-version"]),
                   "python": sys.version.split()[0]},
@@ -419,6 +449,7 @@ def check(args):
         for level in LEVELS:
             if not variants.get(level):
                 problems.append(f"variants names no {level} variant")
+    grade = document.get("speed_grade", "g1125")
     gitinfo = document.get("git", {})
     if not re.fullmatch(r"[0-9a-f]{40}", str(gitinfo.get("commit", ""))):
         problems.append("no git commit")
@@ -449,6 +480,13 @@ def check(args):
             problems.append(f"{label}: no file {path}")
         elif sha256(full) != record.get("sha256"):
             problems.append(f"{label}: sha256 of {path} differs from the manifest's")
+        elif record.get("view") == "sdc":
+            # a mode SDC gives the manifest's grade; one of a manifest
+            # without speed_grade (releases 1.0 and 1.1) sets no grade or g1125
+            set_grade = sdc_grade(full)
+            if set_grade != grade and not (set_grade is None and "speed_grade" not in document):
+                problems.append(f"{label}: {path} sets speed grade {set_grade}, "
+                                f"the manifest's is {grade}")
         if args.sources:
             for field in ("source", "source_database"):
                 if record.get(field) and not os.path.isfile(record[field]):
@@ -463,7 +501,8 @@ def check(args):
     problems += liberty_problems(libraries)
     if problems:
         fail("check", [f"{args.manifest}: {problem}" for problem in problems])
-    print(f"handoff check: {args.manifest}: {len(seen)} views, every file there with its sha256")
+    print(f"handoff check: {args.manifest}: {len(seen)} views of grade {grade}, every file there "
+          f"with its sha256")
 
 
 def main():
@@ -474,6 +513,7 @@ def main():
     command.add_argument("--stage-variant", required=True, help="lpm_stage's run (STAGE_VARIANT)")
     command.add_argument("--fe-variant", required=True, help="lpm_fe's run (FE_VARIANT)")
     command.add_argument("--top-variant", required=True, help="lpm_top's run (TOP_VARIANT)")
+    command.add_argument("--grade", required=True, help="the speed grade (SPEED_GRADE)")
     command.add_argument("--out", required=True)
     command = commands.add_parser("stage")
     command.add_argument("--inputs", required=True)

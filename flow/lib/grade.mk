@@ -19,3 +19,7 @@ IMAGES := doc/images$(if $(filter-out g1125,$(SPEED_GRADE)),/$(SPEED_GRADE))
 # the folders that the other's own checks read
 SIGNOFF_CONFIGS := signoff$(if $(filter-out g1125,$(SPEED_GRADE)),/$(SPEED_GRADE))
 signoff_name = $(1)$(if $(filter-out g1125,$(SPEED_GRADE)),-$(SPEED_GRADE))
+# The hand-off of a grade other than release 1.1's: its views in
+# build/handoff-GRADE, its notes (budget and bus tables) in
+# doc/handoff_GRADE.rst and its pin plan tables in build/pin_plan-GRADE
+HANDOFF_NOTES := doc/handoff$(if $(filter-out g1125,$(SPEED_GRADE)),_$(SPEED_GRADE)).rst

@@ -1,0 +1,3 @@
+# Placeholder of the lpm_stage sdc func view of speed grade g125 for the hand-off
+# manifest checker's cases (make check-handoff); no design data.
+set ::SPEED_GRADE g125
