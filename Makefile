@@ -214,18 +214,40 @@ vectors:
 	PYTHONPATH=model python3 -m lpm.vectors --out tests/cases
 
 # The start-hash check on a stand-in database: the good list passes; a wrong
-# hash, a missing database, an unparsed line and a list without the variant
-# each fail
+# hash, a missing database, an unparsed line, a list without the variant and
+# DEF digits of a file that is no database each fail. Then on three real
+# databases of one cell (tests/cases/start_hashes/make_databases.tcl), with
+# the list of base.odb's file and DEF digits: same.odb, whose bytes differ
+# by a property that DEF does not hold, passes by its DEF; moved.odb, one
+# cell moved, fails.
 START_CASES := $(CURDIR)/tests/cases/start_hashes
+START_WORK := $(CURDIR)/build/start_hashes
+start_case_build = $(START_WORK)/$(1)/build/blk/results/asap7/blk/v1
 .PHONY: check-start-hashes
 check-start-hashes:
 	@python3 scripts/check_start.py --hashes $(START_CASES)/good.sha1 --build $(START_CASES)/build \
 	  blk v1 > /dev/null || { echo "FAIL check_start refused good.sha1"; exit 1; }
 	@echo "ok   check_start passes good.sha1"
-	@for case in wrong_hash missing_file unparsed_line other_variant; do \
+	@for case in wrong_hash missing_file unparsed_line other_variant def_unreadable; do \
 	  if python3 scripts/check_start.py --hashes $(START_CASES)/$$case.sha1 \
 	      --build $(START_CASES)/build blk v1 > /dev/null 2>&1; then \
 	    echo "FAIL check_start accepted $$case.sha1"; exit 1; \
 	  fi; \
 	  echo "ok   check_start fails on $$case.sha1"; \
 	done
+	@rm -rf $(START_WORK) && mkdir -p $(START_WORK)/databases $(call start_case_build,same) \
+	  $(call start_case_build,moved)
+	@FLOW_HOME=$(FLOW_HOME) OUT=$(START_WORK)/databases openroad -no_init -no_splash -exit -threads 1 \
+	  $(START_CASES)/make_databases.tcl > $(START_WORK)/databases/log 2>&1 || \
+	  { echo "FAIL the stand-in databases were not written ($(START_WORK)/databases/log)"; exit 1; }
+	@python3 scripts/check_start.py --content $(START_WORK)/databases/base.odb | \
+	  awk '{ print "blk v1 6_final " $$1 " " $$2 }' > $(START_WORK)/base.sha1
+	@test "$$(wc -w < $(START_WORK)/base.sha1)" = 5 || { echo "FAIL no digits of base.odb"; exit 1; }
+	@cp $(START_WORK)/databases/same.odb $(call start_case_build,same)/6_final.odb
+	@cp $(START_WORK)/databases/moved.odb $(call start_case_build,moved)/6_final.odb
+	@python3 scripts/check_start.py --hashes $(START_WORK)/base.sha1 --build $(START_WORK)/same/build \
+	  blk v1 | grep -q 'file differs; DEF .* equal$$' || { echo "FAIL check_start refused same.odb"; exit 1; }
+	@echo "ok   check_start passes same.odb by its DEF (bytes differ by a property)"
+	@if python3 scripts/check_start.py --hashes $(START_WORK)/base.sha1 --build $(START_WORK)/moved/build \
+	    blk v1 > /dev/null 2>&1; then echo "FAIL check_start accepted moved.odb"; exit 1; fi
+	@echo "ok   check_start fails on moved.odb (one cell moved)"
