@@ -444,8 +444,11 @@ grade (Speed grade g125; run records g125-place-1 and g125-route-1).
      - ``lock`` passes with the grade's names (g125-place-1); the grade's
        rows recorded with ``--record``, every level SIGNOFF PASS
        (g125-route-1)
-     - open: the grade's release run with ``record`` compared, and 1.1's
-       release run after it, are not made yet
+     - open: the grade's first release run (release-1.2a, commit
+       327c177) stopped at the front end's start check (database bytes
+       differ, DEF equal; check mended in ed017f7); the grade's release
+       run with ``record`` compared, and 1.1's after it, are to be made
+       from a commit with the mend
    * - G2
      - Changing the cycle counts fails the locked bench's held-reissue
        round.
@@ -521,3 +524,20 @@ grade (Speed grade g125; run records g125-place-1 and g125-route-1).
      - g125-route-1 (flat timing, sign-off); g125-place-1
        (sdc_g1125_compare.txt); ``make check-budget-table``
      - closed
+   * - G5
+     - Found by the grade's first release run: the start check compared
+       the start databases' file SHA-1, but the router's pin access, on
+       several threads, writes its data into the database in an order that
+       can change between runs at the same thread count. The front end's
+       g125 came out with the recorded design and other bytes, and its
+       round was refused.
+     - high
+     - Each start list line also gives the digits of the DEF written from
+       the database (``scripts/def_content.tcl``), compared where the
+       file's digits differ; the digits taken from the recorded databases
+       (``flow/g125-start.sha1``, ``flow/release-1.0.sha1``).
+     - release-1.2a (bytes differ from ``5_1_grt`` on, DEF and step logs
+       equal; the mended check passes that front end);
+       ``make check-start-hashes`` (a database differing by a property
+       passes, one with a cell moved fails); rehearsal-1.2
+     - closed in the check; the release runs with it are still to be made

@@ -6,6 +6,8 @@ partitions' port budgets, the pin plan, the bus table and the flat timing of
 the whole coprocessor. Every table and figure here comes from the routed and
 signed-off databases of release 1.1 as its release run built them (run
 release-1.1: stage r4, front end r5, top t12), unless it names another run.
+The 1.25 GHz grade of release 1.2 has notes of its own (Hand-off notes,
+speed grade g125).
 
 Flat timing
 -----------

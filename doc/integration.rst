@@ -308,6 +308,95 @@ What the NPU guarantees, with s as under Clocks:
 * Every input is driven no weaker than ``BUFx2_ASAP7_75t_R`` and every
   output sees at most 4 fF (Timing constraints, Drivers and loads).
 
+Speed grade g125
+----------------
+
+The 1.25 GHz grade of release 1.2 (``SPEED_GRADE=g125``; Speed grade g125)
+is the same block at a faster core clock: stage g125, front end g125e and
+top g125e, with their views in ``build/handoff-g125`` and their notes in
+Hand-off notes, speed grade g125. Everything above holds for the grade but
+what this section gives. Figures come from the grade's recorded run
+(run g125-route-1: the sign-off of stage g125, front end g125e and top
+g125e with ``--record``) unless they name another run; the grade's release
+run has not yet passed (Releases, Release 1.2).
+
+**What is the same.** The outline (615.600 x 150.144 um), every pin of
+``lpm_top`` (the grade's abstract LEF has each of its 522 pins on the same
+layer and rectangle as release 1.1's), the layers (M1 to M7 for signals, M8
+and M9 supply only), ``hclk`` at 2.5 ns, ``shift`` at 10 ns on both clocks,
+the resets, the seven scan chains with their lengths and inversions (623,
+713, 6,148 and 3,811 flops), the port budgets in ps (400 ps on the key
+ports, 445 ps on the results, 1100 ps on the AHB-Lite port, 5500 ps in
+``shift``), the latency in cycles (pass 23, IPv4 43 from port to result)
+and the interfaces at the boundary.
+
+**Clocks.** ``clk`` at 800 ps (1.25 GHz) in ``func``, uncertainty 27 / 8 ps
+as at 1.125 GHz. Sign-off holds every register on a port path within 5% of
+the period of the mean, 40.0 ps for ``clk``; the top's sign-off measured
+26.0 ps on ``clk`` and 20.5 ps on ``hclk``. Insertion delay from each clock
+port to the top's own registers (least / mean / most, ps), from the final
+report of top g125e (runs/g125-route-1/handoff/top_clock_arrival.txt):
+
+=========  =========================  =========================
+clock      SS                         FF
+=========  =========================  =========================
+``clk``    419.0 / 468.1 / 498.9      252.1 / 293.4 / 319.7
+``hclk``   162.3 / 176.7 / 197.1      89.3 / 99.1 / 110.6
+=========  =========================  =========================
+
+The NPU balances the ``clk`` pin against its own key and result registers
+as a sink of the mean insertion delay above, as under Clocks. The grade's
+top holds the front end's clock pin behind three buffers of its ECO round,
+which bring the front end's registers to the top's mean (Speed grade g125,
+ECO rounds); the NPU sees only the mean.
+
+**Scan ports** keep 55% of their clock's period outside: 440 ps on ``clk``
+in ``func`` at the grade (489 ps at 1.125 GHz), 1375 ps on ``hclk``, 5500 ps
+in ``shift``.
+
+**Power.** At TT on the workload run, from the top's sign-off of the grade:
+334.1 mW, 477 mA at 0.7 V; 332.6 mW are the partitions' (the front end
+108.9 mW and each stage 55.93 mW, each from its own run) and 1.50 mW the
+top's own cells (internal 0.96, switching 0.53, leakage 0.01 mW; its clock
+network 1.26 mW).
+
+**Bumps.** The grade takes bump rows 18.9 um apart instead of 37.8 um
+(Top-level floorplan, Bumps; Speed grade g125, Power grid):
+
+============  ==============================================================
+array         23 columns x 7 rows, centred on the die
+pitch         27.0 um in x, 18.9 um in y
+pad           16 um
+bump centres  x = 10.800 + 27.0 c (c = 0 to 22); y = 18.372 + 18.9 r
+              (r = 0 to 6), from 18.372 to 131.772
+rails         checkerboard, VDD at the south-west corner (row + column even);
+              81 VDD and 80 VSS bumps, nearest bumps of a rail 33 um apart,
+              about 1,150 um2 a bump; each feeds its rail's M9 straps under
+              the pad (729 source points on VDD, 480 on VSS)
+============  ==============================================================
+
+Release 1.1's bump positions are among the grade's (its rows are the
+grade's rows 0, 2, 4 and 6), but the checkerboard gives the same rail only
+on rows 0 and 4: on rows 2 and 6 each bump takes the other rail. The NPU's
+package for the grade offers its 161 bumps over the block, with the rails
+as above.
+
+**Drop.** Worst static drop at the top, VDD / VSS: 1.57% / 1.69% at the front
+end's supply pins, every partition's current included. With each
+partition's own worst drop on the same rail: the front end 1.57 + 0.52 =
+2.10% (VDD) and 1.69 + 0.89 = 2.58% (VSS), a stage at most 1.57 + 0.71 =
+2.28% (VDD) and 1.69 + 0.72 = 2.41% (VSS), against 3%. As at 1.125 GHz,
+the documents leave no share of the 3% to the NPU's package, bumps or
+supply network.
+
+**Hand-off.** ``make handoff SPEED_GRADE=g125`` on the grade's databases:
+30 views with their sha256 in ``build/handoff-g125/MANIFEST.json`` (speed
+grade g125), its check passing; each mode SDC sets the grade before it
+sources the constraints. The Liberty views' mean clock-to-output is
+634.8 ps at SS and 373.3 ps at FF for ``lpm_top``, 425.6 and
+239.5 ps for ``lpm_fe`` and 451.4 and 250.2 ps for ``lpm_stage``
+(runs/g125-route-1/handoff/handoff.txt).
+
 What was not checked
 --------------------
 
@@ -345,4 +434,9 @@ What was not checked
   356.6 ps at FF for ``lpm_top`` (release 1.0: 614.6 and 357.0), 438.5 and
   245.1 ps for ``lpm_fe`` and 430.2 and 239.4 ps for ``lpm_stage``
   (``release-1.1/handoff.txt``); no view was compared with the layout's own
-  timing by a check of sign-off (its ``rebuilt`` check lists none).
+  timing by a check of sign-off (its ``rebuilt`` check lists none). The
+  same holds for the grade's views (``build/handoff-g125``).
+* The grade's margins are small at a few places: the stage's setup +2.5 ps
+  and hold +3.2 ps, the top's hold +0.9 ps, the key inputs' hold in flat
+  timing +0.1 ps at FF, and the worst slew 317.3 ps in the front end and
+  311.9 ps in the top against 320 ps (Speed grade g125, Results).

@@ -18,8 +18,30 @@ its own: the grade's,
    make signoff SPEED_GRADE=g125 SIGNOFF_ARGS=--release
 
 and release 1.1's, ``make signoff SIGNOFF_ARGS=--release``, which must
-give 1.1's hashes and recorded figures. Neither has been made yet, so
-release 1.2 has no commit.
+give 1.1's hashes and recorded figures.
+
+The grade's first release run, of commit 327c177 (run release-1.2a), did
+not pass: the front end's plain g125 came out with the recorded design (its
+DEF byte for byte the record's) but other bytes in the router's pin-access
+data, and the start check, which compared the files' SHA-1, refused the
+front end's round. The start check now compares the DEF where the bytes
+differ (commit ed017f7). The release runs are to be made again from a
+commit with that mend; until both pass, release 1.2 has no commit.
+
+How each grade is built:
+
+* release 1.1's grade (g1125, the default): ``make signoff`` builds stage
+  r4, front end r4 and top t11 with the plain flow, checks them against
+  ``flow/release-1.0.sha1``, makes r5 and t12 by their ECO rounds and signs
+  off ``lpm_stage``, ``lpm_fe`` and ``lpm_top`` (configurations in
+  ``signoff/``);
+* the 1.25 GHz grade: ``make signoff SPEED_GRADE=g125`` builds stage g125,
+  front end g125 and top g125 with the plain flow at 800 ps, checks the
+  front end's and the top's against ``flow/g125-start.sha1``, makes g125e
+  of both by their rounds (``flow/LEVEL/eco_g125.tcl``) and signs off
+  ``lpm_stage-g125``, ``lpm_fe-g125`` and ``lpm_top-g125`` (configurations
+  in ``signoff/g125``); ``make handoff SPEED_GRADE=g125`` writes its views
+  to ``build/handoff-g125`` (Hand-off notes, speed grade g125).
 
 Release 1.1
 -----------

@@ -45,3 +45,4 @@ release-1.1,all,make signoff SIGNOFF_ARGS=--release of a fresh clone of 13f09c0 
 release-1.1b,all,make signoff SIGNOFF_ARGS=--release of a fresh clone of 2ba1398 beside the locked limits; own part with xcheck and measure-final; same hashes and figures as release-1.1; exit 0,+26.1 / +16.9 / +46.4,0.0,+9.9 / +5.3 / +6.1,0,0,-,-
 g125-place-1,all,placement at 800 ps (stage / front end / top),-4.2 / +31.1 / -1325.1 (top: flow-only scan_en paths; scan_out[0] -100.3),-6.6 / 0.0 / -472619.2,-7.9 / -5.8 / -10.3 (ideal clocks),0,-,-,53.4 / 52.3 / 86.3
 g125-route-1,all,routed; ECO rounds fe g125e and top g125e; SIGNOFF PASS at every level with --record; own checks pass,+2.5 / +10.1 / +10.3,0.0,+3.2 / +3.7 / +0.9,0,0,-,-
+release-1.2a,all,make signoff SPEED_GRADE=g125 SIGNOFF_ARGS=--release of a fresh clone of 327c177 beside the locked limits; stopped: check-start-fe refused the front end g125 (database bytes differ from 5_1_grt on; DEF equal to the record),-,-,-,-,-,-,-

@@ -14,7 +14,7 @@ where they differ and the line gives DEF digits, its DEF's. The database
 also holds the detailed router's pin-access data, which the router computes
 on several threads and whose order can change from one run to the next at
 the same thread count while every DEF statement stays the same (run
-release-1.2: the front end's g125 from its global route on). Exit status 1
+release-1.2a: the front end's g125 from its global route on). Exit status 1
 on a mismatch, a missing file, a DEF that cannot be written, an unparsed
 line or a level and variant that the list does not name, so that an ECO
 round never starts from a database that was not signed off.

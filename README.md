@@ -62,10 +62,19 @@ g125, front end g125e and top g125e (ECO rounds on the plain g125), each
 signed off with `--record` in the working tree at commit 107f149 (run
 g125-route-1): SIGNOFF PASS at every level (28, 29 and 30 checks), flat
 timing at 800 ps closed in both modes at SS and FF, every chain flushes,
-the four-state check and the measurements pass. Not yet made: the grade's
-release run (`make signoff SPEED_GRADE=g125 SIGNOFF_ARGS=--release`) and
-release 1.1's release run from the same commit, each in a fresh clone
-beside the locked limits; the grade's hand-off views and tables.
+the four-state check and the measurements pass. The grade's first release
+run, a fresh clone of 327c177 beside the locked limits (run release-1.2a),
+did not pass: the front end's plain g125 came out with the recorded design
+(its DEF byte for byte the record's) but other bytes in the router's
+pin-access data, and the start check refused the front end's round; the
+check now compares the DEF where the bytes differ (commit ed017f7, run
+record release-1.2a). Still to be made, each in a session of its own: the
+grade's release run (`make signoff SPEED_GRADE=g125 SIGNOFF_ARGS=--release`)
+and release 1.1's (`make signoff SIGNOFF_ARGS=--release`) from one commit
+with the mend. The grade's hand-off is made (`make handoff SPEED_GRADE=g125`
+into build/handoff-g125; Hand-off notes, speed grade g125,
+doc/handoff_g125.rst; Pin plan tables, speed grade g125; Integration
+notes, Speed grade g125), from run g125-route-1's databases.
 
 ![lpm_top-g125 routed (top g125e)](doc/images/g125/lpm_top_route.png)
 
@@ -157,11 +166,14 @@ Outlines at freeze: stage 120.042 x 135 um, front end 97.632 x 135 um, die
 | `lpm_stage-g125` | g125 | 107f149 (working tree) | g125-route-1, `--record` | SIGNOFF PASS, 28 checks (lock compared) |
 | `lpm_fe-g125` | g125e (ECO of g125) | 107f149 (working tree) | g125-route-1, `--record` | SIGNOFF PASS, 29 checks (lock, frozen) |
 | `lpm_top-g125` | g125e (ECO of g125) | 107f149 (working tree) | g125-route-1, `--record` | SIGNOFF PASS, 30 checks (lock, frozen, levels) |
+| all three, grade g125 | g125, g125e, g125e | 327c177 (fresh clone beside the locked limits) | release-1.2a, `make signoff SPEED_GRADE=g125 SIGNOFF_ARGS=--release` | no verdict: stopped after the start check refused the front end's round (bytes differ, DEF equal) |
 
 `runs/signoff.csv` holds the figures recorded by the record-1.1 runs,
 which the release run of 1.1 compared, and the grade's rows (names
 `LEVEL-g125`) recorded by g125-route-1. runs/ has a record of each run
-that decided something: release-1.1 (the release runs of 1.1, release-1.1b
+that decided something: release-1.2a (the grade's first release run and
+why it stopped), g125-route-1 and g125-place-1 (the grade),
+release-1.1 (the release runs of 1.1, release-1.1b
 in the same record), record-1.1
 (the figures of 1.1), rehearsal-1.1
 (the release graph after the plain builds), eco-1 (the ECO
@@ -239,6 +251,20 @@ Closed:
   SDCs, SIGNOFF PASS at every level with `record` compared (29, 30 and 31
   checks), summaries as release-1.1's (run g125-route-1); every SDC writes
   release 1.1's constraints at g1125 (run g125-place-1).
+- The grade's hand-off (Hand-off notes, speed grade g125; Pin plan
+  tables, speed grade g125; Integration notes, Speed grade g125): `make
+  handoff SPEED_GRADE=g125` writes 30 views with the manifest's speed grade
+  into build/handoff-g125 (check passing; the manifest check fails mode
+  SDCs of another grade), budget and bus tables from the grade's flat
+  timing, the pin plan holds on the grade's views; every pin of `lpm_top`
+  is where release 1.1 has it (run g125-route-1's databases, files of
+  1b75957). Release 1.1's hand-off from the same files gives release-1.1's
+  clock-to-output figures.
+- Start check by content (G5): where a start database's bytes differ from
+  the record, its DEF is compared (commit ed017f7), since the router's
+  pin-access data can change order between runs (run release-1.2a).
+- CI of commit 1b75957 in a fresh clone with an empty HOME: 19 of 19 steps
+  in 19 min 39 s.
 - ECO records (F2, F3): every cell a round adds, resizes or removes names
   its cause, and the record gives each clock's mean arrival and the
   port-register window before and after the round (release 1.1's r5,
@@ -249,8 +275,12 @@ Closed:
 Open:
 
 - Release 1.2: the grade's release run and release 1.1's release run from
-  the same commit, each in a session of its own (Design review G1); the
-  grade's hand-off views, bus and budget tables and Integration notes.
+  one commit with the start check's mend (ed017f7 or later), each in a
+  session of its own (Design review G1, G5). The grade's first release run
+  (release-1.2a, 327c177) did not pass: the start check refused the front
+  end's round on a database with the recorded design and other bytes.
+- The grade's hand-off was made from run g125-route-1's databases, not yet
+  from a release run's.
 - Small margins at the grade: stage setup +2.5 ps and hold +3.2 ps, top
   hold +0.9 ps, the key inputs' hold in flat timing +0.1 ps (the three
   buffers at the front end's clock pin traded it for setup), worst slew
