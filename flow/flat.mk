@@ -46,7 +46,8 @@ flat-place: $(foreach level,$(flat_levels),$(FLAT)/place/$(level).spef)
 
 # FLAT TIMING ON BAD INPUT
 # flat_timing.tcl must stop with status 1 on a missing SPEF and on a top
-# netlist whose stage 3 instance has another name.
+# netlist whose stage 3 instance has another name, and end with status 2,
+# slew over the limit, when every pin's limit is lowered to 100 ps.
 flat-timing-bad: $(flat_inputs)
 	@mkdir -p $(FLAT)/bad
 	@sed 's/\<u_stage3\>/u_stage9/' $(call flat_netlist,lpm_top) > $(FLAT)/bad/lpm_top_renamed.v
@@ -60,6 +61,11 @@ flat-timing-bad: $(flat_inputs)
 	  if [ $$status -ne 1 ]; then echo "FAIL flat_timing gave status $$status on $$case"; exit 1; fi; \
 	  echo "ok   flat_timing stops on $$case: $$(grep '^flat_timing:' $(FLAT)/bad/$$case.log)"; \
 	done
+	@$(call flat_sta,FLAT_OUT=$(FLAT)/bad FLAT_MAX_SLEW_PS=100) > $(FLAT)/bad/low_slew_limit.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 2 ] || ! grep -q '^flat timing: slew over the limit' $(FLAT)/bad/low_slew_limit.log; then \
+	    echo "FAIL flat_timing gave status $$status on low_slew_limit"; exit 1; fi; \
+	  echo "ok   flat_timing fails on low_slew_limit: $$(grep '^flat timing: slew' $(FLAT)/bad/low_slew_limit.log)"
 
 # Both corners in both modes; every run is made before a failure stops it.
 .PHONY: flat-timing-all

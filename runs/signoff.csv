@@ -134,16 +134,16 @@ lpm_top-g125,bench_v4_latency_cycles,43
 lpm_top-g125,bench_v4_per_kcycle,2000
 lpm_top-g125,bench_v6_per_kcycle,1000
 lpm_top-g125,bench_worst_passes,10
-lpm_top-g125,cell_area_um2,936.298
+lpm_top-g125,cell_area_um2,936.371
 lpm_top-g125,core_area_um2,91256.2
 lpm_top-g125,die_area_um2,92428.6
 lpm_top-g125,excepted_endpoints,396
 lpm_top-g125,exceptions,11
-lpm_top-g125,hold_slack_ns,0.000935
+lpm_top-g125,hold_slack_ns,0.000933
 lpm_top-g125,max_delays_ns,13.3
 lpm_top-g125,period_ns,0.8
 lpm_top-g125,power_mw,334.147
-lpm_top-g125,setup_slack_ns,0.010275
+lpm_top-g125,setup_slack_ns,0.010274
 lpm_top-g125,synth_cells,3410
 lpm_top-g125,timed_endpoints,19068
 lpm_top-g125,v4_per_lane_kcycle,500

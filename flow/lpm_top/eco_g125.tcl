@@ -36,4 +36,19 @@ eco::round {
   # _4681_, whose clock input gets one tree buffer in front.
   eco::delay_in_front {_4681_/CLK} BUFx12f_ASAP7_75t_L eco_top_result0_clock \
     "port registers of result lane 0, 30 to 41.1 ps before the clk mean at SS behind clock gate _4681_"
+
+  # Slew: sign-off of g125e (run g125-route-1) read its worst at _3936_/Y,
+  # 311.9 ps at SS, 2.5% under 320 where the round aims 5%; sign-off judges
+  # the top's own cell pins only. Timed at the top with the partitions'
+  # views on sign-off's SS extraction, the net goes on to stage 3's
+  # config input u_stage3/cfg_wdata[11] at 320.9 ps, over 320. Each INVx1
+  # that drives stage 3's write data from the south strip (the longest
+  # config wires, as in release 1.1's round) with more than 300 ps at
+  # the partition's pin is sized up; the round's own repair reads the
+  # top's cell pins only.
+  eco::resize _3936_ INVx2_ASAP7_75t_R "slew: u_stage3/cfg_wdata[11] at 320.9 ps, _3936_/Y 311.9 ps at SS (station_wdata[267])"
+  eco::resize _3930_ INVx2_ASAP7_75t_R "slew: u_stage3/cfg_wdata[17] at 308.1 ps, _3930_/Y 304.8 ps at SS (station_wdata[273])"
+  eco::resize _3935_ INVx2_ASAP7_75t_R "slew: u_stage3/cfg_wdata[12] at 301.4 ps at SS (station_wdata[268])"
+  eco::resize _3924_ INVx2_ASAP7_75t_R "slew: u_stage3/cfg_wdata[23] at 300.7 ps at SS (station_wdata[279])"
+  eco::resize _3928_ INVx2_ASAP7_75t_R "slew: u_stage3/cfg_wdata[19] at 300.2 ps at SS (station_wdata[275])"
 }
