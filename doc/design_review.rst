@@ -539,5 +539,27 @@ grade (Speed grade g125; run records g125-place-1 and g125-route-1).
      - release-1.2a (bytes differ from ``5_1_grt`` on, DEF and step logs
        equal; the mended check passes that front end);
        ``make check-start-hashes`` (a database differing by a property
-       passes, one with a cell moved fails); rehearsal-1.2
+       passes, one with a cell moved fails); rehearsal-1.2 (the rest of
+       release-1.2a's graph with the mended check: every level SIGNOFF
+       PASS with ``--release``)
      - closed in the check; the release runs with it are still to be made
+   * - G6
+     - Found by a probe of the grade's top: sign-off judges slew at each
+       level's own cell pins, and a partition assumes its SDC's driving
+       cell at its inputs, so a boundary net's far end is judged nowhere.
+       Top g125e (g125-route-1) drove stage 3's ``cfg_wdata[11]`` at
+       320.9 ps at SS, and the hold buffer behind it inside the stage at
+       325.9 ps, over 320; its sign-off read 311.9 ps as the worst.
+     - high
+     - The top's round sizes up the five INVx1 that drive stage 3's write
+       data with more than 300 ps at the partition's pin
+       (``flow/lpm_top/eco_g125.tcl``); flat timing (``make signoff``'s
+       own part) judges every pin of the flat netlist against its Liberty
+       limit at each corner and mode, with extracted parasitics.
+     - flat check: the first g125e fails (1 pin at 325.9 ps), release
+       1.1's t12 passes (worst 306.2 ps), a 100 ps limit fails
+       (``make flat-timing-bad``; runs/g125-route-2/flat_slew.txt); top
+       g125e again with the sizes: g125-route-2
+     - closed for the grade's recorded databases (top g125e of
+       g125-route-2: sign-off's worst 295.2 ps, flat worst 317.2 ps inside
+       the front end); the partitions' views still carry no input slew

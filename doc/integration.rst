@@ -315,10 +315,11 @@ The 1.25 GHz grade of release 1.2 (``SPEED_GRADE=g125``; Speed grade g125)
 is the same block at a faster core clock: stage g125, front end g125e and
 top g125e, with their views in ``build/handoff-g125`` and their notes in
 Hand-off notes, speed grade g125. Everything above holds for the grade but
-what this section gives. Figures come from the grade's recorded run
-(run g125-route-1: the sign-off of stage g125, front end g125e and top
-g125e with ``--record``) unless they name another run; the grade's release
-run has not yet passed (Releases, Release 1.2).
+what this section gives. Figures come from the grade's recorded runs
+(the sign-off with ``--record`` of stage g125 and front end g125e in run
+g125-route-1 and of top g125e in run g125-route-2) unless they name
+another run; the grade's release run has not yet passed (Releases,
+Release 1.2).
 
 **What is the same.** The outline (615.600 x 150.144 um), every pin of
 ``lpm_top`` (the grade's abstract LEF has each of its 522 pins on the same
@@ -333,9 +334,9 @@ and the interfaces at the boundary.
 **Clocks.** ``clk`` at 800 ps (1.25 GHz) in ``func``, uncertainty 27 / 8 ps
 as at 1.125 GHz. Sign-off holds every register on a port path within 5% of
 the period of the mean, 40.0 ps for ``clk``; the top's sign-off measured
-26.0 ps on ``clk`` and 20.5 ps on ``hclk``. Insertion delay from each clock
+25.8 ps on ``clk`` and 20.5 ps on ``hclk``. Insertion delay from each clock
 port to the top's own registers (least / mean / most, ps), from the final
-report of top g125e (runs/g125-route-1/handoff/top_clock_arrival.txt):
+report of top g125e (runs/g125-route-2/handoff/top_clock_arrival.txt):
 
 =========  =========================  =========================
 clock      SS                         FF
@@ -393,9 +394,9 @@ supply network.
 30 views with their sha256 in ``build/handoff-g125/MANIFEST.json`` (speed
 grade g125), its check passing; each mode SDC sets the grade before it
 sources the constraints. The Liberty views' mean clock-to-output is
-634.8 ps at SS and 373.3 ps at FF for ``lpm_top``, 425.6 and
+634.8 ps at SS and 373.2 ps at FF for ``lpm_top``, 425.6 and
 239.5 ps for ``lpm_fe`` and 451.4 and 250.2 ps for ``lpm_stage``
-(runs/g125-route-1/handoff/handoff.txt).
+(runs/g125-route-2/handoff/handoff.txt).
 
 What was not checked
 --------------------
@@ -438,5 +439,10 @@ What was not checked
   same holds for the grade's views (``build/handoff-g125``).
 * The grade's margins are small at a few places: the stage's setup +2.5 ps
   and hold +3.2 ps, the top's hold +0.9 ps, the key inputs' hold in flat
-  timing +0.1 ps at FF, and the worst slew 317.3 ps in the front end and
-  311.9 ps in the top against 320 ps (Speed grade g125, Results).
+  timing +0.1 ps at FF, and the front end's worst slew 317.3 ps against
+  320 ps (Speed grade g125, Results).
+* Slew at the far end of a net that crosses a boundary is judged only by
+  the project's flat timing, not by sign-off, which judges each level's
+  own pins while a partition assumes its SDC's driving cell at its inputs
+  (Design review, G6). Release 1.1's flat worst is 306.2 ps and the
+  grade's 317.2 ps, both inside the front end.

@@ -7,8 +7,9 @@ Release 1.2 (in progress)
 Release 1.2 adds speed grade g125, the core clock at 1.25 GHz, beside
 release 1.1's grade, which it keeps as it is (Speed grade g125). The
 grade's levels are stage g125, front end g125e and top g125e; each was
-signed off with ``--record`` in the working tree at commit 107f149 (run
-g125-route-1), every level SIGNOFF PASS, and the own checks pass. Release
+signed off with ``--record`` in the working tree (stage and front end at
+commit 107f149, run g125-route-1; the top at 8feb505, run g125-route-2),
+every level SIGNOFF PASS, and the own checks pass. Release
 1.2 is made by two release runs of one commit, each in a fresh clone
 beside the locked limits with an empty build folder and in a session of
 its own: the grade's,
@@ -25,8 +26,14 @@ not pass: the front end's plain g125 came out with the recorded design (its
 DEF byte for byte the record's) but other bytes in the router's pin-access
 data, and the start check, which compared the files' SHA-1, refused the
 front end's round. The start check now compares the DEF where the bytes
-differ (commit ed017f7). The release runs are to be made again from a
-commit with that mend; until both pass, release 1.2 has no commit.
+differ (commit ed017f7); the rest of that run's graph, continued in its
+clone with the mended check (run rehearsal-1.2, not a release run),
+passed at every level with ``--release`` and its own checks. The top's
+round was then made again with five drivers sized up for slew at stage
+3's config inputs, and the top signed off again with ``--record`` (run
+g125-route-2, commit 8feb505; Design review G6). The release runs are to
+be made from a commit with both; until both pass, release 1.2 has no
+commit.
 
 How each grade is built:
 

@@ -126,13 +126,18 @@ variants g125e on the plain g125, whose databases' hashes stand in
   22 ps before the mean of the top's own registers, to that mean, so that
   the key ports' 400 ps count from the same edge on both sides of the
   boundary (setup -29.9 to +10.3 ps); one buffer in front of result lane
-  0's clock gate takes its 28 port registers from 41.1 to 26.0 ps from
-  the mean.
+  0's clock gate takes its 28 port registers from 41.1 to 25.8 ps from
+  the mean; five INVx1 that drive stage 3's config write data from the
+  south strip are sized up to INVx2 (run g125-route-2), since the far
+  end of one of those wires, stage 3's ``cfg_wdata[11]``, was at 320.9 ps
+  of slew at SS (the hold buffer behind it at 325.9 ps), which neither
+  level's sign-off judges (Design review, G6): the top's worst slew went
+  from 311.9 to 295.2 ps.
 
 The grade's rounds hold the kept wires of nets with non-default rules
 through each route pass and put them back where the router changed only
 their RULE marks, so that sign-off's ``nets_rerouted`` counts the nets
-whose wires changed (50 at the front end, 6 at the top). Every round's
+whose wires changed (50 at the front end, 16 at the top). Every round's
 record names the cause of each cell it adds, resizes or removes, and the
 clocks' mean arrivals and port-register window before and after. A buffer
 in front of a clock pin and the pin's cell are named in the frozen except
@@ -143,8 +148,9 @@ present files: the same ``eco_2_place`` and ``6_final`` hashes).
 Results
 -------
 
-Sign-off with ``--record`` in the working tree (run g125-route-1, commit
-107f149), every level SIGNOFF PASS:
+Sign-off with ``--record`` in the working tree, every level SIGNOFF PASS:
+stage g125 and front end g125e in run g125-route-1 (commit 107f149), top
+g125e in run g125-route-2:
 
 .. list-table::
    :header-rows: 1
@@ -168,11 +174,11 @@ Sign-off with ``--record`` in the working tree (run g125-route-1, commit
    * - port registers (bound 40 ps)
      - 31.3 ps
      - 27.5 ps
-     - 26.0 ps (``hclk`` 20.5 ps)
+     - 25.8 ps (``hclk`` 20.5 ps)
    * - worst slew, SS (320 ps)
      - 297.3 ps
      - 317.3 ps
-     - 311.9 ps
+     - 295.2 ps
    * - drop, VDD / VSS
      - 0.71% / 0.72%
      - 0.52% / 0.89%
@@ -189,11 +195,14 @@ Sign-off with ``--record`` in the working tree (run g125-route-1, commit
 The summed drop at the front end's cells is 2.10% on VDD and 2.58% on VSS
 (release 1.1: 2.81% and 2.70%). Flat timing at 800 ps closes at SS and FF
 in both modes; its least slacks are +30.5 ps of setup at SS and +0.1 ps of
-hold at FF, both on the key inputs into the front end. Every chain
+hold at FF, both on the key inputs into the front end, and no pin of the
+flat netlist is over its slew limit (worst 317.2 ps, inside the front
+end; run g125-route-2). Every chain
 flushes, the four-state check passes, and the channels are 6.102 um. The
 bench's figures are release 1.1's: IPv4 latency 43 cycles, pass 23 cycles,
 2,000 IPv4 and 1,000 IPv6 lookups per 1,000 cycles.
 
 Small margins: the stage's setup (+2.5 ps) and hold (+3.2 ps), the top's
 hold (+0.9 ps), the key inputs' hold in flat timing (+0.1 ps), and the
-front end's and the top's worst slew (0.8% and 2.5% under 320 ps).
+front end's worst slew (317.3 ps, 0.8% under 320 ps; the top's is 295.2
+ps, 7.8% under, since run g125-route-2).

@@ -46,3 +46,5 @@ release-1.1b,all,make signoff SIGNOFF_ARGS=--release of a fresh clone of 2ba1398
 g125-place-1,all,placement at 800 ps (stage / front end / top),-4.2 / +31.1 / -1325.1 (top: flow-only scan_en paths; scan_out[0] -100.3),-6.6 / 0.0 / -472619.2,-7.9 / -5.8 / -10.3 (ideal clocks),0,-,-,53.4 / 52.3 / 86.3
 g125-route-1,all,routed; ECO rounds fe g125e and top g125e; SIGNOFF PASS at every level with --record; own checks pass,+2.5 / +10.1 / +10.3,0.0,+3.2 / +3.7 / +0.9,0,0,-,-
 release-1.2a,all,make signoff SPEED_GRADE=g125 SIGNOFF_ARGS=--release of a fresh clone of 327c177 beside the locked limits; stopped: check-start-fe refused the front end g125 (database bytes differ from 5_1_grt on; DEF equal to the record),-,-,-,-,-,-,-
+rehearsal-1.2,all,make signoff SPEED_GRADE=g125 SIGNOFF_ARGS=--release continued in release-1.2a's clone with the mended start check; not a release run; SIGNOFF PASS 29 / 30 / 31 with record compared; own checks pass,+2.5 / +10.1 / +10.3,0.0,+3.2 / +3.7 / +0.9,0,0,-,-
+g125-route-2,lpm_top,ECO round g125e again with five drivers sized for slew; SIGNOFF PASS with --record (30 checks); worst slew 295.2 ps; own checks pass with the flat slew check,+10.3,0.0,+0.9,0,0,-,-

@@ -3,7 +3,7 @@
 from the flat timing tables of a run, as the rows of the list-table 'Least
 slack by hop group' in Hand-off notes, speed grade g125:
 
-    python3 least_slack.py runs/g125-route-1
+    python3 least_slack.py runs/g125-route-2
 
 Reads FOLDER/flat_timing_*.tsv (the tables of scripts/flat_timing.tcl) and
 leaves out the rows of group 'all' (the worst path of each session). Stops

@@ -59,35 +59,43 @@ everything else as specified and the same cycle counts (Speed grade g125,
 doc/speed_grade.rst); `SPEED_GRADE=g125` selects it, and release 1.1's
 grade (g1125) builds as before from the same files. Its variants are stage
 g125, front end g125e and top g125e (ECO rounds on the plain g125), each
-signed off with `--record` in the working tree at commit 107f149 (run
-g125-route-1): SIGNOFF PASS at every level (28, 29 and 30 checks), flat
-timing at 800 ps closed in both modes at SS and FF, every chain flushes,
-the four-state check and the measurements pass. The grade's first release
+signed off with `--record` in the working tree: stage and front end at
+commit 107f149 (run g125-route-1), the top again at commit 8feb505 (run
+g125-route-2, its round with five drivers sized up for slew at stage 3's
+config inputs): SIGNOFF PASS at every level (28, 29 and 30 checks), flat
+timing at 800 ps closed in both modes at SS and FF with no pin over its
+slew limit, every chain flushes, the four-state check and the
+measurements pass. The grade's first release
 run, a fresh clone of 327c177 beside the locked limits (run release-1.2a),
 did not pass: the front end's plain g125 came out with the recorded design
 (its DEF byte for byte the record's) but other bytes in the router's
 pin-access data, and the start check refused the front end's round; the
 check now compares the DEF where the bytes differ (commit ed017f7, run
-record release-1.2a). Still to be made, each in a session of its own: the
-grade's release run (`make signoff SPEED_GRADE=g125 SIGNOFF_ARGS=--release`)
-and release 1.1's (`make signoff SIGNOFF_ARGS=--release`) from one commit
-with the mend. The grade's hand-off is made (`make handoff SPEED_GRADE=g125`
-into build/handoff-g125; Hand-off notes, speed grade g125,
-doc/handoff_g125.rst; Pin plan tables, speed grade g125; Integration
-notes, Speed grade g125), from run g125-route-1's databases.
+record release-1.2a); the rest of that run's graph, made in its clone
+with the mended check (run rehearsal-1.2, not a release run), passed at
+every level with `--release` and its own checks. Still to be made, each in
+a session of its own: the grade's release run (`make signoff
+SPEED_GRADE=g125 SIGNOFF_ARGS=--release`) and release 1.1's (`make signoff
+SIGNOFF_ARGS=--release`) from one commit with the mend and g125-route-2's
+top. The grade's hand-off is made (`make handoff SPEED_GRADE=g125` into
+build/handoff-g125; Hand-off notes, speed grade g125, doc/handoff_g125.rst;
+Pin plan tables, speed grade g125; Integration notes, Speed grade g125),
+from the recorded databases (g125-route-1's partitions, g125-route-2's
+top).
 
 ![lpm_top-g125 routed (top g125e)](doc/images/g125/lpm_top_route.png)
 
-| target at g125 (specification) | bound | measured (run g125-route-1) |
+| target at g125 (specification) | bound | measured (runs g125-route-1; top g125-route-2) |
 |---|---|---|
 | clock | 800 ps | 800 ps at every level (design files in designs/g125) |
 | latency, pass, throughput | 60, 28 cycles; 1,996 / 996 | 43, 23 cycles; 2,000 / 1,000 per 1,000 cycles |
 | setup / hold, extracted | 0 | stage +2.5 / +3.2 ps; FE +10.1 / +3.7 ps; top +10.3 / +0.9 ps |
-| port registers | 40 ps (`clk`) | stage 31.3, FE 27.5, top 26.0 ps |
+| port registers | 40 ps (`clk`) | stage 31.3, FE 27.5, top 25.8 ps |
+| worst slew at SS | 320 ps; the top 5% under (E4) | stage 297.3, FE 317.3, top 295.2 ps; flat netlist 317.2 ps (inside the front end) |
 | static IR drop, levels added | 3% | 2.10% VDD, 2.58% VSS at the front end's cells (top 1.57% / 1.69% at its pins, FE 0.52% / 0.89%) |
 | SLVT share | 35% | 7.6%, 3.0%, 5.9% |
 | channels | 12 um | 6.102 um |
-| flat timing, every hop | 0 | closed; least setup +30.5 ps, least hold +0.1 ps (both key inputs into the front end) |
+| flat timing, every hop | 0 | closed; least setup +30.5 ps, least hold +0.1 ps (both key inputs into the front end); no pin over its slew limit |
 | outlines | release 1.1's | equal (16,206 / 13,180 / 92,429 um2) |
 
 The figures below come from run release-1.1 (the release run's sign-off of
@@ -165,14 +173,18 @@ Outlines at freeze: stage 120.042 x 135 um, front end 97.632 x 135 um, die
 | all three | r4, r5, t12 | 2ba1398 (fresh clone beside the locked limits) | release-1.1b, `make signoff SIGNOFF_ARGS=--release` | SIGNOFF PASS, 29, 30 and 31 checks; own checks with `xcheck` and `measure-final` pass; exit 0 |
 | `lpm_stage-g125` | g125 | 107f149 (working tree) | g125-route-1, `--record` | SIGNOFF PASS, 28 checks (lock compared) |
 | `lpm_fe-g125` | g125e (ECO of g125) | 107f149 (working tree) | g125-route-1, `--record` | SIGNOFF PASS, 29 checks (lock, frozen) |
-| `lpm_top-g125` | g125e (ECO of g125) | 107f149 (working tree) | g125-route-1, `--record` | SIGNOFF PASS, 30 checks (lock, frozen, levels) |
+| `lpm_top-g125` | g125e (ECO of g125) | 107f149 (working tree) | g125-route-1, `--record` | SIGNOFF PASS, 30 checks (lock, frozen, levels); replaced by g125-route-2 |
 | all three, grade g125 | g125, g125e, g125e | 327c177 (fresh clone beside the locked limits) | release-1.2a, `make signoff SPEED_GRADE=g125 SIGNOFF_ARGS=--release` | no verdict: stopped after the start check refused the front end's round (bytes differ, DEF equal) |
+| all three, grade g125 | g125, g125e, g125e (g125-route-1's top) | 327c177 with the mended start check copied in (release-1.2a's clone) | rehearsal-1.2, the same command continued; not a release run | SIGNOFF PASS, 29, 30 and 31 checks with record compared; own checks pass |
+| `lpm_top-g125` | g125e (ECO of g125, five drivers sized up) | 8feb505 (working tree) | g125-route-2, `--record` | SIGNOFF PASS, 30 checks (lock, frozen, levels); worst slew 295.2 ps |
 
 `runs/signoff.csv` holds the figures recorded by the record-1.1 runs,
 which the release run of 1.1 compared, and the grade's rows (names
 `LEVEL-g125`) recorded by g125-route-1. runs/ has a record of each run
 that decided something: release-1.2a (the grade's first release run and
-why it stopped), g125-route-1 and g125-place-1 (the grade),
+why it stopped), rehearsal-1.2 (the rest of its graph with the mended
+check), g125-route-2 (the top's round again, slew), g125-route-1 and
+g125-place-1 (the grade),
 release-1.1 (the release runs of 1.1, release-1.1b
 in the same record), record-1.1
 (the figures of 1.1), rehearsal-1.1
@@ -257,9 +269,15 @@ Closed:
   into build/handoff-g125 (check passing; the manifest check fails mode
   SDCs of another grade), budget and bus tables from the grade's flat
   timing, the pin plan holds on the grade's views; every pin of `lpm_top`
-  is where release 1.1 has it (run g125-route-1's databases, files of
-  1b75957). Release 1.1's hand-off from the same files gives release-1.1's
-  clock-to-output figures.
+  is where release 1.1 has it (the recorded databases: g125-route-1's
+  partitions, g125-route-2's top). Release 1.1's hand-off from the same
+  files gives release-1.1's clock-to-output figures.
+- Slew at the far end of boundary nets (G6): the grade's top round sizes
+  up the five drivers of stage 3's write data (stage 3's `cfg_wdata[11]`
+  was at 320.9 ps, unjudged by sign-off), and flat timing judges every pin
+  of the flat netlist against its slew limit (runs g125-route-2; it fails
+  the first g125e, passes release 1.1's t12 at 306.2 ps and the grade's
+  present databases at 317.2 ps).
 - Start check by content (G5): where a start database's bytes differ from
   the record, its DEF is compared (commit ed017f7), since the router's
   pin-access data can change order between runs (run release-1.2a).
@@ -270,7 +288,7 @@ Closed:
   port-register window before and after the round (release 1.1's r5,
   rebuilt with them, keeps its hashes). The grade's rounds put back the
   kept wires that the router rewrote with other RULE marks only (F1), so
-  `nets_rerouted` counts changed wires (50 and 6).
+  `nets_rerouted` counts changed wires (50 and 16).
 
 Open:
 
@@ -279,13 +297,17 @@ Open:
   session of its own (Design review G1, G5). The grade's first release run
   (release-1.2a, 327c177) did not pass: the start check refused the front
   end's round on a database with the recorded design and other bytes.
-- The grade's hand-off was made from run g125-route-1's databases, not yet
-  from a release run's.
+- The grade's hand-off was made from the recorded databases in the working
+  tree, not yet from a release run's.
 - Small margins at the grade: stage setup +2.5 ps and hold +3.2 ps, top
   hold +0.9 ps, the key inputs' hold in flat timing +0.1 ps (the three
   buffers at the front end's clock pin traded it for setup), worst slew
-  317.3 ps in the front end and 311.9 ps at the top (release 1.1's review
-  asked 5% under 320 at the top; 2.5% here).
+  317.3 ps in the front end (0.8% under 320; the top's is 295.2 ps since
+  g125-route-2).
+- The flat slew check stands in for a judgement that no level's sign-off
+  makes: each partition is signed off with its SDC's driving cell at its
+  inputs, not with the top's real drivers (G6); the partitions' views do
+  not carry the slew their inputs may take.
 - F1 is mended for the grade's rounds only: release 1.1's r5 and t12 keep
   the stage as released, and their `nets_rerouted` (249, 58) still counts
   the rewritten wires.
