@@ -114,5 +114,11 @@ g125, and the pictures in doc/images/g125 (the top's route and drop maps)
 come from this run's databases; the drop maps read the same worst drops
 (``ir_maps.txt``).
 
+Release 1.1 with the slew check: ``make flat-timing-all`` on stage r4,
+front end r5 and top t12 (their sign-off netlists and extraction in the
+working tree) closes in all four sessions, worst slew 306.2 ps at SS and
+276.1 ps at FF, no pin over; the tables are byte for byte release-1.1's
+(``flat_slew_release11.txt``).
+
 Not done here: the grade's release run with this top, and release 1.1's
 release run from the same commit.

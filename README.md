@@ -281,8 +281,9 @@ Closed:
 - Start check by content (G5): where a start database's bytes differ from
   the record, its DEF is compared (commit ed017f7), since the router's
   pin-access data can change order between runs (run release-1.2a).
-- CI of commit 1b75957 in a fresh clone with an empty HOME: 19 of 19 steps
-  in 19 min 39 s.
+- CI in a fresh clone with an empty HOME: commit 1b75957, 19 of 19 steps
+  in 19 min 39 s; commit ec35d4f (the start check's content cases, the
+  flat slew check, the grade's hand-off), 19 of 19 in 18 min 25 s.
 - ECO records (F2, F3): every cell a round adds, resizes or removes names
   its cause, and the record gives each clock's mean arrival and the
   port-register window before and after the round (release 1.1's r5,
