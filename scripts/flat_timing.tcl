@@ -299,19 +299,22 @@ close $report_file
 # pin of the flat netlist is judged against its Liberty limit (or
 # FLAT_MAX_SLEW_PS, the bad-input case's lower limit). Only with extracted
 # parasitics: estimated ones with ideal clocks give no real slews.
-if {[info exists ::env(FLAT_MAX_SLEW_PS)] && $::env(FLAT_MAX_SLEW_PS) ne ""} {
-  set_max_transition $::env(FLAT_MAX_SLEW_PS) [current_design]
+set slew_over 0
+if {$parasitics eq "extracted"} {
+  if {[info exists ::env(FLAT_MAX_SLEW_PS)] && $::env(FLAT_MAX_SLEW_PS) ne ""} {
+    set_max_transition $::env(FLAT_MAX_SLEW_PS) [current_design]
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -verbose
+  set slew_text [sta::redirect_string_end]
+  if {![regexp {Pin (\S+) [\^v]\s+max slew\s+([-0-9.]+)\s+slew\s+([-0-9.]+)} $slew_text -> \
+          slew_pin slew_limit slew_worst]} {
+    fail "no max slew report: [string range [string trim $slew_text] 0 200]"
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_over [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
 }
-sta::redirect_string_begin
-report_check_types -max_slew -verbose
-set slew_text [sta::redirect_string_end]
-if {![regexp {Pin (\S+) [\^v]\s+max slew\s+([-0-9.]+)\s+slew\s+([-0-9.]+)} $slew_text -> \
-        slew_pin slew_limit slew_worst]} {
-  fail "no max slew report: [string range [string trim $slew_text] 0 200]"
-}
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_over [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
 
 # SUMMARY
 set source [dict get {extracted "extracted parasitics, propagated clocks"
@@ -327,15 +330,19 @@ foreach {setup hold} $rows {
     set closed 0
   }
 }
-puts [format "worst slew %.1f ps at %s (limit %.1f ps), %d pins over their limit" \
-  $slew_worst $slew_pin $slew_limit $slew_over]
+if {$parasitics eq "extracted"} {
+  puts [format "worst slew %.1f ps at %s (limit %.1f ps), %d pins over their limit" \
+    $slew_worst $slew_pin $slew_limit $slew_over]
+} else {
+  puts "slew not judged: estimated parasitics"
+}
 puts "unannotated drivers $unannotated, $loaded with loads"
 puts "table $stem.tsv"
 puts "paths $stem.rpt"
 if {!$closed} {
   puts "flat timing: negative slack"
 }
-if {$slew_over > 0 && $parasitics eq "extracted"} {
+if {$slew_over > 0} {
   puts "flat timing: slew over the limit at $slew_over pins"
   set closed 0
 }
