@@ -134,8 +134,9 @@ The budgets keep release 1.1's form at the grade: 55% of the period outside
 each partition port (440 ps at 800 ps), in ``shift`` 55% of 10 ns, and on
 the ring and return hops a minimum input delay of 16.0 ps (2% of the
 period; 17.8 ps at 888.9 ps) and an output that must not leave before
-35.6 ps, as at release 1.1, since the neighbour's launch comes no earlier
-on the grade's trees. The derivation is in Design review, row G4, from the flat timing
+35.6 ps, as at release 1.1; the ring and return hops keep at least
++35.0 ps of hold at FF flat (``s0_fe``), so neither minimum is passed on
+the grade's trees. The derivation is in Design review, row G4, from the flat timing
 of run g125-route-1: each ring and return hop has 181 to 345 ps of setup
 slack whole, so no hop needs more than its 55%, and the stage's tightest
 path inside the partition closes within its 45%. The key ports take the
