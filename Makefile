@@ -17,7 +17,7 @@ BUILD := $(CURDIR)/build/flow
 include flow/lib/grade.mk
 VARIANT ?= $(if $(filter g1125,$(SPEED_GRADE)),base,$(SPEED_GRADE))
 # The plain top reads its partitions' views from a folder of its grade's
-export TOP_VIEWS := $(BUILD)/lpm_top/views$(if $(filter-out g1125,$(SPEED_GRADE)),-$(SPEED_GRADE))
+export TOP_VIEWS := $(BUILD)/lpm_top/views$(call grade_part,-)
 
 # VARIANTS OF EACH LEVEL
 # The steps that read several levels (sign-off, flat timing, scan flush,

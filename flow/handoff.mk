@@ -61,7 +61,7 @@ handoff:
 	@date +%s > $(HANDOFF_WORK)/start
 	python3 scripts/handoff.py inputs --root $(CURDIR) --stage-variant $(STAGE_VARIANT) \
 	  --fe-variant $(FE_VARIANT) --top-variant $(TOP_VARIANT) --grade $(SPEED_GRADE) \
-	  --out $(HANDOFF_WORK)/inputs.json
+	  --signoff-name=$(call signoff_name,LEVEL) --out $(HANDOFF_WORK)/inputs.json
 	python3 scripts/handoff.py stage --inputs $(HANDOFF_WORK)/inputs.json \
 	  --out $(HANDOFF) --work $(HANDOFF_WORK)
 	$(call handoff_vars,lpm_fe,$(FE_VARIANT))
@@ -101,7 +101,8 @@ check-handoff:
 	  echo "ok   handoff check fails on $$case.json"; \
 	done
 	@if python3 scripts/handoff.py inputs --root $(CURDIR) --stage-variant handoff-no-such-run \
-	    --fe-variant handoff-no-such-run --top-variant handoff-no-such-run --grade $(SPEED_GRADE) --out $(BUILD)/handoff_cases/inputs.json > /dev/null 2>&1; then \
+	    --fe-variant handoff-no-such-run --top-variant handoff-no-such-run --grade $(SPEED_GRADE) \
+	    --signoff-name=$(call signoff_name,LEVEL) --out $(BUILD)/handoff_cases/inputs.json > /dev/null 2>&1; then \
 	  echo "FAIL handoff inputs accepted a variant without results"; exit 1; \
 	fi
 	@echo "ok   handoff inputs fails on a variant without results"

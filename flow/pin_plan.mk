@@ -23,7 +23,7 @@ PIN_PLAN_STAGE ?= $(patsubst $(CURDIR)/%,%,$(TOP_VIEWS))/lpm_stage.lef
 PIN_PLAN_RUN ?=
 PIN_PLAN_DIR := build/pin_plan$(call signoff_name,)
 pin_plan_comma := ,
-PIN_PLAN_TITLE := Pin plan tables$(if $(filter-out g1125,$(SPEED_GRADE)),$(pin_plan_comma) speed grade $(SPEED_GRADE))
+PIN_PLAN_TITLE := Pin plan tables$(call grade_part,$(pin_plan_comma) speed grade )
 PIN_PLAN_ARGS = --tracks $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl --package rtl/lpm_pkg.sv
 PIN_PLAN_CASES := control shift_lane_out shift_ret_in half_track missing_ring_out missing_ret_in \
 	wrong_layer off_edge truncated unknown_statement empty

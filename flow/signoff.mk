@@ -112,7 +112,7 @@ measure-final:
 # round, then the top's sign-off, so that about 15 cores are busy. A
 # sign-off run that fails does not stop the others: each writes its status
 # into build/signoff_status, and the target fails at the end.
-SIGNOFF_STATUS := build/signoff_status$(if $(filter-out g1125,$(SPEED_GRADE)),-$(SPEED_GRADE))
+SIGNOFF_STATUS := build/signoff_status$(call grade_part,-)
 signoff_mark = mkdir -p $(SIGNOFF_STATUS) && echo $(2) > $(SIGNOFF_STATUS)/$(1)
 # (each call sits alone in an if branch: "a && b || c && d" would run d always)
 

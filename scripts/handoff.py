@@ -12,11 +12,12 @@
 The Liberty views and the LEF abstracts are written between stage and
 manifest by scripts/handoff_view.tcl.
 
---grade names the speed grade (flow/lib/grade.mk): its sign-off folders are
-build/signoff/LEVEL for g1125 and build/signoff/LEVEL-GRADE for another
-grade, and every SDC that the hand-off writes sets ::SPEED_GRADE, so that the
-constraints give the grade's period whatever the environment says. A
-manifest without speed_grade (releases 1.0 and 1.1) is of grade g1125.
+--grade names the speed grade (flow/lib/grade.mk): every SDC that the
+hand-off writes sets ::SPEED_GRADE, so that the constraints give the grade's
+period whatever the environment says; --signoff-name gives its sign-off
+folders, build/signoff/NAME with LEVEL in NAME replaced by each level
+(signoff_name of flow/lib/grade.mk: LEVEL or LEVEL-g125). A manifest without
+speed_grade (releases 1.0 and 1.1) is of grade g1125.
 """
 import argparse
 import functools
@@ -58,11 +59,6 @@ def expected_views():
         views += [(level, "sdc", None, mode) for mode in MODES]
         views.append((level, "constraints", None, None))
     return views
-
-
-def signoff_name(level, grade):
-    """The sign-off configuration's name of a level at a grade (flow/lib/grade.mk)."""
-    return level if grade == "g1125" else f"{level}-{grade}"
 
 
 GRADE_LINE = re.compile(r"^set ::SPEED_GRADE (\S+)$", re.MULTILINE)
@@ -133,7 +129,7 @@ def inputs(args):
                 problems.append(f"{level} {variant}: no {name} {path}")
         # SPEF: the sign-off's extraction per corner when its report names
         # this very database, else the flow's single 6_final.spef
-        signoff = os.path.join(root, "build", "signoff", signoff_name(level, args.grade))
+        signoff = os.path.join(root, "build", "signoff", args.signoff_name.replace("LEVEL", level))
         spef = {corner: os.path.join(signoff, "parasitics", f"{corner}.spef") for corner in CORNERS}
         report = os.path.join(signoff, "report.json")
         reason = None
@@ -514,6 +510,8 @@ def main():
     command.add_argument("--fe-variant", required=True, help="lpm_fe's run (FE_VARIANT)")
     command.add_argument("--top-variant", required=True, help="lpm_top's run (TOP_VARIANT)")
     command.add_argument("--grade", required=True, help="the speed grade (SPEED_GRADE)")
+    command.add_argument("--signoff-name", required=True,
+                         help="the levels' sign-off folder, LEVEL standing for each level")
     command.add_argument("--out", required=True)
     command = commands.add_parser("stage")
     command.add_argument("--inputs", required=True)

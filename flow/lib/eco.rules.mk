@@ -45,7 +45,7 @@ define eco_round
 	mkdir -p $(call eco_results,$(1),$(2)) $(call eco_reports,$(1),$(2))
 	cp $(call eco_results,$(1),$(3))/1_2_yosys.v $(call eco_results,$(1),$(2))/
 	cp $(call eco_reports,$(1),$(3))/scan_chains.tsv $(call eco_reports,$(1),$(2))/
-	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco$(if $(filter-out g1125,$(SPEED_GRADE)),_$(SPEED_GRADE)).tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco$(call grade_part,_).tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  $(call eco_files,$(1),$(2),$(3)) $(4) FLOW_VARIANT=$(2) NUM_CORES=$(ECO_CORES))
 	@for pass in $$(seq 1 $(ECO_ROUTE_PASSES)); do \
 	  rm -f $(call eco_results,$(1),$(2))/route_again; \

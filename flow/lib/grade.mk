@@ -11,15 +11,19 @@ ifeq ($(GRADE_PERIOD_PS),)
 $(error SPEED_GRADE $(SPEED_GRADE) is none of $(GRADES))
 endif
 export SPEED_GRADE
+# $(call grade_part,SEPARATOR): SEPARATOR and the grade's name for a grade
+# other than release 1.1's, nothing for g1125; the names of the other
+# grade's folders, files and configurations are made with it
+grade_part = $(if $(filter-out g1125,$(SPEED_GRADE)),$(1)$(SPEED_GRADE))
 # Pictures of a grade other than release 1.1's go into a folder of its own
-IMAGES := doc/images$(if $(filter-out g1125,$(SPEED_GRADE)),/$(SPEED_GRADE))
+IMAGES := doc/images$(call grade_part,/)
 # A grade's sign-off configurations and the folders of its runs: release
 # 1.1's in signoff/ and build/signoff/LEVEL, another grade's in
 # signoff/GRADE and build/signoff/LEVEL-GRADE, so that neither run empties
 # the folders that the other's own checks read
-SIGNOFF_CONFIGS := signoff$(if $(filter-out g1125,$(SPEED_GRADE)),/$(SPEED_GRADE))
-signoff_name = $(1)$(if $(filter-out g1125,$(SPEED_GRADE)),-$(SPEED_GRADE))
+SIGNOFF_CONFIGS := signoff$(call grade_part,/)
+signoff_name = $(1)$(call grade_part,-)
 # The hand-off of a grade other than release 1.1's: its views in
 # build/handoff-GRADE, its notes (budget and bus tables) in
 # doc/handoff_GRADE.rst and its pin plan tables in build/pin_plan-GRADE
-HANDOFF_NOTES := doc/handoff$(if $(filter-out g1125,$(SPEED_GRADE)),_$(SPEED_GRADE)).rst
+HANDOFF_NOTES := doc/handoff$(call grade_part,_).rst
