@@ -284,7 +284,8 @@ Closed:
 - CI in a fresh clone with an empty HOME: commit 1b75957, 19 of 19 steps
   in 19 min 39 s; commit ec35d4f (the start check's content cases, the
   flat slew check, the grade's hand-off), 19 of 19 in 18 min 25 s; commit
-  f720de2, 19 of 19 in 18 min 8 s.
+  f720de2, 19 of 19 in 18 min 8 s; commit dd4c478 (the grade's names made
+  by one helper), 19 of 19 in 18 min 32 s.
 - ECO records (F2, F3): every cell a round adds, resizes or removes names
   its cause, and the record gives each clock's mean arrival and the
   port-register window before and after the round (release 1.1's r5,
