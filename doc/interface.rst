@@ -261,7 +261,7 @@ Responses:
 
 Commands take effect in the order in which they were written. A node or root
 write is applied within 40 ``clk`` cycles of its write completing on the
-bus, when the queue was empty.
+bus, unless a reset intervenes.
 
 Fence
 ~~~~~
@@ -271,8 +271,10 @@ through the command queue behind every earlier write. When it reaches the
 front end, every earlier node and root write has been applied, and the fence
 then waits until every walk that read its root entry before that point has
 ended. Then it completes, and STATUS.FENCE_BUSY reads 0 once no other fence
-is outstanding (up to 8 ``hclk`` cycles later). Admission of new keys does
-not stop.
+is outstanding (up to 8 ``hclk`` cycles later). A fence that reaches the
+front end while an earlier fence is still waiting starts its own wait when
+that one completes, so it also waits for walks admitted in between.
+Admission of new keys does not stop.
 
 A key whose root entry was read after a write was applied sees that write at
 every node it reads. A key in flight while a table is being rewritten
@@ -304,8 +306,8 @@ and ``ahb_hresp`` low and no data phase takes effect; masters drive IDLE
 during reset, as AHB-Lite requires, and a transfer started in the first
 cycle after ``hresetn`` rises is served. A transfer in its data phase when
 ``hresetn`` falls may or may not take effect. Until the queue's clearing
-handshake ends, FENCE, ROOT and NODE_HI writes get wait states (at most 8
-``hclk`` cycles).
+handshake ends, within 10 ``hclk`` cycles after ``hresetn`` rises, FENCE,
+ROOT and NODE_HI writes get wait states (at most 8 ``hclk`` cycles).
 
 **Both together**: as both of the above.
 

@@ -282,8 +282,9 @@ FIFO or dropped) is below 64, so the FIFO never overflows.
 A walk that has made ``PASS_SOLO`` passes without ending is issued with every
 other lane empty in its cycle, so that only a config write can take its bank.
 A solo walk at any FIFO head makes its cycle solo, ahead of aged walks and
-aged keys; several are served round-robin. A walk that the front end has
-ended with an error is not issued solo. When the depth and lifetime errors
+aged keys; several are served round-robin, in lane order after the last one
+served (lane 0 after reset). A walk that the front end has ended with an
+error is not issued solo. When the depth and lifetime errors
 apply to the same return, the depth error is taken. The front end acts on a
 returning slot only where its side table holds an issued walk, so ring
 contents left over from before a reset are ignored.
@@ -320,9 +321,11 @@ the end of cycle f + 4, after every earlier node write has reached its bank
 writes are visible 2 cycles after the command is at the pins). Walks whose
 root entry was read by then belong to the old epoch. The fence completes when
 the old epoch's count reaches 0, and ``fence_done`` then advances. A fence
-command that arrives while another fence is pending is held; it flips the
-epoch when the pending one completes, or 3 cycles after the newest held fence
-arrived if that is later. The front end holds up to 7 fences.
+command that arrives while another fence is pending is held. Held fences flip
+the epoch one at a time, in order: each flips when the fence before it
+completes, or 3 cycles after the newest held fence arrived if that is later,
+and then waits for the walks of the epoch that it closes. The front end
+holds up to 7 fences.
 
 Command queue and resets
 ------------------------

@@ -194,7 +194,9 @@ Each lane's record from stage 3's ``ring_out`` with ``vld`` set and ``node``
 0x7FF loads the lane's result registers in the next cycle. Status is 0x0 for
 leaf 0, 0x8 + ``leaf[2:0]`` for leaves 0x3FF8 to 0x3FFF and 0x1 otherwise.
 ``resN_vld`` is reset by the core reset, so no result leaves while the core is
-in reset; the other result registers load only with a result.
+in reset; the other result registers load with every done record from stage
+3, also in the first cycles of a core reset, and are valid only while
+``resN_vld`` is 1.
 
 Clocks and resets
 -----------------
