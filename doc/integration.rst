@@ -125,13 +125,14 @@ removal check does not apply (Timing constraints, Exceptions). What the
 chip must do around them:
 
 * During ``hresetn``, AHB masters drive IDLE, as AHB-Lite requires; the
-  slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` low, and a transfer
-  started in the first cycle after the release is served.
+  slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` low. A transfer
+  started in any cycle after the release is served, with wait states until
+  the slave has left reset (Aoudad-LPM interface, Resets).
 * When ``keyN_rdy`` falls (within 3 ``clk`` cycles of ``rst_n`` falling), a
   key sender sets its credit count to zero, treats all its outstanding tags
   as lost and sends nothing until ``keyN_rdy`` rises and returns 8 credits.
 * While STATUS.CORE_RESET reads 1, writes to FENCE, ROOT and NODE_HI get an
-  ERROR response.
+  ERROR response; it falls at most 15 ``hclk`` cycles after ``rst_n`` rises.
 * Node memory is not cleared by any reset and is undefined at power-up:
   software writes every node that a walk can reach before it makes a root
   entry valid (Aoudad-LPM specification, Step at a node).

@@ -291,7 +291,8 @@ result. The root table is cleared to not valid. Node memory keeps its
 contents. ``keyN_rdy`` falls and then rises with 8 new credits, as given
 above. STATUS.CORE_RESET reads 1 from within 4 ``hclk`` cycles of the
 assertion until the command queue has been cleared on both sides after the
-release; meanwhile, writes to FENCE, ROOT and NODE_HI get ERROR, and
+release, at most 15 ``hclk`` cycles after ``rst_n`` rises (also when it fell
+while the handshake of the reset before was ending); meanwhile, writes to FENCE, ROOT and NODE_HI get ERROR, and
 FENCE_BUSY reads 0. Reads keep working.
 
 **Fabric reset alone** (``hresetn``): the AHB slave returns to idle, the
@@ -301,10 +302,13 @@ Commands that the core side had already taken from the queue, up to one
 applied. No command is applied twice and none is applied in part. Lookups go
 on, and node memory and the root table are unchanged. Outstanding fences are
 forgotten by the slave (FENCE_BUSY reads 0), though the front end still
-completes them. While the slave is in reset it drives ``ahb_hreadyout`` high
-and ``ahb_hresp`` low and no data phase takes effect; masters drive IDLE
-during reset, as AHB-Lite requires, and a transfer started in the first
-cycle after ``hresetn`` rises is served. A transfer in its data phase when
+completes them. While ``hresetn`` is low the slave drives ``ahb_hreadyout``
+high and ``ahb_hresp`` low and no data phase takes effect; masters drive IDLE
+during reset, as AHB-Lite requires. A transfer started in any cycle after
+``hresetn`` rises is served, with wait states until the slave has left reset
+(at most one). A reset that falls within 4 ``hclk`` cycles of the previous
+release may find such a transfer held, and ``ahb_hreadyout`` is then high
+from the second ``hclk`` edge after the fall. A transfer in its data phase when
 ``hresetn`` falls may or may not take effect. Until the queue's clearing
 handshake ends, within 10 ``hclk`` cycles after ``hresetn`` rises, FENCE,
 ROOT and NODE_HI writes get wait states (at most 8 ``hclk`` cycles).

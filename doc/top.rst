@@ -50,9 +50,16 @@ The slave decodes the address phase into an access class and registers it
 with the write flag and address bits 15:2. The registers load whenever
 ``ahb_hready`` is high and have no reset. Masters drive IDLE during reset, so
 the registers hold IDLE by the time the reset ends, and a transfer that a
-master starts in the first cycle after ``hresetn`` rises is kept while the
-synchroniser releases. While the slave is in reset it drives ``ahb_hreadyout``
-high and ``ahb_hresp`` low, and no data phase takes effect.
+master starts in any cycle after ``hresetn`` rises is kept while the
+synchroniser releases. The release can reach the synchroniser one edge after
+the master has seen it; an address phase taken at an edge at which the slave
+was in reset, and at the edge before it too, has its data phase held in wait
+states until the slave has left reset. That register loads at every edge, so
+in reset, where masters drive IDLE, it is 0 from the first edge whatever its
+power-up value. While ``hresetn`` is low the slave drives ``ahb_hreadyout``
+high and ``ahb_hresp`` low, and no data phase takes effect; a reset that falls
+within 4 ``hclk`` cycles of the previous release may find such a data phase
+held, and ``ahb_hreadyout`` is then high from the second edge after the fall.
 
 The data phase is decided from the registered class and the queue state. The
 first matching row applies.
@@ -105,7 +112,8 @@ command every cycle.
 Each side has a requester (a 2-bit phase whose upper bit is the request) and
 an acknowledger (a flop that follows the other side's synchronised request,
 without reset). A side's port runs only when its phase is idle, the other
-side's request is low and its own acknowledge is low. The acknowledger holds
+side's request is low and its own acknowledge is low; the fabric side's port
+also waits for the core side's stopped level (below) to be low. The acknowledger holds
 its pointer at 0 while it sees the request; the requester clears its pointer
 once it sees the acknowledge. For a fabric reset alone:
 
@@ -138,7 +146,16 @@ A core reset runs the same sequence with the sides swapped. With both resets,
 each side runs both roles, and each resumes only when its own phase is idle
 and the other side's request and its own acknowledge are low. The requester
 waits for the acknowledge to fall before it can raise a new request, so a
-short gap between two resets is never missed.
+short gap between two resets is never missed. A core reset that falls while
+the core side waits for the acknowledge to fall can raise no request until
+then, so the core side also sends one level into ``hclk``: high from its
+reset until its phase is back in idle with no reset pending. Through a
+two-flop synchroniser it holds the fabric port stopped and STATUS.CORE_RESET
+at 1, so CORE_RESET reads 1 within 4 ``hclk`` cycles of every fall and falls
+at most 15 ``hclk`` cycles after ``rst_n`` rises. A fabric reset that falls
+while the fabric side waits for the acknowledge to fall needs no such level:
+its own port stays stopped until its phase is idle again, the queue is empty
+then, and it raises its new request once the acknowledge has fallen.
 
 Two details keep a reset that falls on a push or pop edge from splitting a
 command. The queue entry is written whatever the reset does, and only the
@@ -244,7 +261,9 @@ front end (records from the key ports, fences that complete after a set
 delay) and of the stages (one register on the ring and on the return bus).
 They replace ``lpm_sync`` with a model in which each bit that changed in the
 last cycle is taken one cycle late at random, so multi-bit changes arrive in
-any mixture. ``make`` there runs the lint, the yosys parse of each unit and a
+any mixture, and ``lpm_reset_sync`` with one whose first stage takes a
+release at the first edge after it or one edge later, at random or as a run
+sets it. ``make`` there runs the lint, the yosys parse of each unit and a
 generic synthesis of the top, and both benches in Icarus.
 
 * ``tb_queue``: ID, VERSION and STATUS reads; 20 error cases; pipelined
@@ -264,7 +283,28 @@ generic synthesis of the top, and both benches in Icarus.
   commands written after the resets all arrive; that no transfer waits more
   than 64 cycles; that writes with a data-phase cycle between 8 ``hclk``
   cycles after ``rst_n`` falls and its rise are refused; and that a transfer
-  in the first cycle after ``hresetn`` rises completes correctly.
+  in the first cycle after ``hresetn`` rises completes correctly. Then:
+
+  * a ROOT, NODE_HI or FENCE write as the first transfer after a fabric
+    reset, with the release taken at the master's edge and one edge later,
+    each at six phases (36 resets): each gets OKAY and takes effect (the
+    command reaches the partitions; the fence reaches them and FENCE_BUSY
+    reads 1 behind it);
+  * two core resets of the minimum length (the second 20 ns longer at odd
+    offsets), the second falling 0 to 24 ``clk`` cycles after the first is
+    released, with STATUS reads and ROOT, NODE and FENCE writes back to back:
+    CORE_RESET is 1 in every ``hclk`` cycle from 4 cycles after each fall to
+    its release and falls at most 15 cycles after the release; every command
+    write decided from then until it falls gets ERROR; no command accepted
+    before that reaches the partitions after the fall, and every one accepted
+    later arrives;
+  * two fabric resets, the second falling 0 to 16 ``hclk`` cycles after the
+    first is released: the first write after each release is served with at
+    most 8 wait states, and the common checks hold.
+
+  The common checks also require ``ahb_hreadyout`` high at every ``hclk``
+  edge at which ``hresetn`` is low, but for the first two edges of a reset
+  that falls within 4 cycles of the last release.
 
 Both benches pass with seeds 1 to 4 in Icarus and with seed 2 in Verilator.
 The reset bench fails on copies of the queue in which the write side clears

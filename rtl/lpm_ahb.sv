@@ -43,12 +43,15 @@ module lpm_ahb
   } access_class_t;
 
   logic          address_valid;
+  logic          address_taken;
+  logic          reset_last;
   access_class_t address_class;
   logic          data_valid;
   logic          data_write;
   access_class_t data_class;
   logic [15:2]   data_address;
   logic          active;
+  logic          release_wait;
   logic          read_ok;
   logic          write_ok;
   logic          command;
@@ -101,6 +104,22 @@ module lpm_ahb
       data_valid <= address_valid;
     end
   end
+
+  // The release can reach the synchroniser one edge after the master has
+  // seen it, so that the first transfer's data phase starts while the slave
+  // is still in reset; release_wait holds that data phase in wait states
+  // until the slave has left reset. address_taken marks an address phase
+  // taken at an edge at which the slave was in reset, and at the edge before
+  // it too, so not the last one of a master that has yet to see a reset's
+  // assertion. Both registers load at every edge: in reset, where masters
+  // drive IDLE, address_taken is 0 from the first edge on whatever its
+  // power-up value, and ahb_hreadyout stays high.
+  always_ff @(posedge hclk) begin
+    reset_last    <= !hresetn;
+    address_taken <= address_valid && ahb_hready && !hresetn && reset_last;
+  end
+
+  assign release_wait = address_taken && !hresetn;
 
   always_ff @(posedge hclk) begin
     if (ahb_hready && address_valid) begin
@@ -165,7 +184,7 @@ module lpm_ahb
     end
   end
 
-  assign ahb_hreadyout = !active || error_second || (!refuse && !stall);
+  assign ahb_hreadyout = !release_wait && (!active || error_second || (!refuse && !stall));
   assign ahb_hresp     = active && (error_second || refuse);
 
   always_comb begin

@@ -9,7 +9,7 @@ module lpm_cdc_fifo #(
   input  logic [WIDTH-1:0] push_data,
   output logic             push_space,      // running and not full
   output logic             push_stopped,    // stopped for a flush
-  output logic             core_reset,      // core reset or its flush, seen in hclk
+  output logic             core_reset,      // core reset or its handshake, seen in hclk
   // CORE SIDE
   input  logic             clk,
   input  logic             rst_n,
@@ -55,9 +55,11 @@ module lpm_cdc_fifo #(
   logic [3:0] read_gray;
   logic [3:0] read_gray_next;
   logic [3:0] read_bin;
+  logic       read_stopped;
   logic       write_request_seen;
   logic       write_ack_seen;
   logic [3:0] write_gray_seen;
+  logic       read_stopped_seen;
 
   // SYNCHRONISERS INTO HCLK
   lpm_sync u_read_request_sync (
@@ -78,6 +80,12 @@ module lpm_cdc_fifo #(
     .clk (hclk),
     .d   (read_gray),
     .q   (read_gray_seen)
+  );
+
+  lpm_sync u_read_stopped_sync (
+    .clk (hclk),
+    .d   (read_stopped),
+    .q   (read_stopped_seen)
   );
 
   // SYNCHRONISERS INTO CLK
@@ -139,14 +147,17 @@ module lpm_cdc_fifo #(
   end
 
   // FABRIC PORT
-  assign write_running = (write_phase == IDLE) && !read_request_seen && !write_ack;
+  // The port also stops while the core side is stopped (read_stopped): a
+  // core reset that falls while the core side waits in WAIT_FALL raises no
+  // new request until the acknowledge has fallen.
+  assign write_running = (write_phase == IDLE) && !read_request_seen && !write_ack && !read_stopped_seen;
   // The pointer stays cleared through CLEARED, whose request keeps the other
   // side stopped, so a phase register that powers up in CLEARED still clears.
   assign write_clear   = read_request_seen || ((write_phase == WAIT_ACK) && read_ack_seen) || (write_phase == CLEARED);
   assign full          = write_gray == {~read_gray_seen[3:2], read_gray_seen[1:0]};
   assign push_space    = write_running && !full;
   assign push_stopped  = !write_running;
-  assign core_reset    = read_request_seen || write_ack;
+  assign core_reset    = read_request_seen || write_ack || read_stopped_seen;
 
   // The entry is written whether or not a reset arrives at this edge; only
   // the pointer, which changes in one Gray bit, is held by the reset, so the
@@ -204,6 +215,12 @@ module lpm_cdc_fifo #(
         read_phase <= WAIT_ACK;
       end
     endcase
+  end
+
+  // The core side is stopped from its reset until its handshake is back in
+  // IDLE with no reset pending; one level, seen in hclk as read_stopped_seen.
+  always_ff @(posedge clk) begin
+    read_stopped <= !rst_n || (read_phase != IDLE);
   end
 
   // CORE PORT

@@ -85,6 +85,9 @@ rm -f build/ci/*.rc
 step model model_tests
 step own-checks-bad-input make check-measure check-scan check-handoff check-gds-via-names check-ir-map check-budget-table check-start-hashes
 step xcheck make xcheck
+# The top's unit benches: lint, parse and synthesis of its own units, and
+# the queue and reset benches in Icarus (tb/unit/top)
+step unit-top make -C tb/unit/top all SEED=1
 for level in lpm_stage lpm_fe lpm_top; do
   step "sources-$level" signoff_sources "$level"
 done

@@ -74,8 +74,8 @@ reason = "command queue pointers in Gray code, each into a two-flop synchroniser
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_queue.write_phase", "u_queue.write_ack", "u_queue.read_phase", "u_queue.read_ack"]
-reason = "flush request and acknowledge of the queue's reset handshake, levels held until the other side answers"
+from = ["u_queue.write_phase", "u_queue.write_ack", "u_queue.read_phase", "u_queue.read_ack", "u_queue.read_stopped"]
+reason = "flush request and acknowledge of the queue's reset handshake, levels held until the other side answers; the core side's stopped level, held from its reset until its handshake is back in IDLE"
 
 [[crossing]]
 scheme = "synchroniser"

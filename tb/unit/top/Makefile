@@ -1,15 +1,15 @@
 ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit_top
 UNITS := $(ROOT)/rtl/lpm_pkg.sv \
-         $(ROOT)/rtl/lpm_reset_sync.sv \
          $(ROOT)/rtl/lpm_cdc_fifo.sv \
          $(ROOT)/rtl/lpm_ahb.sv \
          $(ROOT)/rtl/lpm_result.sv \
          $(ROOT)/rtl/lpm_top.sv
-RTL   := $(UNITS) $(ROOT)/rtl/lpm_sync.sv
+RTL   := $(UNITS) $(ROOT)/rtl/lpm_sync.sv $(ROOT)/rtl/lpm_reset_sync.sv
 STUBS := stub/lpm_fe.sv stub/lpm_stage.sv
-# The benches take each synchroniser bit one cycle late at random.
-SIM   := $(UNITS) stub/lpm_sync.sv $(STUBS)
+# The benches take each synchroniser bit, and each reset's release, one
+# cycle late at random (stub/lpm_sync.sv, stub/lpm_reset_sync.sv).
+SIM   := $(UNITS) stub/lpm_sync.sv stub/lpm_reset_sync.sv $(STUBS)
 BENCH := ahb_master.sv
 SEED  ?= 1
 

@@ -92,10 +92,27 @@
   endtask
 
   // AHB RESPONSE PROTOCOL
-  logic error_first = 0;
+  // From the first hclk edge on: before it, the slave's registers that have
+  // no reset still hold their power-up values. hreadyout is high at every
+  // edge at which hresetn is low, but for the first two edges of a reset
+  // that falls within 4 hclk cycles of the last release: the slave may hold
+  // a data phase that began at an edge at which its own reset had not yet
+  // released, and learns of the new reset only at the next edge.
+  logic    error_first  = 0;
+  bit      first_edge   = 1;
+  realtime fabric_fell  = 0.0;
+  realtime fabric_rose  = -100.0;
+
+  always @(negedge hresetn) fabric_fell = $realtime;
+  always @(posedge hresetn) fabric_rose = $realtime;
 
   always @(posedge hclk) begin
-    if (hresetn) begin
+    if (first_edge) begin
+      first_edge = 0;
+    end else if (!hresetn && hreadyout === 1'b0 && $realtime - fabric_fell < 5.0 &&
+                 fabric_fell - fabric_rose < 10.0) begin
+      error_first = 0;
+    end else if (hresetn) begin
       if (error_first && !(hresp && hreadyout)) fail("ERROR response not completed in its second cycle");
       if (!error_first && hresp && hreadyout) fail("ERROR response with no first cycle");
       if (hreadyout !== 1'b0 && hreadyout !== 1'b1) fail("hreadyout unknown");

@@ -53,6 +53,8 @@ module tb_reset;
     end
   endtask
 
+  int          fences_delivered = 0;
+
   // RESET TIMES OF THE CURRENT ITERATION
   realtime fabric_assert;
   realtime fabric_release;
@@ -85,6 +87,8 @@ module tb_reset;
           fail($sformatf("root command %h %h is not one that was written", addr, wdata));
           seq = -1;
         end
+      end else if (addr[15:14] == CFG_FENCE) begin
+        fences_delivered = fences_delivered + 1;
       end else begin
         fail($sformatf("unexpected command %h %h", addr, wdata));
       end
@@ -274,6 +278,308 @@ module tb_reset;
     iterations = iterations + 1;
   endtask
 
+  // FIRST COMMAND AFTER A FABRIC RESET
+  // A ROOT, NODE_HI or FENCE write is the master's first transfer after a
+  // fabric reset alone, with the slave's reset synchroniser taking the
+  // release at the edge at which the master sees it (slip 0) or one edge
+  // later (slip 1), at six phases of the release within the hclk cycle.
+  // The write must get OKAY and take effect: the node or root command
+  // reaches the partitions, and the fence reaches them and FENCE_BUSY reads
+  // 1 in the STATUS read behind it.
+  localparam int W_ROOT    = 0;
+  localparam int W_NODE_HI = 1;
+  localparam int W_FENCE   = 2;
+  int first_in_reset = 0;   // first writes whose data phase began with the slave in reset
+
+  task automatic run_first_write(input int what, input int slip, input int phase);
+    int id;
+    int seq;
+    int status_id;
+    int fences_before;
+    logic [31:0] high;
+    fabric_used = 0;
+    core_used   = 0;
+    wait_core_ready();
+    while (dut.u_fe.fence_pending != 0) @(posedge clk);
+    repeat (20) @(posedge clk);
+    first_id = bus.count;
+    fences_before = fences_delivered;
+    @(posedge hclk);
+    #(0.2 + phase * 0.4);
+    dut.u_fabric_reset_sync.slip = slip;
+    fabric_used   = 1;
+    fabric_assert = $realtime;
+    hresetn       = 0;
+    bus.enable    = 0;
+    #(20.0);
+    seq = -1;
+    case (what)
+      W_ROOT: begin
+        seq = seq_next;
+        add_root();
+        id = seq_id[seq];
+      end
+      W_NODE_HI: begin
+        // The NODE_LO word was cleared by the reset, so the command's low word is 0.
+        seq = seq_next;
+        seq_next = seq_next + 1;
+        high = 32'h5000_0000 | 32'(seq);
+        id = bus.add(node_lo_haddr(seq % 4, (seq / 4) % 2047) + 4, 1, high);
+        seq_id[seq] = id;
+        is_command[id] = 1;
+      end
+      default: begin
+        id = bus.add(A_FENCE, 1, 0);
+        is_command[id] = 1;
+      end
+    endcase
+    status_id = bus.add(A_STATUS, 0, 0);
+    hresetn        = 1;
+    fabric_release = $realtime;
+    bus.enable     = 1;
+    // The first data phase: is the slave still in reset in its first cycle?
+    wait (bus.d_id == id);
+    #0.1;
+    if (dut.u_ahb.hresetn === 1'b0) first_in_reset = first_in_reset + 1;
+    wait_bus_idle();
+    wait_core_ready();
+    repeat (60) @(posedge clk);
+    dut.u_fabric_reset_sync.slip = 2;
+    last_id = bus.count;
+
+    if (bus.t_state[id] != 1 || bus.t_resp[id]) begin
+      fail($sformatf("first write (%0d) after the fabric reset, slip %0d, got no OKAY", what, slip));
+    end else if (bus.t_start[id] > fabric_release + 5.01) begin
+      fail("first write not in the first cycle after the fabric reset");
+    end
+    if (seq >= 0 && !delivered_seq[seq]) begin
+      fail($sformatf("first write (%0d) after the fabric reset, slip %0d, got OKAY and never arrived", what, slip));
+    end
+    if (what == W_FENCE) begin
+      if (fences_delivered != fences_before + 1) begin
+        fail($sformatf("first FENCE after the fabric reset, slip %0d: %0d fences arrived", slip,
+                       fences_delivered - fences_before));
+      end
+      if (bus.t_state[status_id] != 1 || bus.t_rdata[status_id][0] !== 1'b1) begin
+        fail($sformatf("first FENCE after the fabric reset, slip %0d: FENCE_BUSY read 0 behind it", slip));
+      end
+    end
+    iterations = iterations + 1;
+  endtask
+
+  // CORE RESET LEVEL SEEN BY THE SLAVE
+  // In the middle of each hclk cycle: the level of CORE_RESET, and the
+  // windows in which it must be 1, from 4 hclk cycles after each fall to that
+  // reset's release.
+  localparam int RMAX = 4;
+  // The interface's bound: CORE_RESET falls at most 15 hclk cycles after
+  // rst_n rises, the second of two close resets included.
+  localparam int CLEAR_CYCLES = 15;
+  realtime falls    [RMAX];
+  realtime releases [RMAX];
+  realtime cleared  [RMAX];       // middle of the first hclk cycle after the release with CORE_RESET 0
+  int      resets   = 0;          // core resets of this iteration so far
+  bit      watch    = 0;
+  int      worst_clear = 0;       // hclk cycles from a release to CORE_RESET 0
+
+  always @(negedge hclk) begin
+    if (watch) begin
+      for (int i = 0; i < resets; i++) begin
+        if ($realtime >= falls[i] + 10.0 && (releases[i] == 0.0 || $realtime <= releases[i]) &&
+            dut.queue_core_reset !== 1'b1) begin
+          fail($sformatf("CORE_RESET 0 at %t, %t after core reset %0d fell", $realtime,
+                         $realtime - falls[i], i + 1));
+        end
+        if (releases[i] != 0.0 && cleared[i] == 0.0 && $realtime > releases[i] &&
+            dut.queue_core_reset === 1'b0) begin
+          cleared[i] = $realtime;
+        end
+      end
+    end
+  end
+
+  task automatic core_fall();
+    falls[resets]    = $realtime;
+    releases[resets] = 0.0;
+    cleared[resets]  = 0.0;
+    resets           = resets + 1;
+    core_used        = 1;
+    core_assert      = $realtime;
+    rst_n            = 0;
+  endtask
+
+  task automatic core_rise();
+    releases[resets - 1] = $realtime;
+    core_release         = $realtime;
+    rst_n                = 1;
+  endtask
+
+  // TWO CORE RESETS
+  // A second core reset falls OFFSET clk cycles after the first is released,
+  // each of the minimum length (16 clk cycles), the second 20 ns longer at
+  // odd offsets, with STATUS reads and ROOT, NODE and FENCE writes back to
+  // back through both. CORE_RESET must read 1 from 4 hclk cycles after each
+  // fall until that reset's release, every command write whose data phase
+  // starts from then until CORE_RESET falls again must get ERROR, and no
+  // command accepted before that must reach the partitions after the fall.
+  task automatic run_two_core(input int offset);
+    int d_first;
+    realtime window_end;
+    fabric_used = 0;
+    core_used   = 0;
+    wait_core_ready();
+    while (dut.u_fe.fence_pending != 0) @(posedge clk);
+    repeat (20) @(posedge clk);
+    first_id = bus.count;
+    d_first  = d_count;
+    resets   = 0;
+    watch    = 1;
+    @(posedge hclk);
+    #0.3;
+    for (int k = 0; k < 16; k++) begin
+      void'(bus.add(A_STATUS, 0, 0));
+      add_root();
+      if (k == 4 || k == 11) begin
+        int id;
+        id = bus.add(A_FENCE, 1, 0);
+        is_command[id] = 1;
+      end
+      add_node_pair();
+    end
+    #(3.0 + ($urandom % 10) * 0.25);
+    core_fall();
+    #(14.3);
+    core_rise();
+    #(offset * 0.889 + ($urandom % 4) * 0.2);
+    core_fall();
+    #(14.3 + (offset % 2) * 20.0);
+    core_rise();
+    wait_bus_idle();
+    wait_core_ready();
+    repeat (40) @(posedge clk);
+    watch   = 0;
+    last_id = bus.count;
+
+    for (int i = 0; i < resets; i++) begin
+      int cycles;
+      if (cleared[i] == 0.0) begin
+        fail($sformatf("CORE_RESET never fell after core reset %0d", i + 1));
+        continue;
+      end
+      // Where the next reset fell before this one's clearing, the clearing is the next one's.
+      cycles = int'((cleared[i] - releases[i]) / 2.5 + 0.999);
+      if (i + 1 == resets || falls[i + 1] > cleared[i]) begin
+        if (cycles > worst_clear) worst_clear = cycles;
+        if (cycles > CLEAR_CYCLES) begin
+          fail($sformatf("CORE_RESET fell %0d hclk cycles after core reset %0d rose", cycles, i + 1));
+        end
+      end
+    end
+    // An OKAY is decided in the last cycle of the data phase; where that
+    // cycle lies from 4 hclk cycles after a fall to CORE_RESET's fall after
+    // the release, the write should have got ERROR. (Where the second reset
+    // fell before CORE_RESET fell after the first, both windows end at the
+    // same clearing.)
+    for (int id = first_id; id < last_id; id++) begin
+      if (!is_command[id] || bus.t_state[id] != 1) continue;
+      for (int i = 0; i < resets; i++) begin
+        window_end = cleared[i];
+        if (!bus.t_resp[id] && bus.t_end[id] - 2.5 >= falls[i] + 10.0 && bus.t_end[id] - 1.25 < window_end) begin
+          fail($sformatf("command %0d accepted %t after core reset %0d fell, before CORE_RESET fell",
+                         id, bus.t_end[id] - falls[i], i + 1));
+        end
+      end
+    end
+    for (int k = d_first; k < d_count; k++) begin
+      int seq;
+      int id;
+      seq = -1;
+      if (d_addr[k][15:14] == CFG_NODE) seq = int'(d_wdata[k][47:32]);
+      else if (d_addr[k][15:14] == CFG_ROOT) seq = int'(d_wdata[k][15:0]);
+      if (seq < 0 || seq >= seq_next) continue;
+      id = seq_id[seq];
+      for (int i = 0; i < resets; i++) begin
+        if (bus.t_end[id] < cleared[i] && d_time[k] > falls[i] + 2.0) begin
+          fail($sformatf("command %0d, accepted %t after core reset %0d fell, reached the partitions %t after it",
+                         seq, bus.t_end[id] - falls[i], i + 1, d_time[k] - falls[i]));
+        end
+      end
+    end
+    // Every command accepted once CORE_RESET fell for the last time arrives.
+    for (int seq = 1; seq < seq_next; seq++) begin
+      int id;
+      id = seq_id[seq];
+      if (id < first_id) continue;
+      if (bus.t_state[id] == 1 && !bus.t_resp[id] && !delivered_seq[seq] && bus.t_start[id] > cleared[resets - 1]) begin
+        fail($sformatf("command %0d accepted after the resets never arrived", seq));
+      end
+    end
+    iterations = iterations + 1;
+  endtask
+
+  // TWO FABRIC RESETS
+  // The mirror: a second fabric reset (8 hclk cycles) falls OFFSET hclk
+  // cycles after the first is released, while the queue's fabric side may
+  // still wait for the acknowledge to fall. A ROOT write is the first
+  // transfer after each release. Each must get OKAY and arrive, with at most
+  // FIRST_WAITS wait states; the common checks hold the bus rules in reset
+  // and the order, and nothing written before the second reset may arrive
+  // 10 ns after it.
+  localparam int FIRST_WAITS = 8;
+  int worst_first_waits = 0;
+
+  task automatic run_two_fabric(input int offset);
+    int firsts [2];
+    fabric_used = 0;
+    core_used   = 0;
+    wait_core_ready();
+    first_id = bus.count;
+    @(posedge hclk);
+    #(0.3 + ($urandom % 10) * 0.23);
+    add_burst(8);
+    for (int r = 0; r < 2; r++) begin
+      // Steps of 0.23 ns, so that no edge of hresetn falls on an hclk edge
+      if (r == 1) #(offset * 2.5 + ($urandom % 10) * 0.23);
+      fabric_used   = 1;
+      fabric_assert = $realtime;
+      hresetn       = 0;
+      bus.enable    = 0;
+      #(20.0);
+      firsts[r] = seq_next;
+      add_root();
+      add_burst(4);
+      hresetn        = 1;
+      fabric_release = $realtime;
+      bus.enable     = 1;
+    end
+    wait_bus_idle();
+    wait_core_ready();
+    repeat (40) @(posedge clk);
+    last_id = bus.count;
+    for (int r = 0; r < 2; r++) begin
+      int id;
+      id = seq_id[firsts[r]];
+      // The first after the first reset is aborted when the second falls in its data phase.
+      if (r == 0 && bus.t_state[id] != 1) continue;
+      if (bus.t_state[id] != 1 || bus.t_resp[id] || !delivered_seq[firsts[r]]) begin
+        fail($sformatf("first write after fabric reset %0d (offset %0d) not served", r + 1, offset));
+      end
+      if (bus.t_waits[id] > worst_first_waits) worst_first_waits = bus.t_waits[id];
+      if (bus.t_waits[id] > FIRST_WAITS) begin
+        fail($sformatf("first write after fabric reset %0d (offset %0d) held %0d wait states", r + 1, offset,
+                       bus.t_waits[id]));
+      end
+    end
+    for (int seq = firsts[1]; seq < seq_next; seq++) begin
+      int id;
+      id = seq_id[seq];
+      if (bus.t_state[id] == 1 && !bus.t_resp[id] && !delivered_seq[seq]) begin
+        fail($sformatf("command %0d accepted after the second fabric reset never arrived", seq));
+      end
+    end
+    iterations = iterations + 1;
+  endtask
+
   // TEST
   int base;
   string names [4] = '{"fabric", "core", "both", "staggered"};
@@ -297,6 +603,29 @@ module tb_reset;
         $display("%t: %s reset, %s queue, %0d offsets: %0d errors", $realtime, names[kind],
                  hold ? "full" : "flowing", OFFSETS, errors - before_errors);
       end
+    end
+
+    begin
+      int before_errors;
+      string what_names [3] = '{"ROOT", "NODE_HI", "FENCE"};
+      for (int what = 0; what < 3; what++) begin
+        for (int slip = 0; slip < 2; slip++) begin
+          before_errors = errors;
+          for (int phase = 0; phase < 6; phase++) run_first_write(what, slip, phase);
+          $display("%t: %s first after a fabric reset, release taken %s, 6 phases: %0d errors", $realtime,
+                   what_names[what], slip ? "one edge late" : "at once", errors - before_errors);
+        end
+      end
+      if (first_in_reset == 0) fail("no first write began its data phase with the slave in reset");
+      $display("first writes whose data phase began with the slave in reset: %0d of 36", first_in_reset);
+      before_errors = errors;
+      for (int offset = 0; offset <= 24; offset++) run_two_core(offset);
+      $display("%t: two core resets, offsets 0 to 24 clk cycles: %0d errors", $realtime, errors - before_errors);
+      $display("worst hclk cycles from a core reset's release to CORE_RESET 0: %0d", worst_clear);
+      before_errors = errors;
+      for (int offset = 0; offset <= 16; offset++) run_two_fabric(offset);
+      $display("%t: two fabric resets, offsets 0 to 16 hclk cycles: %0d errors", $realtime, errors - before_errors);
+      $display("worst wait states of the first write after a fabric reset: %0d", worst_first_waits);
     end
 
     $display("iterations %0d, commands delivered %0d, accepted and lost in a reset %0d, refused %0d, worst wait %0d",
