@@ -8,24 +8,34 @@
 # (flow/lib/eco.rules.mk, the change lists in flow/BLOCK/eco.tcl).
 #
 # Release 1.2 adds the 1.25 GHz grade (SPEED_GRADE=g125) in variants of its
-# own at every level, and keeps 1.1's variants for the default grade.
+# own at every level. The top's RTL then changed (the AHB slave holds a
+# transfer that it takes while its reset releases, and the command queue's
+# core side holds the fabric port from its reset until its handshake is
+# idle), so each grade's top is laid out again by the plain flow on the
+# grade's release partitions: t13 on r4 and r5, g125t on g125 and g125e.
+# Releases 1.0 and 1.1 and the grade's earlier top g125e are built from
+# their own commits (README, Releases).
 RELEASE := 1.2
 ifeq ($(SPEED_GRADE),g125)
 RELEASE_STAGE := g125
 RELEASE_FE := g125e
-RELEASE_TOP := g125e
+RELEASE_TOP := g125t
 else
 RELEASE_STAGE := r4
 RELEASE_FE := r5
-RELEASE_TOP := t12
+RELEASE_TOP := t13
 endif
 
 # ECO VARIANTS
 # LEVEL:VARIANT:BASE, the base being the routed variant that the round
 # starts from. A variant listed here is built only by its ECO target. The
 # change list of a round is flow/LEVEL/eco.tcl for release 1.1 and
-# flow/LEVEL/eco_GRADE.tcl for another grade.
-ECO_VARIANTS := lpm_fe:r5:r4 lpm_top:t12:t11 lpm_fe:g125e:g125 lpm_top:g125e:g125
+# flow/LEVEL/eco_GRADE.tcl for another grade. The top's rounds t12 (on t11)
+# and g125e (on g125), whose change lists flow/lpm_top/eco.tcl and
+# eco_g125.tcl stay in the tree, are no longer built: they name cells of the
+# top's earlier netlist (README, Releases, names the commits at which they
+# run).
+ECO_VARIANTS := lpm_fe:r5:r4 lpm_fe:g125e:g125
 # $(call eco_base,LEVEL,VARIANT): the base of an ECO variant, empty for a
 # variant of the plain flow
 eco_base = $(word 3,$(subst :, ,$(filter $(1):$(2):%,$(ECO_VARIANTS))))

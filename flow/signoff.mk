@@ -7,10 +7,9 @@
 # SIGNOFF PASS at every level is signed off. SIGNOFF_ARGS goes to each
 # signoff run (--record, --release).
 #
-#   make signoff                            release 1.1: stage r4, front end r5, top t12
-#   make signoff VARIANT=r4 TOP_VARIANT=t11 release 1.0, from the plain flow
+#   make signoff                            stage r4, front end r5, top t13
 #   make signoff SPEED_GRADE=g125           the 1.25 GHz grade: stage g125,
-#                                           front end g125e, top g125e
+#                                           front end g125e, top g125t
 #
 # A variant that flow/release.mk lists as an ECO variant is built by its
 # ECO round on its base, which the plain flow builds first and which must
@@ -29,8 +28,8 @@ is_eco = $(call eco_base,$(1),$(call level_variant,$(1)))
 
 # FULL BUILD OF THE PLAIN FLOW
 # Both partitions side by side to their GDS and views (two runs of
-# BACKEND_CORES threads), then the top on those views and the partitions'
-# GDS.
+# BACKEND_CORES threads), then the top on the views and GDS of each level's
+# partition variant (an ECO variant's once its round has run).
 .PHONY: build-all build-partitions build-stage-plain build-fe-plain build-top
 build-stage-plain:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) finish-stage views-stage \
@@ -43,13 +42,15 @@ build-fe-plain:
 build-partitions:
 	$(MAKE) --no-print-directory -j2 -f $(firstword $(MAKEFILE_LIST)) build-stage-plain build-fe-plain
 
-# The plain top reads the views folder that views-stage and views-fe wrote
+# The plain top reads each partition variant's own views folder
 build-top:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) finish-top \
-	  VARIANT=$(top_plain) PARTITION_VARIANT=$(stage_plain) \
-	  STAGE_PARTITION_VARIANT=$(stage_plain) FE_PARTITION_VARIANT=$(fe_plain) KEEP_VIEWS=1
+	  VARIANT=$(top_plain) PARTITION_VARIANT=$(STAGE_VARIANT) \
+	  STAGE_PARTITION_VARIANT=$(STAGE_VARIANT) FE_PARTITION_VARIANT=$(FE_VARIANT) KEEP_VIEWS=1 \
+	  STAGE_VIEWS=$(call variant_views,lpm_stage,$(STAGE_VARIANT)) \
+	  FE_VIEWS=$(call variant_views,lpm_fe,$(FE_VARIANT))
 
-build-all: build-partitions
+build-all: signoff-eco-stage signoff-eco-fe
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) build-top
 
 # SIGN-OFF RUNS
@@ -106,10 +107,11 @@ measure-final:
 	$(call channels,$(call level_results,lpm_top)/6_final.odb)
 
 # ORDER OF WORK
-# After the partitions' plain build (two runs of BACKEND_CORES threads),
-# the top's plain build runs beside the partitions' ECO rounds; then the
-# partitions' sign-off runs (SIGNOFF_JOBS=4 each) beside the top's ECO
-# round, then the top's sign-off, so that about 15 cores are busy. A
+# After the partitions' plain build (two runs of BACKEND_CORES threads), the
+# stage's sign-off (SIGNOFF_JOBS=4) runs beside the front end's ECO round;
+# then the top's plain build, on the partitions' release variants, beside
+# the front end's sign-off; then the top's ECO round, if it has one, and
+# its sign-off, so that about 15 cores are busy. A
 # sign-off run that fails does not stop the others: each writes its status
 # into build/signoff_status, and the target fails at the end.
 SIGNOFF_STATUS := build/signoff_status$(call grade_part,-)
@@ -118,7 +120,7 @@ signoff_mark = mkdir -p $(SIGNOFF_STATUS) && echo $(2) > $(SIGNOFF_STATUS)/$(1)
 
 .PHONY: signoff-build-top signoff-eco-stage signoff-eco-fe signoff-eco-top \
 	signoff-run-stage signoff-run-fe signoff-run-top signoff-levels
-signoff-build-top: build-partitions
+signoff-build-top: signoff-eco-stage signoff-eco-fe
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) build-top
 
 signoff-eco-stage signoff-eco-fe: signoff-eco-%: build-partitions
@@ -128,9 +130,7 @@ signoff-eco-stage signoff-eco-fe: signoff-eco-%: build-partitions
 signoff-eco-top: signoff-build-top signoff-eco-stage signoff-eco-fe
 	$(if $(call is_eco,lpm_top),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-top)
 
-# The stage's run waits for the top's plain build, so that it shares the
-# cores with the top's ECO round rather than with both builds
-signoff-run-stage: signoff-eco-stage signoff-build-top
+signoff-run-stage: signoff-eco-stage
 signoff-run-fe: signoff-eco-fe
 signoff-run-stage signoff-run-fe: signoff-run-%:
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \

@@ -53,8 +53,11 @@ proc top_clock::step {} {
 # flop arrival that the view step writes beside a routed partition's view,
 # else midway between the Liberty view's least and most clock-tree delay,
 # rising edge. On the routed stage the midpoint was 20.7 ps below the mean.
+# Each partition's files come from its own views folder (FE_VIEWS,
+# STAGE_VIEWS; the top's config makes both TOP_VIEWS unless given).
 proc top_clock::latency {master corner} {
-  set mean_file [file join $::env(TOP_VIEWS) ${master}_$corner.clock]
+  set folder [expr {$master eq "lpm_fe" ? $::env(FE_VIEWS) : $::env(STAGE_VIEWS)}]
+  set mean_file [file join $folder ${master}_$corner.clock]
   if {[file exists $mean_file]} {
     set file [open $mean_file]
     set text [read $file]
@@ -64,7 +67,7 @@ proc top_clock::latency {master corner} {
     }
     return $value
   }
-  set view [file join $::env(TOP_VIEWS) ${master}_$corner.lib]
+  set view [file join $folder ${master}_$corner.lib]
   set file [open $view]
   set text [read $file]
   close $file

@@ -15,9 +15,9 @@ export VERILOG_FILES = $(filter-out $(PARTITION_RTL),$(TOP_RTL))
 
 # PARTITIONS
 # Abstracts of lpm_fe and lpm_stage, one Liberty view per corner, each
-# written in a session of its own. The plain flow reads both from TOP_VIEWS;
-# an ECO round of the top names each partition variant's own folder
-# (FE_VIEWS, STAGE_VIEWS).
+# written in a session of its own, from TOP_VIEWS unless each partition
+# variant's own folder is given (FE_VIEWS, STAGE_VIEWS), as make build-top
+# and an ECO round of the top give them.
 export TOP_VIEWS ?= $(PROJECT_ROOT)/build/flow/lpm_top/views
 export FE_VIEWS ?= $(TOP_VIEWS)
 export STAGE_VIEWS ?= $(TOP_VIEWS)

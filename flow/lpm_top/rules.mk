@@ -25,6 +25,10 @@ PARTITION_VARIANT ?= $(VARIANT)
 export PARTITION_VARIANT
 TOP_CORES ?= $(BACKEND_CORES)
 top_views := $(TOP_VIEWS)
+# Each partition's views as the top's flow reads them (FE_VIEWS and
+# STAGE_VIEWS, when given, name a partition variant's own folder)
+top_fe_views := $(or $(FE_VIEWS),$(top_views))
+top_stage_views := $(or $(STAGE_VIEWS),$(top_views))
 top_scripts := flow/lpm_top/config.mk flow/lpm_top/outline.tcl flow/lpm_top/floorplan.tcl \
 	flow/lpm_top/pdn.tcl flow/lpm_top/pdn_post.tcl flow/lpm_top/scan_swap.tcl
 partition_results = $(BUILD)/$(1)/results/asap7/$(1)/$(PARTITION_VARIANT)
@@ -67,7 +71,8 @@ floorplan-top: synth-top
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(call results,lpm_top)/2_floorplan.odb
 
 $(call results,lpm_top)/2_floorplan.odb: $(call results,lpm_top)/1_synth.odb $(top_scripts) \
-		$(FLOORPLAN_SCRIPTS) $(wildcard $(top_views)/*.lef $(top_views)/*_slow.lib)
+		$(FLOORPLAN_SCRIPTS) $(wildcard $(top_fe_views)/lpm_fe.lef $(top_fe_views)/lpm_fe_slow.lib \
+		$(top_stage_views)/lpm_stage.lef $(top_stage_views)/lpm_stage_slow.lib)
 	$(call orfs,lpm_top,clean_floorplan floorplan)
 
 place-top: floorplan-top
