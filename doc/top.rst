@@ -152,14 +152,14 @@ then, so the core side also sends one level into ``hclk``: high from its
 reset until its phase is back in idle with no reset pending. Through a
 two-flop synchroniser it holds the fabric port stopped and STATUS.CORE_RESET
 at 1, so CORE_RESET reads 1 within 4 ``hclk`` cycles of every fall and falls
-at most 15 ``hclk`` cycles after ``rst_n`` rises. That bound is the second of
-two close resets, each crossing taken with one slip: the first's
-acknowledge falling (3 ``hclk`` and 1 ``hclk`` periods, then 3 and 1 ``clk``
-periods), a new request and its acknowledge (1 ``clk``, 3 and 1 ``hclk``, 3
-and 1 ``clk``), and after the release the synchroniser, the request's fall,
-its acknowledge and the stopped level (4 ``clk``, 4 ``hclk``, 5 ``clk``, 3
-``hclk``): 36.7 ns after a release 16 ``clk`` cycles after the fall, 14.7
-``hclk`` cycles at both grades; a lone reset takes at most 11. A fabric reset that falls
+at most 15 ``hclk`` cycles after ``rst_n`` rises. The bound is that of a second reset of
+minimum length that falls as the core side starts to wait for the first
+one's acknowledge to fall, each crossing taken with one slip: that
+acknowledge's fall (4 ``hclk`` and 4 ``clk`` periods), a new request and its
+acknowledge (4 and 5), then the request's fall and its acknowledge, the core
+side's return to idle and the stopped level's crossing (7 and 6): 15
+``hclk`` and 15 ``clk`` periods from the fall, 14.6 ``hclk`` cycles after the
+release at 888.9 ps and 14.7 at 800 ps. A lone reset takes at most 11. A fabric reset that falls
 while the fabric side waits for the acknowledge to fall needs no such level:
 its own port stays stopped until its phase is idle again, the queue is empty
 then, and it raises its new request once the acknowledge has fallen.
