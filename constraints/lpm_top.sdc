@@ -126,8 +126,9 @@ set_max_delay -ignore_clock_latency $crossing -from [get_clocks hclk] -to $into_
 # The first synchroniser stage resolves the arrival, so the hold check is not used.
 set_false_path -hold -from [get_clocks hclk] -to $into_core
 
-# synchronisers into hclk: queue read pointer (Gray), flush request and acknowledge, fence counts (Gray)
-set into_fabric [get_cells {u_queue.u_read_pointer_sync.meta* u_queue.u_read_request_sync.meta* u_queue.u_read_ack_sync.meta* u_ahb.u_fence_done_sync.meta* u_ahb.u_fence_forgotten_sync.meta*}]
+# synchronisers into hclk: queue read pointer (Gray), flush request and acknowledge, the core side's
+# stopped level, fence counts (Gray)
+set into_fabric [get_cells {u_queue.u_read_pointer_sync.meta* u_queue.u_read_request_sync.meta* u_queue.u_read_ack_sync.meta* u_queue.u_read_stopped_sync.meta* u_ahb.u_fence_done_sync.meta* u_ahb.u_fence_forgotten_sync.meta*}]
 # A Gray count bounded to one clk period changes by at most one bit within the sampling window.
 set_max_delay -ignore_clock_latency $crossing -from [get_clocks clk] -to $into_fabric
 # The first synchroniser stage resolves the arrival, so the hold check is not used.
