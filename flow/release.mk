@@ -29,7 +29,8 @@ endif
 # ECO VARIANTS
 # LEVEL:VARIANT:BASE, the base being the routed variant that the round
 # starts from. A variant listed here is built only by its ECO target. The
-# change list of a round is flow/LEVEL/eco.tcl for release 1.1 and
+# change list of a round is flow/LEVEL/eco_VARIANT.tcl where one exists,
+# else flow/LEVEL/eco.tcl for release 1.1's grade and
 # flow/LEVEL/eco_GRADE.tcl for another grade. The top's rounds t12 (on t11)
 # and g125e (on g125), whose change lists flow/lpm_top/eco.tcl and
 # eco_g125.tcl stay in the tree, are no longer built: they name cells of the

@@ -39,13 +39,17 @@ eco_files = ECO_SOURCE=$(call eco_results,$(1),$(3)) ECO_FROZEN=$(call eco_resul
 	ECO_CHANGES=$(call eco_results,$(1),$(2))/eco.tsv ECO_REROUTE=$(call eco_results,$(1),$(2))/reroute.txt \
 	ECO_AGAIN=$(call eco_results,$(1),$(2))/route_again \
 	ECO_KEEP_ENCODING=$(if $(filter g1125,$(SPEED_GRADE)),0,1)
+# $(call eco_script,BLOCK,VARIANT): the round's change list,
+# flow/BLOCK/eco_VARIANT.tcl where one exists, else the grade's
+# flow/BLOCK/eco.tcl or flow/BLOCK/eco_GRADE.tcl
+eco_script = $(firstword $(wildcard flow/$(1)/eco_$(2).tcl) flow/$(1)/eco$(call grade_part,_).tcl)
 define eco_round
 	rm -rf $(call eco_results,$(1),$(2)) $(call eco_reports,$(1),$(2)) \
 	  $(BUILD)/$(1)/logs/asap7/$(1)/$(2)
 	mkdir -p $(call eco_results,$(1),$(2)) $(call eco_reports,$(1),$(2))
 	cp $(call eco_results,$(1),$(3))/1_2_yosys.v $(call eco_results,$(1),$(2))/
 	cp $(call eco_reports,$(1),$(3))/scan_chains.tsv $(call eco_reports,$(1),$(2))/
-	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco$(call grade_part,_).tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/$(call eco_script,$(1),$(2)) RUN_LOG_NAME_STEM=5_4_eco \
 	  $(call eco_files,$(1),$(2),$(3)) $(4) FLOW_VARIANT=$(2) NUM_CORES=$(ECO_CORES))
 	@for pass in $$(seq 1 $(ECO_ROUTE_PASSES)); do \
 	  rm -f $(call eco_results,$(1),$(2))/route_again; \
