@@ -12,18 +12,20 @@
 # transfer that it takes while its reset releases, and the command queue's
 # core side holds the fabric port from its reset until its handshake is
 # idle), so each grade's top is laid out again by the plain flow on the
-# grade's release partitions: t13 on r4 and r5, g125t on g125 and g125e.
+# grade's release partitions: t13 on r4 and r5, g125t on g125 and g125e;
+# t14 and g125u are their ECO rounds (flow/lpm_top/eco_t14.tcl,
+# eco_g125u.tcl).
 # Releases 1.0 and 1.1 and the grade's earlier top g125e are built from
 # their own commits (README, Releases).
 RELEASE := 1.2
 ifeq ($(SPEED_GRADE),g125)
 RELEASE_STAGE := g125
 RELEASE_FE := g125e
-RELEASE_TOP := g125t
+RELEASE_TOP := g125u
 else
 RELEASE_STAGE := r4
 RELEASE_FE := r5
-RELEASE_TOP := t13
+RELEASE_TOP := t14
 endif
 
 # ECO VARIANTS
@@ -36,7 +38,7 @@ endif
 # eco_g125.tcl stay in the tree, are no longer built: they name cells of the
 # top's earlier netlist (README, Releases, names the commits at which they
 # run).
-ECO_VARIANTS := lpm_fe:r5:r4 lpm_fe:g125e:g125
+ECO_VARIANTS := lpm_fe:r5:r4 lpm_fe:g125e:g125 lpm_top:t14:t13 lpm_top:g125u:g125t
 # $(call eco_base,LEVEL,VARIANT): the base of an ECO variant, empty for a
 # variant of the plain flow
 eco_base = $(word 3,$(subst :, ,$(filter $(1):$(2):%,$(ECO_VARIANTS))))

@@ -32,13 +32,14 @@ eco_reports = $(BUILD)/$(1)/reports/asap7/$(1)/$(2)
 # step, then its route passes, each in a session of its own, while the
 # last one asks for another (ECO_AGAIN), at most ECO_ROUTE_PASSES
 ECO_ROUTE_PASSES := 4
-# Rounds of the 1.25 GHz grade put back the kept wires that the router
-# rewrites with other RULE marks only (flow/lib/eco.tcl); release 1.1's
-# rounds r5 and t12 were built without that and keep their databases.
+# Every round but release 1.1's r5 puts back the kept wires that the router
+# rewrites with other RULE marks only (flow/lib/eco.tcl); r5 was built
+# without that and keeps its database (as did the top's t12, no longer
+# built).
 eco_files = ECO_SOURCE=$(call eco_results,$(1),$(3)) ECO_FROZEN=$(call eco_results,$(1),$(2))/frozen.toml \
 	ECO_CHANGES=$(call eco_results,$(1),$(2))/eco.tsv ECO_REROUTE=$(call eco_results,$(1),$(2))/reroute.txt \
 	ECO_AGAIN=$(call eco_results,$(1),$(2))/route_again \
-	ECO_KEEP_ENCODING=$(if $(filter g1125,$(SPEED_GRADE)),0,1)
+	ECO_KEEP_ENCODING=$(if $(filter r5,$(2)),0,1)
 # $(call eco_script,BLOCK,VARIANT): the round's change list,
 # flow/BLOCK/eco_VARIANT.tcl where one exists, else the grade's
 # flow/BLOCK/eco.tcl or flow/BLOCK/eco_GRADE.tcl
