@@ -35,20 +35,33 @@ g125-route-2, commit 8feb505; Design review G6). The release runs are to
 be made from a commit with both; until both pass, release 1.2 has no
 commit.
 
-How each grade is built:
+After the release runs above were planned, two faults of the top's reset
+handling were mended in the top's own RTL (commit df617c2; Top level, AHB
+slave and Command queue; runs reset-mend-1 and top-reset-1). The top of
+each grade is therefore laid out again on the grade's unchanged
+partitions, and release 1.2's top is t14 at release 1.1's grade and g125u
+at the 1.25 GHz grade; release 1.1 itself (top t12) is built from its own
+commit, 2ba1398.
+
+How each grade is built from the current files:
 
 * release 1.1's grade (g1125, the default): ``make signoff`` builds stage
-  r4, front end r4 and top t11 with the plain flow, checks them against
-  ``flow/release-1.0.sha1``, makes r5 and t12 by their ECO rounds and signs
-  off ``lpm_stage``, ``lpm_fe`` and ``lpm_top`` (configurations in
+  r4 and front end r4 with the plain flow, checks the front end against
+  ``flow/release-1.0.sha1``, makes r5 by its ECO round, builds the top t13
+  with the plain flow on r4 and r5, checks it against the same list, makes
+  t14 by its round (``flow/lpm_top/eco_t14.tcl``) and signs off
+  ``lpm_stage``, ``lpm_fe`` and ``lpm_top`` (configurations in
   ``signoff/``);
-* the 1.25 GHz grade: ``make signoff SPEED_GRADE=g125`` builds stage g125,
-  front end g125 and top g125 with the plain flow at 800 ps, checks the
-  front end's and the top's against ``flow/g125-start.sha1``, makes g125e
-  of both by their rounds (``flow/LEVEL/eco_g125.tcl``) and signs off
-  ``lpm_stage-g125``, ``lpm_fe-g125`` and ``lpm_top-g125`` (configurations
-  in ``signoff/g125``); ``make handoff SPEED_GRADE=g125`` writes its views
-  to ``build/handoff-g125`` (Hand-off notes, speed grade g125).
+* the 1.25 GHz grade: ``make signoff SPEED_GRADE=g125`` builds stage g125
+  and front end g125 with the plain flow at 800 ps, checks the front end
+  against ``flow/g125-start.sha1``, makes g125e by its round
+  (``flow/lpm_fe/eco_g125.tcl``), builds the top g125t on g125 and g125e,
+  checks it against the same list, makes g125u by its round
+  (``flow/lpm_top/eco_g125u.tcl``) and signs off ``lpm_stage-g125``,
+  ``lpm_fe-g125`` and ``lpm_top-g125`` (configurations in
+  ``signoff/g125``); ``make handoff SPEED_GRADE=g125`` writes its views to
+  ``build/handoff-g125`` (Hand-off notes, speed grade g125, made from the
+  earlier top g125e and not yet again from g125u).
 
 Release 1.1
 -----------

@@ -48,3 +48,5 @@ g125-route-1,all,routed; ECO rounds fe g125e and top g125e; SIGNOFF PASS at ever
 release-1.2a,all,make signoff SPEED_GRADE=g125 SIGNOFF_ARGS=--release of a fresh clone of 327c177 beside the locked limits; stopped: check-start-fe refused the front end g125 (database bytes differ from 5_1_grt on; DEF equal to the record),-,-,-,-,-,-,-
 rehearsal-1.2,all,make signoff SPEED_GRADE=g125 SIGNOFF_ARGS=--release continued in release-1.2a's clone with the mended start check; not a release run; SIGNOFF PASS 29 / 30 / 31 with record compared; own checks pass,+2.5 / +10.1 / +10.3,0.0,+3.2 / +3.7 / +0.9,0,0,-,-
 g125-route-2,lpm_top,ECO round g125e again with five drivers sized for slew; SIGNOFF PASS with --record (30 checks); worst slew 295.2 ps; own checks pass with the flat slew check,+10.3,0.0,+0.9,0,0,-,-
+reset-mend-1,lpm_top,RTL unit bench of the top's reset faults: release 1.1's RTL fails (78 errors); the mended RTL passes seeds 1 to 4 and Verilator,-,-,-,-,-,-,-
+top-reset-1,all,partitions rebuilt with the recorded hashes and signed off again (PASS 29 / 30 / 29 / 30); tops t13 and g125t on the mended RTL and their rounds t14 and g125u; SIGNOFF PASS with --record (30 checks each); own checks g1125: flat hold -0.8 ps at FF func on scan_in[0] (E3 class),+47.5 / +17.8,0.0,+1.1 / +0.5,0,0,-,-

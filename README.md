@@ -10,9 +10,56 @@ the east edge. Software writes the tables over a 32-bit AHB-Lite slave on a
 west, then four copies of one stage partition (`lpm_stage`), under the top
 (`lpm_top`).
 
-![lpm_top routed: front end and four stages above the south strip (top t12, release 1.1; picture from run record-1.1, whose databases run release-1.1 rebuilt bit for bit)](doc/images/lpm_top_route.png)
+![lpm_top routed: front end and four stages above the south strip (top t14, the mended top of grade g1125; picture from run top-reset-1)](doc/images/lpm_top_route.png)
 
-Routed partitions of release 1.1 (record-1.1, the same databases as release-1.1): [stage r4](doc/images/lpm_stage_route.png), [front end r5](doc/images/lpm_fe_route.png); IR maps of the same runs: [stage](doc/images/lpm_stage_VSS_ir.png), [front end](doc/images/lpm_fe_VDD_ir.png), [top](doc/images/lpm_top_VDD_ir.png).
+Routed partitions of release 1.1 (record-1.1, the same databases as release-1.1 and top-reset-1): [stage r4](doc/images/lpm_stage_route.png), [front end r5](doc/images/lpm_fe_route.png); IR maps of release 1.1: [stage](doc/images/lpm_stage_VSS_ir.png), [front end](doc/images/lpm_fe_VDD_ir.png), [top t12](doc/images/lpm_top_VDD_ir.png).
+
+**Now: the top's reset mends, after release 1.1 (commits df617c2 to
+c489fe3; runs reset-mend-1 and top-reset-1).** Two faults in the top's own
+reset handling let a FENCE, ROOT or NODE_HI write complete with OKAY and
+then be dropped or applied late: a transfer started in the first cycle
+after `hresetn` rises could reach the AHB slave one edge before its reset
+synchroniser released, and a core reset that fell while the command
+queue's core side waited for the end of the previous reset's handshake let
+the fabric side run meanwhile. The slave now holds such a data phase in
+wait states until it has left reset, and the queue's core side sends one
+level into `hclk` that holds the fabric port and STATUS.CORE_RESET from its
+reset until its handshake is idle (Top level, AHB slave and Command queue;
+Aoudad-LPM interface, Resets, which now bounds CORE_RESET's fall at 15
+`hclk` cycles after `rst_n` rises). The top's unit bench, with a reset
+synchroniser model that takes a release one edge late, shows both faults on
+release 1.1's RTL (78 errors) and passes on the mended RTL (run
+reset-mend-1); the locked top bench passes at both grades. Each grade's top
+is laid out again on the grade's release partitions, which do not change
+(rebuilt here with their recorded hashes and signed off again with the
+record compared: stage r4 29 checks, front end r5 30, stage g125 29, front
+end g125e 30, all SIGNOFF PASS): t13 by the plain flow and t14 by an ECO
+round on it (two hold buffers) at grade g1125; g125t and g125u (two clock
+buffers at the front end's clock pin, then repair) at grade g125. Sign-off with `--record` in the working tree (commit c489fe3):
+`lpm_top` t14 and `lpm_top-g125` g125u each SIGNOFF PASS, 30 checks with
+the lock, frozen and levels compared (t14: setup +47.5 ps, hold +1.1 ps,
+port-register skew 35.4 ps, worst slew 310.8 ps, IR drop 1.74%; g125u:
++17.8 ps, +0.5 ps, 27.9 ps, 291.8 ps, 1.69%). Grade g1125's own checks
+(`make signoff-own`): every chain of every level flushes, the four-state
+check passes, SLVT 7.4%, 3.0% and 6.9%, channels 6.102 um; flat timing
+closes at SS in both modes and at FF in shift, every hop closes (least hop
+setup +114.4 ps, `top_s3`; least hop hold +3.2 ps, `s3_top`), but at FF
+in `func` the top's `scan_in[0]` path into its first scan register
+(`trunk_cmd[67]/SI`) holds by -0.8 ps against the flat session's clock
+reference, the class of Implementation review E3 that release 1.1's round
+mended with a delay cell; the target therefore exits with status 2, and
+this stays open (below). Grade g125's own checks (`make signoff-own
+SPEED_GRADE=g125`) pass, exit 0: every chain flushes, the four-state check
+passes, SLVT 7.6%, 3.0% and 6.9%, channels 6.102 um, flat timing closes at
+SS and FF in both modes (least hop setup +23.8 ps and least hop hold +2.8
+ps, both `port_fe`; worst slew 317.2 ps inside the front end).
+Release 1.1's top t12 and the grade's earlier top g125e are no longer
+built: their change lists stay in the tree outside the build,
+flow/lpm_top/eco.tcl (t12, which runs at commit 2ba1398, release 1.1) and
+flow/lpm_top/eco_g125.tcl (g125e, which runs at commit 90c7fc6), as do
+the start lists' lines of their bases t11 and g125. Releases 1.0 and 1.1
+are built from their own commits; the figures below that name t12 or
+g125e are theirs.
 
 **Release 1.0 is commit ff66d90.** One `make signoff VARIANT=r4
 TOP_VARIANT=t11 SIGNOFF_ARGS=--record` in a fresh clone of that commit with
@@ -22,11 +69,11 @@ run --release` on the same databases passes at every level (stage and front
 end 28 checks, top 29). The command itself ended with exit status 2, from
 the project's own flat timing: one top port path missed hold by 3.3 ps
 against the flat session's clock reference, which is not the top's.
-Release 1.0 stays buildable: `git checkout ff66d90` and the same command;
-from the current files, `make signoff VARIANT=r4 TOP_VARIANT=t11` builds
-the same databases (a rebuild of t11 from them gave closure-2's database
-hashes after placement, the clock step, routing and the final report, run
-record eco-1). RTL freeze: the RTL of commit 0c6298e.
+Release 1.0 stays buildable: `git checkout ff66d90` and the same command
+(until the top's reset mends, the current files built the same databases,
+run record eco-1; the partitions still do, run top-reset-1). RTL freeze:
+the RTL of commit 0c6298e; the top's own units changed after it (the reset
+mends, commit df617c2).
 
 **Release 1.1 is commit 2ba1398** (the build files of 13f09c0, with
 `make signoff`'s own part complete). It keeps 1.0's stage (r4) and takes a
@@ -54,7 +101,9 @@ takes, come from release-1.1's databases (release-1.1b's are the same, hash for 
 handoff`: 30 views, manifest check passes).
 
 **Release 1.2 adds speed grade g125 (1.25 GHz) and is not released
-yet.** The grade runs `clk` at 800 ps in `func` at every level with
+yet.** Its top is now g125u, on the mended RTL (above); the paragraph and
+table that follow describe the grade as recorded before the mends, with
+the top g125e. The grade runs `clk` at 800 ps in `func` at every level with
 everything else as specified and the same cycle counts (Speed grade g125,
 doc/speed_grade.rst); `SPEED_GRADE=g125` selects it, and release 1.1's
 grade (g1125) builds as before from the same files. Its variants are stage
@@ -83,7 +132,7 @@ Pin plan tables, speed grade g125; Integration notes, Speed grade g125),
 from the recorded databases (g125-route-1's partitions, g125-route-2's
 top).
 
-![lpm_top-g125 routed (top g125e)](doc/images/g125/lpm_top_route.png)
+![lpm_top-g125 routed (top g125u, the mended top of grade g125; run top-reset-1)](doc/images/g125/lpm_top_route.png)
 
 | target at g125 (specification) | bound | measured (runs g125-route-1; top g125-route-2) |
 |---|---|---|
@@ -177,11 +226,19 @@ Outlines at freeze: stage 120.042 x 135 um, front end 97.632 x 135 um, die
 | all three, grade g125 | g125, g125e, g125e | 327c177 (fresh clone beside the locked limits) | release-1.2a, `make signoff SPEED_GRADE=g125 SIGNOFF_ARGS=--release` | no verdict: stopped after the start check refused the front end's round (bytes differ, DEF equal) |
 | all three, grade g125 | g125, g125e, g125e (g125-route-1's top) | 327c177 with the mended start check copied in (release-1.2a's clone) | rehearsal-1.2, the same command continued; not a release run | SIGNOFF PASS, 29, 30 and 31 checks with record compared; own checks pass |
 | `lpm_top-g125` | g125e (ECO of g125, five drivers sized up) | 8feb505 (working tree) | g125-route-2, `--record` | SIGNOFF PASS, 30 checks (lock, frozen, levels); worst slew 295.2 ps |
+| `lpm_stage` | r4 (rebuilt, hashes of flow/release-1.0.sha1) | df617c2 (working tree) | top-reset-1 | SIGNOFF PASS, 29 checks (lock, record) |
+| `lpm_stage-g125` | g125 (rebuilt, the record's files) | df617c2 (working tree) | top-reset-1 | SIGNOFF PASS, 29 checks (lock, record) |
+| `lpm_fe` | r5 (rebuilt, release 1.1's hashes) | 353ae8c (working tree) | top-reset-1 | SIGNOFF PASS, 30 checks (lock, frozen, record) |
+| `lpm_fe-g125` | g125e (rebuilt, the record's files) | 353ae8c (working tree) | top-reset-1 | SIGNOFF PASS, 30 checks (lock, frozen, record) |
+| `lpm_top` | t14 (ECO of t13, the mended RTL) | c489fe3 (working tree) | top-reset-1, `--record` | SIGNOFF PASS, 30 checks (lock, frozen, levels; record written): setup +47.5 ps, hold +1.1 ps, port skew 35.4 ps, worst slew 310.8 ps |
+| `lpm_top-g125` | g125u (ECO of g125t, the mended RTL) | c489fe3 (working tree) | top-reset-1, `--record` | SIGNOFF PASS, 30 checks (lock, frozen, levels; record written): setup +17.8 ps, hold +0.5 ps, port skew 27.9 ps, worst slew 291.8 ps |
 
 `runs/signoff.csv` holds the figures recorded by the record-1.1 runs,
 which the release run of 1.1 compared, and the grade's rows (names
-`LEVEL-g125`) recorded by g125-route-1. runs/ has a record of each run
-that decided something: release-1.2a (the grade's first release run and
+`LEVEL-g125`) recorded by g125-route-1; the top's rows of both grades were
+recorded again by top-reset-1 (t14, g125u). runs/ has a record of each run
+that decided something: top-reset-1 (the mended top at both grades),
+reset-mend-1 (the reset faults in the unit bench), release-1.2a (the grade's first release run and
 why it stopped), rehearsal-1.2 (the rest of its graph with the mended
 check), g125-route-2 (the top's round again, slew), g125-route-1 and
 g125-place-1 (the grade),
@@ -285,7 +342,9 @@ Closed:
   in 19 min 39 s; commit ec35d4f (the start check's content cases, the
   flat slew check, the grade's hand-off), 19 of 19 in 18 min 25 s; commit
   f720de2, 19 of 19 in 18 min 8 s; commit dd4c478 (the grade's names made
-  by one helper), 19 of 19 in 18 min 32 s.
+  by one helper), 19 of 19 in 18 min 32 s; commit 904a8e1 (the top's reset
+  mends, with the top's unit benches as a step of their own), 20 of 20 in
+  36 min 53 s beside the tops' builds (nice 10).
 - ECO records (F2, F3): every cell a round adds, resizes or removes names
   its cause, and the record gives each clock's mean arrival and the
   port-register window before and after the round (release 1.1's r5,
@@ -293,11 +352,36 @@ Closed:
   kept wires that the router rewrote with other RULE marks only (F1), so
   `nets_rerouted` counts changed wires (50 and 16).
 
+- The top's reset faults (FENCE, ROOT and NODE_HI writes completed with
+  OKAY and then dropped or applied late around resets): the AHB slave and
+  the command queue mended, each fault shown by the top's unit bench on
+  release 1.1's RTL and passing after the mend (reset-mend-1); CI runs
+  that bench. Each grade's top laid out again (t13 and t14; g125t and
+  g125u) on its unchanged partitions (top-reset-1).
+
 Open:
 
+- Top t14's flat timing (run top-reset-1): the `scan_in[0]` path into
+  `trunk_cmd[67]/SI` holds by -0.8 ps at FF in `func` in flat timing, so
+  `make signoff-own` and `make signoff` exit with status 2 at grade g1125
+  (t14's own sign-off passes with hold +1.1 ps, against the top's own clock
+  reference). The mend is the one of release 1.1's round (E3): a delay cell
+  in front of that scan input in t14's change list, then its sign-off and
+  own checks again; not made in this session.
+- Top t14's worst slew is 310.8 ps at SS, 2.9% under 320, where
+  Implementation review E4 asks 5% for the top (release 1.1's t12: 299.2
+  ps); its round repaired with a 5% margin on its own extraction and found
+  nothing over. Sign-off's limit of 320 ps is met.
+- The hand-off views, Hand-off notes and Integration notes describe
+  release 1.1's t12 and the grade's earlier g125e; they have not been made
+  again from t14 and g125u (`make handoff`, the tables, the figures).
 - Release 1.2: the grade's release run and release 1.1's release run from
   one commit with the start check's mend (ed017f7 or later), each in a
-  session of its own (Design review G1, G5). The grade's first release run
+  session of its own (Design review G1, G5). Since the top's reset mends,
+  the grade's release run builds top g125u and the default grade's `make
+  signoff` builds t14; release 1.1 (t12) is built from its own commit,
+  2ba1398, so "release 1.1's release run from the same commit" now means
+  the default grade of the current files, whose top is t14. The grade's first release run
   (release-1.2a, 327c177) did not pass: the start check refused the front
   end's round on a database with the recorded design and other bytes.
 - The grade's hand-off was made from the recorded databases in the working
@@ -311,9 +395,9 @@ Open:
   makes: each partition is signed off with its SDC's driving cell at its
   inputs, not with the top's real drivers (G6); the partitions' views do
   not carry the slew their inputs may take.
-- F1 is mended for the grade's rounds only: release 1.1's r5 and t12 keep
-  the stage as released, and their `nets_rerouted` (249, 58) still counts
-  the rewritten wires.
+- F1 is mended for every round but release 1.1's r5, which keeps the
+  stage as released, and whose `nets_rerouted` (249) still counts the
+  rewritten wires (t12's 58 too, at its own commit).
 - The ECO router reports violations in its first iteration on wiring that
   it then clears (run eco-1).
 - Small margins left: the stage's port skew 41.9 ps against 44.4 ps; the
@@ -347,7 +431,8 @@ and Python 3 with pytest.
 ## Use
 
 - `make ci`: the test command, run by `.ci/run` on every landing (model
-  tests, own checks on bad input, the mutant patches, lock, design, bench,
+  tests, own checks on bad input, the top's unit benches, the mutant
+  patches, lock, design, bench,
   coverage and mutants at every level, both partitions placed and
   measured, early sign-off, and the 1.25 GHz grade's bench at 0.8 ns). In
   a fresh clone of commit 107f149 with an empty HOME, `.ci/run` passed 19
@@ -366,19 +451,22 @@ and Python 3 with pytest.
   into signoff/g125/lpm_top_sources.toml after a change of the die or grid.
 - Variants: each level's is `STAGE_VARIANT`, `FE_VARIANT`, `TOP_VARIANT`
   (each `VARIANT` unless given). With no variant on the command line they
-  are release 1.1's: r4, r5 and t12 (flow/release.mk, which also lists the
-  ECO variants with their bases).
+  are stage r4, front end r5 and top t14 (grade g1125), or g125, g125e
+  and g125u (`SPEED_GRADE=g125`): flow/release.mk, which also lists the
+  ECO variants with their bases. The top is built by the plain flow on
+  its partitions' release variants (t13, g125t), then by its round.
 - `make eco-fe` and `make eco-top` (and `eco-stage`): the ECO round of an
   ECO variant on its base (flow/lib/eco.rules.mk), after `make
   check-start-fe` (or `-top`, `-stage`) finds the base's hashes equal to
   flow/release-1.0.sha1; a partition's round also writes its views to
   build/flow/views/BLOCK/VARIANT, which the top's round and sign-off read.
-- `make signoff`: release 1.1. Builds the plain bases (both partitions,
-  then the top beside the front end's ECO round), the ECO variants, signs
-  off each level (an ECO variant with signoff/LEVEL_eco.toml, whose
+- `make signoff`: the default grade's release variants. Builds the plain
+  bases (both partitions, the front end's ECO round, then the top on the
+  release partitions), the ECO variants, signs off each level (an ECO variant with signoff/LEVEL_eco.toml, whose
   `[frozen]` takes the except list its round wrote), then the chain flush
-  and flat timing; `SIGNOFF_ARGS=--record` or `--release`. `make signoff
-  VARIANT=r4 TOP_VARIANT=t11` is release 1.0 from the plain flow. `make
+  and flat timing; `SIGNOFF_ARGS=--record` or `--release`. Releases 1.0
+  and 1.1 are built from their commits (ff66d90, 2ba1398), since their tops
+  are of the RTL before the reset mends. `make
   images-route ir-maps` draws the routed pictures and the IR maps.
 - `make handoff`: the hand-off views in build/handoff with MANIFEST.json;
   `make pin-plan`, `make bus-table FLAT_SOURCE=signoff` and `make
