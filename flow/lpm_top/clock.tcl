@@ -33,8 +33,7 @@ namespace eval top_clock {
   # Ports and the groups of the top's registers on their paths. Sign-off
   # holds these within 5% of the period of the mean of their clock; they are
   # moved where they are more than port_window from it at the slow corner.
-  # The resets' synchronisers are among them: in the first t13 the core
-  # reset's came 50.4 ps late at SS once extracted.
+  # The resets' synchronisers are among them, as their ports' registers.
   variable port_groups {result {res*} key {key*} ahb {ahb_*} scan {scan_in* scan_out*} reset {rst_n hresetn}}
   variable port_window 20.0
   variable port_tries 6
