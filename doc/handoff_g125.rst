@@ -4,15 +4,16 @@ Hand-off notes, speed grade g125
 These notes go to the NPU top with the views of the 1.25 GHz speed grade
 (release 1.2, ``SPEED_GRADE=g125``: ``clk`` at 800 ps in ``func``; Speed
 grade g125). The grade's levels are the stage g125, the front end g125e and
-the top g125e. They give the grade's views, flat timing, partition budgets,
+the top g125u. They give the grade's views, flat timing, partition budgets,
 pin plan and bus table. Where they say nothing, Hand-off notes (release 1.1)
 holds for the grade too: the flat timing's method and path groups, the
 form of the budgets and of the pin plan. Every table and figure here comes
-from the routed and signed-off databases of the grade as recorded in the
-working tree: stage g125 and front end g125e of run g125-route-1, top
-g125e of run g125-route-2, each with its sign-off's ``--record``, unless
-it names another run; the views and tables were made from them in the
-working tree (runs/g125-route-2/handoff/).
+from the routed and signed-off databases of the grade in the working
+tree: stage g125, front end g125e and top g125u, each signed off in run
+top-reset-1 (the partitions against their recorded figures, the top with
+``--record``), unless it names another run; the views and tables were
+made from them in the working tree in run g125-handoff-1
+(runs/g125-handoff-1/).
 The grade's release run has not yet passed (Releases, Release 1.2).
 
 Views
@@ -35,12 +36,12 @@ manifest check (``scripts/handoff.py check``) fails a manifest whose mode
 SDCs set another grade than its own (``make check-handoff``, case
 ``other_grade``).
 
-On the grade's databases the Liberty views' mean clock-to-output is 634.8 ps
-at SS and 373.2 ps at FF for ``lpm_top`` (release 1.1: 614.1 and 356.6),
+On the grade's databases the Liberty views' mean clock-to-output is 613.5 ps
+at SS and 360.2 ps at FF for ``lpm_top`` (release 1.1: 614.1 and 356.6),
 425.6 and 239.5 ps for ``lpm_fe`` and 451.4 and 250.2 ps for ``lpm_stage``
-(runs/g125-route-2/handoff/handoff.txt). As in release 1.1, the SS and FF SPEF of a
-level are one extraction, and no view was compared with the layout's own
-timing by a check of sign-off.
+(runs/g125-handoff-1/handoff/handoff.txt). As in release 1.1, the SS and
+FF SPEF of a level are one extraction, and no view was compared with the
+layout's own timing by a check of sign-off.
 
 Flat timing at 800 ps
 ---------------------
@@ -56,7 +57,7 @@ the grade's period: the top's SDC read with ``SPEED_GRADE=g125``, the
 grade's sign-off netlists and extraction (``build/signoff/LEVEL-g125``).
 
 Every hop closes at SS and FF in both modes. The least slack of each
-group, with its hop and corner, from runs/g125-route-2/flat_timing_*.tsv
+group, with its hop and corner, from runs/g125-handoff-1/flat_timing_*.tsv
 (``least_slack.py`` in runs/g125-route-2/handoff/ reads them):
 
 .. list-table:: Least slack by hop group, speed grade g125 (SS and FF)
@@ -68,64 +69,67 @@ group, with its hop and corner, from runs/g125-route-2/flat_timing_*.tsv
      - setup, ``shift``
      - hold, ``shift``
    * - ring
-     - +181.2 ps (``fe_s0``, SS)
-     - +44.6 ps (``s2_s3``, FF)
-     - +9381.2 ps (``fe_s0``, SS)
-     - +59.8 ps (``s2_s3``, FF)
+     - +194.1 ps (``fe_s0``, SS)
+     - +49.0 ps (``s2_s3``, FF)
+     - +9394.1 ps (``fe_s0``, SS)
+     - +64.2 ps (``s2_s3``, FF)
    * - return
-     - +224.7 ps (``s1_s0``, SS)
-     - +35.0 ps (``s0_fe``, FF)
-     - +9475.6 ps (``s1_s0``, SS)
-     - +55.4 ps (``s0_fe``, FF)
+     - +217.2 ps (``s0_fe``, SS)
+     - +41.1 ps (``s1_s0``, FF)
+     - +9480.8 ps (``s1_s0``, SS)
+     - +63.4 ps (``s0_fe``, FF)
    * - key
-     - +30.5 ps (``port_fe``, SS)
-     - +0.1 ps (``port_fe``, FF)
-     - +4121.6 ps (``port_fe``, SS)
-     - +14.3 ps (``port_fe``, FF)
+     - +23.8 ps (``port_fe``, SS)
+     - +2.8 ps (``port_fe``, FF)
+     - +4118.6 ps (``port_fe``, SS)
+     - +16.9 ps (``port_fe``, FF)
    * - result
-     - +91.8 ps (``top_port``, SS)
-     - +12.0 ps (``s3_top``, FF)
-     - +4261.1 ps (``top_port``, SS)
-     - +61.1 ps (``top_port``, FF)
+     - +116.7 ps (``top_port``, SS)
+     - +13.4 ps (``s3_top``, FF)
+     - +4286.1 ps (``top_port``, SS)
+     - +56.8 ps (``s3_top``, FF)
    * - config
-     - +134.3 ps (``top_s3``, SS)
-     - +46.4 ps (``top_s1``, FF)
-     - +9368.7 ps (``top_s3``, SS)
-     - +74.7 ps (``top_s2``, FF)
+     - +155.6 ps (``top_s3``, SS)
+     - +39.9 ps (``top_s1``, FF)
+     - +9376.9 ps (``top_s3``, SS)
+     - +80.9 ps (``top_s0``, FF)
    * - fence
-     - +74.8 ps (``fe_top``, SS)
-     - +93.4 ps (``fe_top``, FF)
-     - +9274.8 ps (``fe_top``, SS)
-     - +93.4 ps (``fe_top``, FF)
+     - +55.5 ps (``fe_top``, SS)
+     - +101.9 ps (``fe_top``, FF)
+     - +9255.5 ps (``fe_top``, SS)
+     - +101.9 ps (``fe_top``, FF)
    * - reset
-     - +56.7 ps (``top_s3``, SS)
-     - +140.1 ps (``top_s1``, FF)
-     - +9256.7 ps (``top_s3``, SS)
-     - +140.1 ps (``top_s1``, FF)
+     - +88.0 ps (``top_s3``, SS)
+     - +137.2 ps (``top_s1``, FF)
+     - +9288.0 ps (``top_s3``, SS)
+     - +137.2 ps (``top_s1``, FF)
    * - ahb
-     - +932.2 ps (``port_top``, SS)
-     - +17.5 ps (``port_top``, FF)
-     - +4037.0 ps (``top_port``, SS)
-     - +16.5 ps (``port_top``, FF)
+     - +893.9 ps (``top_port``, SS)
+     - +14.8 ps (``port_top``, FF)
+     - +3999.6 ps (``top_port``, SS)
+     - +28.3 ps (``port_top``, FF)
 
-The narrowest window is the key inputs': the three buffers of the top's
-ECO round at ``u_fe/clk`` bring the front end's registers to the top's
-mean clock arrival, against which the key ports' 400 ps count; that gave
-setup and took hold, and +0.1 ps of hold is left at FF from ``key0_vld``
-(Speed grade g125, ECO rounds). The worst path of the flat sessions outside
-the hop groups lies inside stage 3: setup +17.5 ps at SS, from a lane's
-node register into the enable of clock gate ``_19221_`` (the stage's own
-worst at sign-off, +2.5 ps, is ``cfg_vld`` into the enable of ``_19247_``,
-timed against its budget). The worst hold of the flat sessions is the key
-input's above.
+The narrowest window is the key inputs': the two buffers of the top's
+ECO round g125u at ``u_fe/clk`` (run top-reset-1) delay the front end's
+registers towards the top's mean clock arrival, against which the key
+ports' 400 ps count; that gives setup and takes hold, and +23.8 ps of
+setup at SS (``key0_vld`` into the enable of the front end's clock gate
+``_30851_``) and +2.8 ps of hold at FF from ``key0_vld`` are left. The
+worst path of the flat sessions outside the hop groups lies inside stage
+3: setup +17.5 ps at SS, from a lane's node register into the enable of
+clock gate ``_19221_`` (the stage's own worst at sign-off, +2.5 ps, is
+``cfg_vld`` into the enable of ``_19247_``, timed against its budget).
+The worst hold of the flat sessions is +0.5 ps at FF in both modes,
+inside the top, from ``u_queue.read_phase[1]`` into
+``u_queue.read_gray[0]``; the top's own sign-off finds the same path, at
++0.5 ps, its worst hold.
 
 Flat timing also judges the slew at every pin of the flat netlist against
 its Liberty limit, so that a net crossing a boundary is judged at its far
-end too (Design review, G6): the worst is 317.2 ps at SS (``u_fe/_21948_/A1``,
-inside the front end, where its own sign-off finds its worst), and no pin
-is over 320 ps in any session. Top g125e of run g125-route-1 failed it at
-stage 3's config input (the hold buffer behind ``cfg_wdata[11]``, 325.9
-ps); g125-route-2's round sized the five drivers of those wires up.
+end too (Design review, G6): the worst is 317.2 ps at SS and 315.2 ps at
+FF, both at ``u_fe/_21948_/A1``, inside the front end, where its own
+sign-off finds its worst, and no pin is over 320 ps in any session
+(runs/g125-handoff-1/flat_slew.txt).
 
 Partition budgets
 -----------------
@@ -135,20 +139,20 @@ each partition port (440 ps at 800 ps), in ``shift`` 55% of 10 ns, and on
 the ring and return hops a minimum input delay of 16.0 ps (2% of the
 period; 17.8 ps at 888.9 ps) and an output that must not leave before
 35.6 ps, as at release 1.1; the ring and return hops keep at least
-+35.0 ps of hold at FF flat (``s0_fe``), so neither minimum is passed on
-the grade's trees. The derivation is in Design review, row G4, from the flat timing
-of run g125-route-1: each ring and return hop has 181 to 345 ps of setup
-slack whole, so no hop needs more than its 55%, and the stage's tightest
-path inside the partition closes within its 45%. The key ports take the
-coprocessor's own 400 ps as in release 1.1. ``make budget-table
-SPEED_GRADE=g125`` writes the tables below from the grade's flat timing;
-here ``scripts/budget_table.py`` wrote them from the copies of run
-g125-route-2's flat tables in runs/g125-route-2, so that they name
++41.1 ps of hold at FF flat (``s1_s0``), so neither minimum is passed on
+the grade's trees. The derivation is in Design review, row G4: each ring
+and return hop has 194 to 339 ps of setup slack whole at SS, so no hop
+needs more than its 55%, and the stage's tightest path inside the
+partition closes within its 45%. The key ports take the coprocessor's own
+400 ps as in release 1.1. ``make budget-table SPEED_GRADE=g125`` writes
+the tables below from the grade's flat timing; here
+``scripts/budget_table.py`` wrote them from the copies of run
+g125-handoff-1's flat tables in runs/g125-handoff-1, so that they name
 committed files.
 
 .. BEGIN GENERATED BY scripts/budget_table.py
 
-Generated by ``scripts/budget_table.py`` from run g125-route-2 (stage g125, front end g125e, top g125e, FLAT_SOURCE=signoff), tables runs/g125-route-2/flat_timing_CORNER_MODE.tsv; do not edit by hand.
+Generated by ``scripts/budget_table.py`` from run g125-handoff-1 (stage g125, front end g125e, top g125u, FLAT_SOURCE=signoff), tables runs/g125-handoff-1/flat_timing_CORNER_MODE.tsv; do not edit by hand.
 
 .. list-table:: ``lpm_fe``: budgets and the margin flat timing leaves
    :header-rows: 1
@@ -165,50 +169,50 @@ Generated by ``scripts/budget_table.py`` from run g125-route-2 (stage g125, fron
      - 400.0 / 5500
      - 0
      - port_fe
-     - +30.5 / +4121.6
-     - +0.1 / +14.3
+     - +23.8 / +4118.6
+     - +2.8 / +16.9
    * - ``key*_crd``, ``key*_rdy``
      - out
      - 400.0 / 5500
      - 0
      - fe_port
-     - +107.0 / +4216.0
-     - +83.5 / +69.2
+     - +115.7 / +4220.8
+     - +81.8 / +67.7
    * - ``lane_out``
      - out
      - 440.0 (55%) / 5500
      - -35.6
      - fe_s0
-     - +181.2 / +9381.2
-     - +58.7 / +102.7
+     - +194.1 / +9394.1
+     - +51.2 / +95.2
    * - ``ret_in``
      - in
      - 440.0 (55%) / 5500
      - +16.0
      - s0_fe
-     - +228.8 / +9504.5
-     - +35.0 / +55.4
+     - +217.2 / +9492.9
+     - +43.1 / +63.4
    * - ``cfg_*``
      - in
      - 440.0 (55%) / 5500
      - 0
      - top_fe
-     - +163.4 / +9474.4
-     - +99.5 / +99.5
+     - +171.2 / +9476.7
+     - +106.1 / +106.1
    * - ``rst_n``
      - in
      - 440.0 (55%) / 5500
      - 0
      - top_fe
-     - +191.1 / +9391.1
-     - +177.7 / +177.7
+     - +206.0 / +9406.0
+     - +161.5 / +161.5
    * - ``fence_done``
      - out
      - 440.0 (55%) / 5500
      - 0
      - fe_top
-     - +74.8 / +9274.8
-     - +93.4 / +93.4
+     - +55.5 / +9255.5
+     - +101.9 / +101.9
 
 .. list-table:: ``lpm_stage``: budgets and the margin flat timing leaves
    :header-rows: 1
@@ -225,43 +229,43 @@ Generated by ``scripts/budget_table.py`` from run g125-route-2 (stage g125, fron
      - 440.0 (55%) / 5500
      - +16.0
      - fe_s0, s0_s1, s1_s2, s2_s3
-     - +181.2 / +9381.2
-     - +44.6 / +59.8
+     - +194.1 / +9394.1
+     - +49.0 / +64.2
    * - ``ring_out``
      - out
      - 440.0 (55%) / 5500
      - -35.6
      - s0_s1, s1_s2, s2_s3, s3_turn, s3_top
-     - +238.7 / +9495.4
-     - +12.0 / +59.8
+     - +259.7 / +9519.1
+     - +13.4 / +56.8
    * - ``ret_in``
      - in
      - 440.0 (55%) / 5500
      - +16.0
      - s3_turn, s3_s2, s2_s1, s1_s0
-     - +224.7 / +9475.6
-     - +42.8 / +79.5
+     - +229.9 / +9480.8
+     - +41.1 / +77.6
    * - ``ret_out``
      - out
      - 440.0 (55%) / 5500
      - -35.6
      - s3_s2, s2_s1, s1_s0, s0_fe
-     - +224.7 / +9475.6
-     - +35.0 / +55.4
+     - +217.2 / +9480.8
+     - +41.1 / +63.4
    * - ``cfg_*``
      - in
      - 440.0 (55%) / 5500
      - 0
      - top_s0, top_s1, top_s2, top_s3
-     - +134.3 / +9368.7
-     - +46.4 / +74.7
+     - +155.6 / +9376.9
+     - +39.9 / +80.9
    * - ``rst_n``
      - in
      - 440.0 (55%) / 5500
      - 0
      - top_s0, top_s1, top_s2, top_s3
-     - +56.7 / +9256.7
-     - +140.1 / +140.1
+     - +88.0 / +9288.0
+     - +137.2 / +137.2
 
 .. END GENERATED BY scripts/budget_table.py
 
@@ -275,17 +279,19 @@ hop pins on the east and west edges are where release 1.1 has them.
 
 ``make pin-plan SPEED_GRADE=g125`` checks the plan on the partitions' LEF
 views (by default those under the grade's plain top,
-``build/flow/lpm_top/views-g125``; the ECO round g125e moves no pin) and
-writes ``build/pin_plan-g125/pin_plan.rst``. On the views of front end
+``build/flow/lpm_top/views-g125``; the front end's ECO round g125e moves no
+pin) and writes ``build/pin_plan-g125/pin_plan.rst``. On the views of front end
 g125e and stage g125 all four hops hold, 672 pairs each, with no offset
-(runs/g125-route-1/handoff/pin_plan.txt). The generated tables of every
+(runs/g125-handoff-1/handoff/pin_plan.txt). The generated tables of every
 edge's pin groups are in Pin plan tables, speed grade g125
 (doc/pin_plan_g125.rst, a copy of the generated file). Against release
-1.1's views, the front end's ``cfg_vld``, ``cfg_addr`` and ``cfg_wdata``
-pins (70 pins) sit 0.5 to 1.5 um further west on the south edge, and every
-other pin of the three levels, each of ``lpm_top``'s 522 included, has the
-same layer and rectangle (the hand-off LEF abstracts of both grades
-compared pin by pin).
+1.1's partition views (front end r5, stage r4), the front end's
+``cfg_vld``, ``cfg_addr`` and ``cfg_wdata`` pins (70 pins) sit 0.5 to 1.5
+um further west on the south edge, and every other pin of both partitions
+has the same layer and rectangle; each of ``lpm_top``'s 522 pins has the
+same layer and rectangle in top g125u as in top t13 of grade g1125, the
+base of its round t14 (the partitions' LEF views and the tops' routed DEF
+compared pin by pin, runs/g125-handoff-1/pin_compare.txt).
 
 Bus table
 ---------
@@ -293,28 +299,28 @@ Bus table
 .. BEGIN GENERATED BY scripts/bus_table.py
 
 Generated by ``scripts/bus_table.py`` (``make bus-table STAGE_VARIANT=g125
-FE_VARIANT=g125e TOP_VARIANT=g125e FLAT_SOURCE=signoff``); do not edit by
+FE_VARIANT=g125e TOP_VARIANT=g125u FLAT_SOURCE=signoff``); do not edit by
 hand.
 
 Layout figures: ``scripts/bus_table.tcl`` on the front end's variant g125e
 (``build/flow/lpm_fe/results/asap7/lpm_fe/g125e/6_final.odb``), the stage's
 variant g125
 (``build/flow/lpm_stage/results/asap7/lpm_stage/g125/6_final.odb``) and the
-top's variant g125e
-(``build/flow/lpm_top/results/asap7/lpm_top/g125e/6_final.odb``), from the
+top's variant g125u
+(``build/flow/lpm_top/results/asap7/lpm_top/g125u/6_final.odb``), from the
 routed wires of each net.
 
 Flat timing: ``scripts/flat_timing.tcl``, FLAT_SOURCE=signoff, extracted
 parasitics, propagated clocks, at the slow (SS) and fast (FF) corners in the
 func and shift modes, tables
-``build/flat-g125/signoff/flat_timing_slow_func.tsv`` (2026-12-26 09:04),
-``build/flat-g125/signoff/flat_timing_slow_shift.tsv`` (2026-12-26 09:05),
-``build/flat-g125/signoff/flat_timing_fast_func.tsv`` (2026-12-26 09:07),
-``build/flat-g125/signoff/flat_timing_fast_shift.tsv`` (2026-12-26 09:08), on
+``build/flat-g125/signoff/flat_timing_slow_func.tsv`` (2026-12-26 23:38),
+``build/flat-g125/signoff/flat_timing_slow_shift.tsv`` (2026-12-26 23:40),
+``build/flat-g125/signoff/flat_timing_fast_func.tsv`` (2026-12-26 23:42),
+``build/flat-g125/signoff/flat_timing_fast_shift.tsv`` (2026-12-26 23:44), on
 the netlists ``build/signoff/lpm_top-g125/layout/final.v``,
 ``build/signoff/lpm_fe-g125/layout/final.v``,
 ``build/signoff/lpm_stage-g125/layout/final.v``, exported by the sign-off from
-``build/flow/lpm_top/results/asap7/lpm_top/g125e/6_final.odb``,
+``build/flow/lpm_top/results/asap7/lpm_top/g125u/6_final.odb``,
 ``build/flow/lpm_fe/results/asap7/lpm_fe/g125e/6_final.odb``,
 ``build/flow/lpm_stage/results/asap7/lpm_stage/g125/6_final.odb``.
 
@@ -346,190 +352,190 @@ to a capturing register, 0 from a register to a port.
      - M4, M3, M2, M5, M6 (in the top M4)
      - launch 672 u_fe/u_arb.lane_out[] (668), u_fe/u_arb.issue_vld[] (4) at x 88.3 to 99.3, y 49.3 to 111.9; capture 668 u_stage0/ring_r[] (360), u_stage0/g_lane[].lane_nibbles[] (256) and 2 other groups at x 110.3 to 121.6, y 54.1 to 108.7
      - 71.7 um, net ring_in[532] in u_stage0, 1 sink; 4 to 10 buffers a path, BUFx2_R 2021, BUFx2_L 1360
-     - 181.2
-     - 444.0
-     - 122.3
-     - 58.7
+     - 194.1
+     - 452.0
+     - 110.7
+     - 51.2
      - 1 (8 of 676 paths end at logic or a clock gate, not counted); specification 1
    * - Ring, stage 0 to 1
      - M4, M3, M2, M5 (in the top M4)
      - launch 672 u_stage0/ring_out[] (672) at x 214.4 to 225.0, y 54.1 to 108.7; capture 668 u_stage1/ring_r[] (360), u_stage1/g_lane[].lane_nibbles[] (256) and 2 other groups at x 236.4 to 247.8, y 54.1 to 108.7
      - 40.5 um, net ring_in[19] in u_stage1, 1 sink; 4 to 10 buffers a path, BUFx2_R 2626, BUFx2_L 1352
-     - 344.3
-     - 532.6
-     - 102.2
-     - 53.6
+     - 338.6
+     - 528.6
+     - 107.5
+     - 57.0
      - 1 (8 of 676 paths end at logic or a clock gate, not counted); specification 1
    * - Ring, stage 1 to 2
      - M4, M3, M2, M5 (in the top M4)
      - launch 672 u_stage1/ring_out[] (672) at x 340.5 to 351.1, y 54.1 to 108.7; capture 668 u_stage2/ring_r[] (360), u_stage2/g_lane[].lane_nibbles[] (256) and 2 other groups at x 362.6 to 373.9, y 54.1 to 108.7
      - 40.5 um, net ring_in[19] in u_stage2, 1 sink; 4 to 10 buffers a path, BUFx2_R 2626, BUFx2_L 1352
-     - 319.3
-     - 530.6
-     - 128.9
-     - 56.7
+     - 319.1
+     - 530.8
+     - 129.2
+     - 56.3
      - 1 (8 of 676 paths end at logic or a clock gate, not counted); specification 1
    * - Ring, stage 2 to 3
      - M4, M3, M2, M5 (in the top M4)
      - launch 672 u_stage2/ring_out[] (672) at x 466.6 to 477.3, y 54.1 to 108.7; capture 668 u_stage3/ring_r[] (360), u_stage3/g_lane[].lane_nibbles[] (256) and 2 other groups at x 488.7 to 500.1, y 54.1 to 108.7
      - 40.5 um, net ring_in[19] in u_stage3, 1 sink; 4 to 10 buffers a path, BUFx2_R 2626, BUFx2_L 1352
-     - 338.5
-     - 542.2
-     - 112.1
-     - 44.6
+     - 333.6
+     - 538.1
+     - 117.4
+     - 49.0
      - 1 (8 of 676 paths end at logic or a clock gate, not counted); specification 1
    * - Turn, stage 3 ring-out to return
-     - M6, M4, M5, M2, M3, M7 (in the top M5, M3, M7, M4, M6, M2)
+     - M6, M4, M3, M5, M2, M7 (in the top M5, M3, M7, M4, M6, M2)
      - launch 672 u_stage3/ring_out[] (672) at x 592.8 to 603.4, y 54.1 to 108.7; capture 668 u_stage3/ret_out[] (668) at x 488.6 to 498.6, y 16.9 to 146.2
      - 192.0 um, net net120 in u_stage3, 1 sink; 3 to 7 buffers a path, BUFx2_R 1061, BUFx2_L 677
-     - 323.4
-     - 514.2
-     - 137.4
-     - 72.5
+     - 315.8
+     - 514.0
+     - 141.7
+     - 73.6
      - 1 (8 of 676 paths end at logic or a clock gate, not counted); specification 1
    * - Return, stage 3 to 2
      - M6, M4, M2, M3, M5 (in the top M6)
      - launch 672 u_stage3/ret_out[] (672) at x 488.6 to 498.6, y 16.9 to 146.2; capture 668 u_stage2/ret_out[] (668) at x 362.4 to 372.5, y 16.9 to 146.2
      - 192.0 um, net net120 in u_stage2, 1 sink; 3 to 7 buffers a path, BUFx2_R 977, BUFx2_L 677
-     - 234.5
-     - 471.1
-     - 96.3
-     - 54.5
+     - 239.8
+     - 475.4
+     - 91.4
+     - 50.3
      - 1 (8 of 676 paths end at logic or a clock gate, not counted); specification 1
    * - Return, stage 2 to 1
      - M6, M4, M2, M3, M5 (in the top M6)
      - launch 672 u_stage2/ret_out[] (672) at x 362.4 to 372.5, y 16.9 to 146.2; capture 668 u_stage1/ret_out[] (668) at x 236.3 to 246.3, y 16.9 to 146.2
      - 192.0 um, net net120 in u_stage1, 1 sink; 3 to 7 buffers a path, BUFx2_R 977, BUFx2_L 677
-     - 251.3
-     - 483.2
-     - 76.9
-     - 42.8
+     - 251.6
+     - 482.8
+     - 76.7
+     - 43.0
      - 1 (8 of 676 paths end at logic or a clock gate, not counted); specification 1
    * - Return, stage 1 to 0
      - M6, M4, M2, M3, M5 (in the top M6)
      - launch 672 u_stage1/ret_out[] (672) at x 236.3 to 246.3, y 16.9 to 146.2; capture 668 u_stage0/ret_out[] (668) at x 110.1 to 120.2, y 16.9 to 146.2
      - 192.0 um, net net120 in u_stage0, 1 sink; 3 to 7 buffers a path, BUFx2_R 977, BUFx2_L 677
-     - 224.7
-     - 479.9
-     - 102.5
-     - 45.1
+     - 229.9
+     - 483.3
+     - 96.9
+     - 41.1
      - 1 (8 of 676 paths end at logic or a clock gate, not counted); specification 1
    * - Return, stage 0 to front end
      - M3, M6, M5, M4, M2 (in the top M6)
      - launch 672 u_stage0/ret_out[] (672) at x 110.1 to 120.2, y 16.9 to 146.2; capture 668 u_fe/u_side0.push_rec[] (142), u_fe/u_side1.push_rec[] (142) and 6 other groups at x 88.3 to 100.1, y 19.8 to 144.6
      - 76.2 um, net ret_in[284] in u_fe, 1 sink; 4 to 10 buffers a path, BUFx2_R 2918, BUFx2_L 1352
-     - 228.8
-     - 510.0
-     - 113.2
-     - 35.0
+     - 217.2
+     - 502.5
+     - 126.1
+     - 43.1
      - 1 (8 of 676 paths end at logic or a clock gate, not counted); specification 1
    * - Key ports, in
-     - M3, M4, M2, M5, M6 (in the top M4, M2, M3)
+     - M3, M4, M2, M5, M6 (in the top M2, M4, M3)
      - launch at the ports; capture 288 u_fe/u_port0.in_q[] (144), u_fe/u_port1.in_q[] (144) at x 6.4 to 13.9, y 58.4 to 107.0
-     - 19.8 um, net net1224 in u_fe, 2 sinks; 4 to 7 buffers a path, BUFx2_R 1305, BUFx2_L 559
-     - 30.5
-     - 200.6
-     - 55.7
-     - 0.1
+     - 19.8 um, net net1224 in u_fe, 2 sinks; 4 to 7 buffers a path, BUFx2_R 1305, BUFx2_L 569
+     - 23.8
+     - 197.8
+     - 58.1
+     - 2.8
      - 1 (4 of 292 paths end at logic or a clock gate, not counted); specification 1
    * - Key credits and ready, out
      - M3, M4, M2, M5 (in the top M2, M4, M3)
      - launch 3 u_fe/u_port0.key_crd (1), u_fe/u_port1.key_rdy (1) and 1 other group at x 13.4 to 17.1, y 69.8 to 79.8; capture at the ports
      - 38.2 um, net net1902 in u_fe, 9 sinks; 3 to 4 buffers a path, BUFx2_L 9, INVx1_R 2
-     - 107.0
-     - 214.3
-     - 129.8 (shift)
-     - 69.2 (shift)
+     - 115.7
+     - 218.2
+     - 125.9 (shift)
+     - 67.7 (shift)
      - 0
    * - Result lanes, stage 3 to result registers
-     - M3, M4, M2, M5, M6, M7 (in the top M3, M5, M4, M2, M6, M7)
-     - launch 144 u_stage3/ring_out[] (144) at x 593.1 to 602.9, y 54.7 to 101.1; capture 96 g_result[].u_result.res_leaf[] (56), g_result[].u_result.res_tag[] (40) at x 609.1 to 611.9, y 27.4 to 77.9
-     - 64.1 um, net ring_out[19] in u_stage3, 1 sink; 2 to 6 buffers a path, BUFx2_R 437, INVx1_R 252
-     - 238.7
-     - 516.6
-     - 69.4
-     - 12.0
+     - M3, M5, M4, M2, M6 (in the top M3, M5, M4, M6, M2, M7)
+     - launch 144 u_stage3/ring_out[] (144) at x 593.1 to 602.9, y 54.7 to 101.1; capture 96 g_result[].u_result.res_leaf[] (56), g_result[].u_result.res_tag[] (40) at x 609.3 to 611.6, y 27.7 to 75.7
+     - 77.5 um, net ring_out[510] in u_stage3, 1 sink; 2 to 6 buffers a path, BUFx2_R 341, INVx1_R 252
+     - 259.7
+     - 526.9
+     - 49.1
+     - 13.4
      - 1 (156 of 252 paths end at logic or a clock gate, not counted); specification 1
    * - Result lanes, registers to east port
      - M3, M2, M5, M4 (in the top M3, M2, M5, M4)
-     - launch 116 g_result[].u_result.res_leaf[] (56), g_result[].u_result.res_tag[] (40) and 2 other groups at x 578.7 to 611.9, y 12.3 to 77.9; capture at the ports
-     - 59.0 um, net net1360 in the top, 2 sinks; 2 to 3 buffers a path, INVx1_R 116, BUFx2_L 116
-     - 91.8
-     - 196.6
-     - 91.6
-     - 51.3
+     - launch 116 g_result[].u_result.res_leaf[] (56), g_result[].u_result.res_tag[] (40) and 2 other groups at x 581.8 to 612.5, y 12.6 to 75.7; capture at the ports
+     - 47.2 um, net _0097_ in the top, 2 sinks; 2 to 2 buffers a path, INVx1_R 116, BUFx2_L 116
+     - 116.7
+     - 216.8
+     - 87.4
+     - 43.1
      - 0
    * - Config trunk to stations
      - M2, M4, M6, M3 (in the top M2, M4, M6, M3)
-     - launch 79 trunk_cmd[] (79) at x 272.7 to 348.6, y 4.7 to 11.7; capture 400 station_wdata[] (320), station_addr[] (75) and 1 other group at x 82.2 to 477.1, y 8.2 to 12.3
-     - 222.4 um, net trunk_cmd[17] in the top, 4 sinks; 1 to 6 buffers a path, INVx3_R 390, BUFx2_R 280
+     - launch 79 trunk_cmd[] (79) at x 272.9 to 357.9, y 5.5 to 12.0; capture 400 station_wdata[] (320), station_addr[] (75) and 1 other group at x 82.8 to 481.1, y 8.0 to 12.6
+     - 227.9 um, net trunk_cmd[58] in the top, 4 sinks; 1 to 9 buffers a path, INVx3_R 390, BUFx2_R 380
      - not a hop of the flat timing
      - not a hop of the flat timing
      - not a hop of the flat timing
      - not a hop of the flat timing
      - 1 (5 of 400 paths end at logic or a clock gate, not counted)
    * - Config station to front end
-     - M4, M2, M3, M5, M6 (in the top M4, M2, M3, M6, M5)
-     - launch 35 station_wdata[] (28), station_addr[] (6) and 1 other group at x 82.2 to 145.0, y 10.1 to 12.0; capture 34 u_fe/cfg_root_q[] (28), u_fe/cfg_entry_q[] (4) and 1 other group at x 47.0 to 50.4, y 63.0 to 68.2
-     - 63.8 um, net cfg_addr[3] in u_fe, 1 sink; 3 to 5 buffers a path, BUFx2_R 104, INVx1_R 36
-     - 163.4
-     - 461.4
-     - 219.3
-     - 99.5
+     - M4, M2, M3, M5 (in the top M4, M2, M3, M5, M6)
+     - launch 35 station_wdata[] (28), station_addr[] (6) and 1 other group at x 82.8 to 141.7, y 9.9 to 12.6; capture 34 u_fe/cfg_root_q[] (28), u_fe/cfg_entry_q[] (4) and 1 other group at x 47.0 to 50.4, y 63.0 to 68.2
+     - 62.2 um, net _0296_ in the top, 2 sinks; 3 to 5 buffers a path, BUFx2_R 104, INVx1_R 36
+     - 171.2
+     - 462.6
+     - 219.8
+     - 106.1
      - 1 (2 of 36 paths end at logic or a clock gate, not counted)
    * - Config station to stage 0
      - M3, M4, M2, M5, M6 (in the top M4, M2, M3, M5, M6)
-     - launch 80 station_wdata[] (64), station_addr[] (15) and 1 other group at x 162.7 to 198.3, y 8.2 to 12.3; capture 79 u_stage0/cfg_wdata_q[] (64), u_stage0/cfg_addr_q[] (15) at x 137.7 to 217.9, y 17.7 to 83.8
-     - 101.7 um, net cfg_wdata[15] in u_stage0, 1 sink; 2 to 7 buffers a path, BUFx2_R 272, INVx1_R 81
-     - 249.9
-     - 502.9
-     - 144.3
-     - 74.7
+     - launch 80 station_wdata[] (64), station_addr[] (15) and 1 other group at x 161.4 to 186.2, y 8.0 to 12.0; capture 79 u_stage0/cfg_wdata_q[] (64), u_stage0/cfg_addr_q[] (15) at x 137.7 to 217.9, y 17.7 to 83.8
+     - 101.2 um, net cfg_wdata[15] in u_stage0, 1 sink; 2 to 7 buffers a path, BUFx2_R 272, INVx1_R 81
+     - 279.4
+     - 506.8
+     - 139.3
+     - 77.8
      - 1 (2 of 81 paths end at logic or a clock gate, not counted)
    * - Config station to stage 1
-     - M3, M2, M4, M5, M6 (in the top M4, M3, M2, M5)
-     - launch 80 station_wdata[] (64), station_addr[] (15) and 1 other group at x 266.9 to 296.1, y 8.5 to 12.0; capture 79 u_stage1/cfg_wdata_q[] (64), u_stage1/cfg_addr_q[] (15) at x 263.8 to 344.0, y 17.7 to 83.8
-     - 103.6 um, net cfg_wdata[15] in u_stage1, 1 sink; 2 to 7 buffers a path, BUFx2_R 272, INVx1_R 81
-     - 292.4
-     - 488.9
-     - 105.4
-     - 46.4
+     - M3, M4, M2, M5, M6 (in the top M4, M3, M2, M5, M6)
+     - launch 80 station_wdata[] (64), station_addr[] (15) and 1 other group at x 267.1 to 292.0, y 8.0 to 12.0; capture 79 u_stage1/cfg_wdata_q[] (64), u_stage1/cfg_addr_q[] (15) at x 263.8 to 344.0, y 17.7 to 83.8
+     - 102.8 um, net cfg_wdata[15] in u_stage1, 1 sink; 2 to 7 buffers a path, BUFx2_R 272, INVx1_R 81
+     - 227.2
+     - 437.1
+     - 100.2
+     - 39.9
      - 1 (2 of 81 paths end at logic or a clock gate, not counted)
    * - Config station to stage 2
-     - M3, M4, M2, M5, M6 (in the top M4, M2, M3, M5, M6)
-     - launch 80 station_wdata[] (64), station_addr[] (15) and 1 other group at x 392.3 to 419.0, y 9.0 to 12.3; capture 79 u_stage2/cfg_wdata_q[] (64), u_stage2/cfg_addr_q[] (15) at x 390.0 to 470.2, y 17.7 to 83.8
-     - 99.9 um, net net53 in u_stage2, 2 sinks; 2 to 7 buffers a path, BUFx2_R 272, INVx1_R 81
-     - 277.9
-     - 509.0
-     - 130.3
-     - 74.7
+     - M3, M2, M4, M5, M6 (in the top M2, M4, M3, M5, M6)
+     - launch 80 station_wdata[] (64), station_addr[] (15) and 1 other group at x 394.9 to 416.4, y 9.0 to 12.0; capture 79 u_stage2/cfg_wdata_q[] (64), u_stage2/cfg_addr_q[] (15) at x 390.0 to 470.2, y 17.7 to 83.8
+     - 102.8 um, net cfg_wdata[15] in u_stage2, 1 sink; 2 to 7 buffers a path, BUFx2_R 272, INVx1_R 81
+     - 273.1
+     - 495.3
+     - 137.9
+     - 69.8
      - 1 (2 of 81 paths end at logic or a clock gate, not counted)
    * - Config station to stage 3
-     - M2, M4, M3, M5, M6 (in the top M2, M4, M3, M5, M6)
-     - launch 80 station_wdata[] (64), station_addr[] (15) and 1 other group at x 430.0 to 477.1, y 9.9 to 12.3; capture 79 u_stage3/cfg_wdata_q[] (64), u_stage3/cfg_addr_q[] (15) at x 516.1 to 596.3, y 17.7 to 83.8
-     - 145.2 um, net cfg_wdata[15] in u_stage3, 1 sink; 2 to 7 buffers a path, BUFx2_R 272, BUFx2_L 84
-     - 134.3
-     - 440.3
-     - 261.7
-     - 132.3
+     - M2, M4, M3, M5, M6 (in the top M2, M4, M3, M6, M5)
+     - launch 80 station_wdata[] (64), station_addr[] (15) and 1 other group at x 438.3 to 481.1, y 10.4 to 12.3; capture 79 u_stage3/cfg_wdata_q[] (64), u_stage3/cfg_addr_q[] (15) at x 516.1 to 596.3, y 17.7 to 83.8
+     - 139.6 um, net cfg_addr[3] in u_stage3, 1 sink; 2 to 8 buffers a path, BUFx2_R 272, BUFx2_L 84
+     - 155.6
+     - 444.4
+     - 271.0
+     - 141.7
      - 1 (2 of 81 paths end at logic or a clock gate, not counted)
    * - AHB-Lite, in
      - M4, M3, M2, M5, M6 (in the top M4, M3, M2, M5, M6)
-     - launch at the ports; capture 15 u_ahb.data_address[] (14), u_ahb.data_write (1) at x 296.5 to 310.1, y 0.9 to 2.6
-     - 22.6 um, net net1045 in the top, 3 sinks; 1 to 3 buffers a path, BUFx2_R 159, BUFx12f_L 130
-     - 932.2
-     - 1131.1
-     - 42.4
-     - 16.5 (shift)
+     - launch at the ports; capture 15 u_ahb.data_address[] (14), u_ahb.data_write (1) at x 293.6 to 303.3, y 0.9 to 2.3
+     - 24.9 um, net net1044 in the top, 3 sinks; 1 to 4 buffers a path, BUFx2_R 222, BUFx12f_L 130
+     - 917.1
+     - 1119.3
+     - 35.0
+     - 14.8
      - 1 (123 of 138 paths end at logic or a clock gate, not counted)
    * - AHB-Lite, out
-     - M2, M5, M4, M3, M6 (in the top M2, M5, M4, M3, M6)
+     - M4, M3, M5, M2 (in the top M4, M3, M5, M2)
      - launch at logic; capture at the ports
-     - 19.0 um, net net872 in the top, 1 sink; 0 to 1 buffers a path, BUFx2_L 11
-     - 946.7
-     - 1124.3
-     - 123.6
-     - 60.8
+     - 14.9 um, net net878 in the top, 1 sink; 0 to 2 buffers a path, BUFx2_L 11, INVx1_R 2
+     - 893.9
+     - 1092.9
+     - 86.5 (shift)
+     - 41.1 (shift)
      - through logic (34 of 34 paths end at logic or a clock gate, not counted)
 
 Latency, with the cycles measured on the layout for each bus hop and the
@@ -599,12 +605,12 @@ pins that reach no cell:
      - 0
    * - Turn, stage 3 ring-out to return
      - 672
-     - 15901
-     - 15563
-     - 19606
-     - 16196
-     - 49949
-     - 3881
+     - 15908
+     - 16490
+     - 19620
+     - 16352
+     - 49889
+     - 3573
      - 0
    * - Return, stage 3 to 2
      - 672
@@ -644,9 +650,9 @@ pins that reach no cell:
      - 0
    * - Key ports, in
      - 290
-     - 1703
-     - 3491
-     - 2946
+     - 1745
+     - 3472
+     - 2903
      - 381
      - 242
      -
@@ -662,93 +668,93 @@ pins that reach no cell:
      - 0
    * - Result lanes, stage 3 to result registers
      - 144
-     - 1025
-     - 4636
-     - 1141
-     - 999
-     - 238
-     - 141
+     - 879
+     - 4103
+     - 1273
+     - 1407
+     - 332
+     - 67
      - 528
    * - Result lanes, registers to east port
      - 116
-     - 510
-     - 2236
-     - 103
-     - 323
+     - 487
+     - 2187
+     - 98
+     - 279
      -
      -
      - 0
    * - Config trunk to stations
      - 400
-     - 11583
-     - 1511
-     - 9382
-     - 166
-     - 4263
-     -
+     - 10449
+     - 1418
+     - 10290
+     - 236
+     - 5929
+     - 0
      - 0
    * - Config station to front end
      - 35
-     - 1264
-     - 1243
-     - 1864
-     - 891
-     - 102
+     - 1423
+     - 1233
+     - 1728
+     - 885
+     - 47
      -
      - 46
    * - Config station to stage 0
      - 80
-     - 1361
-     - 2127
-     - 1467
-     - 892
-     - 566
+     - 1277
+     - 2128
+     - 1352
+     - 885
+     - 546
      -
      - 1
    * - Config station to stage 1
      - 80
-     - 1175
-     - 2135
-     - 1167
-     - 858
-     - 487
+     - 1164
+     - 2163
+     - 1245
+     - 868
+     - 494
      -
      - 1
    * - Config station to stage 2
      - 80
-     - 1201
-     - 2112
-     - 1251
-     - 875
-     - 513
+     - 1305
+     - 2146
+     - 1248
+     - 852
+     - 507
      -
      - 1
    * - Config station to stage 3
      - 80
-     - 4875
-     - 2356
-     - 4361
-     - 933
-     - 567
-     -
+     - 4345
+     - 2343
+     - 4098
+     - 926
+     - 698
+     - 0
      - 1
    * - AHB-Lite, in
      - 56
-     - 298
-     - 303
-     - 508
-     - 96
+     - 318
+     - 439
+     - 584
+     - 102
      - 36
-     -
+     - 0
      - 1
    * - AHB-Lite, out
      - 34
-     - 53
-     - 38
-     - 40
-     - 41
-     - 8
-     -
+     - 21
+     - 35
+     - 83
+     - 31
+     - 0
+     - 0
      - 0
 
 .. END GENERATED BY scripts/bus_table.py

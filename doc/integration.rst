@@ -314,53 +314,58 @@ Speed grade g125
 
 The 1.25 GHz grade of release 1.2 (``SPEED_GRADE=g125``; Speed grade g125)
 is the same block at a faster core clock: stage g125, front end g125e and
-top g125e, with their views in ``build/handoff-g125`` and their notes in
+top g125u, with their views in ``build/handoff-g125`` and their notes in
 Hand-off notes, speed grade g125. Everything above holds for the grade but
-what this section gives. Figures come from the grade's recorded runs
-(the sign-off with ``--record`` of stage g125 and front end g125e in run
-g125-route-1 and of top g125e in run g125-route-2) unless they name
-another run; the grade's release run has not yet passed (Releases,
-Release 1.2).
+what this section gives. Figures come from the grade's recorded runs (the
+sign-off of all three levels in run top-reset-1, the partitions against
+their recorded figures and the top with ``--record``, and the hand-off,
+flat timing and drop maps made from those databases in run
+g125-handoff-1) unless they name another run; the grade's release run has
+not yet passed (Releases, Release 1.2).
 
 **What is the same.** The outline (615.600 x 150.144 um), every pin of
-``lpm_top`` (the grade's abstract LEF has each of its 522 pins on the same
-layer and rectangle as release 1.1's), the layers (M1 to M7 for signals, M8
-and M9 supply only), ``hclk`` at 2.5 ns, ``shift`` at 10 ns on both clocks,
-the resets, the seven scan chains with their lengths and inversions (623,
-713, 6,148 and 3,811 flops), the port budgets in ps (400 ps on the key
-ports, 445 ps on the results, 1100 ps on the AHB-Lite port, 5500 ps in
-``shift``), the latency in cycles (pass 23, IPv4 43 from port to result)
-and the interfaces at the boundary.
+``lpm_top`` (each of its 522 pins has the same layer and rectangle in top
+g125u as in top t13, the base of grade g1125's round t14; run
+g125-handoff-1), the layers (M1 to M7 for signals, M8 and M9 supply only),
+``hclk`` at 2.5 ns, ``shift`` at 10 ns on both clocks, the resets, the
+seven scan chains and the partitions' chain lengths and inversions (6,148
+and 3,811 flops), the port budgets in ps (400 ps on the key ports, 445 ps
+on the results, 1100 ps on the AHB-Lite port, 5500 ps in ``shift``), the
+latency in cycles (pass 23, IPv4 43 from port to result) and the
+interfaces at the boundary.
 
 **Clocks.** ``clk`` at 800 ps (1.25 GHz) in ``func``, uncertainty 27 / 8 ps
 as at 1.125 GHz. Sign-off holds every register on a port path within 5% of
 the period of the mean, 40.0 ps for ``clk``; the top's sign-off measured
-25.8 ps on ``clk`` and 20.5 ps on ``hclk``. Insertion delay from each clock
+27.9 ps on ``clk`` and 16.2 ps on ``hclk``. Insertion delay from each clock
 port to the top's own registers (least / mean / most, ps), from the final
-report of top g125e (runs/g125-route-2/handoff/top_clock_arrival.txt):
+report of top g125u (runs/g125-handoff-1/handoff/top_clock_arrival.txt):
 
 =========  =========================  =========================
 clock      SS                         FF
 =========  =========================  =========================
-``clk``    419.0 / 468.1 / 498.9      252.1 / 293.4 / 319.7
-``hclk``   162.3 / 176.7 / 197.1      89.3 / 99.1 / 110.6
+``clk``    411.3 / 456.8 / 537.1      249.6 / 288.2 / 346.6
+``hclk``   163.5 / 179.8 / 210.3      90.0 / 100.9 / 120.1
 =========  =========================  =========================
 
 The NPU balances the ``clk`` pin against its own key and result registers
 as a sink of the mean insertion delay above, as under Clocks. The grade's
-top holds the front end's clock pin behind three buffers of its ECO round,
-which bring the front end's registers to the top's mean (Speed grade g125,
-ECO rounds); the NPU sees only the mean.
+top holds the front end's clock pin behind two buffers of its ECO round
+g125u, which delay the front end's registers towards the top's mean (run
+top-reset-1); the NPU sees only the mean.
 
 **Scan ports** keep 55% of their clock's period outside: 440 ps on ``clk``
 in ``func`` at the grade (489 ps at 1.125 GHz), 1375 ps on ``hclk``, 5500 ps
-in ``shift``.
+in ``shift``. The chains of top g125u are 624 flops on ``clk`` (chain 0,
+not inverted) and 717 on ``hclk`` (chain 1, inverted); every chain of the
+three levels flushes on the grade's routed netlists (run top-reset-1, its
+own checks).
 
 **Power.** At TT on the workload run, from the top's sign-off of the grade:
-334.1 mW, 477 mA at 0.7 V; 332.6 mW are the partitions' (the front end
-108.9 mW and each stage 55.93 mW, each from its own run) and 1.50 mW the
-top's own cells (internal 0.96, switching 0.53, leakage 0.01 mW; its clock
-network 1.26 mW).
+334.2 mW, 477 mA at 0.7 V; 332.6 mW are the partitions' (the front end
+108.9 mW and each stage 55.92 mW, each from its own run) and 1.59 mW the
+top's own cells (internal 1.00, switching 0.57, leakage 0.01 mW; its clock
+network 1.36 mW).
 
 **Bumps.** The grade takes bump rows 18.9 um apart instead of 37.8 um
 (Top-level floorplan, Bumps; Speed grade g125, Power grid):
@@ -395,9 +400,9 @@ supply network.
 30 views with their sha256 in ``build/handoff-g125/MANIFEST.json`` (speed
 grade g125), its check passing; each mode SDC sets the grade before it
 sources the constraints. The Liberty views' mean clock-to-output is
-634.8 ps at SS and 373.2 ps at FF for ``lpm_top``, 425.6 and
+613.5 ps at SS and 360.2 ps at FF for ``lpm_top``, 425.6 and
 239.5 ps for ``lpm_fe`` and 451.4 and 250.2 ps for ``lpm_stage``
-(runs/g125-route-2/handoff/handoff.txt).
+(runs/g125-handoff-1/handoff/handoff.txt).
 
 What was not checked
 --------------------
@@ -439,9 +444,11 @@ What was not checked
   timing by a check of sign-off (its ``rebuilt`` check lists none). The
   same holds for the grade's views (``build/handoff-g125``).
 * The grade's margins are small at a few places: the stage's setup +2.5 ps
-  and hold +3.2 ps, the top's hold +0.9 ps, the key inputs' hold in flat
-  timing +0.1 ps at FF, and the front end's worst slew 317.3 ps against
-  320 ps (Speed grade g125, Results).
+  and hold +3.2 ps, the top's hold +0.5 ps at FF (``u_queue.read_phase[1]``
+  into ``u_queue.read_gray[0]``, the worst hold of flat timing too), the
+  key inputs' hold in flat timing +2.8 ps at FF, and the front end's worst
+  slew 317.3 ps against 320 ps (the sign-off of run top-reset-1, the flat
+  timing of run g125-handoff-1).
 * Slew at the far end of a net that crosses a boundary is judged only by
   the project's flat timing, not by sign-off, which judges each level's
   own pins while a partition assumes its SDC's driving cell at its inputs

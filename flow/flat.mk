@@ -89,7 +89,10 @@ flat-timing-all: $(flat_inputs)
 #   make bus-table VARIANT=r4 TOP_VARIANT=t11 FLAT_SOURCE=signoff
 #
 # check-bus-table runs the generator on good input into a copy of the notes,
-# then on each bad case of tests/cases/bus_table, where it must stop.
+# then on each bad case of tests/cases/bus_table, where it must stop. The
+# timing cases are copied into the check folder first, so that the
+# generator's own test (a flat timing table older than a netlist is stale)
+# passes them on to the test that the case is for, whatever the clone's dates.
 bus_variant = $(call level_variant,$(1))
 bus_results = $(call level_results,$(1))
 bus_database = $(firstword $(wildcard $(call bus_results,$(1))/6_final.odb) $(call bus_results,$(1))/3_place.odb)
@@ -127,10 +130,11 @@ check-bus-table:
 	  fi; \
 	  echo "ok   bus_table stops on $$case: $$(cat $(FLAT)/bus/check/stderr)"; \
 	}; \
+	cp $(BUS_CASES)/truncated_mid_line.tsv $(BUS_CASES)/truncated_at_line.tsv $(FLAT)/bus/check/; \
 	case=truncated_mid_line.tsv want="unparsed line"; \
-	  check $(call bus_python,--timing $(BUS_CASES)/truncated_mid_line.tsv $(wordlist 2,4,$(bus_timing))); \
+	  check $(call bus_python,--timing $(FLAT)/bus/check/truncated_mid_line.tsv $(wordlist 2,4,$(bus_timing))); \
 	case=truncated_at_line.tsv want="the flat timing has no"; \
-	  check $(call bus_python,--timing $(BUS_CASES)/truncated_at_line.tsv $(wordlist 2,4,$(bus_timing))); \
+	  check $(call bus_python,--timing $(FLAT)/bus/check/truncated_at_line.tsv $(wordlist 2,4,$(bus_timing))); \
 	case=missing_timing.tsv want="cannot read"; \
 	  check $(call bus_python,--timing $(BUS_CASES)/missing_timing.tsv $(wordlist 2,4,$(bus_timing))); \
 	case=layout_short_path.tsv want="unparsed line"; \
