@@ -33,7 +33,7 @@ stage-eco-1,lpm_stage,ECO round stopped (559 routing violations),7.8 (unextracte
 fe-route-2,lpm_fe,routed and filled; SIGNOFF PASS,15.3,0.0,4.2,0,0,7594.3,60.9
 top-route-1,lpm_top,routed and filled (t8),72.0,0.0,7.5,0,0,948.5,-
 stage-route-2,lpm_stage,routed and filled (r2; stage IR 2.64% from the macro grid's halo),10.2,0.0,4.8,0,0,3131.5,-
-closure-1,all,stage and front end SIGNOFF PASS; top SIGNOFF FAIL (port skew, one slew pin, LVS),+26.1 / +2.7 / top passes,0.0,+9.9 / +5.3 / top passes,0,0,-,-
+closure-1,all,stage and front end SIGNOFF PASS; top SIGNOFF FAIL (port skew; one slew pin; LVS),+26.1 / +2.7 / top passes,0.0,+9.9 / +5.3 / top passes,0,0,-,-
 top-clock-1,lpm_top,clock step and global route on t10's placement (t11x); stage drc and lvs on renamed vias (rtest),+10.6 (global route),0.0,+12.9 (global route),0,-,-,-
 closure-2,all,one make signoff of a fresh clone; SIGNOFF PASS at every level and with --release,+26.1 / +2.7 / +46.5,0.0,+9.9 / +5.3 / +6.1,0,0,-,-
 stage-eco-2,lpm_stage,ECO round on the signed-off r4 stage stopped (157 routing violations),+24.7 (unextracted repair view),0.0,+10.6,-,157,-,-
