@@ -111,10 +111,10 @@ went from 49.7 to 32.2 ps after the tree.
 ECO rounds
 ----------
 
-The grade's last violations were closed by one ECO round at the front end
-and one at the top (flow/lpm_fe/eco_g125.tcl, flow/lpm_top/eco_g125.tcl;
-variants g125e on the plain g125, whose databases' hashes stand in
-``flow/g125-start.sha1``):
+The grade's last violations are closed by one ECO round at the front end
+and one at the top (flow/lpm_fe/eco_g125.tcl, variant g125e on the plain
+g125; flow/lpm_top/eco_g125u.tcl, variant g125u on the plain g125t; the
+hashes of the plain databases stand in ``flow/g125-start.sha1``):
 
 * front end: both ports' candidate select flops, clocked 41 and 45 ps
   after the registers that their trees of about 200 loads feed, move onto
@@ -122,35 +122,35 @@ variants g125e on the plain g125, whose databases' hashes stand in
   their own inputs have 171 and 195 ps of setup to spare). Setup went from
   -38.4 to +10.1 ps. Sizing the trees up instead read +12.6 ps before
   routing and -25.6 ps after it.
-* top: three tree buffers at ``u_fe/clk`` bring the front end's registers,
-  22 ps before the mean of the top's own registers, to that mean, so that
-  the key ports' 400 ps count from the same edge on both sides of the
-  boundary (setup -29.9 to +10.3 ps); one buffer in front of result lane
-  0's clock gate takes its 28 port registers from 41.1 to 25.8 ps from
-  the mean; five INVx1 that drive stage 3's config write data from the
-  south strip are sized up to INVx2 (run g125-route-2), since the far
-  end of one of those wires, stage 3's ``cfg_wdata[11]``, was at 320.9 ps
-  of slew at SS (the hold buffer behind it at 325.9 ps), which neither
-  level's sign-off judges (Design review, G6): the top's worst slew went
-  from 311.9 to 295.2 ps.
+* top: two tree buffers (BUFx12f) at ``u_fe/clk`` move the front end's
+  registers, which arrive before the mean of the top's own registers,
+  later, so that the key ports' 400 ps count from nearly the same edge on
+  both sides of the boundary: the top's setup in the flow's final report
+  went from -17.2 ps (``key0_vld`` into ``u_fe``) to +11.4 ps; the round's
+  hold repair takes the rest (run top-reset-1). The top's far-end slew at
+  stage 3's config inputs, which neither level's sign-off judges (Design
+  review, G6), is judged by the flat slew check; on g125u no pin of the
+  flat netlist is over its limit (run g125-handoff-1).
 
-The grade's rounds hold the kept wires of nets with non-default rules
-through each route pass and put them back where the router changed only
-their RULE marks, so that sign-off's ``nets_rerouted`` counts the nets
-whose wires changed (50 at the front end, 16 at the top). Every round's
-record names the cause of each cell it adds, resizes or removes, and the
-clocks' mean arrivals and port-register window before and after. A buffer
-in front of a clock pin and the pin's cell are named in the frozen except
-list, as is a register moved to another clock net. Release 1.1's rounds
-r5 and t12 put no wire back and keep their databases (r5 rebuilt with the
-present files: the same ``eco_2_place`` and ``6_final`` hashes).
+The grade's rounds, like every round but release 1.1's front-end round
+r5, hold the kept wires of nets with non-default rules through each route
+pass and put them back where the router changed only their RULE marks, so
+that sign-off's ``nets_rerouted`` counts the nets whose wires changed (50
+at the front end, 8 at the top). Every round's record names the cause of
+each cell it adds, resizes or removes, and the clocks' mean arrivals and
+port-register window before and after. A buffer in front of a clock pin
+and the pin's cell are named in the frozen except list, as is a register
+moved to another clock net. Round r5 puts no wire back and keeps its
+database (rebuilt with the present files: the same ``eco_2_place`` and
+``6_final`` hashes).
 
 Results
 -------
 
-Sign-off with ``--record`` in the working tree, every level SIGNOFF PASS:
-stage g125 and front end g125e in run g125-route-1 (commit 107f149), top
-g125e in run g125-route-2:
+Sign-off in the working tree, every level SIGNOFF PASS: stage g125 and
+front end g125e with ``--record`` in run g125-route-1 (commit 107f149) and
+again, against those figures, in run top-reset-1; top g125u with
+``--record`` in run top-reset-1:
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +158,7 @@ g125e in run g125-route-2:
    * - figure
      - stage g125
      - front end g125e
-     - top g125e
+     - top g125u
    * - checks
      - 28
      - 29 (``frozen``)
@@ -166,19 +166,19 @@ g125e in run g125-route-2:
    * - setup, SS
      - +2.5 ps
      - +10.1 ps
-     - +10.3 ps
+     - +17.8 ps
    * - hold
      - +3.2 ps
      - +3.7 ps
-     - +0.9 ps
+     - +0.5 ps
    * - port registers (bound 40 ps)
      - 31.3 ps
      - 27.5 ps
-     - 25.8 ps (``hclk`` 20.5 ps)
+     - 27.9 ps (``hclk`` 16.2 ps)
    * - worst slew, SS (320 ps)
      - 297.3 ps
      - 317.3 ps
-     - 295.2 ps
+     - 291.8 ps
    * - drop, VDD / VSS
      - 0.71% / 0.72%
      - 0.52% / 0.89%
@@ -186,23 +186,24 @@ g125e in run g125-route-2:
    * - power, TT, workload
      - 55.9 mW
      - 108.9 mW
-     - 334.1 mW in all
+     - 334.2 mW in all
    * - SLVT share of logic cells (35%)
      - 7.6%
      - 3.0%
-     - 5.9%
+     - 6.9%
 
 The summed drop at the front end's cells is 2.10% on VDD and 2.58% on VSS
 (release 1.1: 2.81% and 2.70%). Flat timing at 800 ps closes at SS and FF
-in both modes; its least slacks are +30.5 ps of setup at SS and +0.1 ps of
-hold at FF, both on the key inputs into the front end, and no pin of the
-flat netlist is over its slew limit (worst 317.2 ps, inside the front
-end; run g125-route-2). Every chain
-flushes, the four-state check passes, and the channels are 6.102 um. The
-bench's figures are release 1.1's: IPv4 latency 43 cycles, pass 23 cycles,
-2,000 IPv4 and 1,000 IPv6 lookups per 1,000 cycles.
+in both modes; its least hop slacks are +23.8 ps of setup at SS and +2.8 ps
+of hold at FF, both on the key inputs into the front end; the worst path of
+all holds by +0.5 ps at FF inside the top's command queue, the top's own
+worst; no pin of the flat netlist is over its slew limit (worst 317.2 ps,
+inside the front end; run g125-handoff-1). Every chain flushes, the
+four-state check passes, and the channels are 6.102 um (run top-reset-1).
+The bench's figures are release 1.1's: IPv4 latency 43 cycles, pass 23
+cycles, 2,000 IPv4 and 1,000 IPv6 lookups per 1,000 cycles.
 
 Small margins: the stage's setup (+2.5 ps) and hold (+3.2 ps), the top's
-hold (+0.9 ps), the key inputs' hold in flat timing (+0.1 ps), and the
-front end's worst slew (317.3 ps, 0.8% under 320 ps; the top's is 295.2
-ps, 7.8% under, since run g125-route-2).
+hold (+0.5 ps), the key inputs' hold in flat timing (+2.8 ps), and the
+front end's worst slew (317.3 ps, 0.8% under 320 ps; the top's is 291.8
+ps, 8.8% under).
