@@ -107,21 +107,21 @@ lpm_top,bench_v4_latency_cycles,43
 lpm_top,bench_v4_per_kcycle,2000
 lpm_top,bench_v6_per_kcycle,1000
 lpm_top,bench_worst_passes,10
-lpm_top,cell_area_um2,930.073
+lpm_top,cell_area_um2,930.204
 lpm_top,core_area_um2,91256.2
 lpm_top,die_area_um2,92428.6
 lpm_top,excepted_endpoints,400
 lpm_top,exceptions,11
-lpm_top,hold_slack_ns,0.001129
+lpm_top,hold_slack_ns,0.001131
 lpm_top,max_delays_ns,13.3889
 lpm_top,period_ns,0.8889
 lpm_top,power_mw,307.901
-lpm_top,setup_slack_ns,0.047495
+lpm_top,setup_slack_ns,0.047496
 lpm_top,synth_cells,3360
 lpm_top,timed_endpoints,19088
 lpm_top,v4_per_lane_kcycle,500
 lpm_top,v6_per_lane_kcycle,250
-lpm_top,wire_length_um,127240
+lpm_top,wire_length_um,127250
 lpm_top-g125,bench_busy_from_ns,2726
 lpm_top-g125,bench_busy_to_ns,9748
 lpm_top-g125,bench_cycles,12460
