@@ -384,7 +384,7 @@ grade (Speed grade g125; run records g125-place-1 and g125-route-1).
      - A delay cell (HB1xp67) in front of the scan input, by the top's
        change list; the flat check unchanged.
      - top t12 sign-off and flat timing (record-1.1)
-     - closed: +10.0 ps of hold at FF in flat timing (record-1.1, ``flat_scan_in.txt``); the tops sign-off passes at +6.1 ps worst hold
+     - closed: +10.0 ps of hold at FF in flat timing (record-1.1, ``flat_scan_in.txt``); the tops sign-off passes at +6.1 ps worst hold. The mended top's t14 had the same class (``scan_in[0]`` into ``trunk_cmd[67]/SI``, -0.8 ps at FF in flat timing, run top-reset-1); its round takes the same delay cell, and flat timing closes with +3.2 ps least hold (top-reset-2)
    * - E4
      - The front end's worst setup was +2.7 ps (a clock gate's enable
        behind a 65- and a 28-load buffer tree), the top's worst slew
@@ -396,7 +396,7 @@ grade (Speed grade g125; run records g125-place-1 and g125-route-1).
        304 ps sized up, slew repair at a 5% margin. The flow's 15% slew
        and capacitance margins are not used by the rounds.
      - front end r5 and top t12 sign-off (record-1.1)
-     - closed: front end setup +16.9 ps at SS; the tops worst slew 299.2 ps, 6.5% under the limit (record-1.1)
+     - closed: front end setup +16.9 ps at SS; the tops worst slew 299.2 ps, 6.5% under the limit (record-1.1). The mended top's t14 read 310.8 ps (top-reset-1); its round sizes up five of stage 3's write-data drivers, and the worst slew is 300.5 ps, 6.1% under (top-reset-2)
    * - E5
      - Two catchable mutant kinds had no test.
      - medium

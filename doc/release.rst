@@ -37,7 +37,7 @@ commit.
 
 After the release runs above were planned, two faults of the top's reset
 handling were mended in the top's own RTL (commit df617c2; Top level, AHB
-slave and Command queue; runs reset-mend-1 and top-reset-1). The top of
+slave and Command queue; runs reset-mend-1, top-reset-1 and top-reset-2). The top of
 each grade is therefore laid out again on the grade's unchanged
 partitions, and release 1.2's top is t14 at release 1.1's grade and g125u
 at the 1.25 GHz grade; release 1.1 itself (top t12) is built from its own
@@ -60,8 +60,8 @@ How each grade is built from the current files:
   (``flow/lpm_top/eco_g125u.tcl``) and signs off ``lpm_stage-g125``,
   ``lpm_fe-g125`` and ``lpm_top-g125`` (configurations in
   ``signoff/g125``); ``make handoff SPEED_GRADE=g125`` writes its views to
-  ``build/handoff-g125`` (Hand-off notes, speed grade g125, made from the
-  earlier top g125e and not yet again from g125u).
+  ``build/handoff-g125`` (Hand-off notes, speed grade g125, made from
+  g125u in run g125-handoff-1).
 
 Release 1.1
 -----------

@@ -10,12 +10,12 @@ the east edge. Software writes the tables over a 32-bit AHB-Lite slave on a
 west, then four copies of one stage partition (`lpm_stage`), under the top
 (`lpm_top`).
 
-![lpm_top routed: front end and four stages above the south strip (top t14, the mended top of grade g1125; picture from run top-reset-1)](doc/images/lpm_top_route.png)
+![lpm_top routed: front end and four stages above the south strip (top t14, the mended top of grade g1125; picture from run top-reset-2)](doc/images/lpm_top_route.png)
 
 Routed partitions of release 1.1 (record-1.1, the same databases as release-1.1 and top-reset-1): [stage r4](doc/images/lpm_stage_route.png), [front end r5](doc/images/lpm_fe_route.png); IR maps of release 1.1: [stage](doc/images/lpm_stage_VSS_ir.png), [front end](doc/images/lpm_fe_VDD_ir.png), [top t12](doc/images/lpm_top_VDD_ir.png).
 
 **Now: the top's reset mends, after release 1.1 (commits df617c2 to
-c489fe3; runs reset-mend-1 and top-reset-1).** Two faults in the top's own
+abadd6c; runs reset-mend-1, top-reset-1 and top-reset-2).** Two faults in the top's own
 reset handling let a FENCE, ROOT or NODE_HI write complete with OKAY and
 then be dropped or applied late: a transfer started in the first cycle
 after `hresetn` rises could reach the AHB slave one edge before its reset
@@ -34,25 +34,25 @@ is laid out again on the grade's release partitions, which do not change
 (rebuilt here with their recorded hashes and signed off again with the
 record compared: stage r4 29 checks, front end r5 30, stage g125 29, front
 end g125e 30, all SIGNOFF PASS): t13 by the plain flow and t14 by an ECO
-round on it (two hold buffers) at grade g1125; g125t and g125u (two clock
-buffers at the front end's clock pin, then repair) at grade g125. Sign-off with `--record` in the working tree (commit c489fe3):
-`lpm_top` t14 and `lpm_top-g125` g125u each SIGNOFF PASS, 30 checks with
-the lock, frozen and levels compared (t14: setup +47.5 ps, hold +1.1 ps,
-port-register skew 35.4 ps, worst slew 310.8 ps, IR drop 1.74%; g125u:
-+17.8 ps, +0.5 ps, 27.9 ps, 291.8 ps, 1.69%). Grade g1125's own checks
-(`make signoff-own`): every chain of every level flushes, the four-state
-check passes, SLVT 7.4%, 3.0% and 6.9%, channels 6.102 um; flat timing
-closes at SS in both modes and at FF in shift, every hop closes (least hop
-setup +114.4 ps, `top_s3`; least hop hold +3.2 ps, `s3_top`), but at FF
-in `func` the top's `scan_in[0]` path into its first scan register
-(`trunk_cmd[67]/SI`) holds by -0.8 ps against the flat session's clock
-reference, the class of Implementation review E3 that release 1.1's round
-mended with a delay cell; the target therefore exits with status 2, and
-this stays open (below). Grade g125's own checks (`make signoff-own
-SPEED_GRADE=g125`) pass, exit 0: every chain flushes, the four-state check
-passes, SLVT 7.6%, 3.0% and 6.9%, channels 6.102 um, flat timing closes at
-SS and FF in both modes (least hop setup +23.8 ps and least hop hold +2.8
-ps, both `port_fe`; worst slew 317.2 ps inside the front end).
+round on it at grade g1125 (two hold buffers; a delay cell in front of
+the top's first scan input and five of stage 3's write-data drivers sized
+up, run top-reset-2); g125t and g125u (two clock buffers at the front
+end's clock pin, then repair) at grade g125. Sign-off with `--record` in
+the working tree: `lpm_top` t14 (commit abadd6c, run top-reset-2) and
+`lpm_top-g125` g125u (commit c489fe3, run top-reset-1) each SIGNOFF PASS,
+30 checks with the lock, frozen and levels compared (t14: setup +47.5 ps,
+hold +1.1 ps, port-register skew 35.4 ps, worst slew 300.5 ps, 6.1% under
+320, IR drop 1.74%; g125u: +17.8 ps, +0.5 ps, 27.9 ps, 291.8 ps, 1.69%).
+Own checks (`make signoff-own`) pass at both grades, exit 0: every chain
+of every level flushes, the four-state check passes, SLVT 7.4% / 3.0% /
+6.9% (g125: 7.6% / 3.0% / 6.9%), channels 6.102 um; flat timing closes
+at SS and FF in both modes, grade g1125 with least hop setup +114.3 ps
+(reset `top_s3`) and least hop hold +3.2 ps (result `s3_top`), worst slew
+306.2 ps (run top-reset-2), grade g125 with +23.8 ps and +2.8 ps (both
+the key inputs' `port_fe`), worst slew 317.2 ps inside the front end (run
+top-reset-1). Grade g125's hand-off views, Hand-off notes, speed grade
+g125, and Integration notes, Speed grade g125, are made from g125u (run
+g125-handoff-1).
 Release 1.1's top t12 and the grade's earlier top g125e are no longer
 built: their change lists stay in the tree outside the build,
 flow/lpm_top/eco.tcl (t12, which runs at commit 2ba1398, release 1.1) and
@@ -230,14 +230,17 @@ Outlines at freeze: stage 120.042 x 135 um, front end 97.632 x 135 um, die
 | `lpm_stage-g125` | g125 (rebuilt, the record's files) | df617c2 (working tree) | top-reset-1 | SIGNOFF PASS, 29 checks (lock, record) |
 | `lpm_fe` | r5 (rebuilt, release 1.1's hashes) | 353ae8c (working tree) | top-reset-1 | SIGNOFF PASS, 30 checks (lock, frozen, record) |
 | `lpm_fe-g125` | g125e (rebuilt, the record's files) | 353ae8c (working tree) | top-reset-1 | SIGNOFF PASS, 30 checks (lock, frozen, record) |
-| `lpm_top` | t14 (ECO of t13, the mended RTL) | c489fe3 (working tree) | top-reset-1, `--record` | SIGNOFF PASS, 30 checks (lock, frozen, levels; record written): setup +47.5 ps, hold +1.1 ps, port skew 35.4 ps, worst slew 310.8 ps |
+| `lpm_top` | t14 (ECO of t13, the mended RTL; first change list) | c489fe3 (working tree) | top-reset-1, `--record` | SIGNOFF PASS, 30 checks (lock, frozen, levels; record written): setup +47.5 ps, hold +1.1 ps, port skew 35.4 ps, worst slew 310.8 ps; replaced by top-reset-2 |
 | `lpm_top-g125` | g125u (ECO of g125t, the mended RTL) | c489fe3 (working tree) | top-reset-1, `--record` | SIGNOFF PASS, 30 checks (lock, frozen, levels; record written): setup +17.8 ps, hold +0.5 ps, port skew 27.9 ps, worst slew 291.8 ps |
+| `lpm_top` | t14 (ECO of t13: delay cell for E3, five drivers sized for E4) | abadd6c (working tree) | top-reset-2, `--record` | SIGNOFF PASS, 30 checks (lock, frozen, levels; record written): setup +47.5 ps, hold +1.1 ps, port skew 35.4 ps, worst slew 300.5 ps; own checks exit 0 |
 
 `runs/signoff.csv` holds the figures recorded by the record-1.1 runs,
 which the release run of 1.1 compared, and the grade's rows (names
 `LEVEL-g125`) recorded by g125-route-1; the top's rows of both grades were
-recorded again by top-reset-1 (t14, g125u). runs/ has a record of each run
-that decided something: top-reset-1 (the mended top at both grades),
+recorded again by top-reset-1 (g125u) and top-reset-2 (t14). runs/ has a
+record of each run that decided something: top-reset-2 (t14's round again
+for flat hold and slew), g125-handoff-1 (the grade's hand-off from g125u),
+top-reset-1 (the mended top at both grades),
 reset-mend-1 (the reset faults in the unit bench), release-1.2a (the grade's first release run and
 why it stopped), rehearsal-1.2 (the rest of its graph with the mended
 check), g125-route-2 (the top's round again, slew), g125-route-1 and
@@ -357,24 +360,22 @@ Closed:
   the command queue mended, each fault shown by the top's unit bench on
   release 1.1's RTL and passing after the mend (reset-mend-1); CI runs
   that bench. Each grade's top laid out again (t13 and t14; g125t and
-  g125u) on its unchanged partitions (top-reset-1).
+  g125u) on its unchanged partitions (top-reset-1, top-reset-2).
+- Top t14's flat hold and slew (run top-reset-2): the `scan_in[0]` path
+  into `trunk_cmd[67]/SI`, -0.8 ps at FF in flat timing after t14's first
+  change list, takes a delay cell as in release 1.1's round (E3); the
+  worst slew, 310.8 ps, is 300.5 ps (6.1% under 320, E4) with five of
+  stage 3's write-data drivers sized up. A first build with two sized
+  pushed a third pin to 322.8 ps and failed the flat slew check; the
+  second passes sign-off and `make signoff-own` (exit 0).
+- Grade g125's hand-off views and notes made again from g125u
+  (g125-handoff-1).
 
 Open:
 
-- Top t14's flat timing (run top-reset-1): the `scan_in[0]` path into
-  `trunk_cmd[67]/SI` holds by -0.8 ps at FF in `func` in flat timing, so
-  `make signoff-own` and `make signoff` exit with status 2 at grade g1125
-  (t14's own sign-off passes with hold +1.1 ps, against the top's own clock
-  reference). The mend is the one of release 1.1's round (E3): a delay cell
-  in front of that scan input in t14's change list, then its sign-off and
-  own checks again; not made in this session.
-- Top t14's worst slew is 310.8 ps at SS, 2.9% under 320, where
-  Implementation review E4 asks 5% for the top (release 1.1's t12: 299.2
-  ps); its round repaired with a 5% margin on its own extraction and found
-  nothing over. Sign-off's limit of 320 ps is met.
-- The hand-off views, Hand-off notes and Integration notes describe
-  release 1.1's t12 and the grade's earlier g125e; they have not been made
-  again from t14 and g125u (`make handoff`, the tables, the figures).
+- The hand-off views, Hand-off notes and Integration notes of grade
+  g1125 describe release 1.1's t12; they have not been made again from
+  t14 (`make handoff`, the tables, the figures).
 - Release 1.2: the grade's release run and release 1.1's release run from
   one commit with the start check's mend (ed017f7 or later), each in a
   session of its own (Design review G1, G5). Since the top's reset mends,
@@ -387,10 +388,11 @@ Open:
 - The grade's hand-off was made from the recorded databases in the working
   tree, not yet from a release run's.
 - Small margins at the grade: stage setup +2.5 ps and hold +3.2 ps, top
-  hold +0.9 ps, the key inputs' hold in flat timing +0.1 ps (the three
-  buffers at the front end's clock pin traded it for setup), worst slew
-  317.3 ps in the front end (0.8% under 320; the top's is 295.2 ps since
-  g125-route-2).
+  hold +0.5 ps (g125u), the key inputs' hold in flat timing +2.8 ps (the
+  two buffers at the front end's clock pin trade it for setup), worst
+  slew 317.3 ps in the front end (0.8% under 320; the top's is 291.8 ps).
+  At grade g1125 the top's hold is +1.1 ps (t14) and the least hop hold
+  in flat timing +3.2 ps.
 - The flat slew check stands in for a judgement that no level's sign-off
   makes: each partition is signed off with its SDC's driving cell at its
   inputs, not with the top's real drivers (G6); the partitions' views do
