@@ -1,13 +1,19 @@
 Hand-off notes
 ==============
 
-These notes go to the NPU top with the views of each level. They give the
-partitions' port budgets, the pin plan, the bus table and the flat timing of
-the whole coprocessor. Every table and figure here comes from the routed and
-signed-off databases of release 1.1 as its release run built them (run
-release-1.1: stage r4, front end r5, top t12), unless it names another run.
-The 1.25 GHz grade of release 1.2 has notes of its own (Hand-off notes,
-speed grade g125).
+These notes go to the NPU top with the views of each level (``make
+handoff``, in ``build/handoff``). They give the partitions' port budgets,
+the pin plan, the bus table and the flat timing of the whole coprocessor.
+Every table and figure here comes from the routed and signed-off databases
+of stage r4, front end r5 (release 1.1's partitions, rebuilt with their
+recorded hashes and signed off again in run top-reset-1) and top t14 (the
+mended top, an ECO round of t13; its sign-off with ``--record`` in run
+top-reset-2), unless it names another run; the views and tables were made
+from them in run g1125-handoff-1 (runs/g1125-handoff-1/). Release 1.1
+itself (commit 2ba1398) has the same partitions and top t12 (run
+release-1.1); a figure of t12 given here for comparison is named as
+release 1.1's. The 1.25 GHz grade of release 1.2 has notes of its own
+(Hand-off notes, speed grade g125).
 
 Flat timing
 -----------
@@ -104,13 +110,14 @@ have no parasitics, a hop matches no path or a report is empty. It exits with
 ``make flat-timing-bad`` runs it on a missing stage SPEF and on a top netlist
 whose ``u_stage3`` is renamed, and passes only if both stop with 1.
 
-On the final databases (run release-1.1: the sign-off netlists and
-extraction of stage r4, front end r5 and top t12), every hop closes at SS and
-FF in both modes. The least slack of each group, with its hop and corner,
-from runs/release-1.1/flat_timing_*.tsv (byte for byte the tables of run
-record-1.1, made on the same databases):
+On the present databases (the sign-off netlists and extraction of stage
+r4, front end r5 and top t14), every hop closes at SS and FF in both modes.
+The least slack of each group, with its hop and corner, from
+runs/g1125-handoff-1/flat_timing_*.tsv (byte for byte the tables of the own
+checks of run top-reset-2, made on the same databases; ``least_slack.py``
+in runs/g125-route-2/handoff/ reads them):
 
-.. list-table:: Least slack by hop group, release-1.1 (SS and FF)
+.. list-table:: Least slack by hop group, g1125-handoff-1 (SS and FF)
    :header-rows: 1
 
    * - hop group
@@ -119,55 +126,65 @@ record-1.1, made on the same databases):
      - setup, ``shift``
      - hold, ``shift``
    * - ring
-     - +280.1 ps (``fe_s0``, SS)
-     - +36.6 ps (``fe_s0``, FF)
-     - +9391.2 ps (``fe_s0``, SS)
-     - +72.8 ps (``s0_s1``, FF)
+     - +266.5 ps (``fe_s0``, SS)
+     - +44.9 ps (``fe_s0``, FF)
+     - +9377.6 ps (``fe_s0``, SS)
+     - +75.7 ps (``s0_s1``, FF)
    * - return
-     - +291.0 ps (``s1_s0``, SS)
-     - +37.0 ps (``s2_s1``, FF)
-     - +9419.7 ps (``s1_s0``, SS)
-     - +73.9 ps (``s2_s1``, FF)
+     - +294.5 ps (``s1_s0``, SS)
+     - +36.9 ps (``s3_s2``, FF)
+     - +9423.2 ps (``s1_s0``, SS)
+     - +73.5 ps (``s3_s2``, FF)
    * - key
-     - +121.7 ps (``port_fe``, SS)
-     - +20.2 ps (``port_fe``, FF)
-     - +4142.2 ps (``port_fe``, SS)
-     - +27.6 ps (``port_fe``, FF)
+     - +129.9 ps (``port_fe``, SS)
+     - +13.3 ps (``port_fe``, FF)
+     - +4144.6 ps (``port_fe``, SS)
+     - +24.0 ps (``port_fe``, FF)
    * - result
-     - +187.3 ps (``top_port``, SS)
-     - +10.8 ps (``s3_top``, FF)
-     - +4234.0 ps (``top_port``, SS)
-     - +76.0 ps (``s3_top``, FF)
+     - +185.5 ps (``top_port``, SS)
+     - +3.2 ps (``s3_top``, FF)
+     - +4237.9 ps (``top_port``, SS)
+     - +63.5 ps (``s3_top``, FF)
    * - config
-     - +183.0 ps (``top_s3``, SS)
-     - +52.8 ps (``top_s1``, FF)
-     - +9294.1 ps (``top_s3``, SS)
-     - +66.0 ps (``top_s2``, FF)
+     - +198.3 ps (``top_fe``, SS)
+     - +48.1 ps (``top_s1``, FF)
+     - +9309.4 ps (``top_fe``, SS)
+     - +82.6 ps (``top_s2``, FF)
    * - fence
-     - +113.6 ps (``fe_top``, SS)
-     - +122.4 ps (``fe_top``, FF)
-     - +9224.7 ps (``fe_top``, SS)
-     - +122.4 ps (``fe_top``, FF)
+     - +146.1 ps (``fe_top``, SS)
+     - +93.4 ps (``fe_top``, FF)
+     - +9257.2 ps (``fe_top``, SS)
+     - +93.4 ps (``fe_top``, FF)
    * - reset
-     - +116.3 ps (``top_s3``, SS)
-     - +136.8 ps (``top_s1``, FF)
-     - +9227.4 ps (``top_s3``, SS)
-     - +136.8 ps (``top_s1``, FF)
+     - +114.3 ps (``top_s3``, SS)
+     - +141.4 ps (``top_s1``, FF)
+     - +9225.4 ps (``top_s3``, SS)
+     - +141.4 ps (``top_s1``, FF)
    * - ahb
-     - +936.2 ps (``port_top``, SS)
-     - +20.8 ps (``port_top``, FF)
-     - +4031.9 ps (``top_port``, SS)
-     - +21.5 ps (``port_top``, FF)
+     - +892.8 ps (``top_port``, SS)
+     - +14.3 ps (``port_top``, FF)
+     - +3992.0 ps (``top_port``, SS)
+     - +25.8 ps (``port_top``, FF)
 
-The top's port path from ``scan_in[0]`` to ``trunk_cmd[34]``'s scan input,
-outside every hop group, holds by +10.0 ps at FF in ``func`` in flat timing
-(release 1.0: -3.3 ps) through the delay cell of the top's change list; the
-flat session still takes the mean clock arrival over every register it sees,
-before the top's own mean, against which the top's constraints and sign-off
-time the port (Design review, Implementation review C12 and E3; the path as
-timed in run record-1.1, runs/record-1.1/flat_scan_in.txt). The worst path
-of the flat sessions lies inside the front end (hold +5.4 ps at FF, a FIFO
-write into its register file; setup +24.9 ps at SS).
+The top's port path from ``scan_in[0]`` to ``trunk_cmd[67]``'s scan input
+(the first register of chain 0), outside every hop group, holds by +9.6 ps
+at FF in ``func`` in flat timing through the delay cell of the top's change
+list (release 1.1's t12: +10.0 ps into ``trunk_cmd[34]``); the flat session
+still takes the mean clock arrival over every register it sees, before the
+top's own mean, against which the top's constraints and sign-off time the
+port (Design review, Implementation review C12 and E3; the path as timed in
+run g1125-handoff-1, runs/g1125-handoff-1/flat_scan_in.txt). The worst
+setup of the flat sessions is +24.9 ps at SS, inside the front end. The
+worst hold is the result hop's above, +3.2 ps at FF in ``func``, from
+``u_stage3``'s ``ring_out[8]`` into result lane 0's ``res_leaf[8]``; the
+top's own sign-off finds the same path, at +1.1 ps, its worst hold (run
+top-reset-2).
+
+Flat timing also judges the slew at every pin of the flat netlist against
+its Liberty limit, so that a net crossing a boundary is judged at its far
+end too (Design review, G6): the worst is 306.2 ps at SS
+(``u_fe/_19929_/A1``, inside the front end) and 273.2 ps at FF, and no pin
+is over 320 ps in any session (runs/g1125-handoff-1/flat_slew.txt).
 
 Partition budgets
 -----------------
@@ -190,11 +207,13 @@ in one level to the register in the other, and the least slack over both
 corners of the hops through a port group is the margin that the budgets
 leave it. ``make budget-table`` writes the tables below from the flat
 timing tables of ``make flat-timing-all``; the run they come from is named
-in them.
+in them. Here ``scripts/budget_table.py`` wrote them from the copies of run
+g1125-handoff-1's flat tables in runs/g1125-handoff-1, so that they name
+committed files.
 
 .. BEGIN GENERATED BY scripts/budget_table.py
 
-Generated by ``scripts/budget_table.py`` from run release-1.1 (stage r4, front end r5, top t12, FLAT_SOURCE=signoff), tables runs/release-1.1/flat_timing_CORNER_MODE.tsv; do not edit by hand.
+Generated by ``scripts/budget_table.py`` from run g1125-handoff-1 (stage r4, front end r5, top t14, FLAT_SOURCE=signoff), tables runs/g1125-handoff-1/flat_timing_CORNER_MODE.tsv; do not edit by hand.
 
 .. list-table:: ``lpm_fe``: budgets and the margin flat timing leaves
    :header-rows: 1
@@ -211,50 +230,50 @@ Generated by ``scripts/budget_table.py`` from run release-1.1 (stage r4, front e
      - 400.0 / 5500
      - 0
      - port_fe
-     - +121.7 / +4142.2
-     - +20.2 / +27.6
+     - +129.9 / +4144.6
+     - +13.3 / +24.0
    * - ``key*_crd``, ``key*_rdy``
      - out
      - 400.0 / 5500
      - 0
      - fe_port
-     - +198.9 / +4200.7
-     - +57.0 / +52.7
+     - +189.6 / +4197.1
+     - +63.1 / +55.5
    * - ``lane_out``
      - out
      - 488.9 (55%) / 5500
      - -35.6
      - fe_s0
-     - +280.1 / +9391.2
-     - +36.6 / +85.7
+     - +266.5 / +9377.6
+     - +44.9 / +94.0
    * - ``ret_in``
      - in
      - 488.9 (55%) / 5500
      - +17.8
      - s0_fe
-     - +302.4 / +9434.8
-     - +56.3 / +92.1
+     - +314.8 / +9447.1
+     - +47.0 / +82.9
    * - ``cfg_*``
      - in
      - 488.9 (55%) / 5500
      - 0
      - top_fe
-     - +228.0 / +9436.6
-     - +118.7 / +118.7
+     - +198.3 / +9309.4
+     - +130.7 / +176.1
    * - ``rst_n``
      - in
      - 488.9 (55%) / 5500
      - 0
      - top_fe
-     - +208.8 / +9319.9
-     - +219.5 / +219.5
+     - +265.4 / +9376.5
+     - +185.4 / +185.4
    * - ``fence_done``
      - out
      - 488.9 (55%) / 5500
      - 0
      - fe_top
-     - +113.6 / +9224.7
-     - +122.4 / +122.4
+     - +146.1 / +9257.2
+     - +93.4 / +93.4
 
 .. list-table:: ``lpm_stage``: budgets and the margin flat timing leaves
    :header-rows: 1
@@ -271,43 +290,43 @@ Generated by ``scripts/budget_table.py`` from run release-1.1 (stage r4, front e
      - 488.9 (55%) / 5500
      - +17.8
      - fe_s0, s0_s1, s1_s2, s2_s3
-     - +280.1 / +9391.2
-     - +36.6 / +72.8
+     - +266.5 / +9377.6
+     - +44.9 / +75.7
    * - ``ring_out``
      - out
      - 488.9 (55%) / 5500
      - -35.6
      - s0_s1, s1_s2, s2_s3, s3_turn, s3_top
-     - +336.2 / +9447.3
-     - +10.8 / +72.8
+     - +339.3 / +9450.4
+     - +3.2 / +63.5
    * - ``ret_in``
      - in
      - 488.9 (55%) / 5500
      - +17.8
      - s3_turn, s3_s2, s2_s1, s1_s0
-     - +291.0 / +9419.7
-     - +37.0 / +73.9
+     - +294.5 / +9423.2
+     - +36.9 / +73.5
    * - ``ret_out``
      - out
      - 488.9 (55%) / 5500
      - -35.6
      - s3_s2, s2_s1, s1_s0, s0_fe
-     - +291.0 / +9419.7
-     - +37.0 / +73.9
+     - +294.5 / +9423.2
+     - +36.9 / +73.5
    * - ``cfg_*``
      - in
      - 488.9 (55%) / 5500
      - 0
      - top_s0, top_s1, top_s2, top_s3
-     - +183.0 / +9294.1
-     - +52.8 / +66.0
+     - +209.2 / +9320.3
+     - +48.1 / +82.6
    * - ``rst_n``
      - in
      - 488.9 (55%) / 5500
      - 0
      - top_s0, top_s1, top_s2, top_s3
-     - +116.3 / +9227.4
-     - +136.8 / +136.8
+     - +114.3 / +9225.4
+     - +141.4 / +141.4
 
 .. END GENERATED BY scripts/budget_table.py
 
@@ -352,12 +371,15 @@ ports by name and the slots on the track grid.
 
 ``make pin-plan`` checks the plan on the partitions' LEF abstracts with
 ``scripts/pin_plan.py``: every hop bit must face its partner within half a
-track of its layer, on its edge and layer. On the views of run r3
-(closure-1), on those of r4 (closure-2), and on release 1.1's (front end r5,
-stage r4; run release-1.1, runs/release-1.1/pin_plan.txt), all four hops
-hold, 672 pairs each, with no offset; the
-generated tables of every edge's pin groups (layer, count, pitch, order,
-span) are in Pin plan tables. ``make check-pin-plan``
+track of its layer, on its edge and layer. On the views of front end r5 and
+stage r4 as run top-reset-1 wrote them (run g1125-handoff-1,
+runs/g1125-handoff-1/handoff/pin_plan.txt), all four hops hold, 672 pairs
+each, with no offset; the generated tables of every edge's pin groups
+(layer, count, pitch, order, span) are in Pin plan tables. The hand-off's
+LEF abstracts of the partitions have every pin on the same layers and
+rectangles as these views, and each of the 522 pins of top t14 has the
+same layer and rectangle as in top t13, its round's base, and in the
+grade's top g125u (runs/g1125-handoff-1/pin_compare.txt). ``make check-pin-plan``
 shows the check fail on a pin shifted by one track, half a track, a missing
 pin, a wrong layer, a pin off its edge and on unreadable files.
 
@@ -373,25 +395,25 @@ Bus table
 .. BEGIN GENERATED BY scripts/bus_table.py
 
 Generated by ``scripts/bus_table.py`` (``make bus-table STAGE_VARIANT=r4
-FE_VARIANT=r5 TOP_VARIANT=t12 FLAT_SOURCE=signoff``); do not edit by hand.
+FE_VARIANT=r5 TOP_VARIANT=t14 FLAT_SOURCE=signoff``); do not edit by hand.
 
 Layout figures: ``scripts/bus_table.tcl`` on the front end's variant r5
 (``build/flow/lpm_fe/results/asap7/lpm_fe/r5/6_final.odb``), the stage's
 variant r4 (``build/flow/lpm_stage/results/asap7/lpm_stage/r4/6_final.odb``)
-and the top's variant t12
-(``build/flow/lpm_top/results/asap7/lpm_top/t12/6_final.odb``), from the
+and the top's variant t14
+(``build/flow/lpm_top/results/asap7/lpm_top/t14/6_final.odb``), from the
 routed wires of each net.
 
 Flat timing: ``scripts/flat_timing.tcl``, FLAT_SOURCE=signoff, extracted
 parasitics, propagated clocks, at the slow (SS) and fast (FF) corners in the
 func and shift modes, tables ``build/flat/signoff/flat_timing_slow_func.tsv``
-(2026-12-25 19:00), ``build/flat/signoff/flat_timing_slow_shift.tsv``
-(2026-12-25 19:01), ``build/flat/signoff/flat_timing_fast_func.tsv``
-(2026-12-25 19:02), ``build/flat/signoff/flat_timing_fast_shift.tsv``
-(2026-12-25 19:03), on the netlists ``build/signoff/lpm_top/layout/final.v``,
+(2026-12-27 01:58), ``build/flat/signoff/flat_timing_slow_shift.tsv``
+(2026-12-27 02:00), ``build/flat/signoff/flat_timing_fast_func.tsv``
+(2026-12-27 02:02), ``build/flat/signoff/flat_timing_fast_shift.tsv``
+(2026-12-27 02:04), on the netlists ``build/signoff/lpm_top/layout/final.v``,
 ``build/signoff/lpm_fe/layout/final.v``,
 ``build/signoff/lpm_stage/layout/final.v``, exported by the sign-off from
-``build/flow/lpm_top/results/asap7/lpm_top/t12/6_final.odb``,
+``build/flow/lpm_top/results/asap7/lpm_top/t14/6_final.odb``,
 ``build/flow/lpm_fe/results/asap7/lpm_fe/r5/6_final.odb``,
 ``build/flow/lpm_stage/results/asap7/lpm_stage/r4/6_final.odb``.
 
@@ -423,123 +445,123 @@ to a capturing register, 0 from a register to a port.
      - M4, M3, M2, M5, M6 (in the top M4)
      - launch 672 u_fe/u_arb.lane_out[] (668), u_fe/u_arb.issue_vld[] (4) at x 87.9 to 99.0, y 49.3 to 112.7; capture 668 u_stage0/ring_r[] (360), u_stage0/g_lane[].lane_nibbles[] (256) and 2 other groups at x 110.0 to 121.2, y 54.4 to 108.7
      - 64.3 um, net u_side0.issue_vld in u_fe, 2 sinks; 5 to 9 buffers a path, BUFx2_R 2609, BUFx2_L 1360
-     - 280.1
-     - 555.7
-     - 79.2
-     - 36.6
+     - 266.5
+     - 546.5
+     - 91.7
+     - 44.9
      - 1 (8 of 676 paths end at logic or a clock gate, not counted); specification 1
    * - Ring, stage 0 to 1
      - M4, M3, M2, M5 (in the top M4)
      - launch 672 u_stage0/ring_out[] (672) at x 214.4 to 224.7, y 54.7 to 108.7; capture 668 u_stage1/ring_r[] (360), u_stage1/g_lane[].lane_nibbles[] (256) and 2 other groups at x 236.2 to 247.3, y 54.4 to 108.7
      - 35.9 um, net ring_in[667] in u_stage1, 1 sink; 5 to 11 buffers a path, BUFx2_R 2622, BUFx2_L 1352
-     - 398.7
-     - 603.2
-     - 94.3
-     - 42.6
+     - 395.6
+     - 600.4
+     - 97.8
+     - 45.4
      - 1 (8 of 676 paths end at logic or a clock gate, not counted); specification 1
    * - Ring, stage 1 to 2
      - M4, M3, M2, M5 (in the top M4)
      - launch 672 u_stage1/ring_out[] (672) at x 340.5 to 350.9, y 54.7 to 108.7; capture 668 u_stage2/ring_r[] (360), u_stage2/g_lane[].lane_nibbles[] (256) and 2 other groups at x 362.3 to 373.5, y 54.4 to 108.7
      - 35.9 um, net ring_in[667] in u_stage2, 1 sink; 5 to 11 buffers a path, BUFx2_R 2622, BUFx2_L 1352
-     - 362.3
-     - 593.0
-     - 131.6
-     - 53.6
+     - 367.7
+     - 597.5
+     - 126.2
+     - 49.1
      - 1 (8 of 676 paths end at logic or a clock gate, not counted); specification 1
    * - Ring, stage 2 to 3
      - M4, M3, M2, M5 (in the top M4)
      - launch 672 u_stage2/ring_out[] (672) at x 466.6 to 477.0, y 54.7 to 108.7; capture 668 u_stage3/ring_r[] (360), u_stage3/g_lane[].lane_nibbles[] (256) and 2 other groups at x 488.5 to 499.6, y 54.4 to 108.7
      - 35.9 um, net ring_in[667] in u_stage3, 1 sink; 5 to 11 buffers a path, BUFx2_R 2622, BUFx2_L 1352
-     - 363.3
-     - 593.5
-     - 136.0
-     - 54.5
+     - 363.4
+     - 592.7
+     - 135.3
+     - 54.8
      - 1 (8 of 676 paths end at logic or a clock gate, not counted); specification 1
    * - Turn, stage 3 ring-out to return
      - M6, M4, M5, M2, M3, M7 (in the top M5, M3, M7, M4, M6, M2)
      - launch 672 u_stage3/ring_out[] (672) at x 592.8 to 603.2, y 54.7 to 108.7; capture 668 u_stage3/ret_out[] (668) at x 488.9 to 498.6, y 16.6 to 146.2
      - 213.7 um, net net376 in u_stage3, 1 sink; 3 to 9 buffers a path, BUFx2_R 1068, INVx1_R 676
-     - 336.2
-     - 541.1
-     - 129.8
-     - 66.6
+     - 339.3
+     - 541.4
+     - 130.1
+     - 66.2
      - 1 (8 of 676 paths end at logic or a clock gate, not counted); specification 1
    * - Return, stage 3 to 2
      - M6, M2, M4, M5, M3 (in the top M6)
      - launch 672 u_stage3/ret_out[] (672) at x 488.9 to 498.6, y 16.6 to 146.2; capture 668 u_stage2/ret_out[] (668) at x 362.7 to 372.5, y 16.6 to 146.2
      - 213.7 um, net net376 in u_stage2, 1 sink; 3 to 8 buffers a path, BUFx2_R 866, INVx1_R 676
-     - 333.1
-     - 554.4
-     - 68.0
-     - 37.7
+     - 332.3
+     - 554.7
+     - 68.2
+     - 36.9
      - 1 (8 of 676 paths end at logic or a clock gate, not counted); specification 1
    * - Return, stage 2 to 1
      - M6, M2, M4, M5, M3 (in the top M6)
      - launch 672 u_stage2/ret_out[] (672) at x 362.7 to 372.5, y 16.6 to 146.2; capture 668 u_stage1/ret_out[] (668) at x 236.6 to 246.3, y 16.6 to 146.2
      - 213.7 um, net net376 in u_stage1, 1 sink; 3 to 8 buffers a path, BUFx2_R 866, INVx1_R 676
-     - 328.7
-     - 553.5
-     - 67.0
-     - 37.0
+     - 323.2
+     - 549.0
+     - 72.4
+     - 41.5
      - 1 (8 of 676 paths end at logic or a clock gate, not counted); specification 1
    * - Return, stage 1 to 0
      - M6, M2, M4, M5, M3 (in the top M6)
      - launch 672 u_stage1/ret_out[] (672) at x 236.6 to 246.3, y 16.6 to 146.2; capture 668 u_stage0/ret_out[] (668) at x 110.5 to 120.2, y 16.6 to 146.2
      - 213.7 um, net net376 in u_stage0, 1 sink; 3 to 8 buffers a path, BUFx2_R 866, INVx1_R 676
-     - 291.0
-     - 542.3
-     - 103.8
-     - 47.6
+     - 294.5
+     - 545.1
+     - 100.8
+     - 44.9
      - 1 (8 of 676 paths end at logic or a clock gate, not counted); specification 1
    * - Return, stage 0 to front end
      - M3, M6, M5, M4, M2 (in the top M6)
      - launch 672 u_stage0/ret_out[] (672) at x 110.5 to 120.2, y 16.6 to 146.2; capture 668 u_fe/u_side0.push_rec[] (142), u_fe/u_side1.push_rec[] (142) and 6 other groups at x 88.5 to 100.0, y 19.0 to 144.8
      - 78.6 um, net net1751 in u_stage0, 1 sink; 4 to 10 buffers a path, BUFx2_R 1964, BUFx2_L 1352
-     - 302.4
-     - 574.1
-     - 139.7
-     - 56.3
+     - 314.8
+     - 582.3
+     - 126.2
+     - 47.0
      - 1 (8 of 676 paths end at logic or a clock gate, not counted); specification 1
    * - Key ports, in
      - M3, M4, M2, M5, M6 (in the top M2, M4, M3)
      - launch at the ports; capture 288 u_fe/u_port0.in_q[] (144), u_fe/u_port1.in_q[] (144) at x 6.6 to 17.1, y 60.9 to 106.2
      - 21.5 um, net net1224 in u_fe, 2 sinks; 3 to 7 buffers a path, BUFx2_R 1175, BUFx2_L 584
-     - 121.7
-     - 289.2
-     - 76.6
-     - 20.2
+     - 129.9
+     - 295.1
+     - 66.1
+     - 13.3
      - 1 (4 of 292 paths end at logic or a clock gate, not counted); specification 1
    * - Key credits and ready, out
      - M4, M3, M2, M5 (in the top M2, M4, M3)
      - launch 3 u_fe/u_port0.key_crd (1), u_fe/u_port1.key_rdy (1) and 1 other group at x 12.3 to 18.1, y 70.0 to 78.4; capture at the ports
      - 33.2 um, net net1902 in u_fe, 9 sinks; 3 to 4 buffers a path, BUFx2_L 9, INVx1_R 2
-     - 198.9
-     - 313.3
-     - 106.8
-     - 52.7 (shift)
+     - 189.6
+     - 306.7
+     - 114.6 (shift)
+     - 55.5 (shift)
      - 0
    * - Result lanes, stage 3 to result registers
-     - M3, M4, M5, M2, M6 (in the top M3, M5, M4, M2, M6, M7)
-     - launch 144 u_stage3/ring_out[] (144) at x 593.3 to 603.2, y 54.7 to 100.0; capture 96 g_result[].u_result.res_leaf[] (56), g_result[].u_result.res_tag[] (40) at x 609.1 to 611.8, y 27.7 to 78.4
-     - 71.3 um, net ring_out[510] in u_stage3, 1 sink; 2 to 6 buffers a path, BUFx2_R 389, INVx1_R 252
-     - 379.9
-     - 629.8
-     - 46.7
-     - 10.8
+     - M3, M4, M5, M2, M6, M7 (in the top M3, M5, M4, M2, M6, M7)
+     - launch 144 u_stage3/ring_out[] (144) at x 593.3 to 603.2, y 54.7 to 100.0; capture 96 g_result[].u_result.res_leaf[] (56), g_result[].u_result.res_tag[] (40) at x 609.0 to 611.8, y 27.9 to 77.6
+     - 80.8 um, net ring_out[513] in u_stage3, 1 sink; 2 to 6 buffers a path, BUFx2_R 423, INVx1_R 252
+     - 386.5
+     - 630.7
+     - 55.4
+     - 3.2
      - 1 (156 of 252 paths end at logic or a clock gate, not counted); specification 1
    * - Result lanes, registers to east port
-     - M3, M2, M5, M4 (in the top M3, M2, M5, M4)
-     - launch 116 g_result[].u_result.res_leaf[] (56), g_result[].u_result.res_tag[] (40) and 2 other groups at x 579.4 to 612.1, y 12.6 to 78.4; capture at the ports
-     - 142.4 um, net net1385 in the top, 2 sinks; 2 to 3 buffers a path, INVx1_R 116, BUFx2_L 116
-     - 187.3
-     - 287.9
-     - 96.5
-     - 53.5
+     - M3, M2, M5, M6, M4 (in the top M3, M2, M5, M6, M4)
+     - launch 116 g_result[].u_result.res_leaf[] (56), g_result[].u_result.res_tag[] (40) and 2 other groups at x 575.8 to 612.0, y 12.3 to 77.6; capture at the ports
+     - 167.3 um, net net2510 in the top, 2 sinks; 2 to 4 buffers a path, INVx1_R 116, BUFx2_L 116
+     - 185.5
+     - 290.9
+     - 95.5
+     - 53.2
      - 0
    * - Config trunk to stations
      - M4, M2, M6, M3 (in the top M4, M2, M6, M3)
-     - launch 79 trunk_cmd[] (79) at x 269.1 to 349.5, y 5.3 to 11.7; capture 400 station_wdata[] (320), station_addr[] (75) and 1 other group at x 80.2 to 475.7, y 7.7 to 12.6
-     - 227.6 um, net trunk_cmd[58] in the top, 4 sinks; 1 to 4 buffers a path, INVx3_R 380, BUFx2_L 135
+     - launch 79 trunk_cmd[] (79) at x 270.4 to 352.0, y 5.5 to 12.0; capture 400 station_wdata[] (320), station_addr[] (75) and 1 other group at x 80.2 to 478.6, y 7.7 to 12.3
+     - 233.4 um, net trunk_cmd[57] in the top, 4 sinks; 1 to 5 buffers a path, INVx3_R 390, BUFx2_L 142
      - not a hop of the flat timing
      - not a hop of the flat timing
      - not a hop of the flat timing
@@ -547,66 +569,66 @@ to a capturing register, 0 from a register to a port.
      - 1 (5 of 400 paths end at logic or a clock gate, not counted)
    * - Config station to front end
      - M4, M3, M2, M5, M6 (in the top M4, M2, M6, M3, M5)
-     - launch 35 station_wdata[] (28), station_addr[] (6) and 1 other group at x 80.2 to 145.2, y 9.9 to 12.6; capture 34 u_fe/cfg_root_q[] (28), u_fe/cfg_entry_q[] (4) and 1 other group at x 47.3 to 60.5, y 56.3 to 64.6
+     - launch 35 station_wdata[] (28), station_addr[] (6) and 1 other group at x 80.2 to 141.5, y 10.1 to 12.3; capture 34 u_fe/cfg_root_q[] (28), u_fe/cfg_entry_q[] (4) and 1 other group at x 47.3 to 60.5, y 56.3 to 64.6
      - 86.0 um, net net906 in u_fe, 2 sinks; 3 to 4 buffers a path, BUFx2_R 70, INVx1_R 36
-     - 228.0
-     - 535.4
-     - 248.3
-     - 118.7
+     - 198.3
+     - 514.6
+     - 265.6
+     - 130.7
      - 1 (2 of 36 paths end at logic or a clock gate, not counted)
    * - Config station to stage 0
-     - M3, M4, M2, M5, M6 (in the top M4, M2, M3, M5, M6)
-     - launch 80 station_wdata[] (64), station_addr[] (15) and 1 other group at x 160.4 to 184.9, y 7.7 to 12.0; capture 79 u_stage0/cfg_wdata_q[] (64), u_stage0/cfg_addr_q[] (15) at x 146.4 to 192.3, y 17.1 to 75.2
-     - 93.3 um, net cfg_wdata[34] in u_stage0, 1 sink; 3 to 6 buffers a path, BUFx2_R 248, INVx1_R 81
-     - 360.1
-     - 604.1
-     - 152.6
-     - 66.7
+     - M3, M4, M2, M5, M6 (in the top M2, M4, M3, M5, M6)
+     - launch 80 station_wdata[] (64), station_addr[] (15) and 1 other group at x 158.5 to 206.0, y 8.0 to 12.0; capture 79 u_stage0/cfg_wdata_q[] (64), u_stage0/cfg_addr_q[] (15) at x 146.4 to 192.3, y 17.1 to 75.2
+     - 91.8 um, net cfg_wdata[34] in u_stage0, 1 sink; 3 to 6 buffers a path, BUFx2_R 248, INVx1_R 81
+     - 373.7
+     - 592.5
+     - 142.2
+     - 72.6
      - 1 (2 of 81 paths end at logic or a clock gate, not counted)
    * - Config station to stage 1
      - M3, M4, M2, M5, M6 (in the top M4, M3, M2, M5)
-     - launch 80 station_wdata[] (64), station_addr[] (15) and 1 other group at x 277.6 to 295.8, y 9.0 to 12.0; capture 79 u_stage1/cfg_wdata_q[] (64), u_stage1/cfg_addr_q[] (15) at x 272.5 to 318.5, y 17.1 to 75.2
-     - 88.0 um, net cfg_wdata[34] in u_stage1, 1 sink; 3 to 6 buffers a path, BUFx2_R 248, INVx1_R 81
-     - 373.7
-     - 591.2
-     - 97.6
-     - 52.8
+     - launch 80 station_wdata[] (64), station_addr[] (15) and 1 other group at x 278.6 to 291.3, y 7.7 to 12.0; capture 79 u_stage1/cfg_wdata_q[] (64), u_stage1/cfg_addr_q[] (15) at x 272.5 to 318.5, y 17.1 to 75.2
+     - 89.9 um, net cfg_wdata[34] in u_stage1, 1 sink; 3 to 6 buffers a path, BUFx2_R 248, INVx1_R 81
+     - 343.6
+     - 566.2
+     - 90.1
+     - 48.1
      - 1 (2 of 81 paths end at logic or a clock gate, not counted)
    * - Config station to stage 2
-     - M3, M4, M2, M5, M6 (in the top M2, M4, M3, M5, M6)
-     - launch 80 station_wdata[] (64), station_addr[] (15) and 1 other group at x 390.2 to 419.8, y 9.0 to 12.0; capture 79 u_stage2/cfg_wdata_q[] (64), u_stage2/cfg_addr_q[] (15) at x 398.7 to 444.6, y 17.1 to 75.2
-     - 90.3 um, net cfg_wdata[34] in u_stage2, 1 sink; 3 to 6 buffers a path, BUFx2_R 248, INVx1_R 81
-     - 384.9
-     - 610.0
-     - 123.0
-     - 65.9
+     - M3, M4, M2, M5, M6 (in the top M4, M2, M3, M5, M6)
+     - launch 80 station_wdata[] (64), station_addr[] (15) and 1 other group at x 395.8 to 417.8, y 9.3 to 12.3; capture 79 u_stage2/cfg_wdata_q[] (64), u_stage2/cfg_addr_q[] (15) at x 398.7 to 444.6, y 17.1 to 75.2
+     - 91.5 um, net cfg_wdata[34] in u_stage2, 1 sink; 3 to 6 buffers a path, BUFx2_R 248, INVx1_R 81
+     - 365.4
+     - 595.6
+     - 126.8
+     - 69.7
      - 1 (2 of 81 paths end at logic or a clock gate, not counted)
    * - Config station to stage 3
-     - M2, M4, M3, M5, M6 (in the top M2, M4, M3, M6, M5)
-     - launch 80 station_wdata[] (64), station_addr[] (15) and 1 other group at x 436.2 to 475.7, y 10.1 to 12.3; capture 79 u_stage3/cfg_wdata_q[] (64), u_stage3/cfg_addr_q[] (15) at x 524.8 to 570.8, y 17.1 to 75.2
-     - 125.7 um, net cfg_wdata[34] in u_stage3, 1 sink; 3 to 7 buffers a path, BUFx2_R 248, BUFx2_L 96
-     - 183.0
-     - 521.9
-     - 281.1
-     - 139.6
+     - M4, M2, M3, M5, M6 (in the top M4, M2, M3, M6, M5)
+     - launch 80 station_wdata[] (64), station_addr[] (15) and 1 other group at x 439.3 to 478.6, y 9.3 to 12.3; capture 79 u_stage3/cfg_wdata_q[] (64), u_stage3/cfg_addr_q[] (15) at x 524.8 to 570.8, y 17.1 to 75.2
+     - 122.8 um, net cfg_wdata[34] in u_stage3, 1 sink; 3 to 7 buffers a path, BUFx2_R 248, BUFx2_L 96
+     - 209.2
+     - 533.4
+     - 260.4
+     - 133.0
      - 1 (2 of 81 paths end at logic or a clock gate, not counted)
    * - AHB-Lite, in
      - M4, M3, M2, M5, M6 (in the top M4, M3, M2, M5, M6)
-     - launch at the ports; capture 15 u_ahb.data_address[] (14), u_ahb.data_write (1) at x 295.6 to 309.7, y 0.9 to 2.8
-     - 21.0 um, net net1070 in the top, 3 sinks; 1 to 4 buffers a path, BUFx2_R 207, BUFx12f_L 130
-     - 936.2
-     - 1129.4
-     - 46.9
-     - 20.8
+     - launch at the ports; capture 15 u_ahb.data_address[] (14), u_ahb.data_write (1) at x 293.9 to 303.9, y 0.9 to 2.3
+     - 25.9 um, net net1060 in the top, 3 sinks; 1 to 3 buffers a path, BUFx2_R 189, BUFx12f_L 130
+     - 929.5
+     - 1126.1
+     - 36.7
+     - 14.3
      - 1 (123 of 138 paths end at logic or a clock gate, not counted)
    * - AHB-Lite, out
-     - M4, M3, M5, M2 (in the top M4, M3, M5, M2)
+     - M4, M2, M3, M5 (in the top M4, M2, M3, M5)
      - launch at logic; capture at the ports
-     - 19.5 um, net net897 in the top, 1 sink; 0 to 1 buffers a path, BUFx2_L 11
-     - 939.7
-     - 1118.1
-     - 131.0
-     - 61.1
+     - 13.4 um, net net884 in the top, 1 sink; 0 to 2 buffers a path, BUFx2_L 11, INVx1_R 2
+     - 892.8
+     - 1089.3
+     - 86.3 (shift)
+     - 40.6 (shift)
      - through logic (34 of 34 paths end at logic or a clock gate, not counted)
 
 Latency, with the cycles measured on the layout for each bus hop and the
@@ -676,12 +698,12 @@ pins that reach no cell:
      - 0
    * - Turn, stage 3 ring-out to return
      - 672
-     - 15017
-     - 13884
-     - 17048
-     - 16665
-     - 53065
-     - 3689
+     - 15037
+     - 13892
+     - 17045
+     - 17018
+     - 53144
+     - 3448
      - 0
    * - Return, stage 3 to 2
      - 672
@@ -723,7 +745,7 @@ pins that reach no cell:
      - 290
      - 1698
      - 3237
-     - 2837
+     - 2838
      - 580
      - 225
      -
@@ -739,92 +761,92 @@ pins that reach no cell:
      - 0
    * - Result lanes, stage 3 to result registers
      - 144
-     - 1011
-     - 4503
-     - 1205
-     - 1042
-     - 240
-     - 73
+     - 1044
+     - 4542
+     - 1154
+     - 1076
+     - 304
+     - 181
      - 528
    * - Result lanes, registers to east port
      - 116
-     - 603
-     - 2252
-     - 104
-     - 357
-     -
-     -
+     - 501
+     - 2178
+     - 95
+     - 361
+     - 123
+     - 25
      - 0
    * - Config trunk to stations
      - 400
-     - 10161
-     - 1329
-     - 10277
-     - 173
-     - 4770
-     - 0
+     - 10001
+     - 1301
+     - 10782
+     - 188
+     - 4717
+     -
      - 0
    * - Config station to front end
      - 35
-     - 1139
-     - 1206
-     - 1965
-     - 703
-     - 186
+     - 1153
+     - 1210
+     - 1986
+     - 709
+     - 222
      -
      - 46
    * - Config station to stage 0
      - 80
-     - 944
-     - 1840
-     - 1513
-     - 801
-     - 333
-     - 0
+     - 941
+     - 1820
+     - 1495
+     - 816
+     - 292
+     -
      - 1
    * - Config station to stage 1
      - 80
-     - 791
-     - 1826
-     - 1430
-     - 779
+     - 797
+     - 1861
+     - 1455
+     - 790
      - 269
      -
      - 1
    * - Config station to stage 2
      - 80
-     - 894
-     - 1823
-     - 1445
-     - 772
-     - 272
+     - 879
+     - 1819
+     - 1492
+     - 776
+     - 294
      -
      - 1
    * - Config station to stage 3
      - 80
-     - 4479
-     - 2046
-     - 4410
-     - 838
-     - 446
+     - 4074
+     - 2022
+     - 4674
+     - 840
+     - 440
      -
      - 1
    * - AHB-Lite, in
      - 56
-     - 288
-     - 402
-     - 519
-     - 123
-     - 15
+     - 256
+     - 433
+     - 638
+     - 116
+     - 22
      -
      - 1
    * - AHB-Lite, out
      - 34
-     - 8
-     - 51
-     - 92
-     - 33
-     - 1
+     - 48
+     - 35
+     - 66
+     - 25
+     -
      -
      - 0
 

@@ -5,8 +5,8 @@ These notes go to the NPU top with the views of the 1.25 GHz speed grade
 (release 1.2, ``SPEED_GRADE=g125``: ``clk`` at 800 ps in ``func``; Speed
 grade g125). The grade's levels are the stage g125, the front end g125e and
 the top g125u. They give the grade's views, flat timing, partition budgets,
-pin plan and bus table. Where they say nothing, Hand-off notes (release 1.1)
-holds for the grade too: the flat timing's method and path groups, the
+pin plan and bus table. Where they say nothing, Hand-off notes (grade
+g1125) holds for the grade too: the flat timing's method and path groups, the
 form of the budgets and of the pin plan. Every table and figure here comes
 from the routed and signed-off databases of the grade in the working
 tree: stage g125, front end g125e and top g125u, each signed off in run

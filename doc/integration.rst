@@ -4,10 +4,15 @@ Integration notes
 These notes give the NPU top what it needs to place ``lpm_top`` in its chip.
 They gather what the other documents specify and what the runs measured, and
 each figure names the document or run that it comes from. Figures that only
-the final signed-off databases can give come from release-1.1, the release
-run of release 1.1: one ``make signoff SIGNOFF_ARGS=--release`` of a fresh
-clone that built and signed off every level (stage r4, front end r5, top
-t12; Releases).
+the final signed-off databases can give come from the present databases of
+the 1.125 GHz grade: stage r4 and front end r5 (release 1.1's partitions,
+rebuilt with their recorded hashes and signed off again in run
+top-reset-1) and top t14 (the mended top, an ECO round of t13; its sign-off
+with ``--record`` in run top-reset-2), with the views, flat timing, drop
+maps and clock arrivals made from them in run g1125-handoff-1. Release 1.1
+(commit 2ba1398, release run release-1.1; Releases) has the same
+partitions and top t12; a figure of t12 given here is named as release
+1.1's.
 Positions are in um in the block's own R0 frame, origin at its lower left.
 
 The block
@@ -40,50 +45,52 @@ port       ``func``              ``shift``  setup / hold    pin, south edge, M5
 The periods and uncertainties are those of Timing constraints, Clocks;
 jitter of the delivered clocks has no budget of its own beyond these
 uncertainties. Pin positions are those of the floorplans of runs t5, t6 and
-t8 (Top-level floorplan, Pin plan). Inside the block, ``clk`` drives a spine
-along the south strip (y = 7 um, a repeater every 60 um) to each
+t8 (Top-level floorplan, Pin plan), the same in t14
+(runs/g1125-handoff-1/pin_positions.txt). Inside the block, ``clk`` drives
+a spine along the south strip (y = 7 um, a repeater every 60 um) to each
 partition's clock pin and a tree of the top's own registers; the clock step
 balances the two at the slow corner to within 10 ps (Top-level floorplan,
-Clock; t11: -1.6 to +9.7 ps when the spine is built), and the buffers and
-repairs after it left the partitions' registers within 22.3 ps of the mean.
-t12 is an ECO of t11 that keeps its clock tree (sign-off's ``frozen``
-check).
+Clock; t13: the partitions' registers 7.9 ps after the top's on average,
+each partition +3.2 to +14.6 ps from the top's mean, when the spine is
+built), and the buffers and repairs after it left the partitions'
+registers within 18.0 ps of the mean
+(runs/g1125-handoff-1/handoff/top_clock_step.txt). t14 is an ECO of t13
+that keeps its clock tree (sign-off's ``frozen`` check, run top-reset-2).
 ``hclk`` clocks only the top's own registers in the south strip: the AHB
 slave, the write side of the command queue and the fabric scan chain.
 
 Insertion delay from each clock port to its registers (least / mean / most,
 ps), as the NPU's tree sees it: the top's own registers on extracted
 parasitics, each register midway between its early and late arrival, from
-the final report of top run t12 (run release-1.1,
-runs/release-1.1/top_clock_arrival.txt); the means equal sign-off's
-``clock_arrival`` figures of the same run. The partitions' registers are
-brought to the ``clk`` mean by the spine (within 22.3 ps at SS and 15.9 ps
-at FF at the clock step of t11, whose tree t12 keeps).
+the final report of top t14 (run top-reset-2;
+runs/g1125-handoff-1/handoff/top_clock_arrival.txt); the means equal the
+``clock_arrival`` figures of its sign-off. The partitions' registers are
+brought to the ``clk`` mean by the spine (within 18.0 ps at SS and 12.2 ps
+at FF at the clock step of t13, whose tree t14 keeps).
 
 =========  =========================  =========================
 clock      SS                         FF
 =========  =========================  =========================
-``clk``    422.6 / 460.4 / 507.1      253.8 / 286.3 / 325.2
-``hclk``   162.6 / 177.0 / 207.2      89.5 / 99.1 / 117.4
+``clk``    395.8 / 451.2 / 497.1      241.0 / 282.7 / 320.2
+``hclk``   161.4 / 179.9 / 213.8      89.3 / 100.8 / 122.5
 =========  =========================  =========================
 
-Release 1.0's t11 had 422.5 / 462.3 / 509.5 and 253.7 / 287.6 / 326.8 ps on
-``clk``. Its clock cells and wires are unchanged in t12; the ECO re-routed
-the net ``trunk_cmd[56]``, whose driver it sized up, away from the clock
-net ``clknet_1_0_0_clk`` near the root, which lost 4.4 fF of coupling and
-2.1 fF in all (11.5 to 9.4 fF), so the registers behind it arrive earlier:
-the mean by 1.9 ps and the latest by 2.4 ps at SS, while the earliest is
-unchanged (runs/release-1.1/top_clock_arrival.txt, from ``spef_net_diff.py``
-there on the flow's extraction of t11 and t12).
+Release 1.1's t12 had 422.6 / 460.4 / 507.1 and 253.8 / 286.3 / 325.2 ps
+on ``clk`` and 162.6 / 177.0 / 207.2 and 89.5 / 99.1 / 117.4 ps on
+``hclk`` (run release-1.1, runs/release-1.1/top_clock_arrival.txt). t14's
+``clk`` mean is 9.2 ps earlier at SS and its spread wider (101.3 against
+84.5 ps); the NPU balances against the mean only.
 
 **Target for the NPU's clock tree.** Every port budget counts from the mean
 clock arrival at the top's own registers, which sign-off measures on the
 built tree (Timing constraints, Port budgets); the partitions, macros at
 that level, do not count in the mean, but the spine brings their registers
-to it (within 22.3 ps at SS and 15.9 ps at FF at the clock step of run t11,
-closure-2, whose tree t12 keeps).
+to it (within 18.0 ps at SS and 12.2 ps at FF at the clock step of t13,
+run top-reset-1, whose tree t14 keeps).
 Sign-off holds every register on a port path within 5% of the period of the
-mean, 44.4 ps for ``clk`` in ``func`` (Top-level floorplan, Clock). The NPU
+mean, 44.4 ps for ``clk`` in ``func`` (Top-level floorplan, Clock); t14's
+sign-off measured 35.4 ps on ``clk`` and 22.4 ps on ``hclk`` at SS (run
+top-reset-2). The NPU
 should therefore balance the block's ``clk`` pin as a sink whose insertion
 delay is the mean above, not the minimum or the maximum, against its own
 registers on the key and result paths, and likewise ``hclk`` against its
@@ -147,19 +154,20 @@ of the chain flushes of the routed levels:
 =====  ========  ============  ==========  ============  ===================
 chain  clock     level         flops       output        run
 =====  ========  ============  ==========  ============  ===================
-0      ``clk``   top core      623         inverted      top-route-1 (t8)
-1      ``hclk``  top fabric    713         inverted      top-route-1 (t8)
-2      ``clk``   front end     6,148       not inverted  fe-route-2 (r1)
-3-6    ``clk``   stages 0-3    3,811 each  inverted      stage-route-1 (r1)
+0      ``clk``   top core      624         not inverted  top-reset-2 (t14)
+1      ``hclk``  top fabric    717         inverted      top-reset-2 (t14)
+2      ``clk``   front end     6,148       not inverted  top-reset-2 (r5)
+3-6    ``clk``   stages 0-3    3,811 each  inverted      top-reset-2 (r4)
 =====  ========  ============  ==========  ============  ===================
 
-Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. Final lengths:
-the same in closure-1 (r3 and t10), closure-2 (r4 and t11) and release-1.1
-(r4, r5 and t12): 623 and 713 at the top, 6,148 in the front end and 3,811
-in each stage, with the inversions above; every chain flushed on the routed
-netlists (runs closure-1, closure-2 and release-1.1). In t12 the first
-flop of chain 0 (``trunk_cmd[34]``) takes ``scan_in[0]`` through a delay
-cell (HB1xp67) for hold; the chain's length is unchanged.
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. Every chain flushes
+on the routed netlists of stage r4, front end r5 and top t14, with the
+lengths and inversions above (the own checks of run top-reset-2,
+runs/top-reset-2/own_checks_g1125.txt). The partitions' chains are release
+1.1's; release 1.1's top t12 had 623 flops on chain 0 and 713 on chain 1,
+both inverted. In t14 the first flop of chain 0 (``trunk_cmd[67]``) takes
+``scan_in[0]`` through a delay cell (HB1xp67) for hold; the chain's length
+is unchanged by it.
 
 * Shift: ``scan_en`` 1, ``clk`` and ``hclk`` both at 10 ns (100 MHz). Each
   flop inverts (the ASAP7 scan flop has only QN), so a chain's output is
@@ -208,17 +216,19 @@ ideal sources, three points 6 um apart on each M9 strap of its rail under
 the pad, so the documents leave no share of the 3% to the NPU's package,
 bumps or supply network: whatever those drop comes on top.
 
-* Power at TT on the workload run, from the top's sign-off of release-1.1
-  (the same as release 1.0's to the figures given):
-  307.8 mW, 440 mA at 0.7 V. Of it 306.4 mW are the partitions' (the front
-  end 99.79 mW and each stage 51.66 mW, each from its own run) and 1.37 mW
-  the top's own cells (internal 0.87, switching 0.50, leakage 0.01 mW; its
-  clock network 1.16 mW). The SRAM macros have typical views only, so their
-  part of the partitions' power rests on typical models at every corner.
+* Power at TT on the workload run, from the top's sign-off of t14 (run
+  top-reset-2): 307.9 mW, 440 mA at 0.7 V (release 1.1's t12: 307.8 mW).
+  Of it 306.4 mW are the partitions' (the front end 99.79 mW and each stage
+  51.66 mW, each from its own run, top-reset-1) and 1.46 mW the top's own
+  cells (internal 0.92, switching 0.53, leakage 0.01 mW; its clock network
+  1.24 mW). The SRAM macros have typical views only, so their part of the
+  partitions' power rests on typical models at every corner.
 * Worst static drop at the top, VDD / VSS: 1.74% / 1.72%, at the front
-  end's supply pins (release-1.1, every partition's current included; the
-  same in closure-2). Adding
-  each partition's own worst drop on the same rail gives a bound on the
+  end's supply pins (the top's sign-off of t14, run top-reset-2, every
+  partition's current included; the same in release 1.1). Adding
+  each partition's own worst drop on the same rail (their sign-off in run
+  top-reset-1; drop maps of run g1125-handoff-1,
+  runs/g1125-handoff-1/ir_maps.txt) gives a bound on the
   drop at its cells: the front end 1.74 + 1.07 = 2.81% (VDD) and 1.72 +
   0.98 = 2.70% (VSS), a stage at most 1.74 + 0.56 = 2.30% (VDD) and 1.72 +
   0.59 = 2.31% (VSS), against 3%. t8 had 4.28% / 4.87% at the front end, over the limit.
@@ -230,9 +240,10 @@ the front end was 1.80% / 1.61% with the partitions' power only.
 Physical
 --------
 
-* Die 615.600 x 150.144 um (0.092 mm2; 92,428.6 um2 in t8's sign-off
-  record), from 4.320 + 97.632 + 4 x 120.042 + 6.048 + 3 x 6.102 + 9.126 in
-  x (Top-level floorplan, Outline), the same in runs t5, t6 and t8.
+* Die 615.600 x 150.144 um (0.092 mm2; 92,428.6 um2 in t14's sign-off),
+  from 4.320 + 97.632 + 4 x 120.042 + 6.048 + 3 x 6.102 + 9.126 in x
+  (Top-level floorplan, Outline), the same in runs t5, t6 and t8 and in
+  top t14.
 * M1 to M7 carry the block's signals (M2 to M7: ring on M4, return bus on
   M6, config trunk on M5) and its lower grid (M1 and M2 rails, M5 to M7
   straps) over the whole die; M8 and M9 hold the supply mesh alone, 74% of
@@ -240,7 +251,8 @@ Physical
   block on M8 or M9, and the documents offer it no routing over the block
   on M1 to M7 either.
 * Pins sit on the die edge and reach 0.3 um into it; the documents set no
-  halo outside the die.
+  halo outside the die. The positions below are those of t14's abstract
+  LEF in the hand-off (runs/g1125-handoff-1/pin_positions.txt).
 
 ==========================================  =====  =====  ==========================================
 ports                                       side   layer  position (um)
@@ -426,23 +438,29 @@ What was not checked
   ``func`` and ``shift`` periods.
 * Flat timing takes the mean clock arrival over every register of the flat
   netlist, earlier than the top's own mean at FF, against which the top's
-  constraints and sign-off time its ports. In release 1.0 it found the
-  top's port path from ``scan_in[0]`` 3.3 ps short of hold; release 1.1's
-  delay cell on that path gives +10.0 ps there (run record-1.1's diagnostic,
-  on the databases that run release-1.1 rebuilt bit for bit), and every hop
-  between the levels closes in run release-1.1 (Design review,
-  Implementation review C12 and E3).
-* The hand-off (``make handoff`` with release 1.1's variants, stage r4,
-  front end r5 and top t12, on the databases of run release-1.1: 30 views,
-  each with its sha256 in MANIFEST.json, its check passing) holds each
-  level's GDS, netlist, SPEF at SS and FF, Liberty views at SS and FF, SDC
-  of each mode and an abstract LEF, ``lpm_top``'s included. The Liberty
-  views are timing models: their mean clock-to-output is 614.1 ps at SS and
-  356.6 ps at FF for ``lpm_top`` (release 1.0: 614.6 and 357.0), 438.5 and
-  245.1 ps for ``lpm_fe`` and 430.2 and 239.4 ps for ``lpm_stage``
-  (``release-1.1/handoff.txt``); no view was compared with the layout's own
-  timing by a check of sign-off (its ``rebuilt`` check lists none). The
-  same holds for the grade's views (``build/handoff-g125``).
+  constraints and sign-off time its ports. The top's port path from
+  ``scan_in[0]`` into its first scan register, ``trunk_cmd[67]``, holds by
+  +9.6 ps at FF there through the delay cell of t14's round (run
+  g1125-handoff-1's diagnostic, runs/g1125-handoff-1/flat_scan_in.txt;
+  release 1.1's t12: +10.0 ps), and every hop between the levels closes
+  (run g1125-handoff-1; Design review, Implementation review C12 and E3).
+* The hand-off (``make handoff`` with the grade's variants, stage r4,
+  front end r5 and top t14, in run g1125-handoff-1: 30 views in
+  ``build/handoff``, each with its sha256 in MANIFEST.json, its check
+  passing) holds each level's GDS, netlist, SPEF at SS and FF, Liberty
+  views at SS and FF, SDC of each mode and an abstract LEF, ``lpm_top``'s
+  included. The Liberty views are timing models: their mean
+  clock-to-output is 612.3 ps at SS and 363.1 ps at FF for ``lpm_top``
+  (release 1.1's t12: 614.1 and 356.6), 438.5 and 245.1 ps for ``lpm_fe``
+  and 430.2 and 239.4 ps for ``lpm_stage``
+  (runs/g1125-handoff-1/handoff/handoff.txt); no view was
+  compared with the layout's own timing by a check of sign-off (its
+  ``rebuilt`` check lists none). The same holds for the grade's views
+  (``build/handoff-g125``).
+* The top's hold margin at 1.125 GHz is small: +1.1 ps at FF in its
+  sign-off (``u_stage3``'s ``ring_out[8]`` into result lane 0's
+  ``res_leaf[8]``, run top-reset-2) and +3.2 ps on the same path in flat
+  timing, its worst hold (run g1125-handoff-1).
 * The grade's margins are small at a few places: the stage's setup +2.5 ps
   and hold +3.2 ps, the top's hold +0.5 ps at FF (``u_queue.read_phase[1]``
   into ``u_queue.read_gray[0]``, the worst hold of flat timing too), the
@@ -452,5 +470,7 @@ What was not checked
 * Slew at the far end of a net that crosses a boundary is judged only by
   the project's flat timing, not by sign-off, which judges each level's
   own pins while a partition assumes its SDC's driving cell at its inputs
-  (Design review, G6). Release 1.1's flat worst is 306.2 ps and the
-  grade's 317.2 ps, both inside the front end.
+  (Design review, G6). The flat worst is 306.2 ps at 1.125 GHz (run
+  g1125-handoff-1, the pin of release 1.1's worst) and 317.2 ps at the
+  grade, both inside the front end; t14's own worst at sign-off is
+  300.5 ps (``place667/A``, run top-reset-2).

@@ -12,7 +12,7 @@ west, then four copies of one stage partition (`lpm_stage`), under the top
 
 ![lpm_top routed: front end and four stages above the south strip (top t14, the mended top of grade g1125; picture from run top-reset-2)](doc/images/lpm_top_route.png)
 
-Routed partitions of release 1.1 (record-1.1, the same databases as release-1.1 and top-reset-1): [stage r4](doc/images/lpm_stage_route.png), [front end r5](doc/images/lpm_fe_route.png); IR maps of release 1.1: [stage](doc/images/lpm_stage_VSS_ir.png), [front end](doc/images/lpm_fe_VDD_ir.png), [top t12](doc/images/lpm_top_VDD_ir.png).
+Routed partitions of release 1.1 (record-1.1, the same databases as release-1.1 and top-reset-1): [stage r4](doc/images/lpm_stage_route.png), [front end r5](doc/images/lpm_fe_route.png); IR maps of grade g1125 (g1125-handoff-1; the partitions' are release 1.1's): [stage](doc/images/lpm_stage_VSS_ir.png), [front end](doc/images/lpm_fe_VDD_ir.png), [top t14](doc/images/lpm_top_VDD_ir.png).
 
 **Now: the top's reset mends, after release 1.1 (commits df617c2 to
 abadd6c; runs reset-mend-1, top-reset-1 and top-reset-2).** Two faults in the top's own
@@ -50,9 +50,9 @@ at SS and FF in both modes, grade g1125 with least hop setup +114.3 ps
 (reset `top_s3`) and least hop hold +3.2 ps (result `s3_top`), worst slew
 306.2 ps (run top-reset-2), grade g125 with +23.8 ps and +2.8 ps (both
 the key inputs' `port_fe`), worst slew 317.2 ps inside the front end (run
-top-reset-1). Grade g125's hand-off views, Hand-off notes, speed grade
-g125, and Integration notes, Speed grade g125, are made from g125u (run
-g125-handoff-1).
+top-reset-1). The hand-off views, Hand-off notes and Integration notes
+are made from these tops: from t14 on r4 and r5 (run g1125-handoff-1) and,
+for grade g125, from g125u (run g125-handoff-1).
 Release 1.1's top t12 and the grade's earlier top g125e are no longer
 built: their change lists stay in the tree outside the build,
 flow/lpm_top/eco.tcl (t12, which runs at commit 2ba1398, release 1.1) and
@@ -368,14 +368,16 @@ Closed:
   stage 3's write-data drivers sized up. A first build with two sized
   pushed a third pin to 322.8 ps and failed the flat slew check; the
   second passes sign-off and `make signoff-own` (exit 0).
-- Grade g125's hand-off views and notes made again from g125u
-  (g125-handoff-1).
+- The hand-off views and notes made again at both grades: grade g125
+  from g125u (g125-handoff-1: Hand-off notes, speed grade g125, its pin
+  plan tables, Integration notes, Speed grade g125), grade g1125 from
+  stage r4, front end r5 and t14 (g1125-handoff-1: Hand-off notes, Pin
+  plan tables, the rest of Integration notes; flat `scan_in[0]` hold
+  +9.6 ps, least hop hold +3.2 ps, worst flat slew 306.2 ps). Both were
+  made from the working tree's databases, not from a release run's.
 
 Open:
 
-- The hand-off views, Hand-off notes and Integration notes of grade
-  g1125 describe release 1.1's t12; they have not been made again from
-  t14 (`make handoff`, the tables, the figures).
 - Release 1.2: the grade's release run and release 1.1's release run from
   one commit with the start check's mend (ed017f7 or later), each in a
   session of its own (Design review G1, G5). Since the top's reset mends,
