@@ -347,7 +347,10 @@ Closed:
   f720de2, 19 of 19 in 18 min 8 s; commit dd4c478 (the grade's names made
   by one helper), 19 of 19 in 18 min 32 s; commit 904a8e1 (the top's reset
   mends, with the top's unit benches as a step of their own), 20 of 20 in
-  36 min 53 s beside the tops' builds (nice 10).
+  36 min 53 s beside the tops' builds (nice 10); commit abadd6c (t14's
+  round of top-reset-2, check-bus-table's copied cases), 20 of 20 in
+  29 min 43 s (nice 10). The commits after abadd6c change documents and
+  run records only.
 - ECO records (F2, F3): every cell a round adds, resizes or removes names
   its cause, and the record gives each clock's mean arrival and the
   port-register window before and after the round (release 1.1's r5,
