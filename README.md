@@ -390,8 +390,8 @@ Open:
   the default grade of the current files, whose top is t14. The grade's first release run
   (release-1.2a, 327c177) did not pass: the start check refused the front
   end's round on a database with the recorded design and other bytes.
-- The grade's hand-off was made from the recorded databases in the working
-  tree, not yet from a release run's.
+- The hand-off of both grades was made from the databases in the working
+  tree (g1125-handoff-1, g125-handoff-1), not yet from a release run's.
 - Small margins at the grade: stage setup +2.5 ps and hold +3.2 ps, top
   hold +0.5 ps (g125u), the key inputs' hold in flat timing +2.8 ps (the
   two buffers at the front end's clock pin trade it for setup), worst
@@ -413,11 +413,19 @@ Open:
   clock nets' too: in t12 the clock net `clknet_1_0_0_clk` lost 2.1 fF
   next to the re-routed `trunk_cmd[56]`, and the top's mean `clk` arrival
   moved from 462.3 to 460.4 ps at SS with every clock cell and wire kept
-  (run release-1.1, The top's clock arrival). No check bounds that change;
-  the sign-off of t12 times it.
+  (run release-1.1, The top's clock arrival). In the first build of t14's
+  round in run top-reset-2, `station_wdata[275]` kept its wire but its
+  extracted capacitance rose from 9.27 to 12.91 fF as the routes beside it
+  changed, taking stage 3's `cfg_wdata[19]` from 266 to 322.8 ps of slew;
+  the flat slew check failed it, and the final build sizes its driver. No
+  check bounds such changes before routing; sign-off and flat timing time
+  the result.
 - Repeated code left as built: the bench's two per-port fork blocks in the
-  admission phase; two flat-session diagnostics in runs/ that load the
-  design alike; `backend::split_fanout` in flow/lib/clock.tcl inserts a
+  admission phase; three flat-session diagnostics in runs/ that load the
+  design alike (g1125-handoff-1's `flat_scan_in.tcl` is record-1.1's with
+  t14's first scan register); the run-record scripts
+  `g125-handoff-1/pin_compare.py` and `g1125-handoff-1/pin_positions.py`
+  share their argument boilerplate; `backend::split_fanout` in flow/lib/clock.tcl inserts a
   cell as the ECO stage's `eco::insert_cell` does, but belongs to release
   1.0's build, whose hashes the release run checks.
 - The SRAM macros have only typical views: timing through them and their
