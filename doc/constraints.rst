@@ -187,6 +187,9 @@ released through them. Each has a ``set_max_delay -ignore_clock_latency`` of
 one period of its own clock (888.9 ps and 2500 ps in ``func``), which keeps
 the wire to the synchroniser short, and a ``set_false_path -hold``, since the
 release is retimed by the synchroniser and the removal check does not apply.
+``hresetn`` also reaches the AHB slave's gate that holds ``ahb_hreadyout``
+high in reset (Top level, AHB slave); the same bound covers that path, and
+no register loads from it.
 
 The paths between ``clk`` and ``hclk`` are of three kinds, each bounded by a
 ``set_max_delay -ignore_clock_latency`` of the shorter period (888.9 ps in

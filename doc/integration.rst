@@ -118,7 +118,8 @@ port                  minimum length     polarity and synchroniser
                                          flops on ``clk`` and released through them;
                                          each partition registers it once more
 ``hresetn`` (fabric)  8 ``hclk`` cycles  active low, the same on ``hclk``; drives the
-                                         AHB slave and the command queue's write side
+                                         AHB slave and the command queue's write side;
+                                         unsynchronised, holds ``ahb_hreadyout`` high
 ====================  =================  ===============================================
 
 Order: the specification imposes none. Either reset may be asserted at any
@@ -127,12 +128,14 @@ for its minimum length while both clocks run (Aoudad-LPM interface, Clocks
 and resets): the command queue's pointers are cleared by a handshake across
 both domains (Aoudad-LPM specification, Command queue and resets). The
 ports are not timed against either clock: the constraints bound only the
-wire from each port to its synchroniser to one period of its clock, and the
-removal check does not apply (Timing constraints, Exceptions). What the
+paths from each port, to its synchroniser and from ``hresetn`` to
+``ahb_hreadyout``, to one period of its clock, and the removal check does
+not apply (Timing constraints, Exceptions). What the
 chip must do around them:
 
 * During ``hresetn``, AHB masters drive IDLE, as AHB-Lite requires; the
-  slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` low. A transfer
+  slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` low at every
+  ``hclk`` edge, from power-up on. A transfer
   started in any cycle after the release is served, with wait states until
   the slave has left reset (Aoudad-LPM interface, Resets).
 * When ``keyN_rdy`` falls (within 3 ``clk`` cycles of ``rst_n`` falling), a

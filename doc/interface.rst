@@ -306,10 +306,8 @@ completes them. While ``hresetn`` is low the slave drives ``ahb_hreadyout``
 high and ``ahb_hresp`` low and no data phase takes effect; masters drive IDLE
 during reset, as AHB-Lite requires. A transfer started in any cycle after
 ``hresetn`` rises is served, with wait states until the slave has left reset
-(at most one). A reset that falls within 4 ``hclk`` cycles of the previous
-release may find such a transfer held, and ``ahb_hreadyout`` is then high
-from the second ``hclk`` edge after the fall. A transfer in its data phase when
-``hresetn`` falls may or may not take effect. Until the queue's clearing
+(at most one). A transfer in its data phase when ``hresetn`` falls may or may
+not take effect. Until the queue's clearing
 handshake ends, within 10 ``hclk`` cycles after ``hresetn`` rises, FENCE,
 ROOT and NODE_HI writes get wait states (at most 8 ``hclk`` cycles).
 

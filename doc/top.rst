@@ -54,12 +54,15 @@ master starts in any cycle after ``hresetn`` rises is kept while the
 synchroniser releases. The release can reach the synchroniser one edge after
 the master has seen it; an address phase taken at an edge at which the slave
 was in reset, and at the edge before it too, has its data phase held in wait
-states until the slave has left reset. That register loads at every edge, so
-in reset, where masters drive IDLE, it is 0 from the first edge whatever its
-power-up value. While ``hresetn`` is low the slave drives ``ahb_hreadyout``
-high and ``ahb_hresp`` low, and no data phase takes effect; a reset that falls
-within 4 ``hclk`` cycles of the previous release may find such a data phase
-held, and ``ahb_hreadyout`` is then high from the second edge after the fall.
+states until the slave has left reset. That register loads at every edge and
+has no reset, so it may hold 1 from power-up, or from a data phase in which
+``hresetn`` falls, until the next edge: the wait is therefore taken only
+while the port's ``hresetn`` is high. This gate is the one place where the
+unsynchronised reset reaches the slave's logic; the register's input is 0 at
+every edge near a release, where masters drive IDLE, so the release needs no
+timing against ``hclk`` there. While ``hresetn`` is low the slave drives
+``ahb_hreadyout`` high and ``ahb_hresp`` low at every ``hclk`` edge, the
+first after power-up included, and no data phase takes effect.
 
 The data phase is decided from the registered class and the queue state. The
 first matching row applies.
@@ -95,7 +98,8 @@ node write and the entry number for a root write; the word of a node write is
 cleared by a fabric reset only.
 
 STATUS.CORE_RESET is the core side's flush request as seen through the
-synchroniser, or the fabric side's acknowledge of it. It rises within four
+synchroniser, the fabric side's acknowledge of it, or the core side's stopped
+level (below) as seen through its synchroniser. It rises within four
 ``hclk`` cycles of ``rst_n`` falling and falls when the fabric side resumes
 after the core side has cleared its pointer. The flush that a fabric reset
 starts does not set it; commands written before that flush ends get wait
@@ -307,11 +311,23 @@ generic synthesis of the top, and both benches in Icarus.
     later arrives;
   * two fabric resets, the second falling 0 to 16 ``hclk`` cycles after the
     first is released: the first write after each release is served with at
-    most 8 wait states, and the common checks hold.
+    most 8 wait states, and the common checks hold;
+  * a fabric reset that falls 0 to 9 ``hclk`` cycles after a release, at
+    0.3, 0.9, 1.7 and 2.2 ns into the cycle, with a ROOT, NODE_HI or FENCE
+    write or an ID read as the master's first transfer and a STATUS read and
+    a ROOT write behind it, the release taken at once and one edge late (320
+    resets; the master shows IDLE from the fall on): a transfer in its
+    address phase at the fall never takes effect, every transfer after the
+    next release gets OKAY with at most 8 wait states, each command accepted
+    then arrives, and FENCE_BUSY reads 1 behind a fence. The run fails
+    unless some falls land in the first transfer's data phase and some with
+    the slave holding it (165 and 32 of 320 with seed 1);
+  * power-up with ``hresetn`` low from time 0 and the slave's hold register
+    at 1, its other registers without reset drawn from the seed.
 
   The common checks also require ``ahb_hreadyout`` high at every ``hclk``
-  edge at which ``hresetn`` is low, but for the first two edges of a reset
-  that falls within 4 cycles of the last release.
+  edge at which ``hresetn`` is low, from the first edge on, with no
+  exception.
 
 Both benches pass with seeds 1 to 4 in Icarus and with seed 2 in Verilator.
 The reset bench fails on copies of the queue in which the write side clears

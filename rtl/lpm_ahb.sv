@@ -5,7 +5,8 @@ module lpm_ahb
   parameter int CMD_W = 79
 ) (
   input  logic             hclk,
-  input  logic             hresetn,
+  input  logic             hresetn,          // synchronised: falls at once, rises behind the synchroniser
+  input  logic             hresetn_port,     // the fabric reset at the top's port, unsynchronised
   // AHB-LITE
   input  logic             ahb_hsel,
   input  logic [16:0]      ahb_haddr,
@@ -111,15 +112,20 @@ module lpm_ahb
   // until the slave has left reset. address_taken marks an address phase
   // taken at an edge at which the slave was in reset, and at the edge before
   // it too, so not the last one of a master that has yet to see a reset's
-  // assertion. Both registers load at every edge: in reset, where masters
-  // drive IDLE, address_taken is 0 from the first edge on whatever its
-  // power-up value, and ahb_hreadyout stays high.
+  // assertion. Both registers load at every edge. address_taken has no
+  // reset and may hold 1 from power-up, or from a data phase in which the
+  // reset falls, until the next edge: release_wait is therefore also
+  // qualified by the port's reset, so that ahb_hreadyout is high whenever
+  // hresetn is low at the port. That reset reaches only this gate outside
+  // the synchroniser; its release is not timed against hclk here, since
+  // address_taken is 0 at every edge near a release, where masters drive
+  // IDLE.
   always_ff @(posedge hclk) begin
     reset_last    <= !hresetn;
     address_taken <= address_valid && ahb_hready && !hresetn && reset_last;
   end
 
-  assign release_wait = address_taken && !hresetn;
+  assign release_wait = address_taken && hresetn_port && !hresetn;
 
   always_ff @(posedge hclk) begin
     if (ahb_hready && address_valid) begin

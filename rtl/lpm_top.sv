@@ -132,6 +132,7 @@ module lpm_top
   ) u_ahb (
     .hclk            (hclk),
     .hresetn         (fabric_rst_n),
+    .hresetn_port    (hresetn),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
     .ahb_htrans      (ahb_htrans),

@@ -87,6 +87,16 @@ scheme = "qualified"
 from = ["u_queue.memory"]
 reason = "queue words, read on clk only behind the synchronised write pointer"
 
+# A SECOND BENCH
+# The AHB master's reset one hclk period before the port's, so that the
+# slave takes a first transfer while its reset synchroniser has yet to
+# release, and a reset that falls in that held data phase
+# (tb/extra/lpm_top_reset_tb.sv); it counts for mutants and coverage.
+[[extra_bench]]
+top = "lpm_top_reset_tb"
+files = ["tb/lpm_ahb_master.sv", "tb/extra/lpm_top_reset_tb.sv"]
+plusargs = ["+test=late_release", "+test=reset_in_wait"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -37,19 +37,29 @@ module ahb_master (
   int a_id;         // in address phase, -1 none
   int d_id;         // in data phase, -1 none
   bit enable;       // issue queued transfers
+  bit idle_in_reset;  // show IDLE from the fall of hresetn on, not from the next edge
+
+  logic       hsel_q;
+  logic [1:0] htrans_q;
+
+  // The transfers in flight are aborted at the first edge with hresetn low
+  // either way; with idle_in_reset, hsel and htrans show IDLE from the fall.
+  assign hsel   = hsel_q && !(idle_in_reset && !hresetn);
+  assign htrans = (idle_in_reset && !hresetn) ? 2'b00 : htrans_q;
 
   initial begin
-    count   = 0;
-    next_id = 0;
-    a_id    = -1;
-    d_id    = -1;
-    enable  = 1;
-    hsel    = 0;
-    htrans  = 0;
-    haddr   = 0;
-    hwrite  = 0;
-    hsize   = 2;
-    hwdata  = 0;
+    count         = 0;
+    next_id       = 0;
+    a_id          = -1;
+    d_id          = -1;
+    enable        = 1;
+    idle_in_reset = 0;
+    hsel_q        = 0;
+    htrans_q      = 0;
+    haddr         = 0;
+    hwrite        = 0;
+    hsize         = 2;
+    hwdata        = 0;
   end
 
   function automatic int add(input logic [16:0] addr, input logic write, input logic [31:0] data,
@@ -76,8 +86,8 @@ module ahb_master (
       if (d_id >= 0) t_state[d_id] = ABORTED;
       a_id   = -1;
       d_id   = -1;
-      hsel   <= 0;
-      htrans <= 0;
+      hsel_q   <= 0;
+      htrans_q <= 0;
     end else if (hready) begin
       if (d_id >= 0) begin
         t_state[d_id] = DONE;
@@ -93,15 +103,15 @@ module ahb_master (
       if (enable && next_id < count) begin
         a_id = next_id;
         next_id = next_id + 1;
-        hsel   <= 1;
-        htrans <= 2'b10;
-        haddr  <= t_addr[a_id];
-        hwrite <= t_write[a_id];
-        hsize  <= t_size[a_id];
+        hsel_q   <= 1;
+        htrans_q <= 2'b10;
+        haddr    <= t_addr[a_id];
+        hwrite   <= t_write[a_id];
+        hsize    <= t_size[a_id];
       end else begin
         a_id = -1;
-        hsel   <= 0;
-        htrans <= 0;
+        hsel_q   <= 0;
+        htrans_q <= 0;
       end
     end else begin
       if (d_id >= 0) t_waits[d_id] = t_waits[d_id] + 1;

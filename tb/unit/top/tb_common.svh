@@ -13,9 +13,11 @@
   logic rst_n = 1;
   logic hresetn = 1;
 
+  // Both resets are low from time 0: they fall after the processes have
+  // started, so that the synchronisers' asynchronous resets see the fall.
   initial begin
     $timeformat(-9, 3, " ns", 0);
-    #0.1;
+    #0;
     rst_n = 0;
     hresetn = 0;
   end
@@ -92,34 +94,22 @@
   endtask
 
   // AHB RESPONSE PROTOCOL
-  // From the first hclk edge on: before it, the slave's registers that have
-  // no reset still hold their power-up values. hreadyout is high at every
-  // edge at which hresetn is low, but for the first two edges of a reset
-  // that falls within 4 hclk cycles of the last release: the slave may hold
-  // a data phase that began at an edge at which its own reset had not yet
-  // released, and learns of the new reset only at the next edge.
-  logic    error_first  = 0;
-  bit      first_edge   = 1;
-  realtime fabric_fell  = 0.0;
-  realtime fabric_rose  = -100.0;
-
-  always @(negedge hresetn) fabric_fell = $realtime;
-  always @(posedge hresetn) fabric_rose = $realtime;
+  // At every hclk edge, the first included: while hresetn is low at the
+  // port, hreadyout is high, whatever the power-up values of the slave's
+  // registers that have no reset and however close the reset falls to the
+  // last release; while hresetn is high, hreadyout is known and an ERROR
+  // response takes two cycles.
+  logic error_first = 0;
 
   always @(posedge hclk) begin
-    if (first_edge) begin
-      first_edge = 0;
-    end else if (!hresetn && hreadyout === 1'b0 && $realtime - fabric_fell < 5.0 &&
-                 fabric_fell - fabric_rose < 10.0) begin
-      error_first = 0;
-    end else if (hresetn) begin
+    if (hresetn) begin
       if (error_first && !(hresp && hreadyout)) fail("ERROR response not completed in its second cycle");
       if (!error_first && hresp && hreadyout) fail("ERROR response with no first cycle");
       if (hreadyout !== 1'b0 && hreadyout !== 1'b1) fail("hreadyout unknown");
       error_first = hresp && !hreadyout;
     end else begin
       error_first = 0;
-      if (hreadyout !== 1'b1) fail("hreadyout low in fabric reset");
+      if (hreadyout !== 1'b1) fail($sformatf("hreadyout %b in fabric reset", hreadyout));
     end
   end
 

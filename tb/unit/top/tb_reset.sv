@@ -289,29 +289,12 @@ module tb_reset;
   localparam int W_ROOT    = 0;
   localparam int W_NODE_HI = 1;
   localparam int W_FENCE   = 2;
+  localparam int W_READ    = 3;   // an ID read
   int first_in_reset = 0;   // first writes whose data phase began with the slave in reset
 
-  task automatic run_first_write(input int what, input int slip, input int phase);
-    int id;
-    int seq;
-    int status_id;
-    int fences_before;
+  // One transfer of a kind; seq is the command's sequence number, or -1.
+  task automatic add_kind(input int what, output int id, output int seq);
     logic [31:0] high;
-    fabric_used = 0;
-    core_used   = 0;
-    wait_core_ready();
-    while (dut.u_fe.fence_pending != 0) @(posedge clk);
-    repeat (20) @(posedge clk);
-    first_id = bus.count;
-    fences_before = fences_delivered;
-    @(posedge hclk);
-    #(0.2 + phase * 0.4);
-    dut.u_fabric_reset_sync.slip = slip;
-    fabric_used   = 1;
-    fabric_assert = $realtime;
-    hresetn       = 0;
-    bus.enable    = 0;
-    #(20.0);
     seq = -1;
     case (what)
       W_ROOT: begin
@@ -328,11 +311,35 @@ module tb_reset;
         seq_id[seq] = id;
         is_command[id] = 1;
       end
-      default: begin
+      W_FENCE: begin
         id = bus.add(A_FENCE, 1, 0);
         is_command[id] = 1;
       end
+      default: id = bus.add(A_ID, 0, 0);
     endcase
+  endtask
+
+  task automatic run_first_write(input int what, input int slip, input int phase);
+    int id;
+    int seq;
+    int status_id;
+    int fences_before;
+    fabric_used = 0;
+    core_used   = 0;
+    wait_core_ready();
+    while (dut.u_fe.fence_pending != 0) @(posedge clk);
+    repeat (20) @(posedge clk);
+    first_id = bus.count;
+    fences_before = fences_delivered;
+    @(posedge hclk);
+    #(0.2 + phase * 0.4);
+    dut.u_fabric_reset_sync.slip = slip;
+    fabric_used   = 1;
+    fabric_assert = $realtime;
+    hresetn       = 0;
+    bus.enable    = 0;
+    #(20.0);
+    add_kind(what, id, seq);
     status_id = bus.add(A_STATUS, 0, 0);
     hresetn        = 1;
     fabric_release = $realtime;
@@ -580,17 +587,186 @@ module tb_reset;
     iterations = iterations + 1;
   endtask
 
+  // A FABRIC RESET IN THE FIRST TRANSFERS AFTER A RELEASE
+  // A fabric reset of 8 hclk cycles ends 0.56 ns after an edge, with a ROOT,
+  // NODE_HI or FENCE write or an ID read as the master's first transfer and
+  // a STATUS read and a ROOT write behind it; the slave's reset synchroniser
+  // takes the release at the edge at which the master sees it (slip 0) or
+  // one edge later (slip 1). A second fabric reset of 8 hclk cycles falls
+  // OFFSET (0 to 9) hclk cycles and PHASE ns after the first edge at which
+  // the master sees hresetn high: at offset 0 in the first transfer's
+  // address phase, from 1 on in its data phase for as long as its wait
+  // states last (the synchroniser's release, the queue's clearing), then in
+  // the transfers behind it. At offset 1 the slave holds address_taken at 1.
+  // The master shows IDLE from the fall on. The common check holds hreadyout
+  // high at every edge of the second reset.
+  // A transfer in its data phase at the fall, or completed before it, may or
+  // may not take effect (the order and the 10 ns bound of the delivery check
+  // hold); one still in its address phase must not. After the second release
+  // a transfer of the first transfer's kind and a STATUS read follow: every
+  // transfer from then on gets OKAY with at most FIRST_WAITS wait states, the
+  // first of them in the first cycle, each command arrives, and a FENCE
+  // reads FENCE_BUSY 1 in the STATUS read behind it.
+  localparam int NEAR = 3;          // transfers queued before the second reset
+  localparam int NEAR_OFFSETS = 10;
+  real     near_phases [4] = '{0.3, 0.9, 1.7, 2.2};
+  string   near_names  [4] = '{"ROOT", "NODE_HI", "FENCE", "ID read"};
+  int      near_in_data  = 0;       // second resets in the first transfer's data phase
+  int      near_taken    = 0;       // second resets with address_taken 1 at the fall
+  int      near_worst_waits = 0;    // wait states of a transfer after the second release
+
+  task automatic run_near_release(input int what, input int slip, input int offset, input int phase);
+    int      ids   [NEAR];
+    int      seqs  [NEAR];
+    int      where [NEAR];            // at the fall: 0 not issued, 1 address phase, 2 data phase, 3 done
+    int      id;
+    int      seq;
+    int      status_id;
+    int      fences_before;
+    int      fences_must;
+    int      fences_may;
+    int      first;
+    int      seq_first;
+    fabric_used = 0;
+    core_used   = 0;
+    wait_core_ready();
+    while (dut.u_fe.fence_pending != 0) @(posedge clk);
+    repeat (20) @(posedge clk);
+    first_id      = bus.count;
+    seq_first     = seq_next;
+    fences_before = fences_delivered;
+    bus.idle_in_reset = 1;
+    dut.u_fabric_reset_sync.slip = slip;
+
+    // FIRST RESET
+    @(posedge hclk);
+    #0.3;
+    fabric_used   = 1;
+    fabric_assert = $realtime;
+    hresetn       = 0;
+    bus.enable    = 0;
+    #(20.0);
+    add_kind(what, ids[0], seqs[0]);
+    ids[1]  = bus.add(A_STATUS, 0, 0);
+    seqs[1] = -1;
+    add_kind(W_ROOT, ids[2], seqs[2]);
+    @(posedge hclk);
+    #0.56;
+    hresetn        = 1;
+    fabric_release = $realtime;
+    bus.enable     = 1;
+
+    // SECOND RESET
+    @(posedge hclk);
+    repeat (offset) @(posedge hclk);
+    #(near_phases[phase]);
+    for (int k = 0; k < NEAR; k++) begin
+      where[k] = (bus.t_state[ids[k]] == 1) ? 3 : (bus.d_id == ids[k]) ? 2 : (bus.a_id == ids[k]) ? 1 : 0;
+    end
+    if (where[0] == 2) near_in_data = near_in_data + 1;
+    if (dut.u_ahb.address_taken === 1'b1) near_taken = near_taken + 1;
+    fabric_assert = $realtime;
+    hresetn       = 0;
+    bus.enable    = 0;
+    #(20.0);
+    add_kind(what, id, seq);
+    status_id = bus.add(A_STATUS, 0, 0);
+    hresetn        = 1;
+    fabric_release = $realtime;
+    bus.enable     = 1;
+    wait_bus_idle();
+    wait_core_ready();
+    repeat (60) @(posedge clk);
+    bus.idle_in_reset = 0;
+    dut.u_fabric_reset_sync.slip = 2;
+    last_id = bus.count;
+
+    // BEFORE THE SECOND RESET
+    fences_must = 0;
+    fences_may  = 0;
+    for (int k = 0; k < NEAR; k++) begin
+      if (where[k] == 1 && seqs[k] >= 0 && delivered_seq[seqs[k]]) begin
+        fail($sformatf("command %0d in its address phase at a fabric reset took effect", seqs[k]));
+      end
+      if (is_command[ids[k]] && bus.t_addr[ids[k]] == A_FENCE && where[k] >= 2) fences_may = fences_may + 1;
+      if (bus.t_state[ids[k]] == 1 && bus.t_resp[ids[k]]) begin
+        fail($sformatf("transfer %0d before the second fabric reset got ERROR", ids[k]));
+      end
+      if (bus.t_state[ids[k]] == 1 && bus.t_addr[ids[k]] == A_ID && bus.t_rdata[ids[k]] !== ID_VALUE) begin
+        fail("ID read wrong");
+      end
+    end
+
+    // AFTER THE SECOND RESET
+    first = -1;
+    for (int k = first_id; k < last_id; k++) begin
+      if (bus.t_state[k] != 1 || bus.t_start[k] < fabric_release) continue;
+      if (first < 0) first = k;
+      if (bus.t_resp[k]) fail($sformatf("transfer %0d after the second fabric reset got ERROR", k));
+      if (bus.t_waits[k] > near_worst_waits) near_worst_waits = bus.t_waits[k];
+      if (bus.t_waits[k] > FIRST_WAITS) begin
+        fail($sformatf("transfer %0d after the second fabric reset held %0d wait states", k, bus.t_waits[k]));
+      end
+      if (!bus.t_write[k] && bus.t_addr[k] == A_ID && bus.t_rdata[k] !== ID_VALUE) fail("ID read wrong");
+      if (bus.t_write[k] && bus.t_addr[k] == A_FENCE) fences_must = fences_must + 1;
+    end
+    if (first < 0 || bus.t_start[first] > fabric_release + 5.01) begin
+      fail("no transfer in the first cycle after the second fabric reset");
+    end
+    for (int k = 0; k < NEAR; k++) begin
+      if (where[k] == 0 && bus.t_state[ids[k]] != 1) fail($sformatf("transfer %0d never served", ids[k]));
+    end
+    if (bus.t_state[id] != 1 || bus.t_state[status_id] != 1) fail("transfers after the second fabric reset not served");
+    for (int k = seq_first; k < seq_next; k++) begin
+      if (bus.t_state[seq_id[k]] == 1 && bus.t_start[seq_id[k]] > fabric_release && !delivered_seq[k]) begin
+        fail($sformatf("command %0d accepted after the second fabric reset never arrived", k));
+      end
+    end
+    if (fences_delivered < fences_before + fences_must || fences_delivered > fences_before + fences_must + fences_may) begin
+      fail($sformatf("%0d fences arrived, %0d to %0d expected", fences_delivered - fences_before, fences_must,
+                     fences_must + fences_may));
+    end
+    if (what == W_FENCE && bus.t_rdata[status_id][0] !== 1'b1) fail("FENCE_BUSY read 0 behind a FENCE");
+    iterations = iterations + 1;
+  endtask
+
+  // POWER-UP
+  // hresetn is low from time 0 (tb_common.svh). The slave's address and data
+  // phase registers that have no reset start from values drawn from the
+  // seed, and address_taken from 1, where only the port's reset keeps
+  // hreadyout high; the common check takes hreadyout at every edge from the
+  // first on.
+  logic first_hreadyout;
+
+  task automatic power_up_state(input int seed);
+    logic [31:0] state;
+    state = 32'(seed) * 32'h9E37_79B1;
+    dut.u_ahb.address_taken = 1'b1;
+    dut.u_ahb.reset_last    = state[31];
+    dut.u_ahb.data_valid    = state[30];
+    dut.u_ahb.data_write    = state[29];
+    dut.u_ahb.data_address  = state[27:14];
+    #1.0;
+    if (dut.u_ahb.address_taken !== 1'b1) fail("address_taken not 1 before the first edge");
+    @(posedge hclk);
+    first_hreadyout = hreadyout;
+  endtask
+
   // TEST
   int base;
   string names [4] = '{"fabric", "core", "both", "staggered"};
 
   initial begin
-    #2;
     if (!$value$plusargs("seed=%d", base)) base = 1;
+    power_up_state(base);
+    #(2.0 - $realtime);
     void'($urandom(base));
     repeat (20) @(posedge hclk);
     rst_n = 1;
     hresetn = 1;
+    $display("%t: power-up with address_taken 1, hreadyout %b at the first edge: %0d errors", $realtime,
+             first_hreadyout, errors);
+    iterations = iterations + 1;
     wait_core_ready();
 
     for (int kind = 0; kind < 4; kind++) begin
@@ -626,6 +802,22 @@ module tb_reset;
       for (int offset = 0; offset <= 16; offset++) run_two_fabric(offset);
       $display("%t: two fabric resets, offsets 0 to 16 hclk cycles: %0d errors", $realtime, errors - before_errors);
       $display("worst wait states of the first write after a fabric reset: %0d", worst_first_waits);
+      for (int what = 0; what < 4; what++) begin
+        for (int slip = 0; slip < 2; slip++) begin
+          before_errors = errors;
+          for (int offset = 0; offset < NEAR_OFFSETS; offset++) begin
+            for (int phase = 0; phase < 4; phase++) run_near_release(what, slip, offset, phase);
+          end
+          $display("%t: %s first, a fabric reset 0 to %0d hclk cycles after a release taken %s, 4 phases: %0d errors",
+                   $realtime, near_names[what], NEAR_OFFSETS - 1, slip ? "one edge late" : "at once",
+                   errors - before_errors);
+        end
+      end
+      if (near_in_data == 0) fail("no fabric reset fell in the data phase of the first transfer after a release");
+      if (near_taken == 0) fail("no fabric reset fell with address_taken at 1");
+      $display("fabric resets in the first transfer's data phase: %0d of %0d, with address_taken 1: %0d", near_in_data,
+               4 * 2 * NEAR_OFFSETS * 4, near_taken);
+      $display("worst wait states of a transfer after such a reset: %0d", near_worst_waits);
     end
 
     $display("iterations %0d, commands delivered %0d, accepted and lost in a reset %0d, refused %0d, worst wait %0d",
