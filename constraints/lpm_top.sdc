@@ -109,7 +109,8 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[1]}]
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 # Release is retimed by the synchroniser, so the removal check is not used.
 set_false_path -hold -from [get_ports rst_n]
-# The fabric reset, bounded like the core reset.
+# The fabric reset, bounded like the core reset; the bound also covers its path through the AHB
+# slave's release_wait gate to ahb_hreadyout, which the reset holds high.
 set_max_delay -ignore_clock_latency $hclk_period -from [get_ports hresetn]
 # Release is retimed by the synchroniser, so the removal check is not used.
 set_false_path -hold -from [get_ports hresetn]

@@ -39,25 +39,35 @@ After the release runs above were planned, two faults of the top's reset
 handling were mended in the top's own RTL (commit df617c2; Top level, AHB
 slave and Command queue; runs reset-mend-1, top-reset-1 and top-reset-2). The top of
 each grade is therefore laid out again on the grade's unchanged
-partitions, and release 1.2's top is t14 at release 1.1's grade and g125u
-at the 1.25 GHz grade; release 1.1 itself (top t12) is built from its own
-commit, 2ba1398.
+partitions, as t13 and g125t with ECO rounds t14 and g125u on them.
+The slave's ``ahb_hreadyout`` then took the port's ``hresetn`` as well, so
+that it is high at every ``hclk`` edge while the reset is low (commit
+11e6fe1; Top level, AHB slave; run hreadyout-1). That change is made in
+the layout by a functional ECO round at each grade, t15 on t14 and g125v
+on g125u (two cells and four nets), whose sign-off compares the layout
+with the current RTL; t13 and g125t stay laid out from the RTL before it,
+that of commit 904a8e1. Release 1.2's top is t15 at release 1.1's grade
+and g125v at the 1.25 GHz grade; release 1.1 itself (top t12) is built
+from its own commit, 2ba1398.
 
 How each grade is built from the current files:
 
 * release 1.1's grade (g1125, the default): ``make signoff`` builds stage
   r4 and front end r4 with the plain flow, checks the front end against
   ``flow/release-1.0.sha1``, makes r5 by its ECO round, builds the top t13
-  with the plain flow on r4 and r5, checks it against the same list, makes
-  t14 by its round (``flow/lpm_top/eco_t14.tcl``) and signs off
+  with the plain flow on r4 and r5 from commit 904a8e1's RTL, checks it
+  against the same list, makes t14 by its round
+  (``flow/lpm_top/eco_t14.tcl``) and t15 by its functional round on t14
+  (``eco_t15.tcl``, with the current RTL synthesised) and signs off
   ``lpm_stage``, ``lpm_fe`` and ``lpm_top`` (configurations in
   ``signoff/``);
 * the 1.25 GHz grade: ``make signoff SPEED_GRADE=g125`` builds stage g125
   and front end g125 with the plain flow at 800 ps, checks the front end
   against ``flow/g125-start.sha1``, makes g125e by its round
-  (``flow/lpm_fe/eco_g125.tcl``), builds the top g125t on g125 and g125e,
-  checks it against the same list, makes g125u by its round
-  (``flow/lpm_top/eco_g125u.tcl``) and signs off ``lpm_stage-g125``,
+  (``flow/lpm_fe/eco_g125.tcl``), builds the top g125t on g125 and g125e
+  from commit 904a8e1's RTL, checks it against the same list, makes g125u
+  by its round (``flow/lpm_top/eco_g125u.tcl``) and g125v by its
+  functional round on g125u (``eco_g125v.tcl``) and signs off ``lpm_stage-g125``,
   ``lpm_fe-g125`` and ``lpm_top-g125`` (configurations in
   ``signoff/g125``); ``make handoff SPEED_GRADE=g125`` writes its views to
   ``build/handoff-g125`` (Hand-off notes, speed grade g125, made from

@@ -14,23 +14,28 @@
 # idle), so each grade's top is laid out again by the plain flow on the
 # grade's release partitions: t13 on r4 and r5, g125t on g125 and g125e;
 # t14 and g125u are their ECO rounds (flow/lpm_top/eco_t14.tcl,
-# eco_g125u.tcl).
+# eco_g125u.tcl). The slave's ahb_hreadyout then took the port's fabric
+# reset as well (high at every edge while hresetn is low): t15 and g125v
+# are functional ECO rounds on t14 and g125u that make that change
+# (eco_t15.tcl, eco_g125v.tcl), while t13 and g125t stay laid out from the
+# RTL before it (flow/lpm_top/config.mk, PLAIN_RTL_COMMITS).
 # Releases 1.0 and 1.1 and the grade's earlier top g125e are built from
 # their own commits (README, Releases).
 RELEASE := 1.2
 ifeq ($(SPEED_GRADE),g125)
 RELEASE_STAGE := g125
 RELEASE_FE := g125e
-RELEASE_TOP := g125u
+RELEASE_TOP := g125v
 else
 RELEASE_STAGE := r4
 RELEASE_FE := r5
-RELEASE_TOP := t14
+RELEASE_TOP := t15
 endif
 
 # ECO VARIANTS
 # LEVEL:VARIANT:BASE, the base being the routed variant that the round
-# starts from. A variant listed here is built only by its ECO target. The
+# starts from, which may be an ECO variant itself: its round then runs
+# first. A variant listed here is built only by its ECO target. The
 # change list of a round is flow/LEVEL/eco_VARIANT.tcl where one exists,
 # else flow/LEVEL/eco.tcl for release 1.1's grade and
 # flow/LEVEL/eco_GRADE.tcl for another grade. The top's rounds t12 (on t11)
@@ -38,12 +43,21 @@ endif
 # eco_g125.tcl stay in the tree, are no longer built: they name cells of the
 # top's earlier netlist (README, Releases, names the commits at which they
 # run).
-ECO_VARIANTS := lpm_fe:r5:r4 lpm_fe:g125e:g125 lpm_top:t14:t13 lpm_top:g125u:g125t
+ECO_VARIANTS := lpm_fe:r5:r4 lpm_fe:g125e:g125 lpm_top:t14:t13 lpm_top:g125u:g125t \
+	lpm_top:t15:t14 lpm_top:g125v:g125u
+# LEVEL:VARIANT of the ECO rounds that change the function: such a round
+# synthesises the current RTL into its own results folder, as the netlist
+# that sign-off's equivalence compares its layout with, where any other
+# round takes its base's.
+FUNCTIONAL_ECO := lpm_top:t15 lpm_top:g125v
 # $(call eco_base,LEVEL,VARIANT): the base of an ECO variant, empty for a
 # variant of the plain flow
 eco_base = $(word 3,$(subst :, ,$(filter $(1):$(2):%,$(ECO_VARIANTS))))
-# $(call plain_variant,LEVEL,VARIANT): the plain flow's variant under it
-plain_variant = $(or $(call eco_base,$(1),$(2)),$(2))
+# $(call plain_variant,LEVEL,VARIANT): the plain flow's variant under it,
+# through every round of a chain
+plain_variant = $(if $(call eco_base,$(1),$(2)),$(call plain_variant,$(1),$(call eco_base,$(1),$(2))),$(2))
+# $(call is_functional,LEVEL,VARIANT): non-empty for a functional round
+is_functional = $(filter $(1):$(2),$(FUNCTIONAL_ECO))
 
 # START DATABASES
 # SHA-1 of the databases that an ECO round may start from: before each

@@ -16,9 +16,13 @@
 # 6_final; a partition's via cells get its design's name and its views are
 # written into the variant's own views folder. The round writes the
 # [frozen] except list (frozen.toml) and its record of changes (eco.tsv)
-# into the variant's results folder. An ECO variant has no synthesis of its
-# own: its results folder takes the base's 1_2_yosys.v, which sign-off's
-# equivalence compares against, and its reports folder the base's chains.
+# into the variant's results folder. An ECO variant's results folder takes
+# the base's 1_2_yosys.v, which sign-off's equivalence compares against,
+# and its reports folder the base's chains; a functional round
+# (FUNCTIONAL_ECO, flow/release.mk) synthesises the current RTL into its
+# results folder instead. A round whose base is an ECO variant runs after
+# the base's own round, and the plain variant under the chain is the one
+# compared with the recorded hashes.
 #
 # Only these targets build an ECO variant: the plain flow's targets would
 # build it again from synthesis. Threads are pinned (ECO_CORES) so that a
@@ -48,7 +52,9 @@ define eco_round
 	rm -rf $(call eco_results,$(1),$(2)) $(call eco_reports,$(1),$(2)) \
 	  $(BUILD)/$(1)/logs/asap7/$(1)/$(2)
 	mkdir -p $(call eco_results,$(1),$(2)) $(call eco_reports,$(1),$(2))
-	cp $(call eco_results,$(1),$(3))/1_2_yosys.v $(call eco_results,$(1),$(2))/
+	$(if $(call is_functional,$(1),$(2)), \
+	  $(call orfs,$(1),do-yosys-canonicalize do-yosys $(4) FLOW_VARIANT=$(2)), \
+	  cp $(call eco_results,$(1),$(3))/1_2_yosys.v $(call eco_results,$(1),$(2))/)
 	cp $(call eco_reports,$(1),$(3))/scan_chains.tsv $(call eco_reports,$(1),$(2))/
 	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/$(call eco_script,$(1),$(2)) RUN_LOG_NAME_STEM=5_4_eco \
 	  $(call eco_files,$(1),$(2),$(3)) $(4) FLOW_VARIANT=$(2) NUM_CORES=$(ECO_CORES))
@@ -84,13 +90,13 @@ eco-$(1): eco-$(1)-round
 	$$(call backend_views,$(2),$$(call eco_results,$(2),$$($(3))),$$($(3)),$$(call variant_views,$(2),$$($(3))))
 endef
 
-# $(call check_start,BLOCK,VARIANT): the ECO variant's base against the
-# recorded hashes
+# $(call check_start,BLOCK,VARIANT): the plain variant under the ECO
+# variant against the recorded hashes
 define check_start
 	@test -n "$(call eco_base,$(1),$(2))" || \
 	  { echo "$(1) $(2) is no ECO variant of flow/release.mk"; exit 1; }
 	python3 scripts/check_start.py --hashes $(START_HASHES) --build $(BUILD) \
-	  $(1) $(call eco_base,$(1),$(2))
+	  $(1) $(call plain_variant,$(1),$(2))
 endef
 
 .PHONY: check-start-stage check-start-fe check-start-top eco-stage-round eco-fe-round \
@@ -108,12 +114,17 @@ $(eval $(call eco_partition,stage,lpm_stage,STAGE_VARIANT))
 $(eval $(call eco_partition,fe,lpm_fe,FE_VARIANT))
 
 # The top: its partitions' variants (STAGE_VARIANT, FE_VARIANT) give the
-# views that the round times with and the GDS that its merge takes.
+# views that the round times with and the GDS that its merge takes. A
+# round on an ECO variant runs that variant's round first.
+top_base = $(call eco_base,lpm_top,$(TOP_VARIANT))
 eco-top: check-start-top
 	@for lib in $(call variant_views,lpm_stage,$(STAGE_VARIANT))/lpm_stage_slow.lib \
 	    $(call variant_views,lpm_fe,$(FE_VARIANT))/lpm_fe_slow.lib; do \
 	  test -f $$lib || { echo "no partition views: $$lib missing"; exit 1; }; \
 	done
+	$(if $(call eco_base,lpm_top,$(top_base)), \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-top \
+	    STAGE_VARIANT=$(STAGE_VARIANT) FE_VARIANT=$(FE_VARIANT) TOP_VARIANT=$(top_base))
 	$(call eco_round,lpm_top,$(TOP_VARIANT),$(call eco_base,lpm_top,$(TOP_VARIANT)), \
 	  FE_VIEWS=$(call variant_views,lpm_fe,$(FE_VARIANT)) \
 	  STAGE_VIEWS=$(call variant_views,lpm_stage,$(STAGE_VARIANT)) \

@@ -250,6 +250,161 @@ proc eco::move_clock_pin {pin net_name reason} {
   note move_clock_pin [[$iterm getInst] getName] "$pin from [$old getName] onto $net_name" $reason
 }
 
+# FUNCTIONAL CHANGES
+# A register's value, as its loads other than the scan chain read it, ANDed
+# with a port's level: the RTL's "REGISTER && PORT" where the register stays
+# as it is. A scan flop has only QN, so those loads take QN | !PORT: an
+# inverter on the net that the port's level reaches the logic on, and an
+# OR2 that drives the loads on a net of its own, both at the loads' centre.
+# The chain's branch (a scan input, or buffers that lead only to scan
+# inputs) stays on QN. The ends of the new gate's fan-out (ports, registers)
+# are a change of logic, which the frozen except list names; sign-off's
+# equivalence then judges the layout against the RTL synthesised again
+# (flow/lib/eco.rules.mk).
+namespace eval eco {
+  variable functional {}
+}
+
+# The net that a port's level reaches the logic on: from the port's net
+# through the input buffers that are its only load
+proc eco::port_net {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "eco: no port $port"
+  }
+  set net [$bterm getNet]
+  while {[llength [$net getITerms]] == 1} {
+    set cell [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^BUF} [[$cell getMaster] getName]]} {
+      break
+    }
+    set net [[$cell findITerm Y] getNet]
+  }
+  return $net
+}
+
+# The ends of a net's combinational fan-out, as sign-off's frozen check
+# names a change of logic: output ports by name, registers and macros by
+# their cell
+proc eco::logic_ends {net} {
+  set ends {}
+  set seen [dict create]
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend ends [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set cell [$iterm getInst]
+      set master [$cell getMaster]
+      if {[$master isBlock] || [$master isSequential]} {
+        lappend ends [string map {\\[ [ \\] ]} [$cell getName]]
+        continue
+      }
+      foreach out [$cell getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $ends]
+}
+
+# A load pin that leads only to scan inputs, directly or through buffers
+proc eco::scan_only {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  set cell [$iterm getInst]
+  if {![regexp {^BUF} [[$cell getMaster] getName]]} {
+    return 0
+  }
+  foreach load [[[$cell findITerm Y] getNet] getITerms] {
+    if {[$load isInputSignal] && ![scan_only $load]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc eco::qualify_register {register port inverter or2 name reason} {
+  variable functional
+  set cell [inst $register]
+  set output [$cell findITerm QN]
+  if {$output eq "NULL" || [$cell findITerm Q] ne "NULL"} {
+    error "eco: $register is no register with only QN"
+  }
+  set net [$output getNet]
+  set loads {}
+  set chain {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[scan_only $iterm]} {
+      lappend chain $pin
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    error "eco: $register drives no load outside the scan chain"
+  }
+  set level [port_net $port]
+  set block [ord::get_db_block]
+  foreach new [list ${name}_port_n $name] {
+    if {[$block findInst $new] ne "NULL"} {
+      error "eco: a cell $new exists already"
+    }
+  }
+  set sx 0
+  set sy 0
+  set pins {}
+  foreach iterm $loads {
+    lassign [backend::centre [[$iterm getInst] getBBox]] x y
+    incr sx $x
+    incr sy $y
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  set x [expr {$sx / [llength $loads]}]
+  set y [expr {$sy / [llength $loads]}]
+  set port_n [odb::dbInst_create $block [master $inverter] ${name}_port_n]
+  set port_n_net [odb::dbNet_create $block ${name}_port_n_net]
+  [$port_n findITerm A] connect $level
+  [$port_n findITerm Y] connect $port_n_net
+  set gate [odb::dbInst_create $block [master $or2] $name]
+  set gate_net [odb::dbNet_create $block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $gate_net
+  }
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $port_n_net
+  [$gate findITerm Y] connect $gate_net
+  foreach new [list $port_n $gate] {
+    $new setLocation $x $y
+    $new setPlacementStatus PLACED
+  }
+  # sign-off's frozen check names the ends whose logic changed, not cells
+  set functional [concat $functional [logic_ends $gate_net]]
+  note qualify_register ${name}_port_n "$inverter from [$level getName] into $name" $reason
+  note qualify_register $name \
+    "[$net getName] (QN of $register) | ![$level getName] (port $port) into [join $pins { }]; chain stays on QN: [join $chain { }]" \
+    $reason
+}
+
 # FIGURES
 # Pins over their slew limit at one corner
 proc eco::slew_misses {name file} {
@@ -363,18 +518,21 @@ proc eco::changes {before} {
   return [dict create added $added resized $resized moved $moved removed $removed]
 }
 
-# The start cells that the round moved or removed, each once, as sign-off
-# prints them, each quoted as a TOML basic string. Sign-off's placement item flags a start cell that moved or went; a cell
-# resized in place is a size, which logic allows, and an except entry that
-# matches no change fails the check (front end r5, first form)
+# The start cells that the round moved or removed, and the ends of a
+# functional change, each once, as sign-off prints them, each quoted as a
+# TOML basic string. Sign-off's placement item flags a start cell that moved
+# or went; a cell resized in place is a size, which logic allows, and an
+# except entry that matches no change fails the check (front end r5, first
+# form)
 proc eco::write_frozen {changes} {
   variable reclocked
-  set names [lsort -unique [concat [dict get $changes moved] [dict get $changes removed] $reclocked]]
+  variable functional
+  set names [lsort -unique [concat [dict get $changes moved] [dict get $changes removed] $reclocked $functional]]
   set stream [open $::env(ECO_FROZEN) w]
   puts $stream "# Written by flow/lib/eco.tcl in the ECO round of [file tail $::env(RESULTS_DIR)]"
   puts $stream "# from [file tail $::env(ECO_SOURCE)]: the start cells that its change list and"
-  puts $stream "# repairs moved or removed, and the clock tree's cells and sinks that it"
-  puts $stream "# changed. Generated; do not edit."
+  puts $stream "# repairs moved or removed, the clock tree's cells and sinks that it"
+  puts $stream "# changed, and the ends of a functional change. Generated; do not edit."
   puts $stream "\[frozen\]"
   set quoted {}
   foreach name $names {
@@ -462,7 +620,7 @@ proc eco::cell_causes {before steps} {
   set causes [dict create]
   foreach edit $edits {
     lassign $edit kind what detail reason
-    if {$kind in {split_off delay_in_front resize move_clock_pin}} {
+    if {$kind in {split_off delay_in_front resize move_clock_pin qualify_register}} {
       dict set causes $what "change list, $kind: $reason"
     }
   }
@@ -923,7 +1081,8 @@ proc eco::drc_count {} {
 
 # ROUND
 # CHANGES is the level's change list, a script of eco::margin, eco::resize,
-# eco::split_off, eco::delay_in_front and eco::move_clock_pin calls
+# eco::split_off, eco::delay_in_front, eco::move_clock_pin and
+# eco::qualify_register calls
 proc eco::round {changes} {
   variable margins
   set start [clock seconds]

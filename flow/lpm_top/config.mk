@@ -8,7 +8,23 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/lpm_top.sdc
 
 # The top's own RTL. The partitions' modules and everything below them stay
 # out: synthesis reads them as black boxes from their Liberty views.
-rtl_files = $(shell python3 $(PROJECT_ROOT)/scripts/rtl_files.py $(PROJECT_ROOT)/rtl $(1) 2>/dev/null)
+# The plain variants that release 1.2's tops start from, t13 and g125t, are
+# laid out from the RTL of commit 904a8e1 (run top-reset-1), whose rtl
+# folder scripts/rtl_tree.py extracts into the build folder; the functional
+# ECO rounds after them bring the current RTL's change (flow/release.mk).
+# Every other variant reads the working tree's rtl folder.
+PLAIN_RTL_COMMITS := t13:904a8e1 g125t:904a8e1
+plain_rtl_commit := $(word 2,$(subst :, ,$(filter $(FLOW_VARIANT):%,$(PLAIN_RTL_COMMITS))))
+ifneq ($(plain_rtl_commit),)
+RTL_ROOT := $(shell python3 $(PROJECT_ROOT)/scripts/rtl_tree.py $(plain_rtl_commit) \
+  $(PROJECT_ROOT)/build/rtl/$(plain_rtl_commit))
+ifeq ($(RTL_ROOT),)
+$(error the rtl folder of commit $(plain_rtl_commit) for $(FLOW_VARIANT) could not be extracted)
+endif
+else
+RTL_ROOT := $(PROJECT_ROOT)/rtl
+endif
+rtl_files = $(shell python3 $(PROJECT_ROOT)/scripts/rtl_files.py $(RTL_ROOT) $(1) 2>/dev/null)
 TOP_RTL := $(call rtl_files,lpm_top)
 PARTITION_RTL := $(filter-out %_pkg.sv,$(call rtl_files,lpm_stage) $(call rtl_files,lpm_fe))
 export VERILOG_FILES = $(filter-out $(PARTITION_RTL),$(TOP_RTL))
