@@ -170,11 +170,10 @@ module lpm_top_reset_tb;
     if (value[1:0] != 2'b00) fail($sformatf("STATUS stays 0x%08h", value));
   endtask
 
-  // A fabric reset of 10 hclk cycles falling 0.3 ns after an edge; the
-  // master's reset rises 0.56 ns after an edge, the port's one period later.
-  task automatic fabric_reset();
-    @(posedge hclk);
-    #0.3;
+  // A fabric reset of 10 hclk cycles from now, the master's first and the
+  // port's one period later; the master's reset rises 0.56 ns after an
+  // edge.
+  task automatic skewed_reset();
     m_hresetn = 0;
     #(HCLK_NS);
     hresetn = 0;
@@ -183,6 +182,13 @@ module lpm_top_reset_tb;
     m_hresetn = 1;
     #(HCLK_NS);
     hresetn = 1;
+  endtask
+
+  // The same, with the master's reset falling 0.3 ns after the next edge
+  task automatic fabric_reset();
+    @(posedge hclk);
+    #0.3;
+    skewed_reset();
   endtask
 
   // A FENCE write and a STATUS read queued at the master: the write gets OKAY
@@ -236,14 +242,7 @@ module lpm_top_reset_tb;
       // port's release, 1.94 ns from now; the port's hresetn falls again
       // 1.7 ns after that edge, the master's one period earlier.
       #(1.7 - 0.56);
-      m_hresetn = 0;
-      #(HCLK_NS);
-      hresetn = 0;
-      repeat (10) @(posedge hclk);
-      #0.56;
-      m_hresetn = 1;
-      #(HCLK_NS);
-      hresetn = 1;
+      skewed_reset();
       u_ahb.wait_id(status);
       add(A_ID, 1'b0, EXP_OKAY, 32'hFFFF_FFFF, ID_VALUE, id);
       add(A_FENCE, 1'b1, EXP_OKAY, 32'h0, 32'h0, fence);

@@ -319,16 +319,22 @@ module tb_reset;
     endcase
   endtask
 
-  task automatic run_first_write(input int what, input int slip, input int phase);
-    int id;
-    int seq;
-    int status_id;
-    int fences_before;
+  // A quiet start for a run: the core out of reset, no fence pending, 20
+  // clk cycles of idle
+  task automatic settle();
     fabric_used = 0;
     core_used   = 0;
     wait_core_ready();
     while (dut.u_fe.fence_pending != 0) @(posedge clk);
     repeat (20) @(posedge clk);
+  endtask
+
+  task automatic run_first_write(input int what, input int slip, input int phase);
+    int id;
+    int seq;
+    int status_id;
+    int fences_before;
+    settle();
     first_id = bus.count;
     fences_before = fences_delivered;
     @(posedge hclk);
@@ -432,11 +438,7 @@ module tb_reset;
   task automatic run_two_core(input int offset);
     int d_first;
     realtime window_end;
-    fabric_used = 0;
-    core_used   = 0;
-    wait_core_ready();
-    while (dut.u_fe.fence_pending != 0) @(posedge clk);
-    repeat (20) @(posedge clk);
+    settle();
     first_id = bus.count;
     d_first  = d_count;
     resets   = 0;
@@ -627,11 +629,7 @@ module tb_reset;
     int      fences_may;
     int      first;
     int      seq_first;
-    fabric_used = 0;
-    core_used   = 0;
-    wait_core_ready();
-    while (dut.u_fe.fence_pending != 0) @(posedge clk);
-    repeat (20) @(posedge clk);
+    settle();
     first_id      = bus.count;
     seq_first     = seq_next;
     fences_before = fences_delivered;
