@@ -6,10 +6,12 @@ They gather what the other documents specify and what the runs measured, and
 each figure names the document or run that it comes from. Figures that only
 the final signed-off databases can give come from the present databases of
 the 1.125 GHz grade: stage r4 and front end r5 (release 1.1's partitions,
-rebuilt with their recorded hashes and signed off again in run
-top-reset-1) and top t14 (the mended top, an ECO round of t13; its sign-off
-with ``--record`` in run top-reset-2), with the views, flat timing, drop
-maps and clock arrivals made from them in run g1125-handoff-1. Release 1.1
+rebuilt with their recorded hashes and signed off again in runs
+top-reset-1 and hreadyout-1) and top t15 (the mended top: t13 by the plain
+flow, t14 by an ECO round on it, t15 by the functional round on t14 that
+holds ``ahb_hreadyout`` high in reset; its sign-off with ``--record`` in
+run hreadyout-1), with the views, flat timing, drop maps and clock
+arrivals made from them in run g1125-handoff-2. Release 1.1
 (commit 2ba1398, release run release-1.1; Releases) has the same
 partitions and top t12; a figure of t12 given here is named as release
 1.1's.
@@ -46,7 +48,8 @@ The periods and uncertainties are those of Timing constraints, Clocks;
 jitter of the delivered clocks has no budget of its own beyond these
 uncertainties. Pin positions are those of the floorplans of runs t5, t6 and
 t8 (Top-level floorplan, Pin plan), the same in t14
-(runs/g1125-handoff-1/pin_positions.txt). Inside the block, ``clk`` drives
+(runs/g1125-handoff-1/pin_positions.txt) and in t15, whose every pin is
+t14's (runs/g1125-handoff-2/pin_compare.txt). Inside the block, ``clk`` drives
 a spine along the south strip (y = 7 um, a repeater every 60 um) to each
 partition's clock pin and a tree of the top's own registers; the clock step
 balances the two at the slow corner to within 10 ps (Top-level floorplan,
@@ -55,30 +58,31 @@ each partition +3.2 to +14.6 ps from the top's mean, when the spine is
 built), and the buffers and repairs after it left the partitions'
 registers within 18.0 ps of the mean
 (runs/g1125-handoff-1/handoff/top_clock_step.txt). t14 is an ECO of t13
-that keeps its clock tree (sign-off's ``frozen`` check, run top-reset-2).
+and t15 of t14, each keeping its base's clock tree (sign-off's ``frozen``
+check, runs top-reset-2 and hreadyout-1).
 ``hclk`` clocks only the top's own registers in the south strip: the AHB
 slave, the write side of the command queue and the fabric scan chain.
 
 Insertion delay from each clock port to its registers (least / mean / most,
 ps), as the NPU's tree sees it: the top's own registers on extracted
 parasitics, each register midway between its early and late arrival, from
-the final report of top t14 (run top-reset-2;
-runs/g1125-handoff-1/handoff/top_clock_arrival.txt); the means equal the
+the final report of top t15 (run hreadyout-1;
+runs/g1125-handoff-2/handoff/top_clock_arrival.txt); the means equal the
 ``clock_arrival`` figures of its sign-off. The partitions' registers are
 brought to the ``clk`` mean by the spine (within 18.0 ps at SS and 12.2 ps
-at FF at the clock step of t13, whose tree t14 keeps).
+at FF at the clock step of t13, whose tree t14 and t15 keep).
 
 =========  =========================  =========================
 clock      SS                         FF
 =========  =========================  =========================
 ``clk``    395.8 / 451.2 / 497.1      241.0 / 282.7 / 320.2
-``hclk``   161.4 / 179.9 / 213.8      89.3 / 100.8 / 122.5
+``hclk``   161.3 / 179.9 / 213.8      89.3 / 100.8 / 122.5
 =========  =========================  =========================
 
 Release 1.1's t12 had 422.6 / 460.4 / 507.1 and 253.8 / 286.3 / 325.2 ps
 on ``clk`` and 162.6 / 177.0 / 207.2 and 89.5 / 99.1 / 117.4 ps on
-``hclk`` (run release-1.1, runs/release-1.1/top_clock_arrival.txt). t14's
-``clk`` mean is 9.2 ps earlier at SS and its spread wider (101.3 against
+``hclk`` (run release-1.1, runs/release-1.1/top_clock_arrival.txt). t15's
+``clk`` mean, as t14's, is 9.2 ps earlier at SS and its spread wider (101.3 against
 84.5 ps); the NPU balances against the mean only.
 
 **Target for the NPU's clock tree.** Every port budget counts from the mean
@@ -86,11 +90,11 @@ clock arrival at the top's own registers, which sign-off measures on the
 built tree (Timing constraints, Port budgets); the partitions, macros at
 that level, do not count in the mean, but the spine brings their registers
 to it (within 18.0 ps at SS and 12.2 ps at FF at the clock step of t13,
-run top-reset-1, whose tree t14 keeps).
+run top-reset-1, whose tree t14 and t15 keep).
 Sign-off holds every register on a port path within 5% of the period of the
-mean, 44.4 ps for ``clk`` in ``func`` (Top-level floorplan, Clock); t14's
+mean, 44.4 ps for ``clk`` in ``func`` (Top-level floorplan, Clock); t15's
 sign-off measured 35.4 ps on ``clk`` and 22.4 ps on ``hclk`` at SS (run
-top-reset-2). The NPU
+hreadyout-1). The NPU
 should therefore balance the block's ``clk`` pin as a sink whose insertion
 delay is the mean above, not the minimum or the maximum, against its own
 registers on the key and result paths, and likewise ``hclk`` against its
@@ -130,8 +134,11 @@ both domains (Aoudad-LPM specification, Command queue and resets). The
 ports are not timed against either clock: the constraints bound only the
 paths from each port, to its synchroniser and from ``hresetn`` to
 ``ahb_hreadyout``, to one period of its clock, and the removal check does
-not apply (Timing constraints, Exceptions). What the
-chip must do around them:
+not apply (Timing constraints, Exceptions). The top's Liberty views carry
+that path as a combinational arc from ``hresetn`` to ``ahb_hreadyout``
+(its rise after ``hresetn`` falls: 141.4 ps at SS and 73.7 ps at FF into
+5.76 fF; ``build/handoff/lpm_top/lpm_top_SS.lib`` and ``_FF.lib`` of run
+g1125-handoff-2). What the chip must do around them:
 
 * During ``hresetn``, AHB masters drive IDLE, as AHB-Lite requires; the
   slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` low at every
@@ -157,20 +164,20 @@ of the chain flushes of the routed levels:
 =====  ========  ============  ==========  ============  ===================
 chain  clock     level         flops       output        run
 =====  ========  ============  ==========  ============  ===================
-0      ``clk``   top core      624         not inverted  top-reset-2 (t14)
-1      ``hclk``  top fabric    717         inverted      top-reset-2 (t14)
-2      ``clk``   front end     6,148       not inverted  top-reset-2 (r5)
-3-6    ``clk``   stages 0-3    3,811 each  inverted      top-reset-2 (r4)
+0      ``clk``   top core      624         not inverted  hreadyout-1 (t15)
+1      ``hclk``  top fabric    717         inverted      hreadyout-1 (t15)
+2      ``clk``   front end     6,148       not inverted  hreadyout-1 (r5)
+3-6    ``clk``   stages 0-3    3,811 each  inverted      hreadyout-1 (r4)
 =====  ========  ============  ==========  ============  ===================
 
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. Every chain flushes
-on the routed netlists of stage r4, front end r5 and top t14, with the
-lengths and inversions above (the own checks of run top-reset-2,
-runs/top-reset-2/own_checks_g1125.txt). The partitions' chains are release
+on the routed netlists of stage r4, front end r5 and top t15, with the
+lengths and inversions above (the own checks of run hreadyout-1,
+runs/hreadyout-1/own_checks_g1125.txt). The partitions' chains are release
 1.1's; release 1.1's top t12 had 623 flops on chain 0 and 713 on chain 1,
-both inverted. In t14 the first flop of chain 0 (``trunk_cmd[67]``) takes
-``scan_in[0]`` through a delay cell (HB1xp67) for hold; the chain's length
-is unchanged by it.
+both inverted. In t14, and so in t15, the first flop of chain 0
+(``trunk_cmd[67]``) takes ``scan_in[0]`` through a delay cell (HB1xp67)
+for hold; the chain's length is unchanged by it.
 
 * Shift: ``scan_en`` 1, ``clk`` and ``hclk`` both at 10 ns (100 MHz). Each
   flop inverts (the ASAP7 scan flop has only QN), so a chain's output is
@@ -219,19 +226,19 @@ ideal sources, three points 6 um apart on each M9 strap of its rail under
 the pad, so the documents leave no share of the 3% to the NPU's package,
 bumps or supply network: whatever those drop comes on top.
 
-* Power at TT on the workload run, from the top's sign-off of t14 (run
-  top-reset-2): 307.9 mW, 440 mA at 0.7 V (release 1.1's t12: 307.8 mW).
+* Power at TT on the workload run, from the top's sign-off of t15 (run
+  hreadyout-1): 307.9 mW, 440 mA at 0.7 V (release 1.1's t12: 307.8 mW).
   Of it 306.4 mW are the partitions' (the front end 99.79 mW and each stage
-  51.66 mW, each from its own run, top-reset-1) and 1.46 mW the top's own
+  51.66 mW, each from its own run, top-reset-1 and again hreadyout-1) and 1.46 mW the top's own
   cells (internal 0.92, switching 0.53, leakage 0.01 mW; its clock network
   1.24 mW). The SRAM macros have typical views only, so their part of the
   partitions' power rests on typical models at every corner.
 * Worst static drop at the top, VDD / VSS: 1.74% / 1.72%, at the front
-  end's supply pins (the top's sign-off of t14, run top-reset-2, every
+  end's supply pins (the top's sign-off of t15, run hreadyout-1, every
   partition's current included; the same in release 1.1). Adding
-  each partition's own worst drop on the same rail (their sign-off in run
-  top-reset-1; drop maps of run g1125-handoff-1,
-  runs/g1125-handoff-1/ir_maps.txt) gives a bound on the
+  each partition's own worst drop on the same rail (their sign-off in runs
+  top-reset-1 and hreadyout-1; drop maps of run g1125-handoff-2,
+  runs/g1125-handoff-2/ir_maps.txt) gives a bound on the
   drop at its cells: the front end 1.74 + 1.07 = 2.81% (VDD) and 1.72 +
   0.98 = 2.70% (VSS), a stage at most 1.74 + 0.56 = 2.30% (VDD) and 1.72 +
   0.59 = 2.31% (VSS), against 3%. t8 had 4.28% / 4.87% at the front end, over the limit.
@@ -243,10 +250,10 @@ the front end was 1.80% / 1.61% with the partitions' power only.
 Physical
 --------
 
-* Die 615.600 x 150.144 um (0.092 mm2; 92,428.6 um2 in t14's sign-off),
+* Die 615.600 x 150.144 um (0.092 mm2; 92,428.6 um2 in t15's sign-off),
   from 4.320 + 97.632 + 4 x 120.042 + 6.048 + 3 x 6.102 + 9.126 in x
   (Top-level floorplan, Outline), the same in runs t5, t6 and t8 and in
-  top t14.
+  tops t14 and t15.
 * M1 to M7 carry the block's signals (M2 to M7: ring on M4, return bus on
   M6, config trunk on M5) and its lower grid (M1 and M2 rails, M5 to M7
   straps) over the whole die; M8 and M9 hold the supply mesh alone, 74% of
@@ -255,7 +262,8 @@ Physical
   on M1 to M7 either.
 * Pins sit on the die edge and reach 0.3 um into it; the documents set no
   halo outside the die. The positions below are those of t14's abstract
-  LEF in the hand-off (runs/g1125-handoff-1/pin_positions.txt).
+  LEF in the hand-off (runs/g1125-handoff-1/pin_positions.txt); t15's LEF
+  has every pin as t14's (runs/g1125-handoff-2/pin_compare.txt).
 
 ==========================================  =====  =====  ==========================================
 ports                                       side   layer  position (um)
@@ -329,19 +337,20 @@ Speed grade g125
 
 The 1.25 GHz grade of release 1.2 (``SPEED_GRADE=g125``; Speed grade g125)
 is the same block at a faster core clock: stage g125, front end g125e and
-top g125u, with their views in ``build/handoff-g125`` and their notes in
+top g125v (the functional round on g125u that holds ``ahb_hreadyout`` high
+in reset), with their views in ``build/handoff-g125`` and their notes in
 Hand-off notes, speed grade g125. Everything above holds for the grade but
 what this section gives. Figures come from the grade's recorded runs (the
-sign-off of all three levels in run top-reset-1, the partitions against
+sign-off of all three levels in run hreadyout-1, the partitions against
 their recorded figures and the top with ``--record``, and the hand-off,
 flat timing and drop maps made from those databases in run
-g125-handoff-1) unless they name another run; the grade's release run has
+g125-handoff-2) unless they name another run; the grade's release run has
 not yet passed (Releases, Release 1.2).
 
 **What is the same.** The outline (615.600 x 150.144 um), every pin of
 ``lpm_top`` (each of its 522 pins has the same layer and rectangle in top
-g125u as in top t13, the base of grade g1125's round t14; run
-g125-handoff-1), the layers (M1 to M7 for signals, M8 and M9 supply only),
+g125u as in top t13, the base of grade g1125's round t14, run
+g125-handoff-1, and in g125v as in g125u, run g125-handoff-2), the layers (M1 to M7 for signals, M8 and M9 supply only),
 ``hclk`` at 2.5 ns, ``shift`` at 10 ns on both clocks, the resets, the
 seven scan chains and the partitions' chain lengths and inversions (6,148
 and 3,811 flops), the port budgets in ps (400 ps on the key ports, 445 ps
@@ -354,7 +363,8 @@ as at 1.125 GHz. Sign-off holds every register on a port path within 5% of
 the period of the mean, 40.0 ps for ``clk``; the top's sign-off measured
 27.9 ps on ``clk`` and 16.2 ps on ``hclk``. Insertion delay from each clock
 port to the top's own registers (least / mean / most, ps), from the final
-report of top g125u (runs/g125-handoff-1/handoff/top_clock_arrival.txt):
+report of top g125v (runs/g125-handoff-2/handoff/top_clock_arrival.txt;
+g125u's, run g125-handoff-1, the same):
 
 =========  =========================  =========================
 clock      SS                         FF
@@ -371,10 +381,10 @@ top-reset-1); the NPU sees only the mean.
 
 **Scan ports** keep 55% of their clock's period outside: 440 ps on ``clk``
 in ``func`` at the grade (489 ps at 1.125 GHz), 1375 ps on ``hclk``, 5500 ps
-in ``shift``. The chains of top g125u are 624 flops on ``clk`` (chain 0,
+in ``shift``. The chains of top g125v are 624 flops on ``clk`` (chain 0,
 not inverted) and 717 on ``hclk`` (chain 1, inverted); every chain of the
-three levels flushes on the grade's routed netlists (run top-reset-1, its
-own checks).
+three levels flushes on the grade's routed netlists (run hreadyout-1, its
+own checks, runs/hreadyout-1/own_checks_g125.txt).
 
 **Power.** At TT on the workload run, from the top's sign-off of the grade:
 334.2 mW, 477 mA at 0.7 V; 332.6 mW are the partitions' (the front end
@@ -417,7 +427,7 @@ grade g125), its check passing; each mode SDC sets the grade before it
 sources the constraints. The Liberty views' mean clock-to-output is
 613.5 ps at SS and 360.2 ps at FF for ``lpm_top``, 425.6 and
 239.5 ps for ``lpm_fe`` and 451.4 and 250.2 ps for ``lpm_stage``
-(runs/g125-handoff-1/handoff/handoff.txt).
+(runs/g125-handoff-2/handoff/handoff.txt).
 
 What was not checked
 --------------------
@@ -443,12 +453,13 @@ What was not checked
   netlist, earlier than the top's own mean at FF, against which the top's
   constraints and sign-off time its ports. The top's port path from
   ``scan_in[0]`` into its first scan register, ``trunk_cmd[67]``, holds by
-  +9.6 ps at FF there through the delay cell of t14's round (run
-  g1125-handoff-1's diagnostic, runs/g1125-handoff-1/flat_scan_in.txt;
-  release 1.1's t12: +10.0 ps), and every hop between the levels closes
-  (run g1125-handoff-1; Design review, Implementation review C12 and E3).
+  +9.6 ps at FF there through the delay cell of t14's round, which t15
+  keeps (run g1125-handoff-2's diagnostic,
+  runs/g1125-handoff-2/flat_scan_in.txt; release 1.1's t12: +10.0 ps),
+  and every hop between the levels closes (run g1125-handoff-2; Design
+  review, Implementation review C12 and E3).
 * The hand-off (``make handoff`` with the grade's variants, stage r4,
-  front end r5 and top t14, in run g1125-handoff-1: 30 views in
+  front end r5 and top t15, in run g1125-handoff-2: 30 views in
   ``build/handoff``, each with its sha256 in MANIFEST.json, its check
   passing) holds each level's GDS, netlist, SPEF at SS and FF, Liberty
   views at SS and FF, SDC of each mode and an abstract LEF, ``lpm_top``'s
@@ -456,24 +467,26 @@ What was not checked
   clock-to-output is 612.3 ps at SS and 363.1 ps at FF for ``lpm_top``
   (release 1.1's t12: 614.1 and 356.6), 438.5 and 245.1 ps for ``lpm_fe``
   and 430.2 and 239.4 ps for ``lpm_stage``
-  (runs/g1125-handoff-1/handoff/handoff.txt); no view was
+  (runs/g1125-handoff-2/handoff/handoff.txt; t14's were the same); no view was
   compared with the layout's own timing by a check of sign-off (its
   ``rebuilt`` check lists none). The same holds for the grade's views
   (``build/handoff-g125``).
 * The top's hold margin at 1.125 GHz is small: +1.1 ps at FF in its
   sign-off (``u_stage3``'s ``ring_out[8]`` into result lane 0's
-  ``res_leaf[8]``, run top-reset-2) and +3.2 ps on the same path in flat
-  timing, its worst hold (run g1125-handoff-1).
+  ``res_leaf[8]``, run hreadyout-1, as t14's in run top-reset-2) and
+  +3.2 ps on the same path in flat timing, its worst hold (run
+  g1125-handoff-2).
 * The grade's margins are small at a few places: the stage's setup +2.5 ps
   and hold +3.2 ps, the top's hold +0.5 ps at FF (``u_queue.read_phase[1]``
   into ``u_queue.read_gray[0]``, the worst hold of flat timing too), the
   key inputs' hold in flat timing +2.8 ps at FF, and the front end's worst
   slew 317.3 ps against 320 ps (the sign-off of run top-reset-1, the flat
-  timing of run g125-handoff-1).
+  timing of run g125-handoff-2; the top g125v's sign-off in run
+  hreadyout-1 gives the same top figures).
 * Slew at the far end of a net that crosses a boundary is judged only by
   the project's flat timing, not by sign-off, which judges each level's
   own pins while a partition assumes its SDC's driving cell at its inputs
   (Design review, G6). The flat worst is 306.2 ps at 1.125 GHz (run
-  g1125-handoff-1, the pin of release 1.1's worst) and 317.2 ps at the
-  grade, both inside the front end; t14's own worst at sign-off is
-  300.5 ps (``place667/A``, run top-reset-2).
+  g1125-handoff-2, the pin of release 1.1's worst) and 317.2 ps at the
+  grade (run g125-handoff-2), both inside the front end; t15's own worst
+  at sign-off is 300.5 ps (``place667/A``, run hreadyout-1, as t14's).

@@ -71,7 +71,7 @@ How each grade is built from the current files:
   ``lpm_fe-g125`` and ``lpm_top-g125`` (configurations in
   ``signoff/g125``); ``make handoff SPEED_GRADE=g125`` writes its views to
   ``build/handoff-g125`` (Hand-off notes, speed grade g125, made from
-  g125u in run g125-handoff-1).
+  g125v in run g125-handoff-2).
 
 Release 1.1
 -----------

@@ -114,7 +114,11 @@ ECO rounds
 The grade's last violations are closed by one ECO round at the front end
 and one at the top (flow/lpm_fe/eco_g125.tcl, variant g125e on the plain
 g125; flow/lpm_top/eco_g125u.tcl, variant g125u on the plain g125t; the
-hashes of the plain databases stand in ``flow/g125-start.sha1``):
+hashes of the plain databases stand in ``flow/g125-start.sha1``). A
+functional round on g125u, g125v (flow/lpm_top/eco_g125v.tcl), then
+brings the slave's ``ahb_hreadyout`` change into the layout (Top level,
+AHB slave): two cells and four nets, the plain g125t still laid out from
+the RTL before it (Releases):
 
 * front end: both ports' candidate select flops, clocked 41 and 45 ps
   after the registers that their trees of about 200 loads feed, move onto
@@ -129,8 +133,9 @@ hashes of the plain databases stand in ``flow/g125-start.sha1``):
   went from -17.2 ps (``key0_vld`` into ``u_fe``) to +11.4 ps; the round's
   hold repair takes the rest (run top-reset-1). The top's far-end slew at
   stage 3's config inputs, which neither level's sign-off judges (Design
-  review, G6), is judged by the flat slew check; on g125u no pin of the
-  flat netlist is over its limit (run g125-handoff-1).
+  review, G6), is judged by the flat slew check; on g125u and on g125v no
+  pin of the flat netlist is over its limit (runs g125-handoff-1 and
+  g125-handoff-2).
 
 The grade's rounds, like every round but release 1.1's front-end round
 r5, hold the kept wires of nets with non-default rules through each route
@@ -149,8 +154,10 @@ Results
 
 Sign-off in the working tree, every level SIGNOFF PASS: stage g125 and
 front end g125e with ``--record`` in run g125-route-1 (commit 107f149) and
-again, against those figures, in run top-reset-1; top g125u with
-``--record`` in run top-reset-1:
+again, against those figures, in runs top-reset-1 and hreadyout-1; top
+g125u with ``--record`` in run top-reset-1, and g125v, its functional
+round, with ``--record`` in run hreadyout-1, every figure below the same
+at both:
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +165,7 @@ again, against those figures, in run top-reset-1; top g125u with
    * - figure
      - stage g125
      - front end g125e
-     - top g125u
+     - top g125u / g125v
    * - checks
      - 28
      - 29 (``frozen``)
@@ -198,8 +205,9 @@ in both modes; its least hop slacks are +23.8 ps of setup at SS and +2.8 ps
 of hold at FF, both on the key inputs into the front end; the worst path of
 all holds by +0.5 ps at FF inside the top's command queue, the top's own
 worst; no pin of the flat netlist is over its slew limit (worst 317.2 ps,
-inside the front end; run g125-handoff-1). Every chain flushes, the
-four-state check passes, and the channels are 6.102 um (run top-reset-1).
+inside the front end; runs g125-handoff-1 and g125-handoff-2, on g125u
+and g125v). Every chain flushes, the four-state check passes, and the
+channels are 6.102 um (runs top-reset-1 and hreadyout-1).
 The bench's figures are release 1.1's: IPv4 latency 43 cycles, pass 23
 cycles, 2,000 IPv4 and 1,000 IPv6 lookups per 1,000 cycles.
 

@@ -296,6 +296,35 @@ refused write, a stale or repeated command, or a word made of two writes
 leaves a state that no run gives. The resets with both together check both
 lists.
 
+A second bench of the top
+-------------------------
+
+``tb/extra/lpm_top_reset_tb.sv`` runs the whole top beside the main bench,
+with the same AHB master, and gives the master its own reset: the port's
+``hresetn`` one ``hclk`` period earlier, as a reset tree with that skew
+gives it. The master's first transfer after a fabric reset is then sampled
+by the slave at the edge at which its reset synchroniser has yet to
+release, which is the slave's state when its synchroniser takes a release
+one edge late; an RTL simulation of the synchroniser alone cannot give that
+state. At every ``hclk`` edge at which the port's ``hresetn`` is low,
+``ahb_hreadyout`` must be high. Two runs:
+
+* ``late_release``: a FENCE write as the first transfer after the release,
+  then a STATUS read: the write gets OKAY after wait states, and FENCE_BUSY
+  reads 1 behind it;
+* ``reset_in_wait``: the same first transfer, with the port's ``hresetn``
+  falling again 1.7 ns into its held data phase; after that reset, an ID
+  read, a FENCE write and a STATUS read as above.
+
+The bench is sign-off's ``[[extra_bench]]`` of ``lpm_top``, so it counts for
+mutants and coverage, but not at a release. It fails on copies of the slave
+with ``address_taken && hresetn_port`` stuck at 0 (``late_release``:
+FENCE_BUSY reads 0 behind a fence that got OKAY) and with ``hresetn_port``
+stuck at 1, and on the slave before ``ahb_hreadyout`` took the port's reset
+(``reset_in_wait``: ``ahb_hreadyout`` 0 at an edge in reset); it passes on
+the RTL (run hreadyout-1, ``extra_bench_copies.txt``, Verilator as
+sign-off builds the bench).
+
 Results
 -------
 
@@ -420,6 +449,19 @@ run in e5-base.
      - 20 of 20
      - 100% (251)
      - 100% (51)
+
+The top's RTL has changed since run e5 (the reset mends and
+``ahb_hreadyout`` in reset), and the draw follows each expression's text.
+In run hreadyout-1 the top's sign-off, with the second bench of the top,
+caught 28 of 30 over all modules and 18 of 20 in control logic (17 of 20,
+85.0%, by the main bench alone, which is what binds at a release), lines
+and branches 100%. A run of the same checks before the second bench
+existed left one more control survivor, the slave's ``address_taken &&
+hresetn_port`` stuck at 0, which the second bench's ``late_release``
+catches. The survivors of that sign-off are those of run e5 below
+(``lpm_fe_fifo`` bit 102, ``read_running``, the held fence's wait counter,
+and ``lpm_fe_side``'s return register loaded with its valid bit taken as
+1).
 
 The lane sweeps, the pattern batches, the bank order and key age tests, the
 four-lane lifetime test, the forgotten fence, the ``mixed`` phase and the

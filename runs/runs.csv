@@ -53,3 +53,6 @@ top-reset-1,all,partitions rebuilt with the recorded hashes and signed off again
 g125-handoff-1,lpm_top,hand-off views and notes of grade g125 made again on stage g125 / front end g125e / top g125u of top-reset-1: flat timing closed (worst setup +17.5 ps in stage 3; least hop setup +23.8 ps port_fe; worst hold +0.5 ps at FF in the top); bus / budget / pin-plan tables and IR maps; check-bus-table failed on a test case's file age and passes with its cases copied first,+17.5,0.0,+0.5,-,-,-,-
 top-reset-2,lpm_top,round t14 made again on t13: delay cell on scan_in[0] (E3) and five stage-3 write-data drivers sized (E4); first build 322.8 ps at cfg_wdata[19] and flat slew failed; second SIGNOFF PASS with --record (30 checks) worst slew 300.5 ps; own checks exit 0 (least hop hold +3.2 ps),+47.5,0.0,+1.1,0,0,-,-
 g1125-handoff-1,lpm_top,hand-off views and notes of grade g1125 made again on stage r4 / front end r5 / top t14 (top-reset-1 and top-reset-2): flat timing closed (worst setup +24.9 ps in the front end; least hop setup +114.3 ps top_s3; worst hold +3.2 ps at FF on s3_top); bus / budget / pin-plan tables and IR maps; check-handoff / check-bus-table / check-pin-plan pass,+24.9,0.0,+3.2,-,-,-,-
+hreadyout-1,lpm_top,ahb_hreadyout high in fabric reset: RTL mend and unit / second benches; functional ECO rounds t15 on t14 and g125v on g125u (2 cells / 4 nets each); partitions signed off again (record compared); tops SIGNOFF PASS with --record (30 checks); own checks exit 0 at both grades,+47.5,0.0,+1.1,0,0,-,-
+g1125-handoff-2,lpm_top,hand-off views and notes of grade g1125 made again on stage r4 / front end r5 / top t15: flat timing closed (least hop hold +3.2 ps s3_top; worst slew 306.2 ps); only the AHB rows changed; the top's views carry an arc hresetn to ahb_hreadyout,+24.9,0.0,+3.2,-,-,-,-
+g125-handoff-2,lpm_top,hand-off views and notes of grade g125 made again on stage g125 / front end g125e / top g125v: flat timing closed (least hop setup +23.8 ps and hold +2.8 ps port_fe; worst slew 317.2 ps); AHB rows and moves of 0.1 to 0.4 ps elsewhere,+17.5,0.0,+0.5,-,-,-,-

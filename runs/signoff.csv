@@ -107,21 +107,21 @@ lpm_top,bench_v4_latency_cycles,43
 lpm_top,bench_v4_per_kcycle,2000
 lpm_top,bench_v6_per_kcycle,1000
 lpm_top,bench_worst_passes,10
-lpm_top,cell_area_um2,930.204
+lpm_top,cell_area_um2,930.335
 lpm_top,core_area_um2,91256.2
 lpm_top,die_area_um2,92428.6
-lpm_top,excepted_endpoints,400
+lpm_top,excepted_endpoints,404
 lpm_top,exceptions,11
 lpm_top,hold_slack_ns,0.001131
 lpm_top,max_delays_ns,13.3889
 lpm_top,period_ns,0.8889
 lpm_top,power_mw,307.901
 lpm_top,setup_slack_ns,0.047496
-lpm_top,synth_cells,3360
+lpm_top,synth_cells,3352
 lpm_top,timed_endpoints,19088
 lpm_top,v4_per_lane_kcycle,500
 lpm_top,v6_per_lane_kcycle,250
-lpm_top,wire_length_um,127250
+lpm_top,wire_length_um,127261
 lpm_top-g125,bench_busy_from_ns,2726
 lpm_top-g125,bench_busy_to_ns,9748
 lpm_top-g125,bench_cycles,12460
@@ -134,18 +134,18 @@ lpm_top-g125,bench_v4_latency_cycles,43
 lpm_top-g125,bench_v4_per_kcycle,2000
 lpm_top-g125,bench_v6_per_kcycle,1000
 lpm_top-g125,bench_worst_passes,10
-lpm_top-g125,cell_area_um2,946.286
+lpm_top-g125,cell_area_um2,946.417
 lpm_top-g125,core_area_um2,91256.2
 lpm_top-g125,die_area_um2,92428.6
-lpm_top-g125,excepted_endpoints,400
+lpm_top-g125,excepted_endpoints,404
 lpm_top-g125,exceptions,11
 lpm_top-g125,hold_slack_ns,0.000459
 lpm_top-g125,max_delays_ns,13.3
 lpm_top-g125,period_ns,0.8
 lpm_top-g125,power_mw,334.165
 lpm_top-g125,setup_slack_ns,0.017833
-lpm_top-g125,synth_cells,3360
+lpm_top-g125,synth_cells,3352
 lpm_top-g125,timed_endpoints,19088
 lpm_top-g125,v4_per_lane_kcycle,500
 lpm_top-g125,v6_per_lane_kcycle,250
-lpm_top-g125,wire_length_um,128839
+lpm_top-g125,wire_length_um,128849

@@ -10,11 +10,46 @@ the east edge. Software writes the tables over a 32-bit AHB-Lite slave on a
 west, then four copies of one stage partition (`lpm_stage`), under the top
 (`lpm_top`).
 
-![lpm_top routed: front end and four stages above the south strip (top t14, the mended top of grade g1125; picture from run top-reset-2)](doc/images/lpm_top_route.png)
+![lpm_top routed: front end and four stages above the south strip (top t15, the mended top of grade g1125; picture from run hreadyout-1)](doc/images/lpm_top_route.png)
 
-Routed partitions of release 1.1 (record-1.1, the same databases as release-1.1 and top-reset-1): [stage r4](doc/images/lpm_stage_route.png), [front end r5](doc/images/lpm_fe_route.png); IR maps of grade g1125 (g1125-handoff-1; the partitions' are release 1.1's): [stage](doc/images/lpm_stage_VSS_ir.png), [front end](doc/images/lpm_fe_VDD_ir.png), [top t14](doc/images/lpm_top_VDD_ir.png).
+Routed partitions of release 1.1 (record-1.1, the same databases as release-1.1 and top-reset-1): [stage r4](doc/images/lpm_stage_route.png), [front end r5](doc/images/lpm_fe_route.png); IR maps of grade g1125 (g1125-handoff-2; the partitions' are release 1.1's): [stage](doc/images/lpm_stage_VSS_ir.png), [front end](doc/images/lpm_fe_VDD_ir.png), [top t15](doc/images/lpm_top_VDD_ir.png).
 
-**Now: the top's reset mends, after release 1.1 (commits df617c2 to
+**Now: `ahb_hreadyout` in fabric reset (commits 11e6fe1 to HEAD; run
+hreadyout-1).** The AHB slave drove `ahb_hreadyout` low at an `hclk` edge
+while `hresetn` was low: at the first edge after power-up when its
+reset-less hold register powered up 1, and at the first edge of a fabric
+reset that fell in the data phase of the first transfer after a release.
+The hold now also takes the port's `hresetn` (Top level, AHB slave), so
+`ahb_hreadyout` is high at every edge in reset from power-up on, with no
+exception left in Aoudad-LPM interface, Resets. The top's unit bench checks
+every edge in reset, fails the slave before the change (36 errors) and
+passes after it; a second bench of the whole top (`[[extra_bench]]`, the
+AHB master's reset one `hclk` period before the port's) catches the
+mutant that the main bench cannot reach. The partitions do not change. At
+each grade a functional ECO round brings the change into the routed top:
+t15 on t14 and g125v on g125u, two cells and four nets each, with the
+plain t13 and g125t still laid out from the RTL before it (commit
+904a8e1's) and their recorded hashes. The
+partitions were signed off again (the top's `levels` check wants their
+reports newer than the RTL): stage r4 29 checks, front end r5 30, stage
+g125 29, front end g125e 30, each SIGNOFF PASS with `record` compared.
+Sign-off with `--record` in the working tree at commit 030758d: `lpm_top`
+t15 and `lpm_top-g125` g125v each SIGNOFF PASS, 30 checks (lock, frozen,
+levels), every timing, slew, drop and power figure equal to its base's
+(t15: setup +47.5 ps, hold +1.1 ps, port skew 35.4 ps, worst slew
+300.5 ps, IR 1.74%, 307.9 mW; g125v: +17.8, +0.5, 27.9, 291.8 ps, 1.69%,
+334.2 mW), `frozen` naming the one change of logic (`ahb_hreadyout`),
+mutants 28 of 30 and 18 of 20. `make signoff-own` exits 0 at both grades
+(flat timing closed: least hop hold +3.2 ps at g1125, +2.8 ps at g125;
+worst flat slew 306.2 and 317.2 ps). The hand-off views and notes are
+made again from t15 and g125v (runs g1125-handoff-2, g125-handoff-2): the
+same figures but the AHB port's flat rows, and the top's views now carry
+a combinational arc from `hresetn` to `ahb_hreadyout` (Integration notes,
+Resets). CI of 030758d in a fresh clone with an empty HOME: 20 of 20 steps
+in 46 min 35 s (beside the sign-off runs, nice 10); the commits after it
+change documents and run records only.
+
+**Before it: the top's reset mends, after release 1.1 (commits df617c2 to
 abadd6c; runs reset-mend-1, top-reset-1 and top-reset-2).** Two faults in the top's own
 reset handling let a FENCE, ROOT or NODE_HI write complete with OKAY and
 then be dropped or applied late: a transfer started in the first cycle
@@ -132,7 +167,7 @@ Pin plan tables, speed grade g125; Integration notes, Speed grade g125),
 from the recorded databases (g125-route-1's partitions, g125-route-2's
 top).
 
-![lpm_top-g125 routed (top g125u, the mended top of grade g125; run top-reset-1)](doc/images/g125/lpm_top_route.png)
+![lpm_top-g125 routed (top g125v, the mended top of grade g125; run hreadyout-1)](doc/images/g125/lpm_top_route.png)
 
 | target at g125 (specification) | bound | measured (runs g125-route-1; top g125-route-2) |
 |---|---|---|
@@ -378,26 +413,41 @@ Closed:
   plan tables, the rest of Integration notes; flat `scan_in[0]` hold
   +9.6 ps, least hop hold +3.2 ps, worst flat slew 306.2 ps). Both were
   made from the working tree's databases, not from a release run's.
+- `ahb_hreadyout` high at every `hclk` edge in fabric reset, from
+  power-up on (run hreadyout-1; commits 11e6fe1, 6870faa, 030758d): the
+  slave's hold of a data phase takes the port's `hresetn`; the top's unit
+  bench checks every edge in reset with no exception (36 errors on the
+  slave before, seeds 1 to 4 and Verilator pass after); a second bench of
+  the top catches the one new control mutant; functional ECO rounds t15
+  and g125v bring the change into the routed tops; the partitions and the
+  tops signed off again, SIGNOFF PASS at every level at both grades; own
+  checks exit 0 at both grades; the hand-off made again from t15 and
+  g125v (g1125-handoff-2, g125-handoff-2), from the working tree's
+  databases.
 
 Open:
 
 - Release 1.2: the grade's release run and release 1.1's release run from
   one commit with the start check's mend (ed017f7 or later), each in a
-  session of its own (Design review G1, G5). Since the top's reset mends,
-  the grade's release run builds top g125u and the default grade's `make
-  signoff` builds t14; release 1.1 (t12) is built from its own commit,
-  2ba1398, so "release 1.1's release run from the same commit" now means
-  the default grade of the current files, whose top is t14. The grade's first release run
+  session of its own (Design review G1, G5). Since the top's reset mends
+  and the `ahb_hreadyout` change, the grade's release run builds top g125v
+  (through g125t and g125u) and the default grade's `make signoff` builds
+  t15 (through t13 and t14); release 1.1 (t12) is built from its own
+  commit, 2ba1398, so "release 1.1's release run from the same commit" now
+  means the default grade of the current files, whose top is t15. The
+  plain tops t13 and g125t are synthesised from commit 904a8e1's RTL, which
+  a clone without the repository's history cannot extract (the build then
+  stops). The grade's first release run
   (release-1.2a, 327c177) did not pass: the start check refused the front
   end's round on a database with the recorded design and other bytes.
 - The hand-off of both grades was made from the databases in the working
   tree (g1125-handoff-1, g125-handoff-1), not yet from a release run's.
 - Small margins at the grade: stage setup +2.5 ps and hold +3.2 ps, top
-  hold +0.5 ps (g125u), the key inputs' hold in flat timing +2.8 ps (the
+  hold +0.5 ps (g125u, and g125v after it), the key inputs' hold in flat timing +2.8 ps (the
   two buffers at the front end's clock pin trade it for setup), worst
   slew 317.3 ps in the front end (0.8% under 320; the top's is 291.8 ps).
-  At grade g1125 the top's hold is +1.1 ps (t14) and the least hop hold
-  in flat timing +3.2 ps.
+  At grade g1125 the top's hold is +1.1 ps (t14, and t15 after it) and
+  the least hop hold in flat timing +3.2 ps.
 - The flat slew check stands in for a judgement that no level's sign-off
   makes: each partition is signed off with its SDC's driving cell at its
   inputs, not with the top's real drivers (G6); the partitions' views do
@@ -431,9 +481,13 @@ Open:
 - The SRAM macros have only typical views: timing through them and their
   power rest on typical models with a 10% derate (Integration notes, What
   was not checked).
-- Mutant survivors (five at the top, five in the front end in record-1.1)
-  stand with the reasons of Verification, Mutants and coverage; none of
-  them is known to be catchable.
+- Mutant survivors (four at the top in run hreadyout-1, five in the front
+  end in record-1.1) stand with the reasons of Verification, Mutants and
+  coverage; none of them is known to be catchable. At the top, the
+  control survivor that the `ahb_hreadyout` change brought is caught only
+  by the second bench of the top, which a release's bars do not count:
+  by the main bench alone the top's control mutants are 17 of 20 (85.0%,
+  the bar 14 of 20).
 
 ## Tools
 
