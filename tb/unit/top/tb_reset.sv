@@ -319,6 +319,21 @@ module tb_reset;
     endcase
   endtask
 
+  // The fabric reset's edges as the runs below make them: the master stops
+  // issuing at the fall and resumes at the rise
+  task automatic fabric_fall();
+    fabric_used   = 1;
+    fabric_assert = $realtime;
+    hresetn       = 0;
+    bus.enable    = 0;
+  endtask
+
+  task automatic fabric_rise();
+    hresetn        = 1;
+    fabric_release = $realtime;
+    bus.enable     = 1;
+  endtask
+
   // A quiet start for a run: the core out of reset, no fence pending, 20
   // clk cycles of idle
   task automatic settle();
@@ -340,16 +355,11 @@ module tb_reset;
     @(posedge hclk);
     #(0.2 + phase * 0.4);
     dut.u_fabric_reset_sync.slip = slip;
-    fabric_used   = 1;
-    fabric_assert = $realtime;
-    hresetn       = 0;
-    bus.enable    = 0;
+    fabric_fall();
     #(20.0);
     add_kind(what, id, seq);
     status_id = bus.add(A_STATUS, 0, 0);
-    hresetn        = 1;
-    fabric_release = $realtime;
-    bus.enable     = 1;
+    fabric_rise();
     // The first data phase: is the slave still in reset in its first cycle?
     wait (bus.d_id == id);
     #0.1;
@@ -549,17 +559,12 @@ module tb_reset;
     for (int r = 0; r < 2; r++) begin
       // Steps of 0.23 ns, so that no edge of hresetn falls on an hclk edge
       if (r == 1) #(offset * 2.5 + ($urandom % 10) * 0.23);
-      fabric_used   = 1;
-      fabric_assert = $realtime;
-      hresetn       = 0;
-      bus.enable    = 0;
+      fabric_fall();
       #(20.0);
       firsts[r] = seq_next;
       add_root();
       add_burst(4);
-      hresetn        = 1;
-      fabric_release = $realtime;
-      bus.enable     = 1;
+      fabric_rise();
     end
     wait_bus_idle();
     wait_core_ready();
@@ -639,10 +644,7 @@ module tb_reset;
     // FIRST RESET
     @(posedge hclk);
     #0.3;
-    fabric_used   = 1;
-    fabric_assert = $realtime;
-    hresetn       = 0;
-    bus.enable    = 0;
+    fabric_fall();
     #(20.0);
     add_kind(what, ids[0], seqs[0]);
     ids[1]  = bus.add(A_STATUS, 0, 0);
@@ -650,9 +652,7 @@ module tb_reset;
     add_kind(W_ROOT, ids[2], seqs[2]);
     @(posedge hclk);
     #0.56;
-    hresetn        = 1;
-    fabric_release = $realtime;
-    bus.enable     = 1;
+    fabric_rise();
 
     // SECOND RESET
     @(posedge hclk);
@@ -663,15 +663,11 @@ module tb_reset;
     end
     if (where[0] == 2) near_in_data = near_in_data + 1;
     if (dut.u_ahb.address_taken === 1'b1) near_taken = near_taken + 1;
-    fabric_assert = $realtime;
-    hresetn       = 0;
-    bus.enable    = 0;
+    fabric_fall();
     #(20.0);
     add_kind(what, id, seq);
     status_id = bus.add(A_STATUS, 0, 0);
-    hresetn        = 1;
-    fabric_release = $realtime;
-    bus.enable     = 1;
+    fabric_rise();
     wait_bus_idle();
     wait_core_ready();
     repeat (60) @(posedge clk);
