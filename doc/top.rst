@@ -332,8 +332,9 @@ generic synthesis of the top, and both benches in Icarus.
 Both benches pass with seeds 1 to 4 in Icarus and with seed 2 in Verilator.
 The reset bench fails on copies of the queue in which the write side clears
 its pointer on its own reset, the core side keeps popping during a fabric
-flush, or a requester does not clear its pointer, and on a copy of the slave
-that does not refuse writes during a core reset. ``tb_queue`` fails on copies
+flush, or a requester does not clear its pointer, on a copy of the slave
+that does not refuse writes during a core reset, and on one whose hold of a
+data phase does not take the port's ``hresetn`` (36 errors with seed 1). ``tb_queue`` fails on copies
 without the forgotten fence count, without the fence limit, without the
 result reset, and with a holding word that a fabric reset does not clear.
 

@@ -455,10 +455,9 @@ The top's RTL has changed since run e5 (the reset mends and
 In run hreadyout-1 the top's sign-off, with the second bench of the top,
 caught 28 of 30 over all modules and 18 of 20 in control logic (17 of 20,
 85.0%, by the main bench alone, which is what binds at a release), lines
-and branches 100%. A run of the same checks before the second bench
-existed left one more control survivor, the slave's ``address_taken &&
-hresetn_port`` stuck at 0, which the second bench's ``late_release``
-catches. The survivors of that sign-off are those of run e5 below
+and branches 100%. Of the drawn control mutants, the slave's
+``address_taken && hresetn_port`` stuck at 0 is caught only by the second
+bench's ``late_release``. The survivors of that sign-off are those of run e5 below
 (``lpm_fe_fifo`` bit 102, ``read_running``, the held fence's wait counter,
 and ``lpm_fe_side``'s return register loaded with its valid bit taken as
 1).

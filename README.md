@@ -45,8 +45,9 @@ worst flat slew 306.2 and 317.2 ps). The hand-off views and notes are
 made again from t15 and g125v (runs g1125-handoff-2, g125-handoff-2): the
 same figures but the AHB port's flat rows, and the top's views now carry
 a combinational arc from `hresetn` to `ahb_hreadyout` (Integration notes,
-Resets). CI of 030758d in a fresh clone with an empty HOME: 20 of 20 steps
-in 46 min 35 s (beside the sign-off runs, nice 10); the commits after it
+Resets). CI in a fresh clone with an empty HOME: commit 030758d, 20 of 20
+steps in 46 min 35 s (beside the sign-off runs, nice 10); commit ba35089
+(the last bench change), 20 of 20 in 28 min 1 s; the commits after it
 change documents and run records only.
 
 **Before it: the top's reset mends, after release 1.1 (commits df617c2 to
@@ -86,8 +87,9 @@ at SS and FF in both modes, grade g1125 with least hop setup +114.3 ps
 306.2 ps (run top-reset-2), grade g125 with +23.8 ps and +2.8 ps (both
 the key inputs' `port_fe`), worst slew 317.2 ps inside the front end (run
 top-reset-1). The hand-off views, Hand-off notes and Integration notes
-are made from these tops: from t14 on r4 and r5 (run g1125-handoff-1) and,
-for grade g125, from g125u (run g125-handoff-1).
+were made from these tops: from t14 on r4 and r5 (run g1125-handoff-1) and,
+for grade g125, from g125u (run g125-handoff-1); they are now made from
+t15 and g125v (above).
 Release 1.1's top t12 and the grade's earlier top g125e are no longer
 built: their change lists stay in the tree outside the build,
 flow/lpm_top/eco.tcl (t12, which runs at commit 2ba1398, release 1.1) and
@@ -268,12 +270,19 @@ Outlines at freeze: stage 120.042 x 135 um, front end 97.632 x 135 um, die
 | `lpm_top` | t14 (ECO of t13, the mended RTL; first change list) | c489fe3 (working tree) | top-reset-1, `--record` | SIGNOFF PASS, 30 checks (lock, frozen, levels; record written): setup +47.5 ps, hold +1.1 ps, port skew 35.4 ps, worst slew 310.8 ps; replaced by top-reset-2 |
 | `lpm_top-g125` | g125u (ECO of g125t, the mended RTL) | c489fe3 (working tree) | top-reset-1, `--record` | SIGNOFF PASS, 30 checks (lock, frozen, levels; record written): setup +17.8 ps, hold +0.5 ps, port skew 27.9 ps, worst slew 291.8 ps |
 | `lpm_top` | t14 (ECO of t13: delay cell for E3, five drivers sized for E4) | abadd6c (working tree) | top-reset-2, `--record` | SIGNOFF PASS, 30 checks (lock, frozen, levels; record written): setup +47.5 ps, hold +1.1 ps, port skew 35.4 ps, worst slew 300.5 ps; own checks exit 0 |
+| `lpm_top`, `lpm_top-g125` | t15 and g125v (functional ECO rounds on t14 and g125u) | 6870faa (working tree) | hreadyout-1, `--record` | SIGNOFF FAIL, 29 of 30 checks: `levels` (the partitions' reports older than the RTL change); replaced by the runs below |
+| `lpm_stage`, `lpm_fe`, `lpm_stage-g125`, `lpm_fe-g125` | r4, r5, g125, g125e | 030758d (working tree) | hreadyout-1 | SIGNOFF PASS, 29, 30, 29 and 30 checks (lock, frozen at the front ends, record compared) |
+| `lpm_top` | t15 (functional ECO of t14: `ahb_hreadyout` takes the port's `hresetn`) | 030758d (working tree) | hreadyout-1, `--record` | SIGNOFF PASS, 30 checks (lock, frozen, levels; record written): setup +47.5 ps, hold +1.1 ps, port skew 35.4 ps, worst slew 300.5 ps; own checks exit 0 |
+| `lpm_top-g125` | g125v (functional ECO of g125u) | 030758d (working tree) | hreadyout-1, `--record` | SIGNOFF PASS, 30 checks (lock, frozen, levels; record written): setup +17.8 ps, hold +0.5 ps, port skew 27.9 ps, worst slew 291.8 ps; own checks exit 0 |
 
 `runs/signoff.csv` holds the figures recorded by the record-1.1 runs,
 which the release run of 1.1 compared, and the grade's rows (names
 `LEVEL-g125`) recorded by g125-route-1; the top's rows of both grades were
-recorded again by top-reset-1 (g125u) and top-reset-2 (t14). runs/ has a
-record of each run that decided something: top-reset-2 (t14's round again
+recorded again by top-reset-1 (g125u), top-reset-2 (t14) and hreadyout-1
+(t15, g125v). runs/ has a record of each run that decided something:
+hreadyout-1 (`ahb_hreadyout` in reset, the functional rounds t15 and
+g125v), g1125-handoff-2 and g125-handoff-2 (the hand-off from them),
+top-reset-2 (t14's round again
 for flat hold and slew), g125-handoff-1 (the grade's hand-off from g125u),
 top-reset-1 (the mended top at both grades),
 reset-mend-1 (the reset faults in the unit bench), release-1.2a (the grade's first release run and
@@ -384,8 +393,10 @@ Closed:
   mends, with the top's unit benches as a step of their own), 20 of 20 in
   36 min 53 s beside the tops' builds (nice 10); commit abadd6c (t14's
   round of top-reset-2, check-bus-table's copied cases), 20 of 20 in
-  29 min 43 s (nice 10). The commits after abadd6c change documents and
-  run records only.
+  29 min 43 s (nice 10); commit 030758d (`ahb_hreadyout` in reset, the
+  functional rounds), 20 of 20 in 46 min 35 s beside the sign-off runs
+  (nice 10); commit ba35089, 20 of 20 in 28 min 1 s. The commits after
+  ba35089 change documents and run records only.
 - ECO records (F2, F3): every cell a round adds, resizes or removes names
   its cause, and the record gives each clock's mean arrival and the
   port-register window before and after the round (release 1.1's r5,
@@ -520,14 +531,17 @@ and Python 3 with pytest.
   into signoff/g125/lpm_top_sources.toml after a change of the die or grid.
 - Variants: each level's is `STAGE_VARIANT`, `FE_VARIANT`, `TOP_VARIANT`
   (each `VARIANT` unless given). With no variant on the command line they
-  are stage r4, front end r5 and top t14 (grade g1125), or g125, g125e
-  and g125u (`SPEED_GRADE=g125`): flow/release.mk, which also lists the
+  are stage r4, front end r5 and top t15 (grade g1125), or g125, g125e
+  and g125v (`SPEED_GRADE=g125`): flow/release.mk, which also lists the
   ECO variants with their bases. The top is built by the plain flow on
-  its partitions' release variants (t13, g125t), then by its round.
+  its partitions' release variants (t13, g125t, from commit 904a8e1's
+  RTL), then by its rounds (t14 then t15; g125u then g125v).
 - `make eco-fe` and `make eco-top` (and `eco-stage`): the ECO round of an
   ECO variant on its base (flow/lib/eco.rules.mk), after `make
-  check-start-fe` (or `-top`, `-stage`) finds the base's hashes equal to
-  flow/release-1.0.sha1; a partition's round also writes its views to
+  check-start-fe` (or `-top`, `-stage`) finds the hashes of the plain
+  variant under it equal to the grade's start list; a round on an ECO
+  variant runs that variant's round first, and a functional round (t15,
+  g125v) synthesises the current RTL for sign-off's equivalence; a partition's round also writes its views to
   build/flow/views/BLOCK/VARIANT, which the top's round and sign-off read.
 - `make signoff`: the default grade's release variants. Builds the plain
   bases (both partitions, the front end's ECO round, then the top on the
