@@ -11,6 +11,7 @@ cannot resolve the commit or read its tree, so that synthesis never falls
 back to another RTL.
 """
 import io
+import shutil
 import subprocess
 import sys
 import tarfile
@@ -39,14 +40,14 @@ def main():
     if not (stamp.exists() and stamp.read_text().strip() == commit and (dest / "rtl").is_dir()):
         archive = git(root, "archive", "--format=tar", commit, "rtl")
         staging = dest.with_name(dest.name + ".part")
-        subprocess.run(["rm", "-rf", str(staging)], check=True)
+        shutil.rmtree(staging, ignore_errors=True)
         staging.mkdir(parents=True)
         with tarfile.open(fileobj=io.BytesIO(archive)) as tar:
             tar.extractall(staging)
         if not (staging / "rtl").is_dir():
             fail(f"commit {commit} has no rtl folder")
         (staging / "commit").write_text(commit + "\n")
-        subprocess.run(["rm", "-rf", str(dest)], check=True)
+        shutil.rmtree(dest, ignore_errors=True)
         staging.rename(dest)
     print(dest / "rtl")
 

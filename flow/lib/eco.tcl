@@ -285,7 +285,7 @@ proc eco::port_net {port} {
 
 # The ends of a net's combinational fan-out, as sign-off's frozen check
 # names a change of logic: output ports by name, registers and macros by
-# their cell
+# their cell (eco::write_frozen takes the database's escapes off)
 proc eco::logic_ends {net} {
   set ends {}
   set seen [dict create]
@@ -308,7 +308,7 @@ proc eco::logic_ends {net} {
       set cell [$iterm getInst]
       set master [$cell getMaster]
       if {[$master isBlock] || [$master isSequential]} {
-        lappend ends [string map {\\[ [ \\] ]} [$cell getName]]
+        lappend ends [$cell getName]
         continue
       }
       foreach out [$cell getITerms] {
@@ -363,12 +363,6 @@ proc eco::qualify_register {register port inverter or2 name reason} {
     error "eco: $register drives no load outside the scan chain"
   }
   set level [port_net $port]
-  set block [ord::get_db_block]
-  foreach new [list ${name}_port_n $name] {
-    if {[$block findInst $new] ne "NULL"} {
-      error "eco: a cell $new exists already"
-    }
-  }
   set sx 0
   set sy 0
   set pins {}
@@ -380,25 +374,14 @@ proc eco::qualify_register {register port inverter or2 name reason} {
   }
   set x [expr {$sx / [llength $loads]}]
   set y [expr {$sy / [llength $loads]}]
-  set port_n [odb::dbInst_create $block [master $inverter] ${name}_port_n]
-  set port_n_net [odb::dbNet_create $block ${name}_port_n_net]
-  [$port_n findITerm A] connect $level
-  [$port_n findITerm Y] connect $port_n_net
-  set gate [odb::dbInst_create $block [master $or2] $name]
-  set gate_net [odb::dbNet_create $block ${name}_net]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $gate_net
-  }
-  [$gate findITerm A] connect $net
-  [$gate findITerm B] connect $port_n_net
-  [$gate findITerm Y] connect $gate_net
-  foreach new [list $port_n $gate] {
-    $new setLocation $x $y
-    $new setPlacementStatus PLACED
-  }
+  # the inverter on a net of its own, then the OR2 in front of the loads
+  # with the inverter's net on its second input
+  insert_cell $inverter ${name}_port_n $level {} $x $y
+  insert_cell $or2 $name $net $loads $x $y
+  set block [ord::get_db_block]
+  [[$block findInst $name] findITerm B] connect [$block findNet ${name}_port_n_net]
   # sign-off's frozen check names the ends whose logic changed, not cells
-  set functional [concat $functional [logic_ends $gate_net]]
+  set functional [concat $functional [logic_ends [$block findNet ${name}_net]]]
   note qualify_register ${name}_port_n "$inverter from [$level getName] into $name" $reason
   note qualify_register $name \
     "[$net getName] (QN of $register) | ![$level getName] (port $port) into [join $pins { }]; chain stays on QN: [join $chain { }]" \
